@@ -1,0 +1,598 @@
+Frame interpolator specification
+================================
+
+The interpolator builds one 7680x4320 frame per frame sync at a programmed
+temporal phase between a previous and a current source frame. It reads both
+source frames and the motion estimator's two block vector fields from frame
+memory over one AXI4 read port, and sends the result as four pixel streams,
+one for each vertical stripe of 1,920 columns. It is built as a top level
+(``interp_top``) and four copies of one hardened stripe partition
+(``interp_stripe``, instances ``u_stripe0`` to ``u_stripe3`` from west to east).
+
+This document is the reference for the RTL, the reference model and the
+testbenches. Ports and registers are listed in the interface document
+(Frame interpolator interface). Every figure here is normative unless it is
+called a budget or an estimate.
+
+Data formats
+------------
+
+Pixel
+   30 bits, three 10-bit components of a 4:4:4 pixel. Component 0 is in
+   bits 9:0, component 1 in bits 19:10 and component 2 in bits 29:20. In frame
+   memory each pixel sits in a 32-bit word with bits 31:30 zero, and one
+   256-bit beat holds 8 horizontally adjacent pixels of one line, pixel 0 (the
+   lowest address, leftmost) in bits 31:0.
+
+Vector entry
+   31 bits for one 16x16 block: bits 10:0 horizontal displacement and
+   bits 20:11 vertical displacement, both signed two's complement in quarter
+   pixels, and bits 30:21 the motion estimator's unsigned block match error.
+   In memory each entry sits in a 32-bit word (bit 31 zero), one block row of
+   a field is ``width/16`` consecutive words, and rows are ``vec_stride``
+   bytes apart.
+
+Phase
+   8-bit unsigned ``a``. The output frame lies ``a/256`` of the way from the
+   previous to the current frame.
+
+Frame geometry
+   ``width`` and ``height`` in pixels, both multiples of 64 and 16 so that
+   every stripe holds whole blocks. Stripe ``s`` owns columns
+   ``s*width/4`` to ``(s+1)*width/4 - 1``. Full size is 7680x4320, 120 block
+   columns per stripe and 270 block rows. Benches use smaller frames on the
+   full-size hardware.
+
+Pixel computation
+-----------------
+
+The order of operations and every rounding step below are exact. The
+reference model and the RTL must agree bit for bit.
+
+Phase-scaled offsets
+~~~~~~~~~~~~~~~~~~~~
+
+For a vector component ``v`` (quarter pixels) the offsets into the previous
+and current frames, in sixteenths of a pixel, are::
+
+   off_prev(v) = (-(a * v)) >>> 6
+   off_cur(v)  = ((256 - a) * v) >>> 6
+
+``>>>`` is an arithmetic shift (rounds toward minus infinity). The product is
+formed at full width before the shift.
+
+Sample position and clamping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the output pixel at absolute frame position ``(px, py)`` and an offset
+pair ``(ox, oy)``::
+
+   X = clamp(16*px + ox, 0, 16*(width-1) - 1)
+   Y = clamp(16*py + oy, 0, 16*(height-1) - 1)
+   xi = X >> 4,  fx = X & 15
+   yi = Y >> 4,  fy = Y & 15
+
+The 2x2 footprint is therefore always inside the frame: ``xi`` lies in
+``0 .. width-2`` and ``yi`` in ``0 .. height-2``.
+
+Bilinear sample
+~~~~~~~~~~~~~~~
+
+For each component, with ``q(x, y)`` the source pixel component::
+
+   h0 = q(xi, yi)   * (16 - fx) + q(xi+1, yi)   * fx
+   h1 = q(xi, yi+1) * (16 - fx) + q(xi+1, yi+1) * fx
+   s  = (h0 * (16 - fy) + h1 * fy + 128) >> 8
+
+Horizontal interpolation is done first at full precision, and the only
+rounding is the final one. The result is 10 bits.
+
+Main samples and match error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the output pixel in block ``b`` with ``v = fwd(b)`` (the block's own
+previous-to-current entry), the previous sample ``P`` is the bilinear sample
+of the previous frame at offsets ``(off_prev(v.x), off_prev(v.y))`` and the
+current sample ``C`` that of the current frame at
+``(off_cur(v.x), off_cur(v.y))``. The match error is::
+
+   e = |P0 - C0| + |P1 - C1| + |P2 - C2|       (12 bits)
+
+Block consistency and occlusion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``w = bwd(b)``, the current-to-previous entry of the same block::
+
+   c = |v.x + w.x| + |v.y + w.y|                (13 bits)
+   inconsistent = c > cons_thresh
+   covered      = v.err > w.err
+   occluded(p)  = inconsistent and e(p) > err_thresh
+
+A block that is inconsistent is a block in which pixels can be occluded. An
+occluded pixel is covered when ``covered`` holds for its block and uncovered
+otherwise. A covered pixel is refetched from the previous frame only, an
+uncovered pixel from the current frame only.
+
+Background candidates
+~~~~~~~~~~~~~~~~~~~~~
+
+Each block has nine candidate vectors, numbered in this fixed order. The
+neighbour offsets ``(dx, dy)`` are in blocks.
+
+=====  ===============  ========  ====================
+``k``  vector           (dx, dy)  error term
+=====  ===============  ========  ====================
+0      fwd(west)        (-1, 0)   fwd(west).err
+1      fwd(east)        (1, 0)    fwd(east).err
+2      fwd(north)       (0, -1)   fwd(north).err
+3      fwd(south)       (0, 1)    fwd(south).err
+4      fwd(north-west)  (-1, -1)  fwd(north-west).err
+5      fwd(north-east)  (1, -1)   fwd(north-east).err
+6      fwd(south-west)  (-1, 1)   fwd(south-west).err
+7      fwd(south-east)  (1, 1)    fwd(south-east).err
+8      -bwd(centre)     (0, 0)    bwd(centre).err
+=====  ===============  ========  ====================
+
+Neighbours outside the frame are replaced by the nearest block inside it
+(the block index is clamped in each direction). The negation in candidate 8
+saturates, so ``-(-1024)`` gives 1023 for x and ``-(-512)`` gives 511 for y.
+Only the first ``BG_CANDIDATES`` candidates are used (a parameter of the
+stripe, 5 to 9).
+
+A candidate is eligible for a block when it is within the first
+``BG_CANDIDATES``, is not excluded by the cache (see Exclusion rule), and::
+
+   |vk.x - v.x| + |vk.y - v.y| >= fg_dist
+
+so that a vector close to the foreground's own is never taken as background.
+
+For the pixel at position ``(i, j)`` inside its block (``i`` column and
+``j`` line, 0 to 15) the cost of eligible candidate ``k`` is::
+
+   cost_k = errk + |i - (16*dx + 8)| + |j - (16*dy + 8)|
+
+The background vector ``vb`` is the eligible candidate of least cost; ties go
+to the lowest ``k``. If no candidate is eligible, ``vb = v``.
+
+Refetch and output value
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For an occluded pixel the output is the refetched sample: for a covered pixel
+the bilinear sample of the previous frame at ``(off_prev(vb.x),
+off_prev(vb.y))``, for an uncovered pixel that of the current frame at
+``(off_cur(vb.x), off_cur(vb.y))``. For any other pixel the output is the
+blend, for each component::
+
+   out = (P * (256 - a) + C * a + 128) >> 8
+
+Pixel order
+~~~~~~~~~~~
+
+A stripe processes its blocks in block order: block rows from top to bottom,
+blocks from left to right within a row, and the 256 pixels of a block in
+raster order. Its ``pix_`` stream carries the pixels in exactly that order,
+one per handshake. The panel timing block turns blocks into lines.
+
+Stripe partition
+----------------
+
+Units
+~~~~~
+
+===========================  ====================================================
+unit                         job
+===========================  ====================================================
+``vector_window``            accepts nine vector beats per block from ``vec_``,
+                             holds them for up to four blocks in flight
+``address_generator``        per-block phase-scaled offsets with one shared
+                             multiplier; per-pixel sample positions, region,
+                             bank and word selects
+``tile_prefetcher``          per-block footprints, region allocation, tile
+                             requests on ``rd_req_``, exclusion, block ready
+``position_sequencer``       issues positions, leaves slots empty for refetches,
+                             holds output credit, retires blocks
+``reference_cache`` (x2)     region tags and tile valid bits, landing buffer and
+                             credits, eight ``sram_256x64``, footprint select
+``bilinear_filter`` (x2)     horizontal then vertical interpolation
+``candidate_cost`` (x N)     per-pixel cost of one background candidate
+``occlusion_classifier``     match error, decision, background choice
+``pixel_blend``              blend or refetched sample
+``pixel_output``             in-order output FIFO, ``pix_`` port
+===========================  ====================================================
+
+Reference caches
+~~~~~~~~~~~~~~~~
+
+Each of the two caches (previous frame, current frame) holds 4,096 pixels in
+four banks by line parity and 4-pixel word parity. A bank word is 4 pixels
+(120 bits) and each bank is 256 words deep. Bank ``(lp, wp)`` holds the words
+of lines with ``y & 1 = lp`` and words with ``(x >> 2) & 1 = wp``. Any 2x2
+footprint therefore reads each bank at most once.
+
+Each bank is two ``sram_256x64`` macros side by side in width that share
+address and enables: the low macro holds pixels 0 and 1 of the bank word, the
+high macro pixels 2 and 3 (60 of its 64 bits are used). The read takes one
+cycle, as it did with one ``fakeram_256x128`` per bank, so the rebanking adds
+no stage. ``fakeram_256x128`` is withdrawn and must not appear in any
+netlist, DEF or GDS.
+
+The unit of allocation is a *region*: one tile column (16 pixels wide) of
+9 line pairs (18 lines), starting at an even line. A region's tag is its
+tile column ``col = x >> 4`` and its first line pair ``pair0``. A cache has
+14 regions (14 x 9 x 32 = 4,032 pixels). The pixel ``(x, y)`` of region
+``r`` with ``j = (y >> 1) - pair0`` lies in bank ``(y & 1, (x >> 2) & 1)``
+at word address::
+
+   address = 18*r + 2*j + ((x >> 3) & 1)
+
+and in pixel slot ``x & 3`` of that word.
+
+A *tile* is one line pair of a region (16 x 2 pixels, four AXI beats). Each
+region has nine tile valid bits. All tags and valid bits are cleared at frame
+start, so no tile survives a change of source frame.
+
+Footprints
+~~~~~~~~~~
+
+A block's footprint in one frame for one vector is the set of source pixels
+that its 256 bilinear samples read. With ``X`` and ``Y`` the clamped sample
+positions of the block's pixels ``(0, 0)`` and ``(15, 15)``, it spans columns
+``X(0,0) >> 4`` to ``(X(15,15) >> 4) + 1`` and lines ``Y(0,0) >> 4`` to
+``(Y(15,15) >> 4) + 1``: at most 17 columns, so one or two tile columns, and
+at most 17 lines, so nine line pairs from ``pair0 = (Y(0,0) >> 4) >> 1``.
+The footprint needs the regions ``(col, pair0)`` for its one or two tile
+columns. Tiles below the last line pair of the frame are never fetched and
+count as valid.
+
+Each block needs, in each cache, the region keys of its main footprint
+(vector ``v`` with ``off_prev`` in the previous cache, ``off_cur`` in the
+current cache). An inconsistent block also needs, in its refetch cache only
+(previous if covered, current if uncovered), the keys of the footprints of
+its candidates that pass the ``fg_dist`` test, with the refetch cache's
+offsets. Consistent blocks and the other cache fetch no candidate tiles.
+
+Region allocation and exclusion rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The prefetcher handles blocks in order, at most two blocks ahead of the block
+that is being issued, so at most three blocks hold regions. For each block
+and cache it takes the keys in this order: main footprint, then candidates
+0 to ``BG_CANDIDATES-1``. A key that matches a region's tag is shared; no
+tile is fetched again. A key that matches none takes a free region and
+requests its tiles. A region is free when no block that holds it is still in
+flight.
+
+A block is never given more than 14 regions in one cache. Before a
+candidate's keys are taken, the number of new distinct keys it brings is
+added to the block's count. If that would exceed 14, the candidate is
+*excluded*: its keys are not taken and it is not eligible for any pixel of
+the block. Exclusion depends only on the block's own keys, so it happens only
+when even an empty cache could not hold the block. Each exclusion adds one to
+the stripe's ``cfg_excluded`` count, which is cleared at frame start and
+reported at the top in the ``EXCLUDED_COUNT`` register.
+
+When a key needs a new region and none is free, the prefetcher waits until a
+block retires. The block being issued never waits for a younger block, so
+this cannot deadlock.
+
+A block retires, and its regions become free unless a younger block holds
+them, in the cycle after the last possible refetch of its last position
+(E10 of that position, see the pipeline below). A region held by a block in
+flight is never refilled.
+
+A block is *ready* when all tiles of all its regions in both caches are
+valid.
+
+Tile requests, returns and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile is requested on ``rd_req_`` by frame, tile column and line pair. The
+top reads it as two AXI bursts of two beats, line ``2*pair`` first and line
+``2*pair+1`` second, and returns the four beats in that order, since AXI
+keeps order within one ID and each stripe and frame has its own ID. A stripe
+therefore matches returned beats to its requests in order, per cache; it
+keeps at most 32 requested tiles outstanding per cache.
+
+Each cache has a landing buffer of ``LANDING_DEPTH = 8`` beats. The top holds
+a credit count for each stripe and cache, starting at 8 after reset. It sends
+a beat (``rd_ret_valid`` with ``rd_ret_frame``) only against a credit and
+takes one credit per beat. The stripe pulses ``rd_ret_credit[frame]`` once for
+each beat that leaves its landing buffer. The first line of a tile waits in
+the buffer for the second, and since the buffer holds two whole tiles, the
+second line always has room. No beat is in flight without a place to land.
+
+Fills use banks that a read leaves idle. A *half fill* writes one 4-pixel
+word of both lines of a tile, into the two banks of one word parity. It is
+written in any cycle in which that cache reads neither bank of that parity: a
+first fetch whose footprint columns lie in one word (``xi & 3`` other than 3)
+reads one word parity, a cycle with no read reads none. A tile takes four
+half fills; a beat leaves the landing buffer when both its words are written.
+When both parities are free, the older waiting word goes first.
+
+Pipeline
+~~~~~~~~
+
+Every pixel has one fixed latency, counted from the cycle in which the
+sequencer issues its position (E0):
+
+=========  =====================================================================
+stage      work
+=========  =====================================================================
+E0         position issued
+E1         sample positions, region, bank and word selects; candidate costs start
+E2         bank addresses at the macro pins: first fetch of both caches
+E3         read data from the macros, registered
+E4         footprint select: the four pixels from the four banks
+E5, E6     bilinear, horizontal then vertical
+E7         match error, occlusion decision and background vector registered
+E8         refetch position; the sequencer issues no position in this cycle
+E9         refetch region, bank and word selects
+E10        refetch address at the macro pins of one cache
+E11        refetch read data registered
+E12        footprint select
+E13, E14   bilinear
+E15        sample aligned with the blend path
+E16, E17   blend select and blend
+E18        output FIFO write
+E19        ``pix_valid`` with the pixel, when the FIFO is empty and
+           ``pix_ready`` is high
+=========  =====================================================================
+
+The refetch of an occluded pixel reaches the macro pins 8 cycles after its
+first fetch (the bound is 10). The first fetch of a position issued in the
+occluded pixel's E8 would meet the refetch at the macro pins, so the
+sequencer leaves that slot empty. Each refetch costs exactly one issue slot,
+in both caches, and the other cache's idle banks take fills in that cycle.
+
+Issue, entry and latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer issues one position per cycle while all of these hold: the
+block is ready, the cycle is not the E8 of an occluded position, and the
+output FIFO has room for every position in flight (32 entries, counted as
+credits). When the block's last position is issued the next block's position
+0 may issue in the next cycle.
+
+Entry is defined in port terms so that a testbench can rebuild it:
+
+* The *prerequisites* of block ``b`` are the ninth ``vec_`` beat of the block
+  and, for every tile of its regions, the ``rd_ret_`` beat that completed the
+  tile's most recent fill.
+* The block's ready cycle is
+  ``R(b) = max(vec9 + 64, last tile beat + 8)``, with both terms in cycles of
+  ``clk`` at the stripe's ports. These are the largest delays the stripe may
+  take from a prerequisite to readiness.
+* Position 0 of block ``b`` enters at
+  ``max(R(b) + 1, entry of the previous position + 1 + empty slots)``, and
+  position ``k`` enters one cycle after position ``k-1`` plus one cycle for
+  each slot left empty between them. The previous position of position 0 is
+  the last position of the previous block, if any.
+* An empty slot is the E8 of an occluded position, or a cycle in which the
+  output FIFO had no credit.
+* A pixel *leaves* in the cycle of its ``pix_`` handshake. Its latency is the
+  cycle it leaves minus the cycle it enters. With ``pix_ready`` high it is 19.
+  The bound is 22.
+* The refetch distance of an occluded pixel is the number of cycles from its
+  slot to the empty slot that follows it, 8, and equals the distance from its
+  first fetch to its refetch at the macro pins. The bound is 10.
+
+Throughput
+~~~~~~~~~~
+
+With a fraction ``f`` of pixels occluded a stripe issues ``1/(1+f)``
+positions per cycle when blocks are ready: 0.80 at ``f = 0.25``, whatever the
+mix of covered and uncovered pixels, since fills take no issue slot. The
+target is 0.75 pixels per cycle. A bench measures it as::
+
+   pixels_per_kilocycle = 1000 * (N - 1) / (t_last - t_first)
+
+over the ``N`` pixels of a run, from the first pixel's handshake to the
+last's, and ``occluded_per_mille`` as 1000 times the occluded pixels over
+``N``.
+
+Frame control
+~~~~~~~~~~~~~
+
+``frame_start`` is a one-cycle pulse with the frame's fields valid in the
+same cycle. The stripe copies them, clears its region tags, valid bits,
+exclusion count and block counters, and raises ``frame_busy`` in the next
+cycle. ``frame_busy`` falls in the cycle after the handshake of the frame's
+last pixel. The top never pulses ``frame_start`` while ``frame_busy`` is high.
+
+Vector beats
+~~~~~~~~~~~~
+
+For every block of the stripe, in block order, the top sends nine beats on
+``vec_`` (``vec_fwd`` and ``vec_bwd`` of one neighbour each) in the order
+centre, west, east, north, south, north-west, north-east, south-west,
+south-east. The stripe accepts beats while its vector window has room for
+them (four blocks).
+
+Top level
+---------
+
+Units
+~~~~~
+
+===========================  ====================================================
+unit                         job
+===========================  ====================================================
+``axi_read_master``          round-robin arbiter over 8 tile requesters (stripe x
+                             frame) and 2 vector-row requesters; address
+                             generation; ``axi_ar*``
+``read_return``              input register and skid buffer for ``axi_r*``;
+                             broadcast of the data, valid by RID; credits
+``vector_row_buffer`` (x2)   one ``sram_2048x39`` per field, four block rows as a
+                             ring
+``vector_feed`` (x4)         nine beats per block into each stripe's ``vec_``
+``frame_sequencer``          phase sequence, frame start, overrun count
+``ring_node``                configuration ring node on ``ring_clk``
+``config_sync``              configuration and status transfer between clocks
+===========================  ====================================================
+
+AXI read port
+~~~~~~~~~~~~~
+
+Every read is an INCR burst of 32-byte beats (ARSIZE 5). ARID is the
+requester: ``2*stripe + frame`` (0 to 7) for tiles, 8 for the forward field
+and 9 for the backward field.
+
+* A tile request ``(frame, col, pair)`` becomes two bursts of two beats
+  (ARLEN 1), at ``base + L*frame_stride + 64*col`` for ``L = 2*pair`` and then
+  ``2*pair + 1``. Both are issued back to back before the arbiter moves on.
+* A vector row ``r`` is read as bursts of up to 16 beats (ARLEN 15) from
+  ``vec_base + r*vec_stride``. One row is ``width/128`` beats.
+* Bases and strides of frames must be multiples of 64 bytes, those of vector
+  fields multiples of 512 bytes, so that no burst crosses a 4 KB boundary.
+
+The arbiter is round robin over requesters with a request pending, starting
+after the last one served. Responses are in order per ID and may interleave
+across IDs; the design makes no other assumption. An error response (RRESP
+2 or 3) is counted in ``AXI_ERROR_COUNT``, sets the sticky ``axi_error``
+status bit, and its data is used as if it were good.
+
+``axi_rready`` is high when the beat at the head of the skid buffer has a
+credit for its destination, or the buffer has room. A beat whose stripe and
+cache has no credit waits at the head and holds the port, which is why
+credits are sized so that a landing buffer always drains (see above). Each
+vector row buffer has a beat buffer of 4 beats with the same credit rule.
+
+Vector row buffers
+~~~~~~~~~~~~~~~~~~
+
+Each field has one ``sram_2048x39`` holding four block rows of up to 480
+entries as a ring, entry ``(r, c)`` at address ``480*(r mod 4) + c``. At
+frame start rows 0 and 1 are fetched. Row ``r+2`` is fetched once every
+stripe has finished sending vector beats of row ``r-1``. A stripe's feed
+sends the beats of a block in row ``r`` only when row ``r+1`` (or the last
+row) is resident. Reads of the four feeds and writes of returned beats share
+the macro port by a fixed priority: writes first, then the feeds in round
+robin.
+
+Frame sequencer
+~~~~~~~~~~~~~~~
+
+A frame sync event is a cycle in which ``frame_sync`` is high and was low in
+the cycle before. The sequence holds ``seq_len`` phases (1 to 8) and an index
+``idx``. At every sync event while ``enable`` is set:
+
+* If the block is idle (no stripe busy and no vector fetch in progress), the
+  pending configuration, if any, is taken into the core's shadow registers,
+  ``idx`` is set to 0 if that configuration asked for a restart, the frame is
+  started at phase ``seq[idx]``, and ``idx`` advances.
+* If the block is busy, the sync is ignored for the frame and counted in
+  ``OVERRUN_COUNT``, and ``idx`` still advances.
+
+``idx`` advances modulo ``seq_len`` on every sync event, taken or ignored, so
+the phase of every later frame stays in step with the source frame pairs that
+the host supplies at its own rate. A sync while ``enable`` is clear does
+nothing.
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+The ring carries 8-bit flits on ``ring_clk``. A packet is six flits, each
+marked by ``ring_in_valid``, with gaps allowed between them:
+
+=====  ==============================================================
+flit   content
+=====  ==============================================================
+0      bits 7:6 operation (1 write, 2 read, 0 and 3 pass untouched),
+       bits 5:0 hop count
+1      register address (byte address, a multiple of 4)
+2 to 5 data, least significant byte first
+=====  ==============================================================
+
+Every flit is passed on to ``ring_out_`` one ``ring_clk`` cycle after it
+arrives. A node that receives flit 0 with hop count 0 and operation 1 or 2
+executes the packet; every node forwards flit 0 with the hop count
+decremented modulo 64. A write takes effect after flit 5 and forwards the
+data unchanged. A read replaces flits 2 to 5 with the register's value as it
+was when flit 1 arrived. A write to a read-only or absent address has no
+effect; a read of an absent address returns 0.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+Ring writes go to the ring registers. Writing 1 to ``CONTROL.apply`` starts
+an apply: if no apply is pending, the ring registers are copied into a
+staging register, the pending bit is set and a request toggle crosses to the
+core through a two-flop synchroniser. The core takes the staging register
+into its shadows at the next frame start and returns an acknowledge toggle
+the same way; the pending bit clears when the acknowledge arrives. An apply
+written while one is pending is remembered, and when the acknowledge arrives
+the staging register is loaded again from the ring registers as they are then
+and a new request is sent, so the last apply always takes effect.
+``STATUS.apply_pending`` is set from the first apply until the last has been
+acknowledged.
+
+Status crosses the other way by the same handshake: the core snapshots its
+status counters into a held register, toggles a request, and takes a new
+snapshot after the ring domain's acknowledge. Ring reads see the last
+snapshot.
+
+Each reset reaches the other domain's end of the handshake through a
+synchroniser. While either end is in reset, the other end's last-seen toggle
+follows the synchronised one, so a reset never looks like a request or an
+acknowledge, and a transfer cut by a reset is dropped, not replayed.
+
+Resets
+~~~~~~
+
+``rst_n`` is asserted asynchronously and released through a two-flop reset
+synchroniser at the top. It reaches every stripe as a registered synchronous
+reset, so the four stripes leave reset in the same cycle. ``ring_rst_n`` has
+its own synchroniser. Control flops reset synchronously; data flops have no
+reset.
+
+===============  ======================================================================
+reset            effect
+===============  ======================================================================
+``rst_n`` alone  stops the frame; every stripe returns to idle and empties its
+                 pipeline, caches and FIFOs; credits return to 8; the AXI port is idle
+                 (``axi_arvalid`` and ``axi_rready`` low) and no stale beat can arrive,
+                 because ``rst_n`` is the AXI reset of both sides. Core shadows return
+                 to their defaults (disabled). Ring registers are unchanged. An apply
+                 that was pending stays pending and is taken at the next frame start.
+``ring_rst_n``   ring registers return to defaults; a packet in flight is dropped;
+alone            ``ring_out_valid`` is low. Applied core configuration stays until the
+                 next apply. A pending apply is dropped.
+both             everything returns to defaults.
+===============  ======================================================================
+
+Minimum lengths: ``rst_n`` low for at least 64 ``clk`` cycles and 4
+``ring_clk`` cycles; ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles and
+4 ``clk`` cycles. At 1 GHz and 100 MHz both come to 64 ns and 40 ns, so 100 ns
+is used as the minimum for either reset in every bench. While a domain is in
+reset and for the synchroniser's release delay after it, its ports accept no
+transfer: ``axi_arvalid``, ``axi_rready``, ``pixN_valid`` and
+``ring_out_valid`` are low and ``ring_in_`` flits are ignored.
+
+Clocks, modes and test
+----------------------
+
+===============  =============  ============================================
+clock            period         notes
+===============  =============  ============================================
+``clk``          1.0 ns         core; 10 ns in scan shift
+``ring_clk``     10 ns          asynchronous to ``clk``
+===============  =============  ============================================
+
+Modes are ``func`` and ``shift`` (scan shift, both clocks at 100 MHz,
+``scan_en`` = 1, ``test_mode`` = 1). Clock gates (``clock_gate``, an ICG
+with its test enable on ``scan_en``) gate pipeline stage groups and the
+caches' read registers by valid. Scan uses muxed-D flops with only an
+inverted output, so chains invert. Each stripe has 4 chains; the top has 2
+core chains and 1 ring chain, and brings each stripe chain to its own ports,
+19 chains in all (``scan_in[18:0]``, ``scan_out[18:0]``: bits ``4*s`` to
+``4*s+3`` for stripe ``s``, 16 and 17 for the top's core chains, 18 for the
+ring chain).
+
+Insertion delay at the slow corner from the ``clk`` pin of the top to every
+flop and macro is at most 600 ps, with at most 100 ps skew through both
+levels. The budget is 250 ps for the top's trunk to each stripe's clock pin,
+300 ps for the stripe tree and 50 ps margin.
+
+Ports between the top and a stripe are registered on both sides. In the
+stripe's constraints each such port has half the period (500 ps) outside
+the stripe, counted from the mean clock arrival.
