@@ -300,7 +300,7 @@ package interp_ref_pkg;
     endfunction
 
     // Source pixel of the previous (frame 0) or current (frame 1) frame
-    function logic [29:0] pixel(int frame, int x, int y);
+    virtual function logic [29:0] pixel(int frame, int x, int y);
       logic [29:0] value;
       int comp [3];
       for (int c = 0; c < 3; c++) begin
@@ -350,7 +350,7 @@ package interp_ref_pkg;
     endfunction
 
     // Forward (previous-to-current) entry of a block inside the frame
-    function vector_t fwd(int bx, int by);
+    virtual function vector_t fwd(int bx, int by);
       int r;
       if (random_field)
         return make_vector(random_component(bx, by, 1, -1024, 1023), random_component(bx, by, 2, -512, 511),
@@ -362,7 +362,7 @@ package interp_ref_pkg;
     endfunction
 
     // Backward (current-to-previous) entry of the same block
-    function vector_t bwd(int bx, int by);
+    virtual function vector_t bwd(int bx, int by);
       int r;
       vector_t v;
       if (random_field)

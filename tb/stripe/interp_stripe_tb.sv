@@ -1,0 +1,897 @@
+module interp_stripe_tb;
+  import interp_ref_pkg::*;
+
+  // CLOCK
+  real  period_ns;
+  logic clk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // DUT PORTS
+  logic         rst_n;
+  logic         test_mode;
+  logic         scan_en;
+  logic [3:0]   scan_in;
+  logic [3:0]   scan_out;
+  logic         frame_start;
+  logic [7:0]   frame_phase;
+  logic [12:0]  frame_width;
+  logic [12:0]  frame_height;
+  logic [12:0]  frame_x0;
+  logic [6:0]   frame_cols;
+  logic [8:0]   frame_rows;
+  logic         frame_busy;
+  logic [11:0]  cfg_err_thresh;
+  logic [12:0]  cfg_cons_thresh;
+  logic [11:0]  cfg_fg_dist;
+  logic [15:0]  cfg_excluded;
+  logic         rd_req_valid;
+  logic         rd_req_ready;
+  logic         rd_req_frame;
+  logic [8:0]   rd_req_col;
+  logic [11:0]  rd_req_pair;
+  logic         rd_ret_valid;
+  logic         rd_ret_frame;
+  logic [255:0] rd_ret_data;
+  logic [1:0]   rd_ret_credit;
+  logic         vec_valid;
+  logic         vec_ready;
+  logic [30:0]  vec_fwd;
+  logic [30:0]  vec_bwd;
+  logic         pix_valid;
+  logic         pix_ready;
+  logic [29:0]  pix_data;
+
+  interp_stripe dut (.*);
+
+  // RUN SETTINGS
+  string  test_name;
+  int     bg_candidates;
+  int     latency_min;          // frame memory, request to first beat
+  int     latency_max;
+  int     beat_gap_percent;
+  int     request_ready_percent;
+  int     vector_gap_percent;
+  int     ready_mode;           // 0 high, 1 random, 2 long stalls
+  int     ready_percent;
+  bit     check_throughput;
+  bit     print_workload;
+  bit     measure_latency;
+  int     reset_after;          // mid-traffic reset this many cycles into the first frame, 0 for none
+  longint max_cycles;
+
+  interp_scene   frame_scene [$];
+  frame_config_t frame_cfg [$];
+  string         frame_note [$];
+
+  // BENCH RANDOM NUMBERS
+  int unsigned random_state;
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // ERRORS
+  longint cycle;
+  int     errors;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25) $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  // SCENE BUILDERS
+  function automatic frame_config_t stripe_config(int cols, int rows, int stripe, int phase);
+    frame_config_t cfg;
+    cfg = default_config(64 * cols, 16 * rows, phase);
+    cfg.x0 = stripe * 16 * cols;
+    cfg.cols = cols;
+    cfg.rows = rows;
+    cfg.bg_candidates = bg_candidates;
+    return cfg;
+  endfunction
+
+  // A column of blocks, every pixel occluded: the current frame is raised by 500
+  // over each block's current footprint, so the match error is at least 303.
+  function automatic void add_band(interp_scene scene, frame_config_t cfg, int bx, int vx, int vy, bit covered);
+    scene.add_vector_rect(bx, 0, bx, cfg.rows - 1, vx, vy, 24, 0, covered ? 300 : 100, covered ? 100 : 300);
+    for (int by = 0; by < cfg.rows; by++) begin
+      int x_first, y_first, x_last, y_last;
+      footprint_rect(cfg, CACHE_CUR, bx, by, make_vector(vx, vy, 0), x_first, y_first, x_last, y_last);
+      scene.add_patch(CACHE_CUR, x_first, y_first, x_last, y_last, 500);
+    end
+  endfunction
+
+  // An object of whole blocks moving by (vx, vy) quarter pixels (multiples of 4), placed
+  // where the output frame sees it, with an inconsistent halo block on each side
+  function automatic void add_object(interp_scene scene, frame_config_t cfg, int bx0, int by0, int bw, int bh,
+                                     int vx, int vy, int unsigned seed);
+    int px, py;
+    px = 16 * bx0 - (cfg.phase * (vx / 4)) / 256;
+    py = 16 * by0 - (cfg.phase * (vy / 4)) / 256;
+    scene.add_sprite(px, py, 16 * bw, 16 * bh, vx / 4, vy / 4, seed);
+    scene.add_vector_rect(bx0, by0, bx0 + bw - 1, by0 + bh - 1, vx, vy, 0, 0, 60, 60);
+    scene.add_vector_rect(bx0 + bw, by0, bx0 + bw, by0 + bh - 1, vx, vy,
+                          vx - scene.background_x, vy - scene.background_y, 400, 80);
+    scene.add_vector_rect(bx0 - 1, by0, bx0 - 1, by0 + bh - 1, vx, vy,
+                          vx - scene.background_x, vy - scene.background_y, 80, 400);
+  endfunction
+
+  function automatic void add_frame(interp_scene scene, frame_config_t cfg, string note);
+    frame_scene.push_back(scene);
+    frame_cfg.push_back(cfg);
+    frame_note.push_back(note);
+  endfunction
+
+  // RUNS
+  function automatic void setup_run();
+    interp_scene   scene;
+    frame_config_t cfg;
+    latency_min = 12;
+    latency_max = 40;
+    beat_gap_percent = 0;
+    request_ready_percent = 100;
+    vector_gap_percent = 0;
+    ready_mode = 0;
+    ready_percent = 100;
+    check_throughput = 0;
+    print_workload = 0;
+    measure_latency = 0;
+    reset_after = 0;
+    max_cycles = 400000;
+    case (test_name)
+      "workload": begin
+        // Two bands of occluded blocks, one covered and one uncovered: exactly 25%
+        cfg = stripe_config(8, 3, 1, 96);
+        scene = new(cfg.width, cfg.height, 101);
+        scene.set_content_motion(2, 1);
+        scene.set_background_field(8, 4, 1, 2, 200);
+        add_band(scene, cfg, 10, 40, -12, 1);
+        add_band(scene, cfg, 13, -36, 10, 0);
+        add_frame(scene, cfg, "banded occlusion");
+        check_throughput = 1;
+        print_workload = 1;
+      end
+      "covered": begin
+        cfg = stripe_config(8, 3, 2, 160);
+        scene = new(cfg.width, cfg.height, 202);
+        scene.set_content_motion(-1, 2);
+        scene.set_background_field(-4, 8, 1, 2, 200);
+        add_band(scene, cfg, 17, 44, 14, 1);
+        add_band(scene, cfg, 21, -28, -20, 1);
+        add_frame(scene, cfg, "every occluded pixel covered");
+        check_throughput = 1;
+      end
+      "latency": begin
+        // Vertical components are zero so that the regions of blocks in flight never overlap
+        cfg = stripe_config(6, 3, 2, 200);
+        scene = new(cfg.width, cfg.height, 303);
+        scene.set_content_motion(3, 0);
+        scene.set_background_field(12, 0, 0, 0, 200);
+        add_band(scene, cfg, 13, 52, 0, 1);
+        add_band(scene, cfg, 16, -40, 0, 0);
+        add_frame(scene, cfg, "tiles resident, pix_ready high");
+        latency_min = 4;
+        latency_max = 4;
+        measure_latency = 1;
+      end
+      "stalls": begin
+        cfg = stripe_config(6, 2, 0, 64);
+        scene = new(cfg.width, cfg.height, 404);
+        scene.set_content_motion(-2, 1);
+        scene.set_background_field(-8, 4, 3, 4, 300);
+        add_object(scene, cfg, 2, 0, 2, 1, 48, -16, 4041);
+        add_frame(scene, cfg, "long pix_ready stalls, back-to-back returns");
+        latency_min = 1;
+        latency_max = 2;
+        request_ready_percent = 60;
+        vector_gap_percent = 20;
+        ready_mode = 2;
+      end
+      "foreground": begin
+        // Foreground +128 pixels at phase 128 over a static background: its main footprints
+        // lie 64 pixels either side of the background candidates' footprints
+        cfg = stripe_config(6, 2, 1, 128);
+        scene = new(cfg.width, cfg.height, 505);
+        scene.set_background_field(0, 0, 0, 0, 100);
+        scene.add_sprite(48, 0, 48, 32, 128, 0, 5051);
+        scene.add_vector_rect(7, 0, 9, 1, 512, 0, 0, 0, 40, 40);
+        scene.add_vector_rect(10, 0, 10, 1, 512, 0, 512, 0, 400, 50);
+        scene.add_vector_rect(6, 0, 6, 1, 512, 0, 512, 0, 50, 400);
+        add_frame(scene, cfg, "foreground +128 pixels, static background");
+      end
+      "rowturn": begin
+        cfg = stripe_config(8, 3, 3, 80);
+        scene = new(cfg.width, cfg.height, 606);
+        scene.set_content_motion(-9, 5);
+        scene.set_background_field(-37, 22, 0, 0, 200);
+        add_frame(scene, cfg, "uniform motion across block-row turns");
+        latency_min = 60;
+        latency_max = 60;
+        check_throughput = 1;
+      end
+      "twoframes": begin
+        cfg = stripe_config(6, 2, 1, 64);
+        scene = new(cfg.width, cfg.height, 707);
+        scene.set_content_motion(1, 1);
+        scene.set_background_field(4, 4, 2, 3, 200);
+        add_object(scene, cfg, 7, 0, 2, 1, -32, 8, 7071);
+        add_frame(scene, cfg, "first source pair");
+        cfg.phase = 192;
+        scene = new(cfg.width, cfg.height, 708);
+        scene.set_content_motion(-1, 0);
+        scene.set_background_field(-4, 0, 2, 3, 200);
+        add_object(scene, cfg, 8, 0, 2, 2, 24, 0, 7081);
+        add_frame(scene, cfg, "second source pair, same geometry");
+        check_throughput = 1;
+      end
+      "edges": begin
+        cfg = stripe_config(4, 3, 0, 0);
+        scene = new(cfg.width, cfg.height, 808);
+        scene.random_field = 1;
+        add_frame(scene, cfg, "west edge, phase 0, full-range vectors");
+        cfg = stripe_config(4, 3, 3, 255);
+        scene = new(cfg.width, cfg.height, 809);
+        scene.random_field = 1;
+        add_frame(scene, cfg, "east edge, phase 255, full-range vectors");
+        cfg = stripe_config(5, 3, 2, 128);
+        scene = new(cfg.width, cfg.height, 810);
+        scene.random_field = 1;
+        add_frame(scene, cfg, "phase 128, full-range vectors");
+      end
+      "reset": begin
+        cfg = stripe_config(6, 2, 2, 140);
+        scene = new(cfg.width, cfg.height, 909);
+        scene.set_content_motion(2, -1);
+        scene.set_background_field(8, -4, 2, 3, 200);
+        add_object(scene, cfg, 13, 0, 2, 1, 40, 0, 9091);
+        add_frame(scene, cfg, "cut by a reset");
+        add_frame(scene, cfg, "after the reset");
+        reset_after = 1500;
+      end
+      "slowmemory": begin
+        cfg = stripe_config(6, 2, 1, 32);
+        scene = new(cfg.width, cfg.height, 1010);
+        scene.set_content_motion(0, -2);
+        scene.set_background_field(0, -8, 4, 4, 300);
+        add_object(scene, cfg, 8, 0, 2, 2, 64, 32, 10101);
+        add_frame(scene, cfg, "slow memory, random stalls everywhere");
+        latency_min = 150;
+        latency_max = 300;
+        beat_gap_percent = 30;
+        request_ready_percent = 30;
+        vector_gap_percent = 40;
+        ready_mode = 1;
+        ready_percent = 70;
+      end
+      "random": begin
+        for (int f = 0; f < 3; f++) begin
+          cfg = stripe_config(4, 2, pick(0, 3), pick(0, 255));
+          cfg.err_thresh = pick(0, 200);
+          cfg.cons_thresh = pick(0, 32);
+          cfg.fg_dist = pick(0, 64);
+          scene = new(cfg.width, cfg.height, 1111 + f);
+          scene.set_background_field(pick(-16, 16) * 4, pick(-8, 8) * 4, pick(0, 6), pick(0, 12), 400);
+          scene.set_content_motion(scene.background_x / 4, scene.background_y / 4);
+          add_object(scene, cfg, cfg.x0 / 16 + 1, 0, 2, 1, pick(-12, 12) * 4, pick(-6, 6) * 4, 11110 + f);
+          add_frame(scene, cfg, $sformatf("random thresholds %0d %0d %0d", cfg.err_thresh, cfg.cons_thresh,
+                                          cfg.fg_dist));
+        end
+        vector_gap_percent = 10;
+        ready_mode = 1;
+        ready_percent = 90;
+      end
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+  endfunction
+
+  // FRAME STATE
+  int     frame_index;
+  bit     frame_active;
+  bit     frame_starting;
+  longint start_cycle;           // cycle in which frame_start is high
+  int     frame_pixels;
+  int     pixels_received;
+  interp_block blocks [$];
+  int     model_excluded;
+  int     frame_occluded;
+
+  // Per-pixel and per-block records of the frame, for the latency rebuild
+  longint leave [$];
+  bit     occluded_at [$];
+  longint vector_done [$];
+  longint tile_done [int][$];
+  bit     tile_needed [int];
+
+  // Run totals
+  longint run_pixels;
+  longint run_occluded;
+  longint first_leave;
+  longint last_leave;
+  int     latency_max_seen;
+  int     refetch_max_seen;
+  int     refetch_measured;
+
+  // Memory side
+  typedef struct {
+    int     col;
+    int     pair;
+    longint ready_cycle;
+    int     beats;
+  } tile_request_t;
+
+  tile_request_t pending [2][$];
+  int     credit [2];
+  int     outstanding [2];
+  longint beats_sent [2];
+  longint credits_back [2];
+  int     return_turn;
+  bit     beat_last;                // the beat on rd_ret_ now completes a tile
+  int     beat_key;
+
+  // Vector side
+  int     vector_block;
+  int     vector_beat;
+
+  // Pixel side
+  bit     pix_waiting;
+  logic [29:0] pix_held;
+  int     stall_left;
+  int     run_left;
+  longint last_progress;
+
+  // Reset
+  bit     in_reset;
+  int     reset_cycles;
+  bit     reset_done_once;
+
+  function automatic int tile_key(int cache, int col, int pair);
+    return cache * (1 << 24) + col * 4096 + pair;
+  endfunction
+
+  function automatic void begin_frame();
+    frame_config_t cfg;
+    cfg = frame_cfg[frame_index];
+    blocks.delete();
+    leave.delete();
+    occluded_at.delete();
+    vector_done.delete();
+    tile_done.delete();
+    tile_needed.delete();
+    model_excluded = 0;
+    frame_occluded = 0;
+    for (int b = 0; b < cfg.cols * cfg.rows; b++) begin
+      interp_block block;
+      block = new(frame_scene[frame_index], cfg, cfg.x0 / 16 + b % cfg.cols, b / cfg.cols);
+      blocks.push_back(block);
+      model_excluded += block.excluded_count;
+      vector_done.push_back(-1);
+      for (int cache = 0; cache < 2; cache++)
+        for (int n = 0; n < block.key_count(cache); n++) begin
+          int key;
+          key = block.key_at(cache, n);
+          for (int pair = key_pair0(key); pair <= region_last_pair(cfg, key); pair++)
+            tile_needed[tile_key(cache, key_col(key), pair)] = 1;
+        end
+    end
+    frame_pixels = 256 * cfg.cols * cfg.rows;
+    pixels_received = 0;
+    vector_block = 0;
+    vector_beat = 0;
+    pix_waiting = 0;
+    $display("frame %0d of %s: %s, stripe x0 %0d, %0dx%0d blocks, frame %0dx%0d, phase %0d, %0d exclusions by the model",
+             frame_index, test_name, frame_note[frame_index], cfg.x0, cfg.cols, cfg.rows, cfg.width, cfg.height,
+             cfg.phase, model_excluded);
+  endfunction
+
+  function automatic void drive_frame_fields();
+    frame_config_t cfg;
+    cfg = frame_cfg[frame_index];
+    frame_start <= 1'b1;
+    frame_phase <= 8'(cfg.phase);
+    frame_width <= 13'(cfg.width);
+    frame_height <= 13'(cfg.height);
+    frame_x0 <= 13'(cfg.x0);
+    frame_cols <= 7'(cfg.cols);
+    frame_rows <= 9'(cfg.rows);
+    cfg_err_thresh <= 12'(cfg.err_thresh);
+    cfg_cons_thresh <= 13'(cfg.cons_thresh);
+    cfg_fg_dist <= 12'(cfg.fg_dist);
+  endfunction
+
+  // The fields are only valid with the pulse, so they are scrambled after it
+  function automatic void scramble_frame_fields();
+    frame_start <= 1'b0;
+    frame_phase <= 8'(next_random());
+    frame_width <= 13'(next_random());
+    frame_height <= 13'(next_random());
+    frame_x0 <= 13'(next_random());
+    frame_cols <= 7'(next_random());
+    frame_rows <= 9'(next_random());
+  endfunction
+
+  function automatic void clear_memory_side();
+    for (int cache = 0; cache < 2; cache++) begin
+      pending[cache].delete();
+      credit[cache] = LANDING_DEPTH;
+      outstanding[cache] = 0;
+      beats_sent[cache] = 0;
+      credits_back[cache] = 0;
+    end
+    beat_last = 0;
+    rd_ret_valid <= 1'b0;
+  endfunction
+
+  // LATENCY REBUILD
+  // Entry cycles are rebuilt from the ports as the specification defines them. The fill that
+  // readies a tile is taken as its last fill that left 8 cycles before the block's first
+  // pixel could have entered; a later one can only belong to a younger block's region.
+  function automatic void rebuild_latency();
+    frame_config_t cfg;
+    longint entry [$];
+    bit     waited [$];
+    bit     empty_slot [longint];
+    longint previous;
+    longint gaps [$];
+    int     refetchers [$];
+    int     latency_max_frame;
+    cfg = frame_cfg[frame_index];
+    previous = -1;
+    latency_max_frame = -1000000;
+    for (int b = 0; b < blocks.size(); b++) begin
+      longint ready, cutoff, chain, t;
+      ready = vector_done[b] + longint'(READY_VECTOR_DELAY);
+      cutoff = leave[256 * b] - longint'(PIPELINE_LATENCY + READY_TILE_DELAY + 1);
+      for (int cache = 0; cache < 2; cache++)
+        for (int n = 0; n < blocks[b].key_count(cache); n++) begin
+          int key;
+          key = blocks[b].key_at(cache, n);
+          for (int pair = key_pair0(key); pair <= region_last_pair(cfg, key); pair++) begin
+            longint fill;
+            int id;
+            id = tile_key(cache, key_col(key), pair);
+            fill = -1;
+            if (tile_done.exists(id)) begin
+              longint fills [$];
+              fills = tile_done[id];
+              foreach (fills[m]) if (fills[m] <= cutoff) fill = fills[m];
+              if (fill < 0 && fills[0] < leave[256 * b]) fill = fills[0];
+            end
+            if (fill < 0) fail($sformatf("block %0d left before tile (%0d, %0d, %0d) of its region arrived",
+                                         b, cache, key_col(key), pair));
+            else if (fill + longint'(READY_TILE_DELAY) > ready) ready = fill + longint'(READY_TILE_DELAY);
+          end
+        end
+      for (int k = 0; k < 256; k++) begin
+        chain = previous + 1;
+        t = (k == 0 && ready + 1 > chain) ? ready + 1 : chain;
+        while (empty_slot.exists(t)) t++;
+        while (empty_slot.exists(chain)) chain++;
+        entry.push_back(t);
+        waited.push_back(previous >= 0 && t != chain);
+        if (occluded_at[256 * b + k]) empty_slot[t + longint'(REFETCH_DISTANCE)] = 1;
+        previous = t;
+      end
+    end
+
+    for (int k = 0; k < frame_pixels; k++) begin
+      int latency;
+      latency = int'(leave[k] - entry[k]);
+      if (latency > latency_max_frame) latency_max_frame = latency;
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("pixel %0d (block %0d, position %0d) left %0d cycles after it entered (bound %0d)",
+                       k, k / 256, k % 256, latency, LATENCY_BOUND));
+    end
+    if (latency_max_frame > latency_max_seen) latency_max_seen = latency_max_frame;
+
+    // Gaps in the output stream, outside intervals in which a block waited for readiness
+    for (int k = 1; k < frame_pixels; k++)
+      if (!waited[k])
+        for (longint g = leave[k - 1] + 1; g < leave[k]; g++) gaps.push_back(g);
+    for (int k = 0; k < frame_pixels; k++) begin
+      longint slot;
+      int next;
+      if (!occluded_at[k]) continue;
+      slot = entry[k] + longint'(REFETCH_DISTANCE);
+      if (slot >= entry[frame_pixels - 1]) continue;
+      next = k + 1;
+      while (entry[next] < slot) next++;
+      if (!waited[next]) refetchers.push_back(k);
+    end
+    if (gaps.size() != refetchers.size())
+      fail($sformatf("%0d gaps in the pixel stream against %0d refetch slots", gaps.size(), refetchers.size()));
+    foreach (refetchers[n]) begin
+      int distance;
+      if (n >= gaps.size()) break;
+      distance = int'(gaps[n] - leave[refetchers[n]]);
+      refetch_measured++;
+      if (distance > refetch_max_seen) refetch_max_seen = distance;
+      if (distance < 1 || distance > REFETCH_BOUND)
+        fail($sformatf("occluded pixel %0d: its refetch slot came %0d cycles after it (bound %0d)",
+                       refetchers[n], distance, REFETCH_BOUND));
+    end
+    $display("latency rebuild: %0d pixels, latency max %0d, %0d refetch gaps matched", frame_pixels,
+             latency_max_frame, refetchers.size());
+  endfunction
+
+  // END OF FRAME
+  function automatic void end_frame();
+    int expected_excluded;
+    expected_excluded = (model_excluded > 65535) ? 65535 : model_excluded;
+    if (cfg_excluded !== 16'(expected_excluded))
+      fail($sformatf("cfg_excluded %0d, the model counts %0d exclusions", cfg_excluded, expected_excluded));
+    for (int cache = 0; cache < 2; cache++) begin
+      if (credit[cache] != LANDING_DEPTH)
+        fail($sformatf("cache %0d holds %0d credits at the end of the frame, not %0d", cache, credit[cache],
+                       LANDING_DEPTH));
+      if (pending[cache].size() != 0)
+        fail($sformatf("cache %0d has %0d requested tiles not yet returned at the end of the frame", cache,
+                       pending[cache].size()));
+    end
+    if (measure_latency) rebuild_latency();
+    $display("frame %0d done at cycle %0d: %0d pixels, %0d occluded, cfg_excluded %0d", frame_index, cycle,
+             pixels_received, frame_occluded, cfg_excluded);
+  endfunction
+
+  // MONITORS
+  function automatic void watch_credits();
+    for (int cache = 0; cache < 2; cache++)
+      if (rd_ret_credit[cache] === 1'b1) begin
+        credit[cache]++;
+        credits_back[cache]++;
+        if (credits_back[cache] > beats_sent[cache] || credit[cache] > LANDING_DEPTH)
+          fail($sformatf("cache %0d returned credit %0d for %0d beats sent", cache, credits_back[cache],
+                         beats_sent[cache]));
+      end
+  endfunction
+
+  function automatic void watch_return();
+    if (rd_ret_valid && beat_last) begin
+      tile_done[beat_key].push_back(cycle);
+      outstanding[beat_key / (1 << 24)]--;
+    end
+  endfunction
+
+  function automatic void watch_requests();
+    frame_config_t cfg;
+    tile_request_t request;
+    int cache;
+    if (!(rd_req_valid === 1'b1 && rd_req_ready)) return;
+    cfg = frame_cfg[frame_index];
+    cache = int'(rd_req_frame);
+    request.col = int'(rd_req_col);
+    request.pair = int'(rd_req_pair);
+    request.ready_cycle = cycle + longint'(pick(latency_min, latency_max));
+    request.beats = 0;
+    if (!frame_active) begin
+      fail("tile request outside a frame");
+      return;
+    end
+    if (request.col > (cfg.width - 1) / 16 || request.pair > last_pair(cfg))
+      fail($sformatf("tile request (%0d, %0d, %0d) outside the frame", cache, request.col, request.pair));
+    else if (!tile_needed.exists(tile_key(cache, request.col, request.pair)))
+      fail($sformatf("tile request (%0d, %0d, %0d) in no region of any block", cache, request.col, request.pair));
+    if (pending[cache].size() > 0 && pending[cache][$].ready_cycle > request.ready_cycle)
+      request.ready_cycle = pending[cache][$].ready_cycle;
+    pending[cache].push_back(request);
+    outstanding[cache]++;
+    if (outstanding[cache] > TILES_OUTSTANDING)
+      fail($sformatf("cache %0d has %0d tiles outstanding", cache, outstanding[cache]));
+  endfunction
+
+  function automatic void watch_vectors();
+    if (!(vec_valid && vec_ready === 1'b1)) return;
+    if (vector_beat == 8) vector_done[vector_block] = cycle;
+    vector_beat++;
+    if (vector_beat == 9) begin
+      vector_beat = 0;
+      vector_block++;
+    end
+  endfunction
+
+  function automatic void watch_pixels();
+    frame_config_t cfg;
+    pixel_result_t result;
+    int b, position;
+    if (pix_waiting && (pix_valid !== 1'b1 || pix_data !== pix_held))
+      fail("pix_valid or pix_data changed before the handshake");
+    pix_waiting = (pix_valid === 1'b1) && !pix_ready;
+    pix_held = pix_data;
+    if (!(pix_valid === 1'b1 && pix_ready)) return;
+    if (!frame_active || pixels_received >= frame_pixels) begin
+      fail("pixel beyond the frame");
+      return;
+    end
+    cfg = frame_cfg[frame_index];
+    b = pixels_received / 256;
+    position = pixels_received % 256;
+    result = model_pixel(frame_scene[frame_index], cfg, blocks[b], position % 16, position / 16);
+    if (pix_data !== result.value)
+      fail($sformatf("frame %0d pixel %0d, block (%0d, %0d) i %0d j %0d: expected %h got %h (%s, error %0d, candidate %0d)",
+                     frame_index, pixels_received, blocks[b].bx, blocks[b].by, position % 16, position / 16,
+                     result.value, pix_data, result.occluded ? (result.covered ? "covered" : "uncovered") : "blend",
+                     result.match_error, result.chosen));
+    if (pixels_received == frame_pixels - 1 && frame_busy !== 1'b1)
+      fail("frame_busy low at the handshake of the last pixel");
+    leave.push_back(cycle);
+    occluded_at.push_back(result.occluded);
+    if (result.occluded) frame_occluded++;
+    if (run_pixels == 0) first_leave = cycle;
+    last_leave = cycle;
+    run_pixels++;
+    if (result.occluded) run_occluded++;
+    pixels_received++;
+    last_progress = cycle;
+  endfunction
+
+  // DRIVERS
+  function automatic void drive_vectors();
+    frame_config_t cfg;
+    int bx, by;
+    cfg = frame_cfg[frame_index];
+    if (vec_valid && vec_ready !== 1'b1) return;
+    if (!frame_active || frame_starting || vector_block >= cfg.cols * cfg.rows || chance(vector_gap_percent)) begin
+      vec_valid <= 1'b0;
+      return;
+    end
+    bx = cfg.x0 / 16 + vector_block % cfg.cols;
+    by = vector_block / cfg.cols;
+    vec_valid <= 1'b1;
+    {vec_bwd, vec_fwd} <= frame_scene[frame_index].vector_beat(bx, by, vector_beat);
+  endfunction
+
+  function automatic void drive_return();
+    frame_config_t cfg;
+    cfg = frame_cfg[frame_index];
+    beat_last = 0;
+    rd_ret_valid <= 1'b0;
+    if (chance(beat_gap_percent)) return;
+    for (int turn = 0; turn < 2; turn++) begin
+      int cache;
+      cache = (return_turn + turn) % 2;
+      if (pending[cache].size() > 0 && pending[cache][0].ready_cycle <= cycle && credit[cache] > 0) begin
+        int n, line, x;
+        n = pending[cache][0].beats;
+        line = 2 * pending[cache][0].pair + n / 2;
+        x = 16 * pending[cache][0].col + 8 * (n % 2);
+        rd_ret_valid <= 1'b1;
+        rd_ret_frame <= 1'(cache);
+        rd_ret_data <= frame_scene[frame_index].beat(cache, x, line);
+        credit[cache]--;
+        beats_sent[cache]++;
+        pending[cache][0].beats++;
+        if (pending[cache][0].beats == 4) begin
+          beat_last = 1;
+          beat_key = tile_key(cache, pending[cache][0].col, pending[cache][0].pair);
+          void'(pending[cache].pop_front());
+        end
+        return_turn = 1 - cache;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void drive_ready();
+    case (ready_mode)
+      0: pix_ready <= 1'b1;
+      1: pix_ready <= chance(ready_percent);
+      default: begin
+        // Long stalls between bursts of random readiness
+        if (stall_left > 0) begin
+          stall_left--;
+          pix_ready <= 1'b0;
+        end else if (run_left > 0) begin
+          run_left--;
+          pix_ready <= chance(80);
+        end else begin
+          stall_left = pick(100, 600);
+          run_left = pick(200, 900);
+          pix_ready <= 1'b0;
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void drive_request_ready();
+    rd_req_ready <= chance(request_ready_percent);
+  endfunction
+
+  // RESET
+  function automatic void check_idle_in_reset();
+    if (reset_cycles < 3) return;
+    if (pix_valid !== 1'b0 || rd_req_valid !== 1'b0 || vec_ready !== 1'b0 || rd_ret_credit !== 2'b00 ||
+        frame_busy !== 1'b0)
+      fail($sformatf("port active in reset: pix_valid %b rd_req_valid %b vec_ready %b rd_ret_credit %b frame_busy %b",
+                     pix_valid, rd_req_valid, vec_ready, rd_ret_credit, frame_busy));
+  endfunction
+
+  function automatic void enter_reset();
+    in_reset = 1;
+    reset_cycles = 0;
+    rst_n <= 1'b0;
+    frame_active = 0;
+    frame_starting = 0;
+    frame_start <= 1'b0;
+    vec_valid <= 1'b0;
+    clear_memory_side();
+  endfunction
+
+  // Frame start goes out in the first cycle after the reset ends
+  function automatic void leave_reset();
+    in_reset = 0;
+    rst_n <= 1'b1;
+    begin_frame();
+    drive_frame_fields();
+    frame_starting = 1;
+    frame_active = 1;
+    start_cycle = cycle + 1;
+  endfunction
+
+  // FINISH
+  function automatic void finish_run();
+    int throughput, occluded_per_mille;
+    throughput = pixels_per_kilocycle(run_pixels, first_leave, last_leave);
+    occluded_per_mille = (run_pixels > 0) ? int'((1000 * run_occluded) / run_pixels) : 0;
+    $display("run %s: %0d pixels in %0d cycles, %0d pixels per kilocycle, %0d occluded per mille", test_name,
+             run_pixels, last_leave - first_leave, throughput, occluded_per_mille);
+    if (print_workload) begin
+      $display("FIGURE pixels_per_kilocycle %0d", throughput);
+      $display("FIGURE occluded_per_mille %0d", occluded_per_mille);
+      if (occluded_per_mille < 250) fail($sformatf("workload has %0d occluded per mille, under 250", occluded_per_mille));
+    end
+    if (check_throughput && throughput < 750)
+      fail($sformatf("%0d pixels per kilocycle, under 750", throughput));
+    if (measure_latency) begin
+      $display("FIGURE latency_cycles_max %0d", latency_max_seen);
+      $display("FIGURE refetch_cycles_max %0d", refetch_max_seen);
+      if (refetch_measured == 0) fail("no refetch was measured");
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // CYCLE PROCESS
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", random_state)) random_state = 1;
+    random_state = random_state * 32'h9e3779b9 + 32'h7f4a7c15;
+    if (!$value$plusargs("bg_candidates=%d", bg_candidates)) bg_candidates = CANDIDATES;
+    errors = 0;
+    cycle = 0;
+    frame_index = 0;
+    setup_run();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 4'b0;
+    rst_n = 1'b0;
+    frame_start = 1'b0;
+    frame_phase = '0;
+    frame_width = '0;
+    frame_height = '0;
+    frame_x0 = '0;
+    frame_cols = '0;
+    frame_rows = '0;
+    cfg_err_thresh = '0;
+    cfg_cons_thresh = '0;
+    cfg_fg_dist = '0;
+    rd_req_ready = 1'b0;
+    rd_ret_valid = 1'b0;
+    rd_ret_frame = 1'b0;
+    rd_ret_data = '0;
+    vec_valid = 1'b0;
+    vec_fwd = '0;
+    vec_bwd = '0;
+    pix_ready = 1'b0;
+    in_reset = 1;
+    reset_cycles = 0;
+    frame_active = 0;
+    frame_starting = 0;
+    reset_done_once = 0;
+    return_turn = 0;
+    stall_left = 0;
+    run_left = 0;
+    run_pixels = 0;
+    run_occluded = 0;
+    latency_max_seen = 0;
+    refetch_max_seen = 0;
+    refetch_measured = 0;
+    last_progress = 0;
+    for (int cache = 0; cache < 2; cache++) begin
+      credit[cache] = LANDING_DEPTH;
+      outstanding[cache] = 0;
+      beats_sent[cache] = 0;
+      credits_back[cache] = 0;
+    end
+    beat_last = 0;
+    if (errors != 0) finish_run();
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run not finished after %0d cycles", max_cycles));
+      finish_run();
+    end
+
+    if (in_reset) begin
+      reset_cycles++;
+      check_idle_in_reset();
+      pix_ready <= 1'b0;
+      rd_req_ready <= 1'b0;
+      // At least 100 ns of reset
+      if (real'(reset_cycles) * period_ns >= 110.0) leave_reset();
+    end else begin
+      watch_credits();
+      watch_return();
+      watch_requests();
+      watch_vectors();
+      watch_pixels();
+
+      // Frame busy rises in the cycle after the pulse and falls after the last pixel
+      if (frame_active && cycle == start_cycle && frame_busy !== 1'b0)
+        fail("frame_busy high in the cycle of frame_start");
+      if (frame_active && cycle == start_cycle + 1 && frame_busy !== 1'b1)
+        fail("frame_busy not raised in the cycle after frame_start");
+      if (frame_active && cycle > start_cycle + 1 && pixels_received < frame_pixels && frame_busy !== 1'b1)
+        fail("frame_busy fell before the last pixel");
+      if (frame_starting && cycle >= start_cycle) begin
+        frame_starting = 0;
+        scramble_frame_fields();
+      end
+
+      drive_vectors();
+      drive_return();
+      drive_ready();
+      drive_request_ready();
+
+      if (frame_active && !frame_starting && pixels_received == frame_pixels && leave[$] < cycle) begin
+        if (frame_busy !== 1'b0) fail("frame_busy still high in the cycle after the last pixel");
+        end_frame();
+        frame_active = 0;
+        frame_index++;
+        if (frame_index >= frame_scene.size()) finish_run();
+        else begin
+          begin_frame();
+          drive_frame_fields();
+          frame_starting = 1;
+          frame_active = 1;
+          start_cycle = cycle + 1;
+        end
+      end
+
+      if (reset_after > 0 && !reset_done_once && frame_active && cycle == start_cycle + longint'(reset_after)) begin
+        reset_done_once = 1;
+        $display("reset at cycle %0d after %0d pixels of frame %0d", cycle, pixels_received, frame_index);
+        frame_index++;
+        enter_reset();
+      end
+
+      if (frame_active && cycle - last_progress > 30000 && cycle - start_cycle > 30000) begin
+        fail($sformatf("no pixel for 30000 cycles: %0d of %0d pixels, %0d blocks of vectors sent, tiles pending %0d %0d, credits %0d %0d",
+                       pixels_received, frame_pixels, vector_block, pending[0].size(), pending[1].size(), credit[0],
+                       credit[1]));
+        finish_run();
+      end
+    end
+  end
+
+endmodule
