@@ -837,8 +837,8 @@ module interp_stripe_tb;
       check_idle_in_reset();
       pix_ready <= 1'b0;
       rd_req_ready <= 1'b0;
-      // At least 100 ns of reset
-      if (real'(reset_cycles) * period_ns >= 110.0) leave_reset();
+      // The minimum reset of 100 ns
+      if (real'(reset_cycles) * period_ns >= 100.0) leave_reset();
     end else begin
       watch_credits();
       watch_return();
@@ -847,6 +847,7 @@ module interp_stripe_tb;
       watch_pixels();
 
       // Frame busy rises in the cycle after the pulse and falls after the last pixel
+      if (!frame_active && frame_busy !== 1'b0) fail("frame_busy high outside a frame");
       if (frame_active && cycle == start_cycle && frame_busy !== 1'b0)
         fail("frame_busy high in the cycle of frame_start");
       if (frame_active && cycle == start_cycle + 1 && frame_busy !== 1'b1)
