@@ -50,64 +50,410 @@ module interp_stripe #(
   output logic [29:0]  pix_data
 );
 
-  logic [3:0]   read_enable [2];
-  logic [7:0]   read_address [2][4];
-  logic [119:0] read_word [2][4];
-  logic [1:0]   fill_enable [2];
-  logic [7:0]   fill_address [2];
-  logic [119:0] fill_line0 [2];
-  logic [119:0] fill_line1 [2];
+  // FRAME CONFIGURATION
+  logic [7:0]  phase;
+  logic [12:0] width;
+  logic [12:0] height;
+  logic [12:0] first_x;
+  logic [6:0]  block_columns;
+  logic [8:0]  block_rows;
+  logic [12:0] x_limit;
+  logic [12:0] y_limit;
+  logic [11:0] last_pair;
+  logic        frame_clear;
+  logic        frame_active;
+  logic        frame_last_pixel;
 
-  assign scan_out = '0;
-
-  reference_cache u_cache_prev (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .read_enable  (read_enable[0]),
-    .read_address (read_address[0]),
-    .read_word    (read_word[0]),
-    .fill_enable  (fill_enable[0]),
-    .fill_address (fill_address[0]),
-    .fill_line0   (fill_line0[0]),
-    .fill_line1   (fill_line1[0])
-  );
-
-  reference_cache u_cache_cur (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .read_enable  (read_enable[1]),
-    .read_address (read_address[1]),
-    .read_word    (read_word[1]),
-    .fill_enable  (fill_enable[1]),
-    .fill_address (fill_address[1]),
-    .fill_line0   (fill_line0[1]),
-    .fill_line1   (fill_line1[1])
-  );
-
-  // Placeholder wiring until the datapath lands
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      read_enable[c]  = '0;
-      fill_enable[c]  = {2{rd_ret_valid & (rd_ret_frame == c[0])}};
-      fill_address[c] = rd_ret_data[7:0];
-      fill_line0[c]   = rd_ret_data[119:0];
-      fill_line1[c]   = rd_ret_data[247:128];
-      for (int b = 0; b < 4; b++)
-        read_address[c][b] = '0;
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      phase         <= frame_phase;
+      width         <= frame_width;
+      height        <= frame_height;
+      first_x       <= frame_x0;
+      block_columns <= frame_cols;
+      block_rows    <= frame_rows;
     end
   end
 
-  assign frame_busy    = 1'b0;
-  assign cfg_excluded  = '0;
-  assign rd_req_valid  = 1'b0;
-  assign rd_req_frame  = 1'b0;
-  assign rd_req_col    = '0;
-  assign rd_req_pair   = '0;
-  assign rd_ret_credit = '0;
-  assign vec_ready     = 1'b0;
-  assign pix_valid     = 1'b0;
-  assign pix_data      = '0;
+  // Limits follow one cycle later, while the frame's state is cleared
+  always_ff @(posedge clk) begin
+    if (frame_clear) begin
+      x_limit   <= width - 13'd2;
+      y_limit   <= height - 13'd2;
+      last_pair <= height[12:1] - 12'd1;
+    end
+  end
+
+  assign scan_out = '0;
+
+  // UNIT CONNECTIONS
+  logic         retire;
+  logic         issue;
+  logic [1:0]   issue_slot;
+  logic [7:0]   issue_position;
+  logic         e1_valid;
+  logic [1:0]   e1_slot;
+  logic [7:0]   e1_position;
+  logic         e7_valid;
+  logic [1:0]   e7_slot;
+  logic         e8_valid;
+  logic [1:0]   e8_slot;
+  logic [7:0]   e8_position;
+  logic [3:0]   block_ready;
+  logic         pixel_leave;
+
+  logic         multiply;
+  logic [1:0]   multiply_slot;
+  logic [3:0]   multiply_vector;
+  logic         multiply_cache;
+  logic [10:0]  multiply_x;
+  logic [9:0]   multiply_y;
+  logic [3:0]   inconsistent;
+  logic [3:0]   covered;
+  logic [9:0]   candidate_error [4][9];
+  logic [8:0]   candidate_far [4];
+  logic [9:0]   info_ready [4];
+  logic [3:0]   vector_ready;
+
+  logic [1:0]   offset_slot;
+  logic [3:0]   offset_vector;
+  logic [24:0]  offset;
+  logic         region_write;
+  logic [1:0]   region_slot;
+  logic [3:0]   region_vector;
+  logic [16:0]  region_value;
+  logic [8:0]   origin_x [4];
+  logic [8:0]   origin_y [4];
+  logic [8:0]   excluded [4];
+
+  logic [20:0]  lookup_key [2];
+  logic [13:0]  lookup_match [2][2];
+  logic [1:0]   allocate;
+  logic [3:0]   allocate_region;
+  logic [20:0]  allocate_key;
+  logic [8:0]   allocate_valid;
+  logic [13:0]  region_full [2];
+  logic [1:0]   region_issue;
+  logic [3:0]   region_issue_index;
+  logic [3:0]   region_issue_tiles;
+  logic [1:0]   tile_request;
+  logic [1:0]   request_room;
+
+  logic         read_valid [2];
+  logic [3:0]   read_enable [2];
+  logic [7:0]   read_address [2][4];
+  logic [3:0]   read_select [2];
+  logic [7:0]   read_fraction [2];
+  logic [12:0]  read_x [2];
+  logic [12:0]  read_y [2];
+  logic         footprint_valid [2];
+  logic [29:0]  footprint [2][4];
+  logic [7:0]   footprint_fraction [2];
+  logic         sample_valid [2];
+  logic [29:0]  sample [2];
+
+  logic [3:0]   e7_candidate;
+  logic         e7_found;
+  logic         e7_covered;
+  logic         e8_occluded;
+  logic         e8_covered;
+  logic [29:0]  e8_previous;
+  logic [32:0]  e8_difference;
+  logic         e18_valid;
+  logic [29:0]  e18_pixel;
+
+  // SEQUENCING
+  position_sequencer u_sequencer (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .frame_start      (frame_start),
+    .frame_last_pixel (frame_last_pixel),
+    .frame_busy       (frame_busy),
+    .frame_clear      (frame_clear),
+    .frame_active     (frame_active),
+    .block_columns    (block_columns),
+    .block_rows       (block_rows),
+    .block_ready      (block_ready),
+    .e8_occluded      (e8_occluded),
+    .pixel_leave      (pixel_leave),
+    .issue            (issue),
+    .issue_slot       (issue_slot),
+    .issue_position   (issue_position),
+    .e1_valid         (e1_valid),
+    .e1_slot          (e1_slot),
+    .e1_position      (e1_position),
+    .e7_valid         (e7_valid),
+    .e7_slot          (e7_slot),
+    .e8_valid         (e8_valid),
+    .e8_slot          (e8_slot),
+    .e8_position      (e8_position),
+    .retire           (retire)
+  );
+
+  vector_window #(.BG_CANDIDATES(BG_CANDIDATES)) u_window (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .frame_clear     (frame_clear),
+    .frame_active    (frame_active),
+    .cons_thresh     (cfg_cons_thresh),
+    .fg_dist         (cfg_fg_dist),
+    .vec_valid       (vec_valid),
+    .vec_ready       (vec_ready),
+    .vec_fwd         (vec_fwd),
+    .vec_bwd         (vec_bwd),
+    .retire          (retire),
+    .multiply        (multiply),
+    .multiply_slot   (multiply_slot),
+    .multiply_vector (multiply_vector),
+    .multiply_cache  (multiply_cache),
+    .multiply_x      (multiply_x),
+    .multiply_y      (multiply_y),
+    .inconsistent    (inconsistent),
+    .covered         (covered),
+    .candidate_error (candidate_error),
+    .candidate_far   (candidate_far),
+    .info_ready      (info_ready),
+    .vector_ready    (vector_ready)
+  );
+
+  tile_prefetcher #(.BG_CANDIDATES(BG_CANDIDATES)) u_prefetcher (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .frame_clear        (frame_clear),
+    .frame_active       (frame_active),
+    .first_column       (first_x[12:4]),
+    .block_columns      (block_columns),
+    .block_rows         (block_rows),
+    .x_limit            (x_limit),
+    .y_limit            (y_limit),
+    .last_pair          (last_pair),
+    .inconsistent       (inconsistent),
+    .covered            (covered),
+    .candidate_far      (candidate_far),
+    .info_ready         (info_ready),
+    .vector_ready       (vector_ready),
+    .offset_slot        (offset_slot),
+    .offset_vector      (offset_vector),
+    .offset             (offset),
+    .region_write       (region_write),
+    .region_slot        (region_slot),
+    .region_vector      (region_vector),
+    .region_value       (region_value),
+    .origin_x           (origin_x),
+    .origin_y           (origin_y),
+    .lookup_key         (lookup_key),
+    .lookup_match       (lookup_match),
+    .allocate           (allocate),
+    .allocate_region    (allocate_region),
+    .allocate_key       (allocate_key),
+    .allocate_valid     (allocate_valid),
+    .region_full        (region_full),
+    .region_issue       (region_issue),
+    .region_issue_index (region_issue_index),
+    .region_issue_tiles (region_issue_tiles),
+    .tile_request       (tile_request),
+    .request_room       (request_room),
+    .rd_req_valid       (rd_req_valid),
+    .rd_req_ready       (rd_req_ready),
+    .rd_req_frame       (rd_req_frame),
+    .rd_req_col         (rd_req_col),
+    .rd_req_pair        (rd_req_pair),
+    .retire             (retire),
+    .block_ready        (block_ready),
+    .excluded           (excluded),
+    .excluded_count     (cfg_excluded)
+  );
+
+  address_generator u_address (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .phase           (phase),
+    .x_limit         (x_limit),
+    .y_limit         (y_limit),
+    .multiply        (multiply),
+    .multiply_slot   (multiply_slot),
+    .multiply_vector (multiply_vector),
+    .multiply_cache  (multiply_cache),
+    .multiply_x      (multiply_x),
+    .multiply_y      (multiply_y),
+    .offset_slot     (offset_slot),
+    .offset_vector   (offset_vector),
+    .offset          (offset),
+    .region_write    (region_write),
+    .region_slot     (region_slot),
+    .region_vector   (region_vector),
+    .region_value    (region_value),
+    .origin_x        (origin_x),
+    .origin_y        (origin_y),
+    .issue           (issue),
+    .issue_slot      (issue_slot),
+    .issue_position  (issue_position),
+    .e7_valid        (e7_valid),
+    .e7_slot         (e7_slot),
+    .e7_covered      (e7_covered),
+    .e7_candidate    (e7_candidate),
+    .e7_found        (e7_found),
+    .e8_refetch      (e8_occluded),
+    .e8_covered      (e8_covered),
+    .e8_slot         (e8_slot),
+    .e8_position     (e8_position),
+    .read_valid      (read_valid),
+    .read_enable     (read_enable),
+    .read_address    (read_address),
+    .read_select     (read_select),
+    .read_fraction   (read_fraction),
+    .read_x          (read_x),
+    .read_y          (read_y)
+  );
+
+  // CACHES AND FILTERS
+  for (genvar c = 0; c < 2; c++) begin : g_frame
+    logic credit;
+    logic beat_valid;
+
+    assign beat_valid = rd_ret_valid & (rd_ret_frame == c[0]);
+    assign rd_ret_credit[c] = credit;
+
+    if (c == 0) begin : g_prev
+      reference_cache u_cache_prev (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .frame_clear        (frame_clear),
+        .read_valid         (read_valid[c]),
+        .read_enable        (read_enable[c]),
+        .read_address       (read_address[c]),
+        .read_select        (read_select[c]),
+        .read_fraction      (read_fraction[c]),
+        .read_x             (read_x[c]),
+        .read_y             (read_y[c]),
+        .footprint_valid    (footprint_valid[c]),
+        .footprint          (footprint[c]),
+        .footprint_fraction (footprint_fraction[c]),
+        .lookup_key         (lookup_key),
+        .lookup_match       (lookup_match[c]),
+        .allocate           (allocate[c]),
+        .allocate_region    (allocate_region),
+        .allocate_key       (allocate_key),
+        .allocate_valid     (allocate_valid),
+        .region_full        (region_full[c]),
+        .region_issue       (region_issue[c]),
+        .region_issue_index (region_issue_index),
+        .region_issue_tiles (region_issue_tiles),
+        .tile_request       (tile_request[c]),
+        .request_room       (request_room[c]),
+        .beat_valid         (beat_valid),
+        .beat_data          (rd_ret_data),
+        .credit             (credit)
+      );
+    end else begin : g_cur
+      reference_cache u_cache_cur (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .scan_en            (scan_en),
+        .frame_clear        (frame_clear),
+        .read_valid         (read_valid[c]),
+        .read_enable        (read_enable[c]),
+        .read_address       (read_address[c]),
+        .read_select        (read_select[c]),
+        .read_fraction      (read_fraction[c]),
+        .read_x             (read_x[c]),
+        .read_y             (read_y[c]),
+        .footprint_valid    (footprint_valid[c]),
+        .footprint          (footprint[c]),
+        .footprint_fraction (footprint_fraction[c]),
+        .lookup_key         (lookup_key),
+        .lookup_match       (lookup_match[c]),
+        .allocate           (allocate[c]),
+        .allocate_region    (allocate_region),
+        .allocate_key       (allocate_key),
+        .allocate_valid     (allocate_valid),
+        .region_full        (region_full[c]),
+        .region_issue       (region_issue[c]),
+        .region_issue_index (region_issue_index),
+        .region_issue_tiles (region_issue_tiles),
+        .tile_request       (tile_request[c]),
+        .request_room       (request_room[c]),
+        .beat_valid         (beat_valid),
+        .beat_data          (rd_ret_data),
+        .credit             (credit)
+      );
+    end
+
+    bilinear_filter u_filter (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .footprint_valid    (footprint_valid[c]),
+      .footprint          (footprint[c]),
+      .footprint_fraction (footprint_fraction[c]),
+      .sample_valid       (sample_valid[c]),
+      .sample             (sample[c])
+    );
+  end
+
+  // CLASSIFICATION, BLEND AND OUTPUT
+  occlusion_classifier #(.BG_CANDIDATES(BG_CANDIDATES)) u_classifier (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .frame_clear     (frame_clear),
+    .err_thresh      (cfg_err_thresh),
+    .inconsistent    (inconsistent),
+    .covered         (covered),
+    .candidate_error (candidate_error),
+    .candidate_far   (candidate_far),
+    .excluded        (excluded),
+    .e1_valid        (e1_valid),
+    .e1_slot         (e1_slot),
+    .e1_position     (e1_position),
+    .e7_valid        (e7_valid),
+    .e7_slot         (e7_slot),
+    .previous_sample (sample[0]),
+    .current_sample  (sample[1]),
+    .e7_candidate    (e7_candidate),
+    .e7_found        (e7_found),
+    .e7_covered      (e7_covered),
+    .e8_occluded     (e8_occluded),
+    .e8_covered      (e8_covered),
+    .e8_previous     (e8_previous),
+    .e8_difference   (e8_difference)
+  );
+
+  pixel_blend u_blend (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .frame_clear     (frame_clear),
+    .phase           (phase),
+    .e8_valid        (e8_valid),
+    .e8_occluded     (e8_occluded),
+    .e8_covered      (e8_covered),
+    .e8_previous     (e8_previous),
+    .e8_difference   (e8_difference),
+    .previous_sample (sample[0]),
+    .current_sample  (sample[1]),
+    .e18_valid       (e18_valid),
+    .e18_pixel       (e18_pixel)
+  );
+
+  pixel_output u_output (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .frame_clear      (frame_clear),
+    .block_columns    (block_columns),
+    .block_rows       (block_rows),
+    .write            (e18_valid),
+    .write_pixel      (e18_pixel),
+    .pix_valid        (pix_valid),
+    .pix_ready        (pix_ready),
+    .pix_data         (pix_data),
+    .pixel_leave      (pixel_leave),
+    .frame_last_pixel (frame_last_pixel)
+  );
 
 endmodule

@@ -1,0 +1,569 @@
+// Block footprints, region allocation with the exclusion rule, tile requests and block readiness.
+module tile_prefetcher #(
+  parameter int BG_CANDIDATES = 9
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         frame_clear,
+  input  logic         frame_active,
+
+  input  logic [8:0]   first_column,           // x0 / 16
+  input  logic [6:0]   block_columns,
+  input  logic [8:0]   block_rows,
+  input  logic [12:0]  x_limit,                // width - 2
+  input  logic [12:0]  y_limit,                // height - 2
+  input  logic [11:0]  last_pair,              // height / 2 - 1
+
+  // VECTOR WINDOW
+  input  logic [3:0]   inconsistent,
+  input  logic [3:0]   covered,
+  input  logic [8:0]   candidate_far [4],
+  input  logic [9:0]   info_ready [4],
+  input  logic [3:0]   vector_ready,
+
+  // OFFSETS AND REGION BASES
+  output logic [1:0]   offset_slot,
+  output logic [3:0]   offset_vector,
+  input  logic [24:0]  offset,
+  output logic         region_write,
+  output logic [1:0]   region_slot,
+  output logic [3:0]   region_vector,
+  output logic [16:0]  region_value,
+  output logic [8:0]   origin_x [4],
+  output logic [8:0]   origin_y [4],
+
+  // CACHES
+  output logic [20:0]  lookup_key [2],
+  input  logic [13:0]  lookup_match [2][2],
+  output logic [1:0]   allocate,
+  output logic [3:0]   allocate_region,
+  output logic [20:0]  allocate_key,
+  output logic [8:0]   allocate_valid,
+  input  logic [13:0]  region_full [2],
+  output logic [1:0]   region_issue,
+  output logic [3:0]   region_issue_index,
+  output logic [3:0]   region_issue_tiles,
+  output logic [1:0]   tile_request,
+  input  logic [1:0]   request_room,
+
+  // TILE REQUEST PORT
+  output logic         rd_req_valid,
+  input  logic         rd_req_ready,
+  output logic         rd_req_frame,
+  output logic [8:0]   rd_req_col,
+  output logic [11:0]  rd_req_pair,
+
+  // BLOCKS
+  input  logic         retire,
+  output logic [3:0]   block_ready,
+  output logic [8:0]   excluded [4],
+  output logic [15:0]  excluded_count
+);
+
+  localparam int REGIONS = 14;
+
+  logic k2_take;
+  logic k3_take;
+  logic look;
+  logic queue_full;
+
+  // BLOCK ORDER
+  logic       block_busy;
+  logic       frame_done;
+  logic [1:0] block_slot;
+  logic [1:0] retire_slot;
+  logic [6:0] block_x;
+  logic [8:0] block_y;
+  logic [1:0] blocks_in_flight;
+  logic       block_start;
+  logic       block_finish;
+
+  assign block_start = frame_active & ~block_busy & ~frame_done & (blocks_in_flight != 2'd3)
+                       & info_ready[block_slot][9];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_clear) begin
+      block_busy       <= 1'b0;
+      frame_done       <= 1'b0;
+      block_slot       <= '0;
+      retire_slot      <= '0;
+      block_x          <= '0;
+      block_y          <= '0;
+      blocks_in_flight <= '0;
+    end else begin
+      if (block_start)
+        block_busy <= 1'b1;
+      else if (block_finish)
+        block_busy <= 1'b0;
+      if (block_finish) begin
+        block_slot <= block_slot + 2'd1;
+        if (block_x == block_columns - 7'd1) begin
+          block_x <= '0;
+          block_y <= block_y + 9'd1;
+          if (block_y == block_rows - 9'd1)
+            frame_done <= 1'b1;
+        end else begin
+          block_x <= block_x + 7'd1;
+        end
+      end
+      if (retire)
+        retire_slot <= retire_slot + 2'd1;
+      blocks_in_flight <= blocks_in_flight + 2'(block_start) - 2'(retire);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      origin_x[block_slot] <= first_column + 9'(block_x);
+      origin_y[block_slot] <= block_y;
+    end
+  end
+
+  // FRONT: VECTOR SELECTION
+  // Steps 0 and 1 are the block's own footprints, steps 2 to 10 its candidates in the refetch cache.
+  logic       front_busy;
+  logic [3:0] front_step;
+  logic       front_emit;
+  logic       front_skip;
+  logic       front_end;
+  logic       k1_valid;
+  logic       k1_take;
+  logic [3:0] k1_step;
+  logic [24:0] k1_offset;
+  logic [3:0] candidate;
+
+  always_comb begin
+    candidate  = front_step - 4'd2;
+    front_emit = 1'b0;
+    front_skip = 1'b0;
+    front_end  = 1'b0;
+    if (front_busy) begin
+      if (front_step < 4'd2)
+        front_emit = 1'b1;
+      else if (front_step > 4'd10 || int'(candidate) >= BG_CANDIDATES || !inconsistent[block_slot])
+        front_end = 1'b1;
+      else if (info_ready[block_slot][candidate])
+        if (candidate_far[block_slot][candidate])
+          front_emit = 1'b1;
+        else
+          front_skip = 1'b1;
+    end
+  end
+
+  assign offset_slot   = block_slot;
+  assign offset_vector = front_step;
+  assign k1_take       = front_emit & (~k1_valid | k2_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_clear) begin
+      front_busy <= 1'b0;
+      front_step <= '0;
+      k1_valid   <= 1'b0;
+    end else begin
+      if (block_start) begin
+        front_busy <= 1'b1;
+        front_step <= '0;
+      end else if (front_end) begin
+        front_busy <= 1'b0;
+      end else if (k1_take || front_skip) begin
+        front_step <= front_step + 4'd1;
+      end
+      if (k1_take)
+        k1_valid <= 1'b1;
+      else if (k2_take)
+        k1_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (k1_take) begin
+      k1_step   <= front_step;
+      k1_offset <= offset;
+    end
+  end
+
+  // FRONT: CLAMPED FOOTPRINT CORNERS
+  logic               k2_valid;
+  logic [3:0]         k2_step;
+  logic [12:0]        k2_first_x;
+  logic [12:0]        k2_last_x;
+  logic [12:0]        k2_first_y;
+  logic signed [13:0] corner_x [2];
+  logic signed [13:0] corner_y;
+  logic [12:0]        clamped_x [2];
+  logic [12:0]        clamped_y;
+
+  always_comb begin
+    corner_x[0] = $signed({1'b0, origin_x[block_slot], 4'd0}) + 14'($signed(k1_offset[12:4]));
+    corner_x[1] = $signed({1'b0, origin_x[block_slot], 4'd15}) + 14'($signed(k1_offset[12:4]));
+    corner_y    = $signed({1'b0, origin_y[block_slot], 4'd0}) + 14'($signed(k1_offset[24:17]));
+    for (int n = 0; n < 2; n++) begin
+      if (corner_x[n] < 0)
+        clamped_x[n] = '0;
+      else if (corner_x[n] > $signed({1'b0, x_limit}))
+        clamped_x[n] = x_limit;
+      else
+        clamped_x[n] = corner_x[n][12:0];
+    end
+    if (corner_y < 0)
+      clamped_y = '0;
+    else if (corner_y > $signed({1'b0, y_limit}))
+      clamped_y = y_limit;
+    else
+      clamped_y = corner_y[12:0];
+  end
+
+  assign k2_take = k1_valid & (~k2_valid | k3_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_clear)
+      k2_valid <= 1'b0;
+    else if (k2_take)
+      k2_valid <= 1'b1;
+    else if (k3_take)
+      k2_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (k2_take) begin
+      k2_step    <= k1_step;
+      k2_first_x <= clamped_x[0];
+      k2_last_x  <= clamped_x[1];
+      k2_first_y <= clamped_y;
+    end
+  end
+
+  // FRONT: REGION KEYS
+  logic        k3_valid;
+  logic [3:0]  k3_step;
+  logic [8:0]  k3_column [2];
+  logic [11:0] k3_pair;
+  logic        k3_two;
+  logic [3:0]  k3_tiles;
+  logic [12:0] next_column_x;
+  logic [12:0] pairs_left;
+
+  always_comb begin
+    next_column_x = k2_last_x + 13'd1;
+    pairs_left    = {1'b0, last_pair} - {1'b0, k2_first_y[12:1]};
+  end
+
+  assign k3_take = k2_valid & (~k3_valid | look);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_clear)
+      k3_valid <= 1'b0;
+    else if (k3_take)
+      k3_valid <= 1'b1;
+    else if (look)
+      k3_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (k3_take) begin
+      k3_step      <= k2_step;
+      k3_column[0] <= k2_first_x[12:4];
+      k3_column[1] <= next_column_x[12:4];
+      k3_two       <= next_column_x[12:4] != k2_first_x[12:4];
+      k3_pair      <= k2_first_y[12:1];
+      k3_tiles     <= (pairs_left > 13'd8) ? 4'd9 : 4'(pairs_left) + 4'd1;
+    end
+  end
+
+  // BACK: LOOKUP, EXCLUSION AND REGION TAKING
+  typedef enum logic [1:0] {LOOK, TAKE_FIRST, TAKE_SECOND} back_state_t;
+
+  back_state_t back_state;
+  logic        back_cache;
+  logic [3:0]  back_step;
+  logic [20:0] back_key [2];
+  logic        back_two;
+  logic [3:0]  back_tiles;
+  logic [13:0] back_match [2];
+  logic [3:0]  first_region;
+  logic [3:0]  key_count [2];
+  logic [3:0]  holders [2][REGIONS];
+  logic [13:0] block_regions;
+  logic [13:0] free_regions;
+  logic [3:0]  rotate [2];
+  logic        key_cache;
+
+  assign key_cache = (k3_step == 4'd0) ? 1'b0 : (k3_step == 4'd1) ? 1'b1 : ~covered[block_slot];
+  assign look      = (back_state == LOOK) & k3_valid;
+
+  always_comb begin
+    lookup_key[0] = {k3_column[0], k3_pair};
+    lookup_key[1] = {k3_column[1], k3_pair};
+  end
+
+  always_ff @(posedge clk) begin
+    if (look) begin
+      back_cache    <= key_cache;
+      back_step     <= k3_step;
+      back_key[0]   <= {k3_column[0], k3_pair};
+      back_key[1]   <= {k3_column[1], k3_pair};
+      back_two      <= k3_two;
+      back_tiles    <= k3_tiles;
+      back_match[0] <= lookup_match[key_cache][0];
+      back_match[1] <= lookup_match[key_cache][1] & {14{k3_two}};
+    end
+  end
+
+  // Exclusion counts only keys that the block does not hold yet.
+  logic       fresh [2];
+  logic [4:0] count_with_candidate;
+  logic       exclude;
+  logic       key_index;
+  logic [13:0] key_match;
+  logic       need_region;
+  logic [3:0] free_region;
+  logic       free_found;
+  logic       take;
+  logic [3:0] taken_region;
+  logic       key_is_fresh;
+
+  always_comb begin
+    for (int r = 0; r < REGIONS; r++) begin
+      block_regions[r] = holders[back_cache][r][block_slot];
+      free_regions[r]  = (holders[back_cache][r] == '0) & ~back_match[0][r] & ~back_match[1][r];
+    end
+    fresh[0] = (back_match[0] & block_regions) == '0;
+    fresh[1] = back_two & ((back_match[1] & block_regions) == '0);
+    count_with_candidate = 5'(key_count[back_cache]) + 5'(fresh[0]) + 5'(fresh[1]);
+    exclude = (back_state == TAKE_FIRST) & (back_step >= 4'd2) & (count_with_candidate > 5'(REGIONS));
+
+    key_index    = (back_state == TAKE_SECOND);
+    key_match    = back_match[key_index];
+    key_is_fresh = (key_match & block_regions) == '0;
+    need_region  = key_match == '0;
+
+    // Round robin from the last allocation
+    free_found  = 1'b0;
+    free_region = '0;
+    for (int n = REGIONS - 1; n >= 0; n--) begin
+      automatic int r = (int'(rotate[back_cache]) + n) % REGIONS;
+      if (free_regions[r]) begin
+        free_found  = 1'b1;
+        free_region = 4'(r);
+      end
+    end
+
+    taken_region = '0;
+    for (int r = 0; r < REGIONS; r++)
+      if (key_match[r])
+        taken_region = 4'(r);
+    if (need_region)
+      taken_region = free_region;
+
+    take = ((back_state == TAKE_FIRST) | (back_state == TAKE_SECOND)) & ~exclude
+           & (~need_region | (free_found & ~queue_full));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_clear) begin
+      back_state <= LOOK;
+    end else begin
+      case (back_state)
+        LOOK:        if (look) back_state <= TAKE_FIRST;
+        TAKE_FIRST:  if (exclude || (take && !back_two)) back_state <= LOOK;
+                     else if (take) back_state <= TAKE_SECOND;
+        TAKE_SECOND: if (take) back_state <= LOOK;
+        default:     back_state <= LOOK;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && back_state == TAKE_FIRST)
+      first_region <= taken_region;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_clear) begin
+      for (int c = 0; c < 2; c++) begin
+        rotate[c] <= '0;
+        for (int r = 0; r < REGIONS; r++)
+          holders[c][r] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < 2; c++)
+        for (int r = 0; r < REGIONS; r++)
+          if (retire)
+            holders[c][r][retire_slot] <= 1'b0;
+      if (take) begin
+        holders[back_cache][taken_region][block_slot] <= 1'b1;
+        if (need_region)
+          rotate[back_cache] <= (free_region == 4'(REGIONS - 1)) ? '0 : free_region + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      key_count[0] <= '0;
+      key_count[1] <= '0;
+    end else if (take && key_is_fresh) begin
+      key_count[back_cache] <= key_count[back_cache] + 4'd1;
+    end
+  end
+
+  // New regions: tag, valid bits of line pairs below the frame, and a request queue entry
+  always_comb begin
+    allocate        = '0;
+    allocate[back_cache] = take & need_region;
+    allocate_region = free_region;
+    allocate_key    = back_key[key_index];
+    allocate_valid  = ~((9'd1 << back_tiles) - 9'd1);
+  end
+
+  // Region bases of the vector, written when its last key is taken
+  logic [7:0] base [2];
+  logic       vector_done;
+
+  always_comb begin
+    vector_done  = take & ((back_state == TAKE_SECOND) | ~back_two);
+    base[0]      = {first_region, 4'd0} + {3'd0, first_region, 1'b0} - {back_key[0][6:0], 1'b0};
+    base[1]      = {taken_region, 4'd0} + {3'd0, taken_region, 1'b0} - {back_key[0][6:0], 1'b0};
+    if (back_state == TAKE_FIRST)
+      base[0] = base[1];
+    region_write  = vector_done;
+    region_slot   = block_slot;
+    region_vector = back_step;
+    region_value  = {back_key[0][12], base[1], base[0]};
+  end
+
+  // Exclusions
+  always_ff @(posedge clk) begin
+    if (block_start)
+      excluded[block_slot] <= '0;
+    else if (exclude)
+      excluded[block_slot][back_step - 4'd2] <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_clear)
+      excluded_count <= '0;
+    else if (exclude && excluded_count != 16'hffff)
+      excluded_count <= excluded_count + 16'd1;
+  end
+
+  // The block is complete once the front has ended and the back has taken its last vector.
+  assign block_finish = block_busy & ~front_busy & ~front_emit & ~k1_valid & ~k2_valid & ~k3_valid
+                        & (back_state == LOOK);
+
+  // REQUEST QUEUE
+  localparam int QUEUE_DEPTH = 4;
+
+  logic [29:0] queue [QUEUE_DEPTH];              // {cache, region, column, first pair, tiles}
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic [2:0]  queue_count;
+  logic        queue_push;
+  logic        queue_pop;
+
+  assign queue_full = queue_count == 3'(QUEUE_DEPTH);
+  assign queue_push = take & need_region;
+
+  always_ff @(posedge clk) begin
+    if (queue_push)
+      queue[queue_write] <= {back_cache, free_region, back_key[key_index], back_tiles};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_clear) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push)
+        queue_write <= queue_write + 2'd1;
+      if (queue_pop)
+        queue_read <= queue_read + 2'd1;
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+    end
+  end
+
+  // TILE REQUESTS
+  logic        current_cache;
+  logic [8:0]  current_column;
+  logic [11:0] current_pair;
+  logic [3:0]  current_left;
+  logic        request_load;
+
+  assign queue_pop    = (current_left == '0) & (queue_count != '0);
+  assign request_load = (current_left != '0) & request_room[current_cache] & (~rd_req_valid | rd_req_ready);
+
+  always_comb begin
+    region_issue                            = '0;
+    region_issue[queue[queue_read][29]]     = queue_pop;
+    region_issue_index                      = queue[queue_read][28:25];
+    region_issue_tiles                      = queue[queue_read][3:0];
+    tile_request                            = '0;
+    tile_request[current_cache]             = request_load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_clear) begin
+      current_left <= '0;
+      rd_req_valid <= 1'b0;
+    end else begin
+      if (queue_pop)
+        current_left <= queue[queue_read][3:0];
+      else if (request_load)
+        current_left <= current_left - 4'd1;
+      if (request_load)
+        rd_req_valid <= 1'b1;
+      else if (rd_req_ready)
+        rd_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      current_cache  <= queue[queue_read][29];
+      current_column <= queue[queue_read][24:16];
+      current_pair   <= queue[queue_read][15:4];
+    end else if (request_load) begin
+      current_pair <= current_pair + 12'd1;
+    end
+    if (request_load) begin
+      rd_req_frame <= current_cache;
+      rd_req_col   <= current_column;
+      rd_req_pair  <= current_pair;
+    end
+  end
+
+  // BLOCK READINESS
+  logic [3:0] tiles_ready;
+  logic [3:0] block_done;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      tiles_ready[s] = block_done[s];
+      for (int c = 0; c < 2; c++)
+        for (int r = 0; r < REGIONS; r++)
+          if (holders[c][r][s] && !region_full[c][r])
+            tiles_ready[s] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_clear) begin
+      block_done  <= '0;
+      block_ready <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (retire && retire_slot == 2'(s)) begin
+          block_done[s]  <= 1'b0;
+          block_ready[s] <= 1'b0;
+        end else begin
+          if (block_finish && block_slot == 2'(s))
+            block_done[s] <= 1'b1;
+          if (tiles_ready[s] && vector_ready[s])
+            block_ready[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
