@@ -1,0 +1,22 @@
+# TOOLS
+SYNTHESIS     := gatesyn
+PNR_EXE       := /usr/local/bin/laypnr
+EQUIVALENCE   := eqcheck
+TOOL_THREADS  ?= 4
+
+# A core list such as 8-11 pins each tool run; empty runs it anywhere.
+CPU_SET ?=
+PIN     := $(if $(CPU_SET),taskset -c $(CPU_SET),)
+
+# SYNTHESIS
+ASAP7_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VTS       := RVT LVT SLVT
+SYNTH_CELL_LIBS := $(foreach vt,$(SYNTH_VTS),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+                     $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN*
+
+# $(call synthesize,TOP,FILE_LIST,SDC,OUTPUT_DIR,MACRO_LIBS,BLACK_BOXES)
+synthesize = mkdir -p $(4) && \
+  SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIBS="$(SYNTH_CELL_LIBS) $(5)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_BLACKBOXES="$(6)" SYNTH_SOURCE_ROOT=$(RTL_ROOT) $(PIN) $(SYNTHESIS) tools/synth.tcl $(1) $(RTL_ROOT)/$(2) $(3) $(4) > $(4)/synth.log 2>&1 || \
+  { tail -30 $(4)/synth.log; exit 1; }
