@@ -62,6 +62,7 @@ module interp_stripe #(
   logic [11:0] last_pair;
   logic        frame_clear;
   logic        frame_active;
+  logic        frame_active_next;
   logic        frame_last_pixel;
 
   always_ff @(posedge clk) begin
@@ -172,6 +173,7 @@ module interp_stripe #(
     .frame_busy       (frame_busy),
     .frame_clear      (frame_clear),
     .frame_active     (frame_active),
+    .frame_active_next (frame_active_next),
     .block_columns    (block_columns),
     .block_rows       (block_rows),
     .block_ready      (block_ready),
@@ -196,7 +198,7 @@ module interp_stripe #(
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .frame_clear     (frame_clear),
-    .frame_active    (frame_active),
+    .frame_active_next (frame_active_next),
     .cons_thresh     (cfg_cons_thresh),
     .fg_dist         (cfg_fg_dist),
     .vec_valid       (vec_valid),

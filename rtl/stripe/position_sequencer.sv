@@ -10,6 +10,7 @@ module position_sequencer (
   output logic        frame_busy,
   output logic        frame_clear,
   output logic        frame_active,
+  output logic        frame_active_next,
   input  logic [6:0]  block_columns,
   input  logic [8:0]  block_rows,
 
@@ -52,7 +53,8 @@ module position_sequencer (
     end
   end
 
-  assign frame_active = frame_busy & ~frame_clear;
+  assign frame_active      = frame_busy & ~frame_clear;
+  assign frame_active_next = rst_n & ~frame_start & frame_busy & ~frame_last_pixel;
 
   // ISSUE
   logic [5:0] credits;

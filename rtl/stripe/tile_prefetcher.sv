@@ -289,7 +289,7 @@ module tile_prefetcher #(
   logic        key_cache;
 
   assign key_cache = (k3_step == 4'd0) ? 1'b0 : (k3_step == 4'd1) ? 1'b1 : ~covered[block_slot];
-  assign look      = (back_state == LOOK) & k3_valid;
+  assign look      = (back_state == LOOK) & k3_valid & (allocate == '0);
 
   always_comb begin
     lookup_key[0] = {k3_column[0], k3_pair};
@@ -407,29 +407,48 @@ module tile_prefetcher #(
     end
   end
 
-  // New regions: tag, valid bits of line pairs below the frame, and a request queue entry
-  always_comb begin
-    allocate        = '0;
-    allocate[back_cache] = take & need_region;
-    allocate_region = free_region;
-    allocate_key    = back_key[key_index];
-    allocate_valid  = ~((9'd1 << back_tiles) - 9'd1);
+  // New regions: tag, valid bits of line pairs below the frame, and a request queue entry.
+  // The caches write the tag one cycle later, and the next lookup waits for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_clear)
+      allocate <= '0;
+    else
+      allocate <= {back_cache, ~back_cache} & {2{take & need_region}};
   end
 
-  // Region bases of the vector, written when its last key is taken
+  always_ff @(posedge clk) begin
+    if (take && need_region) begin
+      allocate_region <= free_region;
+      allocate_key    <= back_key[key_index];
+      allocate_valid  <= ~((9'd1 << back_tiles) - 9'd1);
+    end
+  end
+
+  // Region bases of the vector, written one cycle after its last key is taken
   logic [7:0] base [2];
   logic       vector_done;
 
   always_comb begin
-    vector_done  = take & ((back_state == TAKE_SECOND) | ~back_two);
-    base[0]      = {first_region, 4'd0} + {3'd0, first_region, 1'b0} - {back_key[0][6:0], 1'b0};
-    base[1]      = {taken_region, 4'd0} + {3'd0, taken_region, 1'b0} - {back_key[0][6:0], 1'b0};
+    vector_done = take & ((back_state == TAKE_SECOND) | ~back_two);
+    base[0]     = {first_region, 4'd0} + {3'd0, first_region, 1'b0} - {back_key[0][6:0], 1'b0};
+    base[1]     = {taken_region, 4'd0} + {3'd0, taken_region, 1'b0} - {back_key[0][6:0], 1'b0};
     if (back_state == TAKE_FIRST)
       base[0] = base[1];
-    region_write  = vector_done;
-    region_slot   = block_slot;
-    region_vector = back_step;
-    region_value  = {back_key[0][12], base[1], base[0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_clear)
+      region_write <= 1'b0;
+    else
+      region_write <= vector_done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (vector_done) begin
+      region_slot   <= block_slot;
+      region_vector <= back_step;
+      region_value  <= {back_key[0][12], base[1], base[0]};
+    end
   end
 
   // Exclusions
@@ -449,7 +468,7 @@ module tile_prefetcher #(
 
   // The block is complete once the front has ended and the back has taken its last vector.
   assign block_finish = block_busy & ~front_busy & ~front_emit & ~k1_valid & ~k2_valid & ~k3_valid
-                        & (back_state == LOOK);
+                        & (back_state == LOOK) & (allocate == '0);
 
   // REQUEST QUEUE
   localparam int QUEUE_DEPTH = 4;
@@ -461,12 +480,20 @@ module tile_prefetcher #(
   logic        queue_push;
   logic        queue_pop;
 
-  assign queue_full = queue_count == 3'(QUEUE_DEPTH);
-  assign queue_push = take & need_region;
+  logic [3:0] allocate_tiles;
+
+  always_ff @(posedge clk) begin
+    if (take && need_region)
+      allocate_tiles <= back_tiles;
+  end
+
+  // A take that allocates counts against the queue before its entry lands there
+  assign queue_full = (queue_count + 3'(allocate != '0)) >= 3'(QUEUE_DEPTH);
+  assign queue_push = allocate != '0;
 
   always_ff @(posedge clk) begin
     if (queue_push)
-      queue[queue_write] <= {back_cache, free_region, back_key[key_index], back_tiles};
+      queue[queue_write] <= {allocate[1], allocate_region, allocate_key, allocate_tiles};
   end
 
   always_ff @(posedge clk) begin
@@ -491,7 +518,8 @@ module tile_prefetcher #(
   logic        request_load;
 
   assign queue_pop    = (current_left == '0) & (queue_count != '0);
-  assign request_load = (current_left != '0) & request_room[current_cache] & (~rd_req_valid | rd_req_ready);
+  // A request loads only while the port register is empty, so rd_req_ready reaches no other logic.
+  assign request_load = (current_left != '0) & request_room[current_cache] & ~rd_req_valid;
 
   always_comb begin
     region_issue                            = '0;
@@ -511,10 +539,7 @@ module tile_prefetcher #(
         current_left <= queue[queue_read][3:0];
       else if (request_load)
         current_left <= current_left - 4'd1;
-      if (request_load)
-        rd_req_valid <= 1'b1;
-      else if (rd_req_ready)
-        rd_req_valid <= 1'b0;
+      rd_req_valid <= request_load | (rd_req_valid & ~rd_req_ready);
     end
   end
 

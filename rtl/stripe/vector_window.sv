@@ -6,7 +6,7 @@ module vector_window #(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         frame_clear,
-  input  logic         frame_active,
+  input  logic         frame_active_next,
 
   input  logic [12:0]  cons_thresh,
   input  logic [11:0]  fg_dist,
@@ -44,25 +44,42 @@ module vector_window #(
   logic [1:0] receive_slot;
   logic [1:0] retire_slot;
   logic [2:0] blocks_held;
+  logic [3:0] beat_index_next;
+  logic [2:0] blocks_held_next;
 
-  assign vec_ready = frame_active & ((beat_index != '0) | (blocks_held != 3'd4));
-  assign accept    = vec_valid & vec_ready;
+  assign accept = vec_valid & vec_ready;
 
+  always_comb begin
+    if (frame_clear) begin
+      beat_index_next  = '0;
+      blocks_held_next = '0;
+    end else begin
+      beat_index_next  = accept ? ((beat_index == 4'd8) ? '0 : beat_index + 4'd1) : beat_index;
+      blocks_held_next = blocks_held + 3'(accept && beat_index == '0) - 3'(retire);
+    end
+  end
+
+  // vec_ready leaves from a register, computed from the next state
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_clear) begin
+    if (!rst_n) begin
       beat_index   <= '0;
       receive_slot <= '0;
       retire_slot  <= '0;
       blocks_held  <= '0;
+      vec_ready    <= 1'b0;
     end else begin
-      if (accept) begin
-        beat_index <= (beat_index == 4'd8) ? '0 : beat_index + 4'd1;
-        if (beat_index == 4'd8)
+      beat_index  <= beat_index_next;
+      blocks_held <= blocks_held_next;
+      vec_ready   <= frame_active_next & ((beat_index_next != '0) | (blocks_held_next != 3'd4));
+      if (frame_clear) begin
+        receive_slot <= '0;
+        retire_slot  <= '0;
+      end else begin
+        if (accept && beat_index == 4'd8)
           receive_slot <= receive_slot + 2'd1;
+        if (retire)
+          retire_slot <= retire_slot + 2'd1;
       end
-      if (retire)
-        retire_slot <= retire_slot + 2'd1;
-      blocks_held <= blocks_held + 3'(accept && beat_index == '0) - 3'(retire);
     end
   end
 
