@@ -150,7 +150,10 @@ module axi_read_master (
   end
 
   // PRODUCT STAGE
-  // The line offset 2*pair*stride is formed from three 4-bit slices of the pair, in 64-byte units
+  // The line offset 2*pair*stride, in 64-byte units, is summed from 2-bit slices of the pair,
+  // each picking 0, 1, 2 or 3 strides; the product is needed modulo 2^25 only.
+  logic [25:0] stride_triple;
+  logic [24:0] slice_product [6];
   logic        product_valid;
   logic [3:0]  product_id;
   logic        product_tile;
@@ -159,6 +162,21 @@ module axi_read_master (
   logic [24:0] product_low;
   logic [20:0] product_mid;
   logic [16:0] product_high;
+
+  always_ff @(posedge clk) begin
+    stride_triple <= frame_stride + {frame_stride[24:0], 1'b0};
+  end
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      case (grant_pair[2*k +: 2])
+        2'd1:    slice_product[k] = frame_stride[24:0];
+        2'd2:    slice_product[k] = {frame_stride[23:0], 1'b0};
+        2'd3:    slice_product[k] = stride_triple[24:0];
+        default: slice_product[k] = 25'd0;
+      endcase
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,9 +191,33 @@ module axi_read_master (
     product_tile   <= grant_tile;
     product_length <= grant_length;
     product_base   <= grant_base + 26'(grant_col);
-    product_low    <= 25'(grant_pair[3:0] * frame_stride[24:0]);
-    product_mid    <= 21'(grant_pair[7:4] * frame_stride[20:0]);
-    product_high   <= 17'(grant_pair[11:8] * frame_stride[16:0]);
+    product_low    <= slice_product[0] + {slice_product[1][22:0], 2'd0};
+    product_mid    <= slice_product[2][20:0] + {slice_product[3][18:0], 2'd0};
+    product_high   <= slice_product[4][16:0] + {slice_product[5][14:0], 2'd0};
+  end
+
+  // OFFSET STAGE
+  logic        offset_valid;
+  logic [3:0]  offset_id;
+  logic        offset_tile;
+  logic [3:0]  offset_length;
+  logic [25:0] offset_base;
+  logic [24:0] line_offset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset_valid <= 1'b0;
+    end else begin
+      offset_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offset_id     <= product_id;
+    offset_tile   <= product_tile;
+    offset_length <= product_length;
+    offset_base   <= product_base;
+    line_offset   <= product_low + {product_mid, 4'd0} + {product_high, 8'd0};
   end
 
   // ADDRESS STAGE
@@ -184,23 +226,20 @@ module axi_read_master (
   logic        address_tile;
   logic [3:0]  address_length;
   logic [25:0] address_sum;
-  logic [24:0] line_offset;
-
-  assign line_offset = product_low + {product_mid, 4'd0} + {product_high, 8'd0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       address_valid <= 1'b0;
     end else begin
-      address_valid <= product_valid;
+      address_valid <= offset_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    address_id     <= product_id;
-    address_tile   <= product_tile;
-    address_length <= product_length;
-    address_sum    <= product_base + {line_offset, 1'b0};
+    address_id     <= offset_id;
+    address_tile   <= offset_tile;
+    address_length <= offset_length;
+    address_sum    <= offset_base + {line_offset, 1'b0};
   end
 
   // COMMAND QUEUE

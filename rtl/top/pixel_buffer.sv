@@ -42,7 +42,8 @@ module pixel_buffer (
     if (!out_valid || pop) begin
       out_data <= second_valid ? second_data : in_data;
     end
-    if (push && (count - 2'(pop)) == 2'd1) begin
+    // Loaded on every push behind a valid head; unused unless the head stays
+    if (push && out_valid) begin
       second_data <= in_data;
     end
   end

@@ -44,8 +44,17 @@ module vector_row_buffer (
   logic [3:0]  bursts_open;               // bursts granted whose last beat has not arrived
 
   assign row_beats       = 6'((row_entries + 9'd7) >> 3);
-  assign request         = fetching && fetch_row < frame_rows && 10'(fetch_row) < 10'(rows_released) + 10'd3;
   assign request_length  = beats_left > 6'd16 ? 4'd15 : 4'(beats_left - 6'd1);
+
+  // Registered, and low in the cycle after a grant while the counts move on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= fetching && !frame_begin && !grant && fetch_row < frame_rows
+                 && 10'(fetch_row) < 10'(rows_released) + 10'd3;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
