@@ -131,9 +131,11 @@ module vector_row_buffer (
   // Rows start on a beat, so the entries of a last beat beyond the row are dropped with it
   logic [8:0]  write_col;
   logic [1:0]  write_ring;                // ring slot of the row being written
+  logic [1:0]  next_ring;
   logic [10:0] write_address;
   logic        row_done;
 
+  assign next_ring    = write_ring + 2'd1;
   assign write_active = slots_used != 3'd0;
   assign row_done     = write_active && write_col == row_entries - 9'd1;
   assign beat_done    = write_active && (entry == 3'd7 || row_done);
@@ -156,8 +158,8 @@ module vector_row_buffer (
       if (row_done) begin
         entry         <= 3'd0;
         write_col     <= 9'd0;
-        write_ring    <= write_ring + 2'd1;
-        write_address <= 11'(interp_top_pkg::ROW_ENTRIES) * 11'(write_ring + 2'd1);
+        write_ring    <= next_ring;
+        write_address <= 11'(interp_top_pkg::ROW_ENTRIES) * 11'(next_ring);
         rows_resident <= rows_resident + 9'd1;
       end else begin
         entry         <= entry + 3'd1;
