@@ -12,7 +12,7 @@ module bilinear_filter (
   output logic [29:0] sample
 );
 
-  // HORIZONTAL AT E5
+  // HORIZONTAL AT E4
   // q0 * (16 - f) + q1 * f is summed as q0 plus, for each bit of f, q1 or q0 at that weight.
   logic        horizontal_clock;
   logic        horizontal_valid;
@@ -50,7 +50,7 @@ module bilinear_filter (
       horizontal_valid <= footprint_valid;
   end
 
-  // VERTICAL AND ROUNDING AT E6
+  // VERTICAL AND ROUNDING AT E5
   logic        vertical_clock;
   logic [29:0] sample_next;
 

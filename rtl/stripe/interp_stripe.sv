@@ -65,24 +65,27 @@ module interp_stripe #(
   logic        frame_active_next;
   logic        frame_last_pixel;
 
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
-      phase         <= frame_phase;
-      width         <= frame_width;
-      height        <= frame_height;
-      first_x       <= frame_x0;
-      block_columns <= frame_cols;
-      block_rows    <= frame_rows;
-    end
+  logic config_clock;
+  logic limit_clock;
+
+  clock_gate u_config_gate (.clk(clk), .enable(frame_start), .scan_en(scan_en), .gated_clk(config_clock));
+
+  always_ff @(posedge config_clock) begin
+    phase         <= frame_phase;
+    width         <= frame_width;
+    height        <= frame_height;
+    first_x       <= frame_x0;
+    block_columns <= frame_cols;
+    block_rows    <= frame_rows;
   end
 
   // Limits follow one cycle later, while the frame's state is cleared
-  always_ff @(posedge clk) begin
-    if (frame_clear) begin
-      x_limit   <= width - 13'd2;
-      y_limit   <= height - 13'd2;
-      last_pair <= height[12:1] - 12'd1;
-    end
+  clock_gate u_limit_gate (.clk(clk), .enable(frame_clear), .scan_en(scan_en), .gated_clk(limit_clock));
+
+  always_ff @(posedge limit_clock) begin
+    x_limit   <= width - 13'd2;
+    y_limit   <= height - 13'd2;
+    last_pair <= height[12:1] - 12'd1;
   end
 
   assign scan_out = '0;
@@ -95,6 +98,7 @@ module interp_stripe #(
   logic         e1_valid;
   logic [1:0]   e1_slot;
   logic [7:0]   e1_position;
+  logic         e6_valid;
   logic         e7_valid;
   logic [1:0]   e7_slot;
   logic         e8_valid;
@@ -127,7 +131,8 @@ module interp_stripe #(
   logic [8:0]   origin_y [4];
   logic [8:0]   excluded [4];
 
-  logic [20:0]  lookup_key [2];
+  logic [8:0]   lookup_column [2];
+  logic [11:0]  lookup_pair;
   logic [13:0]  lookup_match [2][2];
   logic [1:0]   allocate;
   logic [3:0]   allocate_region;
@@ -156,10 +161,10 @@ module interp_stripe #(
   logic [3:0]   e7_candidate;
   logic         e7_found;
   logic         e7_covered;
+  logic [29:0]  e7_previous;
+  logic [32:0]  e7_difference;
   logic         e8_occluded;
   logic         e8_covered;
-  logic [29:0]  e8_previous;
-  logic [32:0]  e8_difference;
   logic         e18_valid;
   logic [29:0]  e18_pixel;
 
@@ -185,6 +190,7 @@ module interp_stripe #(
     .e1_valid         (e1_valid),
     .e1_slot          (e1_slot),
     .e1_position      (e1_position),
+    .e6_valid         (e6_valid),
     .e7_valid         (e7_valid),
     .e7_slot          (e7_slot),
     .e8_valid         (e8_valid),
@@ -223,6 +229,7 @@ module interp_stripe #(
   tile_prefetcher #(.BG_CANDIDATES(BG_CANDIDATES)) u_prefetcher (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .frame_clear        (frame_clear),
     .frame_active       (frame_active),
     .first_column       (first_x[12:4]),
@@ -245,7 +252,8 @@ module interp_stripe #(
     .region_value       (region_value),
     .origin_x           (origin_x),
     .origin_y           (origin_y),
-    .lookup_key         (lookup_key),
+    .lookup_column      (lookup_column),
+    .lookup_pair        (lookup_pair),
     .lookup_match       (lookup_match),
     .allocate           (allocate),
     .allocate_region    (allocate_region),
@@ -335,7 +343,8 @@ module interp_stripe #(
         .footprint_valid    (footprint_valid[c]),
         .footprint          (footprint[c]),
         .footprint_fraction (footprint_fraction[c]),
-        .lookup_key         (lookup_key),
+        .lookup_column      (lookup_column),
+    .lookup_pair        (lookup_pair),
         .lookup_match       (lookup_match[c]),
         .allocate           (allocate[c]),
         .allocate_region    (allocate_region),
@@ -367,7 +376,8 @@ module interp_stripe #(
         .footprint_valid    (footprint_valid[c]),
         .footprint          (footprint[c]),
         .footprint_fraction (footprint_fraction[c]),
-        .lookup_key         (lookup_key),
+        .lookup_column      (lookup_column),
+    .lookup_pair        (lookup_pair),
         .lookup_match       (lookup_match[c]),
         .allocate           (allocate[c]),
         .allocate_region    (allocate_region),
@@ -412,6 +422,7 @@ module interp_stripe #(
     .e1_valid        (e1_valid),
     .e1_slot         (e1_slot),
     .e1_position     (e1_position),
+    .e6_valid        (e6_valid),
     .e7_valid        (e7_valid),
     .e7_slot         (e7_slot),
     .previous_sample (sample[0]),
@@ -419,10 +430,10 @@ module interp_stripe #(
     .e7_candidate    (e7_candidate),
     .e7_found        (e7_found),
     .e7_covered      (e7_covered),
+    .e7_previous     (e7_previous),
+    .e7_difference   (e7_difference),
     .e8_occluded     (e8_occluded),
-    .e8_covered      (e8_covered),
-    .e8_previous     (e8_previous),
-    .e8_difference   (e8_difference)
+    .e8_covered      (e8_covered)
   );
 
   pixel_blend u_blend (
@@ -431,11 +442,11 @@ module interp_stripe #(
     .scan_en         (scan_en),
     .frame_clear     (frame_clear),
     .phase           (phase),
-    .e8_valid        (e8_valid),
+    .e7_valid        (e7_valid),
+    .e7_previous     (e7_previous),
+    .e7_difference   (e7_difference),
     .e8_occluded     (e8_occluded),
     .e8_covered      (e8_covered),
-    .e8_previous     (e8_previous),
-    .e8_difference   (e8_difference),
     .previous_sample (sample[0]),
     .current_sample  (sample[1]),
     .e18_valid       (e18_valid),

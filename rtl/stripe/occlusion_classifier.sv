@@ -20,10 +20,11 @@ module occlusion_classifier #(
   input  logic         e1_valid,
   input  logic [1:0]   e1_slot,
   input  logic [7:0]   e1_position,
+  input  logic         e6_valid,
   input  logic         e7_valid,
   input  logic [1:0]   e7_slot,
 
-  // FIRST-FETCH SAMPLES AT E7
+  // FIRST-FETCH SAMPLES AT E6
   input  logic [29:0]  previous_sample,
   input  logic [29:0]  current_sample,
 
@@ -32,11 +33,13 @@ module occlusion_classifier #(
   output logic         e7_found,
   output logic         e7_covered,
 
+  // SAMPLES FOR THE BLEND AT E7
+  output logic [29:0]  e7_previous,
+  output logic [32:0]  e7_difference,      // three signed 11-bit P - C
+
   // DECISION AT E8
   output logic         e8_occluded,
-  output logic         e8_covered,
-  output logic [29:0]  e8_previous,
-  output logic [32:0]  e8_difference       // three signed 11-bit P - C
+  output logic         e8_covered
 );
 
   localparam int LEAVES = 16;
@@ -129,17 +132,31 @@ module occlusion_classifier #(
   assign e7_found     = e6_found;
   assign e7_covered   = covered[e7_slot];
 
+  // SAMPLE DIFFERENCES AT E6
+  logic [32:0] difference;
+  logic        e7_clock;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++)
+      difference[11*c +: 11] = {1'b0, previous_sample[10*c +: 10]} - {1'b0, current_sample[10*c +: 10]};
+  end
+
+  clock_gate u_e7_gate (.clk(clk), .enable(e6_valid), .scan_en(scan_en), .gated_clk(e7_clock));
+
+  always_ff @(posedge e7_clock) begin
+    e7_previous   <= previous_sample;
+    e7_difference <= difference;
+  end
+
   // MATCH ERROR AND DECISION AT E7
   logic [12:0] match_error;
-  logic [32:0] difference;
   logic        e8_clock;
 
   always_comb begin
     match_error = '0;
     for (int c = 0; c < 3; c++) begin
       logic signed [10:0] d;
-      d = $signed({1'b0, previous_sample[10*c +: 10]}) - $signed({1'b0, current_sample[10*c +: 10]});
-      difference[11*c +: 11] = d;
+      d = e7_difference[11*c +: 11];
       match_error = match_error + 13'(d < 0 ? 11'(-d) : 11'(d));
     end
   end
@@ -147,9 +164,7 @@ module occlusion_classifier #(
   clock_gate u_e8_gate (.clk(clk), .enable(e7_valid), .scan_en(scan_en), .gated_clk(e8_clock));
 
   always_ff @(posedge e8_clock) begin
-    e8_covered    <= covered[e7_slot];
-    e8_previous   <= previous_sample;
-    e8_difference <= difference;
+    e8_covered <= covered[e7_slot];
   end
 
   always_ff @(posedge clk) begin

@@ -7,14 +7,14 @@ module pixel_blend (
 
   input  logic [7:0]  phase,
 
-  // DECISION AT E8
-  input  logic        e8_valid,
+  // SAMPLES AT E7, DECISION AT E8
+  input  logic        e7_valid,
+  input  logic [29:0] e7_previous,
+  input  logic [32:0] e7_difference,
   input  logic        e8_occluded,
   input  logic        e8_covered,
-  input  logic [29:0] e8_previous,
-  input  logic [32:0] e8_difference,
 
-  // REFETCHED SAMPLES AT E15
+  // REFETCHED SAMPLES AT E14
   input  logic [29:0] previous_sample,
   input  logic [29:0] current_sample,
 
@@ -25,35 +25,35 @@ module pixel_blend (
 
   // out = (P * (256 - a) + C * a + 128) >> 8 = (256 * P - a * (P - C) + 128) >> 8
 
-  // HALF PRODUCTS AT E8
-  logic               e9_valid;
-  logic               e9_clock;
-  logic signed [15:0] e9_low [3];
-  logic signed [15:0] e9_high [3];
-  logic [29:0]        e9_previous;
+  // HALF PRODUCTS AT E7
+  logic               e8_valid;
+  logic               e8_clock;
+  logic signed [15:0] e8_low [3];
+  logic signed [15:0] e8_high [3];
+  logic [29:0]        e8_previous;
 
-  clock_gate u_e9_gate (.clk(clk), .enable(e8_valid), .scan_en(scan_en), .gated_clk(e9_clock));
+  clock_gate u_e8_gate (.clk(clk), .enable(e7_valid), .scan_en(scan_en), .gated_clk(e8_clock));
 
-  always_ff @(posedge e9_clock) begin
+  always_ff @(posedge e8_clock) begin
     for (int c = 0; c < 3; c++) begin
-      e9_low[c]  <= $signed({1'b0, phase[3:0]}) * $signed(e8_difference[11*c +: 11]);
-      e9_high[c] <= $signed({1'b0, phase[7:4]}) * $signed(e8_difference[11*c +: 11]);
+      e8_low[c]  <= $signed({1'b0, phase[3:0]}) * $signed(e7_difference[11*c +: 11]);
+      e8_high[c] <= $signed({1'b0, phase[7:4]}) * $signed(e7_difference[11*c +: 11]);
     end
-    e9_previous <= e8_previous;
+    e8_previous <= e7_previous;
   end
 
-  // BLEND AT E9
+  // BLEND AT E8
   logic [29:0] blended;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       logic signed [19:0] sum;
-      sum = $signed({2'b0, e9_previous[10*c +: 10], 8'd128}) - 20'(e9_low[c]) - (20'(e9_high[c]) <<< 4);
+      sum = $signed({2'b0, e8_previous[10*c +: 10], 8'd128}) - 20'(e8_low[c]) - (20'(e8_high[c]) <<< 4);
       blended[10*c +: 10] = sum[17:8];
     end
   end
 
-  // DELAY TO E15, WHERE THE REFETCH ARRIVES
+  // DELAY TO E14, WHERE THE REFETCH ARRIVES
   localparam int DELAY = 6;
 
   logic        delay_valid [DELAY+1];
@@ -62,8 +62,10 @@ module pixel_blend (
   logic [29:0] delay_pixel [DELAY+1];
   logic        delay_clock [DELAY+1];
 
-  assign delay_valid[0]    = e9_valid;
+  assign delay_valid[0]    = e8_valid;
   assign delay_pixel[0]    = blended;
+  assign delay_occluded[0] = e8_occluded;
+  assign delay_covered[0]  = e8_covered;
 
   for (genvar d = 0; d < DELAY; d++) begin : g_delay
     clock_gate u_gate (.clk(clk), .enable(delay_valid[d]), .scan_en(scan_en), .gated_clk(delay_clock[d]));
@@ -90,56 +92,48 @@ module pixel_blend (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_clear) begin
-      e9_valid          <= 1'b0;
-      delay_occluded[0] <= 1'b0;
-      delay_covered[0]  <= 1'b0;
-    end else begin
-      e9_valid          <= e8_valid;
-      delay_occluded[0] <= e8_valid & e8_occluded;
-      delay_covered[0]  <= e8_covered;
-    end
-  end
-
-  // SELECT AT E15, THEN E16 AND E17
-  logic        e16_valid;
-  logic        e17_valid;
-  logic [29:0] e16_pixel;
-  logic        e16_clock;
-  logic        e17_clock;
-  logic        e18_clock;
-
-  clock_gate u_e16_gate (.clk(clk), .enable(delay_valid[DELAY]), .scan_en(scan_en), .gated_clk(e16_clock));
-  clock_gate u_e17_gate (.clk(clk), .enable(e16_valid), .scan_en(scan_en), .gated_clk(e17_clock));
-  clock_gate u_e18_gate (.clk(clk), .enable(e17_valid), .scan_en(scan_en), .gated_clk(e18_clock));
-
-  logic [29:0] e17_pixel;
-
-  always_ff @(posedge e16_clock) begin
-    if (delay_occluded[DELAY])
-      e16_pixel <= delay_covered[DELAY] ? previous_sample : current_sample;
+    if (!rst_n || frame_clear)
+      e8_valid <= 1'b0;
     else
-      e16_pixel <= delay_pixel[DELAY];
+      e8_valid <= e7_valid;
   end
 
-  always_ff @(posedge e17_clock) begin
-    e17_pixel <= e16_pixel;
-  end
+  // SELECT AT E14, THEN THREE STAGES TO THE FIFO
+  logic        output_valid [15:18];
+  logic [29:0] output_pixel [15:18];
+  logic        output_clock [15:18];
 
-  always_ff @(posedge e18_clock) begin
-    e18_pixel <= e17_pixel;
-  end
+  for (genvar e = 15; e <= 18; e++) begin : g_output
+    logic        valid_in;
+    logic [29:0] pixel_in;
+    logic [29:0] pixel;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || frame_clear) begin
-      e16_valid <= 1'b0;
-      e17_valid <= 1'b0;
-      e18_valid <= 1'b0;
-    end else begin
-      e16_valid <= delay_valid[DELAY];
-      e17_valid <= e16_valid;
-      e18_valid <= e17_valid;
+    if (e == 15) begin : g_select
+      assign valid_in = delay_valid[DELAY];
+      assign pixel_in = !delay_occluded[DELAY] ? delay_pixel[DELAY]
+                      : delay_covered[DELAY] ? previous_sample : current_sample;
+    end else begin : g_carry
+      assign valid_in = output_valid[e-1];
+      assign pixel_in = output_pixel[e-1];
+    end
+
+    clock_gate u_gate (.clk(clk), .enable(valid_in), .scan_en(scan_en), .gated_clk(output_clock[e]));
+
+    always_ff @(posedge output_clock[e]) begin
+      pixel <= pixel_in;
+    end
+
+    assign output_pixel[e] = pixel;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || frame_clear)
+        output_valid[e] <= 1'b0;
+      else
+        output_valid[e] <= valid_in;
     end
   end
+
+  assign e18_valid = output_valid[18];
+  assign e18_pixel = output_pixel[18];
 
 endmodule

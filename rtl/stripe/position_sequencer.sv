@@ -26,6 +26,7 @@ module position_sequencer (
   output logic        e1_valid,
   output logic [1:0]  e1_slot,
   output logic [7:0]  e1_position,
+  output logic        e6_valid,
   output logic        e7_valid,
   output logic [1:0]  e7_slot,
   output logic        e8_valid,
@@ -157,6 +158,7 @@ module position_sequencer (
   assign e1_valid    = stage_valid[1];
   assign e1_slot     = stage_slot[1];
   assign e1_position = stage_position[1];
+  assign e6_valid    = stage_valid[6];
   assign e7_valid    = stage_valid[7];
   assign e7_slot     = stage_slot[7];
   assign e8_valid    = stage_valid[8];

@@ -14,13 +14,14 @@ module reference_cache (
   input  logic [12:0]  read_x,               // clamped footprint origin, checked only
   input  logic [12:0]  read_y,
 
-  // FOOTPRINT AT E4
+  // FOOTPRINT AT E4, REGISTERED AT THE END OF E3
   output logic         footprint_valid,
   output logic [29:0]  footprint [4],        // (xi, yi), (xi+1, yi), (xi, yi+1), (xi+1, yi+1)
   output logic [7:0]   footprint_fraction,
 
   // REGION TAGS
-  input  logic [20:0]  lookup_key [2],       // {tile column, first line pair}
+  input  logic [8:0]   lookup_column [2],    // tile columns of the footprint
+  input  logic [11:0]  lookup_pair,          // first line pair of the footprint
   output logic [13:0]  lookup_match [2],
   input  logic         allocate,
   input  logic [3:0]   allocate_region,
@@ -54,15 +55,32 @@ module reference_cache (
   logic [3:0]  tile_done_region;
   logic [3:0]  tile_done_pair;
 
+  // Both keys of a footprint share their first line pair
   always_comb begin
-    for (int n = 0; n < 2; n++)
-      for (int r = 0; r < REGIONS; r++)
-        lookup_match[n][r] = tag_valid[r] & (tag[r] == lookup_key[n]);
+    for (int r = 0; r < REGIONS; r++) begin
+      logic pair_match;
+      pair_match = tag_valid[r] & (tag[r][11:0] == lookup_pair);
+      for (int n = 0; n < 2; n++)
+        lookup_match[n][r] = pair_match & (tag[r][20:12] == lookup_column[n]);
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (allocate)
-      tag[allocate_region] <= allocate_key;
+  for (genvar r = 0; r < REGIONS; r++) begin : g_tag
+    logic        tag_clock;
+    logic [20:0] key;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (allocate && allocate_region == 4'(r)),
+      .scan_en   (scan_en),
+      .gated_clk (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      key <= allocate_key;
+    end
+
+    assign tag[r] = key;
   end
 
   always_ff @(posedge clk) begin
@@ -110,11 +128,25 @@ module reference_cache (
   logic [3:0] order_read;
   logic [3:0] return_pair;
 
-  always_ff @(posedge clk) begin
-    if (region_issue) begin
-      order_region[order_write] <= region_issue_index;
-      order_tiles[order_write]  <= region_issue_tiles;
+  for (genvar e = 0; e < REGIONS; e++) begin : g_order
+    logic       order_clock;
+    logic [3:0] region;
+    logic [3:0] tiles;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (region_issue && order_write == 4'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (order_clock)
+    );
+
+    always_ff @(posedge order_clock) begin
+      region <= region_issue_index;
+      tiles  <= region_issue_tiles;
     end
+
+    assign order_region[e] = region;
+    assign order_tiles[e]  = tiles;
   end
 
   // LANDING BUFFER
@@ -309,79 +341,60 @@ module reference_cache (
   sram_256x64 u_bank_l1_w1_lo (.clk(clk), .ce(bank_enable[3]), .we(bank_write[3]), .addr(bank_address[3]), .wdata(bank_data[3][0]), .rdata(bank_read[3][0]));
   sram_256x64 u_bank_l1_w1_hi (.clk(clk), .ce(bank_enable[3]), .we(bank_write[3]), .addr(bank_address[3]), .wdata(bank_data[3][1]), .rdata(bank_read[3][1]));
 
-  // READ REGISTERS AT E3
-  logic         read_clock;
+  // FOOTPRINT SELECT AND READ REGISTERS AT E3
+  // The four pixels are picked straight from the macro outputs and registered.
   logic         e3_valid;
+  logic         select_clock;
+  logic         read_clock;
   logic [3:0]   e3_select;
   logic [7:0]   e3_fraction;
-  logic [119:0] e3_word [4];
+  logic [119:0] bank_word [4];
+  logic [2:0]   column;
+  logic         line_odd;
+  logic [29:0]  left [2];
+  logic [29:0]  right [2];
+  logic [1:0]   line_bank [2];
 
-  clock_gate u_read_gate (.clk(clk), .enable(e3_valid), .scan_en(scan_en), .gated_clk(read_clock));
+  clock_gate u_select_gate (.clk(clk), .enable(read_valid), .scan_en(scan_en), .gated_clk(select_clock));
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      e3_valid <= 1'b0;
-    else
-      e3_valid <= read_valid;
+  always_ff @(posedge select_clock) begin
+    e3_select   <= read_select;
+    e3_fraction <= read_fraction;
   end
-
-  logic [3:0]   e4_select;
-  logic [7:0]   e4_fraction;
-
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      e3_select   <= read_select;
-      e3_fraction <= read_fraction;
-    end
-  end
-
-  always_ff @(posedge read_clock) begin
-    for (int b = 0; b < 4; b++)
-      e3_word[b] <= {bank_read[b][1][59:0], bank_read[b][0][59:0]};
-    e4_select   <= e3_select;
-    e4_fraction <= e3_fraction;
-  end
-
-  // FOOTPRINT SELECT AT E4
-  logic [2:0]  column;
-  logic        line_odd;
-  logic [29:0] left [2];
-  logic [29:0] right [2];
-  logic [1:0]  line_bank [2];
 
   always_comb begin
-    column   = e4_select[3:1];
-    line_odd = e4_select[0];
+    for (int b = 0; b < 4; b++)
+      bank_word[b] = {bank_read[b][1][59:0], bank_read[b][0][59:0]};
+    column   = e3_select[3:1];
+    line_odd = e3_select[0];
     for (int r = 0; r < 2; r++) begin
       line_bank[r] = {line_odd ^ r[0], 1'b0};
-      left[r]      = e3_word[line_bank[r] | {1'b0, column[2]}][30*column[1:0] +: 30];
+      left[r]      = bank_word[line_bank[r] | {1'b0, column[2]}][30*column[1:0] +: 30];
       if (column[1:0] == 2'd3)
-        right[r] = e3_word[line_bank[r] | {1'b0, ~column[2]}][29:0];
+        right[r] = bank_word[line_bank[r] | {1'b0, ~column[2]}][29:0];
       else
-        right[r] = e3_word[line_bank[r] | {1'b0, column[2]}][30*(32'(column[1:0]) + 1) +: 30];
+        right[r] = bank_word[line_bank[r] | {1'b0, column[2]}][30*(32'(column[1:0]) + 1) +: 30];
     end
   end
-
-  logic e4_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      e4_valid        <= 1'b0;
+      e3_valid        <= 1'b0;
       footprint_valid <= 1'b0;
     end else begin
-      e4_valid        <= e3_valid;
-      footprint_valid <= e4_valid;
+      e3_valid        <= read_valid;
+      footprint_valid <= e3_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (e4_valid) begin
-      footprint[0]       <= left[0];
-      footprint[1]       <= right[0];
-      footprint[2]       <= left[1];
-      footprint[3]       <= right[1];
-      footprint_fraction <= e4_fraction;
-    end
+  clock_gate u_read_gate (.clk(clk), .enable(e3_valid), .scan_en(scan_en), .gated_clk(read_clock));
+
+  always_ff @(posedge read_clock) begin
+    footprint[0]       <= left[0];
+    footprint[1]       <= right[0];
+    footprint[2]       <= left[1];
+    footprint[3]       <= right[1];
+    footprint_fraction <= e3_fraction;
   end
 
   // CHECKS

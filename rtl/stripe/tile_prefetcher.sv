@@ -4,6 +4,7 @@ module tile_prefetcher #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         frame_clear,
   input  logic         frame_active,
 
@@ -33,7 +34,8 @@ module tile_prefetcher #(
   output logic [8:0]   origin_y [4],
 
   // CACHES
-  output logic [20:0]  lookup_key [2],
+  output logic [8:0]   lookup_column [2],
+  output logic [11:0]  lookup_pair,
   input  logic [13:0]  lookup_match [2][2],
   output logic [1:0]   allocate,
   output logic [3:0]   allocate_region,
@@ -61,6 +63,8 @@ module tile_prefetcher #(
 );
 
   localparam int REGIONS = 14;
+
+  logic [3:0] allocate_tiles;
 
   logic k2_take;
   logic k3_take;
@@ -112,11 +116,25 @@ module tile_prefetcher #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_start) begin
-      origin_x[block_slot] <= first_column + 9'(block_x);
-      origin_y[block_slot] <= block_y;
+  for (genvar s = 0; s < 4; s++) begin : g_origin
+    logic       origin_clock;
+    logic [8:0] column;
+    logic [8:0] row;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (block_start && block_slot == 2'(s)),
+      .scan_en   (scan_en),
+      .gated_clk (origin_clock)
+    );
+
+    always_ff @(posedge origin_clock) begin
+      column <= first_column + 9'(block_x);
+      row    <= block_y;
     end
+
+    assign origin_x[s] = column;
+    assign origin_y[s] = row;
   end
 
   // FRONT: VECTOR SELECTION
@@ -175,11 +193,13 @@ module tile_prefetcher #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (k1_take) begin
-      k1_step   <= front_step;
-      k1_offset <= offset;
-    end
+  logic k1_clock;
+
+  clock_gate u_k1_gate (.clk(clk), .enable(k1_take), .scan_en(scan_en), .gated_clk(k1_clock));
+
+  always_ff @(posedge k1_clock) begin
+    k1_step   <= front_step;
+    k1_offset <= offset;
   end
 
   // FRONT: CLAMPED FOOTPRINT CORNERS
@@ -224,13 +244,15 @@ module tile_prefetcher #(
       k2_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (k2_take) begin
-      k2_step    <= k1_step;
-      k2_first_x <= clamped_x[0];
-      k2_last_x  <= clamped_x[1];
-      k2_first_y <= clamped_y;
-    end
+  logic k2_clock;
+
+  clock_gate u_k2_gate (.clk(clk), .enable(k2_take), .scan_en(scan_en), .gated_clk(k2_clock));
+
+  always_ff @(posedge k2_clock) begin
+    k2_step    <= k1_step;
+    k2_first_x <= clamped_x[0];
+    k2_last_x  <= clamped_x[1];
+    k2_first_y <= clamped_y;
   end
 
   // FRONT: REGION KEYS
@@ -259,15 +281,17 @@ module tile_prefetcher #(
       k3_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (k3_take) begin
-      k3_step      <= k2_step;
-      k3_column[0] <= k2_first_x[12:4];
-      k3_column[1] <= next_column_x[12:4];
-      k3_two       <= next_column_x[12:4] != k2_first_x[12:4];
-      k3_pair      <= k2_first_y[12:1];
-      k3_tiles     <= (pairs_left > 13'd8) ? 4'd9 : 4'(pairs_left) + 4'd1;
-    end
+  logic k3_clock;
+
+  clock_gate u_k3_gate (.clk(clk), .enable(k3_take), .scan_en(scan_en), .gated_clk(k3_clock));
+
+  always_ff @(posedge k3_clock) begin
+    k3_step      <= k2_step;
+    k3_column[0] <= k2_first_x[12:4];
+    k3_column[1] <= next_column_x[12:4];
+    k3_two       <= next_column_x[12:4] != k2_first_x[12:4];
+    k3_pair      <= k2_first_y[12:1];
+    k3_tiles     <= (pairs_left > 13'd8) ? 4'd9 : 4'(pairs_left) + 4'd1;
   end
 
   // BACK: LOOKUP, EXCLUSION AND REGION TAKING
@@ -291,22 +315,22 @@ module tile_prefetcher #(
   assign key_cache = (k3_step == 4'd0) ? 1'b0 : (k3_step == 4'd1) ? 1'b1 : ~covered[block_slot];
   assign look      = (back_state == LOOK) & k3_valid & (allocate == '0);
 
-  always_comb begin
-    lookup_key[0] = {k3_column[0], k3_pair};
-    lookup_key[1] = {k3_column[1], k3_pair};
-  end
+  assign lookup_column = k3_column;
+  assign lookup_pair   = k3_pair;
 
-  always_ff @(posedge clk) begin
-    if (look) begin
-      back_cache    <= key_cache;
-      back_step     <= k3_step;
-      back_key[0]   <= {k3_column[0], k3_pair};
-      back_key[1]   <= {k3_column[1], k3_pair};
-      back_two      <= k3_two;
-      back_tiles    <= k3_tiles;
-      back_match[0] <= lookup_match[key_cache][0];
-      back_match[1] <= lookup_match[key_cache][1] & {14{k3_two}};
-    end
+  logic back_clock;
+
+  clock_gate u_back_gate (.clk(clk), .enable(look), .scan_en(scan_en), .gated_clk(back_clock));
+
+  always_ff @(posedge back_clock) begin
+    back_cache    <= key_cache;
+    back_step     <= k3_step;
+    back_key[0]   <= {k3_column[0], k3_pair};
+    back_key[1]   <= {k3_column[1], k3_pair};
+    back_two      <= k3_two;
+    back_tiles    <= k3_tiles;
+    back_match[0] <= lookup_match[key_cache][0];
+    back_match[1] <= lookup_match[key_cache][1] & {14{k3_two}};
   end
 
   // Exclusion counts only keys that the block does not hold yet.
@@ -416,12 +440,15 @@ module tile_prefetcher #(
       allocate <= {back_cache, ~back_cache} & {2{take & need_region}};
   end
 
-  always_ff @(posedge clk) begin
-    if (take && need_region) begin
-      allocate_region <= free_region;
-      allocate_key    <= back_key[key_index];
-      allocate_valid  <= ~((9'd1 << back_tiles) - 9'd1);
-    end
+  logic allocate_clock;
+
+  clock_gate u_allocate_gate (.clk(clk), .enable(take && need_region), .scan_en(scan_en), .gated_clk(allocate_clock));
+
+  always_ff @(posedge allocate_clock) begin
+    allocate_region <= free_region;
+    allocate_key    <= back_key[key_index];
+    allocate_valid  <= ~((9'd1 << back_tiles) - 9'd1);
+    allocate_tiles  <= back_tiles;
   end
 
   // Region bases of the vector, written one cycle after its last key is taken
@@ -443,12 +470,14 @@ module tile_prefetcher #(
       region_write <= vector_done;
   end
 
-  always_ff @(posedge clk) begin
-    if (vector_done) begin
-      region_slot   <= block_slot;
-      region_vector <= back_step;
-      region_value  <= {back_key[0][12], base[1], base[0]};
-    end
+  logic region_clock;
+
+  clock_gate u_region_gate (.clk(clk), .enable(vector_done), .scan_en(scan_en), .gated_clk(region_clock));
+
+  always_ff @(posedge region_clock) begin
+    region_slot   <= block_slot;
+    region_vector <= back_step;
+    region_value  <= {back_key[0][12], base[1], base[0]};
   end
 
   // Exclusions
@@ -480,20 +509,27 @@ module tile_prefetcher #(
   logic        queue_push;
   logic        queue_pop;
 
-  logic [3:0] allocate_tiles;
-
-  always_ff @(posedge clk) begin
-    if (take && need_region)
-      allocate_tiles <= back_tiles;
-  end
 
   // A take that allocates counts against the queue before its entry lands there
   assign queue_full = (queue_count + 3'(allocate != '0)) >= 3'(QUEUE_DEPTH);
   assign queue_push = allocate != '0;
 
-  always_ff @(posedge clk) begin
-    if (queue_push)
-      queue[queue_write] <= {allocate[1], allocate_region, allocate_key, allocate_tiles};
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic        entry_clock;
+    logic [29:0] entry;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (queue_push && queue_write == 2'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= {allocate[1], allocate_region, allocate_key, allocate_tiles};
+    end
+
+    assign queue[e] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -551,11 +587,16 @@ module tile_prefetcher #(
     end else if (request_load) begin
       current_pair <= current_pair + 12'd1;
     end
-    if (request_load) begin
-      rd_req_frame <= current_cache;
-      rd_req_col   <= current_column;
-      rd_req_pair  <= current_pair;
-    end
+  end
+
+  logic request_clock;
+
+  clock_gate u_request_gate (.clk(clk), .enable(request_load), .scan_en(scan_en), .gated_clk(request_clock));
+
+  always_ff @(posedge request_clock) begin
+    rd_req_frame <= current_cache;
+    rd_req_col   <= current_column;
+    rd_req_pair  <= current_pair;
   end
 
   // BLOCK READINESS
