@@ -152,7 +152,7 @@ module axi_read_master (
   // PRODUCT STAGE
   // The line offset 2*pair*stride, in 64-byte units, is summed from 2-bit slices of the pair,
   // each picking 0, 1, 2 or 3 strides; the product is needed modulo 2^25 only.
-  logic [25:0] stride_triple;
+  logic [24:0] stride_triple;
   logic [24:0] slice_product [6];
   logic        product_valid;
   logic [3:0]  product_id;
@@ -164,7 +164,7 @@ module axi_read_master (
   logic [16:0] product_high;
 
   always_ff @(posedge clk) begin
-    stride_triple <= frame_stride + {frame_stride[24:0], 1'b0};
+    stride_triple <= frame_stride[24:0] + {frame_stride[23:0], 1'b0};
   end
 
   always_comb begin
@@ -172,7 +172,7 @@ module axi_read_master (
       case (grant_pair[2*k +: 2])
         2'd1:    slice_product[k] = frame_stride[24:0];
         2'd2:    slice_product[k] = {frame_stride[23:0], 1'b0};
-        2'd3:    slice_product[k] = stride_triple[24:0];
+        2'd3:    slice_product[k] = stride_triple;
         default: slice_product[k] = 25'd0;
       endcase
     end

@@ -96,11 +96,13 @@ module vector_row_buffer (
   logic [1:0]  slot_read;
   logic [2:0]  slots_used;
   logic [2:0]  entry;                     // next entry of the oldest beat
-  logic [30:0] slot_entry [BEAT_SLOTS][8];
+  logic [247:0] slot_word [BEAT_SLOTS];   // eight entries of 31 bits
   logic [BEAT_SLOTS-1:0] slot_clk;
   logic        beat_done;
 
   for (genvar i = 0; i < BEAT_SLOTS; i++) begin : g_slot
+    logic [247:0] word;
+
     clock_gate u_slot_gate (
       .clk       (clk),
       .enable    (beat_valid && slot_write == 2'(i)),
@@ -110,9 +112,11 @@ module vector_row_buffer (
 
     always_ff @(posedge slot_clk[i]) begin
       for (int k = 0; k < 8; k++) begin
-        slot_entry[i][k] <= beat_data[32*k +: 31];
+        word[31*k +: 31] <= beat_data[32*k +: 31];
       end
     end
+
+    assign slot_word[i] = word;
   end
 
   always_ff @(posedge clk) begin
@@ -194,7 +198,7 @@ module vector_row_buffer (
 
   always_ff @(posedge clk) begin
     memory_address <= write_active ? write_address : read_address;
-    memory_wdata   <= {8'd0, slot_entry[slot_read][entry]};
+    memory_wdata   <= {8'd0, slot_word[slot_read][31*entry +: 31]};
   end
 
   sram_2048x39 u_sram (
