@@ -1,0 +1,76 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# SCAN SHIFT
+# Shift holds the scan enable high, so only the chains and their ports are timed here.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode stays high for the whole of scan.
+set_case_analysis 1 [get_ports test_mode]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The vector memory has a typical view only, so it takes twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# AXI read port
+set_input_delay {*}$core -max 450 [get_ports {axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast}]
+set_input_delay {*}$core -min 0 [get_ports {axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast}]
+set_output_delay {*}$core -max 450 [get_ports {axi_arvalid axi_araddr* axi_arid* axi_arlen* axi_arsize* axi_arburst* axi_rready}]
+set_output_delay {*}$core -min 0 [get_ports {axi_arvalid axi_araddr* axi_arid* axi_arlen* axi_arsize* axi_arburst* axi_rready}]
+
+# pixel streams
+set_input_delay {*}$core -max 400 [get_ports pix*_ready]
+set_input_delay {*}$core -min 0 [get_ports pix*_ready]
+set_output_delay {*}$core -max 400 [get_ports {pix*_valid pix*_data*}]
+set_output_delay {*}$core -min 0 [get_ports {pix*_valid pix*_data*}]
+
+# frame sync
+set_input_delay {*}$core -max 350 [get_ports frame_sync]
+set_input_delay {*}$core -min 0 [get_ports frame_sync]
+
+# configuration ring
+set_input_delay {*}$ring -max 4000 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 4000 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# scan and test, half of the period as at the stripes
+set_input_delay {*}$core -max 5000 [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in*}]
+set_output_delay {*}$core -max 5000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# ASYNCHRONOUS RESETS
+# Both resets are asserted at any time and released through a two-flop synchroniser, so they are bounded to one
+# period of the core clock instead of being timed against a clock edge.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# The synchroniser's first stage absorbs the release, so no hold check applies from the reset pins.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# CLOCK CROSSINGS
+# Ring and core clocks are asynchronous. Every path between them ends at a synchroniser or at a staging register
+# that a synchronised handshake qualifies, so each is bounded to one core period to keep the bits of a word together.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The same bound from the core to the ring domain.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# No hold relation exists between asynchronous clocks.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Likewise from the core to the ring domain.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
