@@ -1,0 +1,93 @@
+# Each stage runs again only when the content of its inputs changes (scripts/stage.sh keeps the keys in build/).
+SHELL      := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME  ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON     ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+BUILD      := build
+STAGE      := scripts/stage.sh
+
+include tools/tools.mk
+
+# MEMORY SET
+# The flow reads the platform's memories through this list, which leaves out the withdrawn ones.
+MEMORY_SET := $(BUILD)/flow/memories.mk
+$(MEMORY_SET): scripts/memory_set.tcl
+	tclsh scripts/memory_set.tcl $(PLATFORM_DIR) $@
+-include $(MEMORY_SET)
+
+memory_lib = $(if $(MEMORY_LIB_$(1)),$(MEMORY_LIB_$(1)),$(error $(1) is not in the memory set))
+
+.PHONY: all synth floorplan place views early check-withdrawn check-floorplan equivalence ci
+all: place
+
+# SYNTHESIS
+STRIPE := $(BUILD)/interp_stripe
+TOP    := $(BUILD)/interp_top
+# RTL_ROOT can point at another checkout of the RTL, such as an export of one commit.
+RTL_ROOT ?= .
+STRIPE_SOURCES := $(addprefix $(RTL_ROOT)/,rtl/stripe.f $(shell cat $(RTL_ROOT)/rtl/stripe.f 2>/dev/null))
+TOP_SOURCES    := $(addprefix $(RTL_ROOT)/,rtl/top.f $(shell cat $(RTL_ROOT)/rtl/top.f 2>/dev/null))
+
+synth: synth-stripe synth-top
+
+.PHONY: synth-stripe synth-top
+synth-stripe: $(MEMORY_SET)
+	@$(STAGE) $(STRIPE)/synth.key $(STRIPE_SOURCES) constraints/interp_stripe/func.sdc tools/synth.tcl tools/tools.mk \
+	  $(call memory_lib,fakeram_256x64) RTL_ROOT=$(RTL_ROOT) out:$(STRIPE)/synth.v -- \
+	  bash -c '$(call synthesize,interp_stripe,rtl/stripe.f,constraints/interp_stripe/func.sdc,$(STRIPE),$(call memory_lib,fakeram_256x64),)'
+	@$(PYTHON) scripts/withdrawn_macro_check.py $(STRIPE)/synth.v
+
+# LAYOUT
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+       DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(2)
+STRIPE_RESULTS = $(STRIPE)/flow/results/asap7/interp_stripe/base
+STRIPE_FLOW    = flow/interp_stripe flow/common tools/tools.mk $(MEMORY_SET)
+
+floorplan: floorplan-stripe
+place: place-stripe
+
+.PHONY: floorplan-stripe place-stripe
+floorplan-stripe: synth-stripe
+	@$(STAGE) $(STRIPE)/floorplan.key $(STRIPE)/synth.v constraints/interp_stripe/func.sdc $(STRIPE_FLOW) \
+	  out:$(STRIPE_RESULTS)/2_floorplan.odb -- \
+	  bash -c 'mkdir -p $(STRIPE_RESULTS) && cp $(STRIPE)/synth.v $(STRIPE_RESULTS)/1_2_yosys.v && \
+	    cp constraints/interp_stripe/func.sdc $(STRIPE_RESULTS)/1_2_yosys.sdc && \
+	    $(PIN) $(call ORFS,interp_stripe,do-1_synth do-floorplan)'
+
+place-stripe: floorplan-stripe
+	@$(STAGE) $(STRIPE)/place.key $(STRIPE_RESULTS)/2_floorplan.odb $(STRIPE_FLOW) out:$(STRIPE_RESULTS)/3_place.odb -- \
+	  bash -c '$(PIN) $(call ORFS,interp_stripe,do-place)'
+	@$(STAGE) $(STRIPE)/place_export.key $(STRIPE_RESULTS)/3_place.odb flow/common/export.tcl flow/common/timing.tcl \
+	  out:$(STRIPE)/place.def out:$(STRIPE)/place_timing.summary -- \
+	  bash -c '$(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/flow/common/export.tcl RUN_LOG_NAME_STEM=3_export \
+	      EXPORT_STAGE=3_place EXPORT_PREFIX=$(CURDIR)/$(STRIPE)/place) > /dev/null && \
+	    $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl RUN_LOG_NAME_STEM=3_timing \
+	      TIMING_STAGE=3_place TIMING_REPORT=$(CURDIR)/$(STRIPE)/place_timing) > /dev/null'
+	@$(PYTHON) scripts/withdrawn_macro_check.py $(STRIPE)/place.def
+	@cat $(STRIPE)/place_timing.summary
+
+# CHECKS
+check-withdrawn:
+	$(PYTHON) scripts/withdrawn_macro_check.py $(wildcard $(STRIPE)/synth.v $(STRIPE)/place.def $(STRIPE)/*.gds \
+	  $(TOP)/synth.v $(TOP)/place.def $(TOP)/*.gds)
+
+check-floorplan: place-stripe
+	$(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
+	  CHECK_LEVEL=interp_stripe CHECK_DESIGN=$(CURDIR)/$(STRIPE)/place.def) | grep -E '^(PASS|FAIL|floorplan check)'
+
+# Each check must fail on its bad input: a netlist, DEF and GDS with the withdrawn macro, and the placed stripe
+# with one cache column turned round.
+CASES := $(BUILD)/flow/cases
+check-cases: place-stripe
+	@mkdir -p $(CASES)
+	@$(PYTHON) -c "import klayout.db as db; layout = db.Layout(); top = layout.create_cell('bank'); \
+	  macro = layout.create_cell('fakeram_256x128'); macro.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000, 1000)); \
+	  top.insert(db.CellInstArray(macro.cell_index(), db.Trans())); layout.write('$(CASES)/bank.gds')"
+	@for case in tests/cases/withdrawn_macro/bank.v tests/cases/withdrawn_macro/bank.def $(CASES)/bank.gds; do \
+	  if $(PYTHON) scripts/withdrawn_macro_check.py $$case; then echo "withdrawn macro check passed $$case"; exit 1; fi; done
+	@sed -E '/u_cache_prev[.]u_bank_l0_w0_(lo|hi)[.]u_macro fakeram_256x64/s/ FN ;$$/ N ;/' $(STRIPE)/place.def > $(CASES)/turned_column.def
+	@if $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_case \
+	  CHECK_LEVEL=interp_stripe CHECK_DESIGN=$(CURDIR)/$(CASES)/turned_column.def) | grep -E '^(FAIL|floorplan check)'; \
+	  then :; fi; ! grep -q "all passed" $(STRIPE)/flow/logs/asap7/interp_stripe/base/floorplan_case.log
+	@echo "every check failed on its bad input"

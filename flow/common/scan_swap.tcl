@@ -1,0 +1,31 @@
+# Every plain flip-flop becomes the muxed-D scan flop of the same drive and threshold. Both have only an inverted
+# output, so the functional netlist is unchanged. Flops named in SCAN_EXCLUDE (the synchronisers) stay plain.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive vt]} continue
+    set name [$inst getName]
+    set skip 0
+    foreach pattern $excluded { if {[string match $pattern $name]} { set skip 1 } }
+    if {$skip} continue
+    lappend flops [list $inst $drive $vt]
+}
+
+foreach flop $flops {
+    lassign $flop inst drive vt
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set nets [[$iterm getMTerm] getName] $net }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    dict for {pin net} $nets { [$scan findITerm $pin] connect $net }
+    [$scan findITerm SE] connect $scan_enable
+}
+utl::info FLW 910 "scan: [llength $flops] flip-flops swapped for scan flops"

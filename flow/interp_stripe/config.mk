@@ -1,0 +1,56 @@
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT)/tools/tools.mk
+include $(PROJECT)/build/flow/memories.mk
+
+# DESIGN
+export DESIGN_NAME      = interp_stripe
+export DESIGN_NICKNAME  = interp_stripe
+export PLATFORM         = asap7
+export WORK_HOME        = $(PROJECT)/build/interp_stripe/flow
+export OPENROAD_EXE     = $(PNR_EXE)
+export NUM_CORES        = $(TOOL_THREADS)
+export SYNTH_NETLIST_FILES = $(PROJECT)/build/interp_stripe/synth.v
+export SDC_FILE         = $(PROJECT)/constraints/interp_stripe/func.sdc
+export LEVEL_SDC        = $(SDC_FILE)
+
+# LIBRARIES
+# Three thresholds at the slow corner for setup and the fast corner for hold; the memory's only view serves both.
+export ASAP7_USE_VT     = RVT LVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MEMORY_LIB_fakeram_256x64)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MEMORY_LIB_fakeram_256x64)
+export ADDITIONAL_LEFS  = $(MEMORY_LEF_fakeram_256x64)
+export ADDITIONAL_LIBS  = $(MEMORY_LIB_fakeram_256x64)
+
+# FLOORPLAN
+# The outline follows four columns of four macros with a logic column between the caches.
+export DIE_AREA         = 0 0 118.2 240
+export CORE_AREA        = 1.08 1.08 117.12 238.92
+export FOOTPRINT_TCL    = $(PROJECT)/flow/interp_stripe/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/interp_stripe/macros.tcl
+export MACRO_PLACE_HALO = 2 1.08
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1.08
+export CACHE_CHANNEL    = 15
+export CACHE_STACK_BOTTOM = 28
+
+export PDN_TCL          = $(PROJECT)/flow/interp_stripe/pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H      = M4
+export IO_PLACER_V      = M5
+
+# PLACEMENT
+export PLACE_DENSITY    = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS      = 4
+export HOLD_SLACK_MARGIN = 0.015
+export SETUP_SLACK_MARGIN = 0.0
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL     = $(PROJECT)/flow/common/post_cts.tcl

@@ -1,0 +1,43 @@
+proc ports_in_order {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set found [lmap port [get_ports $pattern] { get_full_name $port }]
+        set bits [lsort -command compare_bits $found]
+        foreach name $bits { if {$name ni $names} { lappend names $name } }
+    }
+    return $names
+}
+
+proc compare_bits {a b} {
+    regexp {^(.*?)(?:\[(\d+)\])?$} $a -> base_a index_a
+    regexp {^(.*?)(?:\[(\d+)\])?$} $b -> base_b index_b
+    if {$base_a ne $base_b} { return [string compare $base_a $base_b] }
+    expr {($index_a eq "" ? 0 : $index_a) - ($index_b eq "" ? 0 : $index_b)}
+}
+
+proc edge_group {edge from to patterns} {
+    set_io_pin_constraint -group -order -pin_names [ports_in_order $patterns] -region $edge:$from-$to
+}
+
+set die [[ord::get_db_block] getDieArea]
+set width [expr {[$die dx] / 1000.0}]
+set centre [expr {$width / 2}]
+
+# CLOCK
+# The clock enters at the north edge centre, above the logic column between the caches.
+place_pin -pin_name clk -layer M5 -location [list $centre [expr {[$die dy] / 1000.0}]] -pin_size {0.024 0.192}
+
+# NORTH EDGE
+# Vectors, reset and scan sit over the previous-frame cache, tile returns straddle the clock so that both
+# landing buffers are equally near, and requests, frame control and configuration sit over the current-frame cache.
+edge_group top 2 [expr {$centre - 26}] {rst_n test_mode scan_en scan_in* scan_out* vec_valid vec_ready vec_fwd* vec_bwd*}
+set returns [ports_in_order {rd_ret_valid rd_ret_frame rd_ret_data*}]
+set half [expr {[llength $returns] / 2}]
+set_io_pin_constraint -group -order -pin_names [lrange $returns 0 $half-1] -region top:[expr {$centre - 24}]-[expr {$centre - 0.5}]
+set_io_pin_constraint -group -order -pin_names [lrange $returns $half end] -region top:[expr {$centre + 0.5}]-[expr {$centre + 24}]
+edge_group top [expr {$centre + 26}] [expr {$width - 2}] {rd_ret_credit* rd_req_* frame_* cfg_*}
+
+# SOUTH EDGE
+edge_group bottom [expr {$centre - 10}] [expr {$centre + 10}] {pix_valid pix_ready pix_data*}
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,245 @@
+# Holds a placed design and the flow's settings to the floorplan and scan targets of its level.
+# Run in the flow's environment: CHECK_LEVEL names the level, CHECK_DESIGN a .odb or .def file.
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set level $::env(CHECK_LEVEL)
+set design $::env(CHECK_DESIGN)
+if {[file extension $design] eq ".def"} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
+    read_def $design
+} else {
+    read_db $design
+}
+set block [ord::get_db_block]
+set failures 0
+
+proc fail {what} {
+    global failures
+    puts "FAIL $what"
+    incr failures
+}
+proc pass {what} { puts "PASS $what" }
+proc um {dbu} { expr {$dbu / 1000.0} }
+
+# TARGETS
+set targets [dict create \
+    interp_stripe {
+        utilisation {0.50 0.54} layers {M2 M6} supply_top M6 chains 4
+        macro fakeram_256x64 halo {2.0 1.08}
+        north {clk rd_ret_* rd_req_* vec_* frame_* cfg_*} south {pix_*} west {} east {}
+    } \
+    interp_top {
+        utilisation {0.0 0.70} layers {M2 M7} supply_top M9 chains 3
+        macro fakeram7_2048x39 halo {2.0 1.08}
+        north {axi_*} south {pix*} west {clk rst_n ring_* frame_sync scan_* test_mode} east {}
+    }]
+set target [dict get $targets $level]
+
+# ROUTING LAYERS
+lassign [dict get $target layers] low high
+if {$::env(MIN_ROUTING_LAYER) eq $low && $::env(MAX_ROUTING_LAYER) eq $high} {
+    pass "routing layers $low to $high in the flow's settings"
+} else {
+    fail "routing layers are $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), the target is $low to $high"
+}
+set tech [[ord::get_db] getTech]
+set high_level [[$tech findLayer $high] getRoutingLevel]
+set supply_level [[$tech findLayer [dict get $target supply_top]] getRoutingLevel]
+set above {}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $high_level} { lappend above [$bterm getName] }
+        }
+    }
+}
+if {[llength $above]} { fail "pins above $high: [lrange $above 0 4]" } else { pass "every pin on $high or below" }
+set supply_above 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} { set layer [[$box getBlockVia] getTopLayer] }
+            if {[$layer getRoutingLevel] > $supply_level} { incr supply_above }
+        }
+    }
+}
+if {$supply_above} { fail "$supply_above supply shapes above [dict get $target supply_top]" } else { pass "supply grid on [dict get $target supply_top] or below" }
+
+# UTILISATION
+# Standard cells and taps over the rows, which cover the core less the macros and their halos. Cells that repair
+# added after the floorplan (source TIMING) are left out, so that the figure is the starting one.
+set rows 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + [um [$box dx]] * [um [$box dy]]}]
+}
+set cells 0.0
+set added 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$inst getSourceType] eq "TIMING"} { set added [expr {$added + $area}] } else { set cells [expr {$cells + $area}] }
+}
+set start [expr {$cells / $rows}]
+lassign [dict get $target utilisation] least most
+set line [format "starting utilisation %.3f (%.0f um2 of cells and taps over %.0f um2 of rows; %.3f with repair)" \
+    $start $cells $rows [expr {($cells + $added) / $rows}]]
+if {$start >= $least && $start <= $most} { pass $line } else { fail "$line, the target is $least to $most" }
+
+# KEEP-OUTS
+lassign [dict get $target halo] halo_x halo_y
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq [dict get $target macro]} { lappend macros $inst }
+}
+set intruders 0
+foreach macro $macros {
+    set box [$macro getBBox]
+    set xl [expr {[$box xMin] - round($halo_x * 1000)}]
+    set xh [expr {[$box xMax] + round($halo_x * 1000)}]
+    set yl [expr {[$box yMin] - round($halo_y * 1000)}]
+    set yh [expr {[$box yMax] + round($halo_y * 1000)}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set cell [$inst getBBox]
+        if {[$cell xMax] > $xl && [$cell xMin] < $xh && [$cell yMax] > $yl && [$cell yMin] < $yh} { incr intruders }
+    }
+}
+if {$intruders} { fail "$intruders cells inside the macros' keep-outs" } else { pass "no cell inside the keep-out of [llength $macros] macros" }
+
+# PIN SIDES
+set die [$block getDieArea]
+proc side_of {bterm die} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    return inside
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![llength [$bterm getBPins]]} { lappend misplaced "$name unplaced"; continue }
+    set side [side_of $bterm $die]
+    foreach wanted {north south west east} {
+        foreach pattern [dict get $target $wanted] {
+            if {[string match $pattern $name] && $side ne $wanted} { lappend misplaced "$name on $side, not $wanted" }
+        }
+    }
+}
+if {[llength $misplaced]} { fail "[llength $misplaced] pins on the wrong side: [lrange $misplaced 0 4]" } else { pass "every listed pin on its edge" }
+
+# MACROS
+if {$level eq "interp_stripe"} {
+    # Previous-frame cache in the two west columns, current-frame cache mirrored in the east, parity-0 and parity-1
+    # columns of a cache facing each other, and the halves of each bank one above the other.
+    set expected {prev,0 {0 MY} prev,1 {1 R0} cur,1 {2 MY} cur,0 {3 R0}}
+    set stack {l0_lo l0_hi l1_lo l1_hi}
+    set columns {}
+    foreach macro $macros {
+        set name [$macro getName]
+        if {![regexp {u_cache_(prev|cur)[./]u_bank_l([01])_w([01])_(lo|hi)[./]} $name -> cache line word half]} {
+            fail "macro $name is not a cache bank half"
+            continue
+        }
+        lassign [dict get $expected $cache,$word] column orient
+        if {[$macro getOrient] ne $orient} { fail "$name is [$macro getOrient], not $orient" }
+        dict lappend columns $column [list [[$macro getBBox] xMin] [[$macro getBBox] yMax] l${line}_$half $name]
+    }
+    set lefts {}
+    dict for {column members} [lsort -stride 2 -integer -index 0 $columns] {
+        set xs [lsort -unique [lmap member $members { lindex $member 0 }]]
+        if {[llength $xs] != 1} { fail "column $column is not aligned: $xs" }
+        lappend lefts [lindex $xs 0]
+        set order [lmap member [lsort -integer -decreasing -index 1 $members] { lindex $member 2 }]
+        if {$order ne $stack} { fail "column $column stacks $order from the north, not $stack" }
+    }
+    if {[llength $macros] != 16 || [dict size $columns] != 4 || $lefts ne [lsort -integer $lefts]} {
+        fail "[llength $macros] macros in [dict size $columns] columns at $lefts"
+    } else {
+        pass "16 macros in four columns, orientations and bank stacks as planned"
+    }
+    set clock [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set offset [expr {abs(([$clock xMin] + [$clock xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0) / 1000.0}]
+    if {$offset > 1.0} { fail "clk is $offset um from the north edge centre" } else { pass "clk at the north edge centre" }
+}
+
+# SCAN CHAINS
+proc kind {object} { expr {[string match *dbBTerm* $object] ? "port" : "pin"} }
+proc source_of {net} {
+    # The port or output pin that drives this net, past the buffers and inverter pairs that repair put in.
+    set inverted 0
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [expr {$inverted ? "NULL" : $bterm}] } }
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "NULL"} { return NULL }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *INV* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match *BUF* $master] && ![string match HB* $master]} {
+            return [expr {$inverted ? "NULL" : $driver}]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+set follower {}
+set head {}
+set flops 0
+set enables 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    incr flops
+    set source [source_of [[$inst findITerm SI] getNet]]
+    if {$source eq "NULL"} {
+        fail "[$inst getName] has no scan input"
+    } elseif {[kind $source] eq "port"} {
+        dict set head [$source getName] $inst
+    } else {
+        dict lappend follower [[$source getInst] getName] $inst
+    }
+    set enable [source_of [[$inst findITerm SE] getNet]]
+    if {$enable eq "NULL" || [kind $enable] ne "port" || [$enable getName] ne "scan_en"} { incr enables }
+}
+if {$enables} { fail "$enables scan flops whose enable is not scan_en" }
+set lengths {}
+set chained 0
+for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
+    if {![dict exists $head "scan_in\[$chain\]"]} { fail "no chain starts at scan_in\[$chain\]"; continue }
+    set inst [dict get $head "scan_in\[$chain\]"]
+    set length 1
+    while {[dict exists $follower [$inst getName]]} {
+        set next [dict get $follower [$inst getName]]
+        if {[llength $next] != 1} { fail "[$inst getName] feeds [llength $next] scan inputs"; break }
+        set inst [lindex $next 0]
+        incr length
+    }
+    set end [source_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    if {$end eq "NULL" || [kind $end] ne "pin" || [$end getInst] ne $inst || [[$end getMTerm] getName] ne "QN"} {
+        fail "chain $chain does not end at scan_out\[$chain\]"
+    }
+    lappend lengths $length
+    incr chained $length
+}
+set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+if {$chained != $flops || $spread > 1} {
+    fail "chains of $lengths flops hold $chained of $flops scan flops"
+} else {
+    pass "[llength $lengths] chains of $lengths flops hold every scan flop"
+}
+
+# VERDICT
+if {$failures} {
+    puts "floorplan check: $failures failed"
+    exit 1
+}
+puts "floorplan check: all passed"
+exit 0
