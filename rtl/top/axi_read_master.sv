@@ -1,4 +1,4 @@
-// AXI read master: round robin over eight tile queues and two vector fetchers.
+// Round-robin AXI read master for the tile queues and the vector fetchers.
 module axi_read_master (
   input  logic         clk,
   input  logic         rst_n,               // synchronous
@@ -151,7 +151,7 @@ module axi_read_master (
 
   // PRODUCT STAGE
   // The line offset 2*pair*stride, in 64-byte units, is summed from 2-bit slices of the pair,
-  // each picking 0, 1, 2 or 3 strides; the product is needed modulo 2^25 only.
+  // each of which picks 0, 1, 2 or 3 strides. Only the product modulo 2^25 is needed.
   logic [24:0] stride_triple;
   logic [24:0] slice_product [6];
   logic        product_valid;
@@ -280,6 +280,7 @@ module axi_read_master (
   logic        advance;
   logic        second_line;
   logic [25:0] address_q;
+  logic [3:0]  length_q;
 
   assign advance     = !axi_arvalid || axi_arready;
   assign command_pop = advance && !second_line && queued != 3'd0;
@@ -306,12 +307,13 @@ module axi_read_master (
       end else begin
         address_q <= command_address[read_slot];
         axi_arid  <= command_id[read_slot];
-        axi_arlen <= {4'd0, command_length[read_slot]};
+        length_q  <= command_length[read_slot];
       end
     end
   end
 
   assign axi_araddr  = {address_q, 6'd0};
+  assign axi_arlen   = {4'd0, length_q};
   assign axi_arsize  = 3'd5;
   assign axi_arburst = 2'd1;
 

@@ -1,4 +1,4 @@
-// Configuration and status transfer between the ring and core clocks.
+// Carries configuration and status between the ring and core clocks.
 module config_sync
   import interp_top_pkg::*;
 (
@@ -15,7 +15,7 @@ module config_sync
   // CORE SIDE
   input  logic    clk,
   input  logic    rst_n,             // synchronous
-  input  logic    take,              // copy the staging register now; only while outstanding
+  input  logic    take,              // copy the staging register, only while outstanding
   output logic    outstanding,       // an applied configuration waits to be taken
   output config_t shadow,
   input  status_t status

@@ -1,4 +1,4 @@
-// Frame sequencer: sync events, phase sequence, frame start and frame status.
+// Starts frames on sync events and steps through the phase sequence.
 module frame_sequencer
   import interp_top_pkg::*;
 (
@@ -144,19 +144,26 @@ module frame_sequencer
     end
   end
 
+  logic [10:0] stripe_width;
+  logic [12:0] third_x0;
+
   always_ff @(posedge clk) begin
     if (start_now) begin
       frame_phase  <= phase_select;
       frame_width  <= shadow.width;
       frame_height <= shadow.height;
-      frame_x0[0]  <= 13'd0;
-      frame_x0[1]  <= 13'(quarter_width);
-      frame_x0[2]  <= 13'({quarter_width, 1'b0});
-      frame_x0[3]  <= 13'(quarter_width) + 13'({quarter_width, 1'b0});
-      frame_cols   <= shadow.width[12:6];
-      frame_rows   <= shadow.height[12:4];
+      stripe_width <= quarter_width;
+      third_x0     <= 13'(quarter_width) + 13'({quarter_width, 1'b0});
     end
   end
+
+  // Fields that are parts or multiples of these registers come straight from them
+  assign frame_x0[0] = 13'd0;
+  assign frame_x0[1] = {2'd0, stripe_width};
+  assign frame_x0[2] = {1'd0, stripe_width, 1'd0};
+  assign frame_x0[3] = third_x0;
+  assign frame_cols  = frame_width[12:6];
+  assign frame_rows  = frame_height[12:4];
 
   // FRAME END
   // The feeds clear their done flags on frame_start, so the end is looked for only after it

@@ -1,4 +1,4 @@
-// Frame interpolator top level: AXI read port, vector rows, sequencing, ring and four stripes.
+// Top level of the frame interpolator with its four stripes.
 module interp_top
   import interp_top_pkg::*;
 (

@@ -1,4 +1,4 @@
-// AXI read return: input register, skid buffer, broadcast by RID against credits.
+// Returns AXI read beats to the stripes and vector buffers against credits.
 module read_return
   import interp_top_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Configuration ring node: six-flit packets, ring registers and the status view.
+// Node of the configuration ring, holding the ring registers.
 module ring_node
   import interp_top_pkg::*;
 (

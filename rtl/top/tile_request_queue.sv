@@ -1,4 +1,4 @@
-// Tile request intake of one stripe: a two-entry queue for each frame.
+// Tile request intake of one stripe, with a two-entry queue for each frame.
 module tile_request_queue (
   input  logic        clk,
   input  logic        rst_n,            // synchronous

@@ -1,4 +1,4 @@
-// Vector feed of one stripe: nine beats per block in block order, clamped to the frame.
+// Sends the nine vector beats of each block to one stripe.
 module vector_feed (
   input  logic        clk,
   input  logic        rst_n,              // synchronous

@@ -1,4 +1,4 @@
-// Vector row buffer of one field: row fetch, beat buffer and a ring of four block rows.
+// Fetches the block rows of one vector field into a ring of four rows.
 module vector_row_buffer (
   input  logic         clk,
   input  logic         rst_n,               // synchronous
@@ -177,7 +177,7 @@ module vector_row_buffer (
   logic        memory_enable;
   logic        memory_write;
   logic [10:0] memory_address;
-  logic [38:0] memory_wdata;
+  logic [30:0] memory_wdata;
   logic [38:0] memory_rdata;
   logic        read_issued;
   logic        read_out;
@@ -198,7 +198,7 @@ module vector_row_buffer (
 
   always_ff @(posedge clk) begin
     memory_address <= write_active ? write_address : read_address;
-    memory_wdata   <= {8'd0, slot_word[slot_read][31*entry +: 31]};
+    memory_wdata   <= slot_word[slot_read][31*entry +: 31];
   end
 
   sram_2048x39 u_sram (
@@ -206,7 +206,7 @@ module vector_row_buffer (
     .ce    (memory_enable),
     .we    (memory_write),
     .addr  (memory_address),
-    .wdata (memory_wdata),
+    .wdata ({8'd0, memory_wdata}),
     .rdata (memory_rdata)
   );
 
