@@ -467,7 +467,8 @@ stripe has finished sending vector beats of row ``r-1``. A stripe's feed
 sends the beats of a block in row ``r`` only when row ``r+1`` (or the last
 row) is resident. Reads of the four feeds and writes of returned beats share
 the macro port by a fixed priority: writes first, then the feeds in round
-robin.
+robin. Since row ``r+2`` may be fetched once every stripe is done with row
+``r-1``, a frame start fetches rows 0, 1 and 2.
 
 Frame sequencer
 ~~~~~~~~~~~~~~~
@@ -479,7 +480,8 @@ the cycle before. The sequence holds ``seq_len`` phases (1 to 8) and an index
 * If the block is idle (no stripe busy and no vector fetch in progress), the
   pending configuration, if any, is taken into the core's shadow registers,
   ``idx`` is set to 0 if that configuration asked for a restart, the frame is
-  started at phase ``seq[idx]``, and ``idx`` advances.
+  started at phase ``seq[idx]``, and ``idx`` advances. If the configuration
+  taken clears ``enable``, no frame starts and ``idx`` does not advance.
 * If the block is busy, the sync is ignored for the frame and counted in
   ``OVERRUN_COUNT``, and ``idx`` still advances.
 
@@ -506,7 +508,8 @@ flit   content
 Every flit is passed on to ``ring_out_`` one ``ring_clk`` cycle after it
 arrives. A node that receives flit 0 with hop count 0 and operation 1 or 2
 executes the packet; every node forwards flit 0 with the hop count
-decremented modulo 64. A write takes effect after flit 5 and forwards the
+decremented modulo 64. Operations 0 and 3 pass wholly untouched, hop
+count included. A write takes effect after flit 5 and forwards the
 data unchanged. A read replaces flits 2 to 5 with the register's value as it
 was when flit 1 arrived. A write to a read-only or absent address has no
 effect; a read of an absent address returns 0.
@@ -516,25 +519,31 @@ Configuration transfer
 
 Ring writes go to the ring registers. Writing 1 to ``CONTROL.apply`` starts
 an apply: if no apply is pending, the ring registers are copied into a
-staging register, the pending bit is set and a request toggle crosses to the
-core through a two-flop synchroniser. The core takes the staging register
-into its shadows at the next frame start and returns an acknowledge toggle
-the same way; the pending bit clears when the acknowledge arrives. An apply
-written while one is pending is remembered, and when the acknowledge arrives
-the staging register is loaded again from the ring registers as they are then
-and a new request is sent, so the last apply always takes effect.
-``STATUS.apply_pending`` is set from the first apply until the last has been
-acknowledged.
+staging register and the pending bit is set. The transfer to the core is a
+four-phase handshake of two levels, each through a two-flop synchroniser:
+the ring domain raises its request, the core takes the staging register into
+its shadows and raises its acknowledge, the ring domain lowers the request,
+and the core lowers the acknowledge. The staging register changes only while
+the request is low and the acknowledge is high, so the core samples it only
+while it is stable.
 
-Status crosses the other way by the same handshake: the core snapshots its
-status counters into a held register, toggles a request, and takes a new
-snapshot after the ring domain's acknowledge. Ring reads see the last
-snapshot.
+The core takes the staging register at the next frame start. While
+``CONTROL.enable`` is clear in the core's shadows, the core takes it at once,
+since otherwise the block could never be enabled. An apply written while one
+is pending is remembered; when the acknowledge arrives, the staging register
+is loaded again from the ring registers as they are then and a new request is
+raised, so the last apply always takes effect. ``STATUS.apply_pending`` is set
+from the first apply until the last has been acknowledged.
 
-Each reset reaches the other domain's end of the handshake through a
-synchroniser. While either end is in reset, the other end's last-seen toggle
-follows the synchronised one, so a reset never looks like a request or an
-acknowledge, and a transfer cut by a reset is dropped, not replayed.
+Status crosses the other way by the same kind of handshake: the core
+snapshots its status counters into a held register, raises a request, and
+takes a new snapshot after the ring domain's acknowledge has been seen and
+removed. Ring reads see the last snapshot.
+
+Each reset drives only its own end of each handshake low. A low level is never
+an event, so a reset never looks like an apply or a status update. An apply
+that is pending when the core is reset is taken after the reset; an apply cut
+by a ring reset is dropped, not replayed.
 
 Resets
 ~~~~~~
