@@ -25,7 +25,7 @@ module address_generator (
   input  logic         region_write,
   input  logic [1:0]   region_slot,
   input  logic [3:0]   region_vector,
-  input  logic [16:0]  region_value,           // {column bit, base of second column, base of first column}
+  input  logic [14:0]  region_value,           // {column bit, half bases of second and first column}
   input  logic [8:0]   origin_x [4],           // block origin in units of 16 pixels
   input  logic [8:0]   origin_y [4],
 
@@ -58,8 +58,8 @@ module address_generator (
   // OFFSET AND REGION STORES
   logic [24:0] own_offset [4][2];
   logic [24:0] candidate_offset [4][9];
-  logic [16:0] own_region [4][2];
-  logic [16:0] candidate_region [4][9];
+  logic [14:0] own_region [4][2];
+  logic [14:0] candidate_region [4][9];
 
   // MULTIPLIER: HALF PRODUCTS
   logic               m1_valid;
@@ -68,10 +68,10 @@ module address_generator (
   logic               m1_cache;
   logic signed [10:0] m1_x;
   logic signed [9:0]  m1_y;
-  logic signed [15:0] m1_x_low;
-  logic signed [15:0] m1_x_high;
-  logic signed [14:0] m1_y_low;
-  logic signed [14:0] m1_y_high;
+  logic signed [14:0] m1_x_low;
+  logic signed [14:0] m1_x_high;
+  logic signed [13:0] m1_y_low;
+  logic signed [13:0] m1_y_high;
   logic               m1_clock;
 
   clock_gate u_m1_gate (.clk(clk), .enable(multiply), .scan_en(scan_en), .gated_clk(m1_clock));
@@ -82,10 +82,10 @@ module address_generator (
     m1_cache  <= multiply_cache;
     m1_x      <= multiply_x;
     m1_y      <= multiply_y;
-    m1_x_low  <= $signed({1'b0, phase[3:0]}) * $signed(multiply_x);
-    m1_x_high <= $signed({1'b0, phase[7:4]}) * $signed(multiply_x);
-    m1_y_low  <= $signed({1'b0, phase[3:0]}) * $signed(multiply_y);
-    m1_y_high <= $signed({1'b0, phase[7:4]}) * $signed(multiply_y);
+    m1_x_low  <= 15'($signed({1'b0, phase[3:0]}) * $signed(multiply_x));
+    m1_x_high <= 15'($signed({1'b0, phase[7:4]}) * $signed(multiply_x));
+    m1_y_low  <= 14'($signed({1'b0, phase[3:0]}) * $signed(multiply_y));
+    m1_y_high <= 14'($signed({1'b0, phase[7:4]}) * $signed(multiply_y));
   end
 
   // MULTIPLIER: PRODUCTS
@@ -95,8 +95,8 @@ module address_generator (
   logic               m2_cache;
   logic signed [10:0] m2_x;
   logic signed [9:0]  m2_y;
-  logic signed [19:0] m2_x_product;
-  logic signed [18:0] m2_y_product;
+  logic signed [18:0] m2_x_product;
+  logic signed [17:0] m2_y_product;
   logic               m2_clock;
 
   clock_gate u_m2_gate (.clk(clk), .enable(m1_valid), .scan_en(scan_en), .gated_clk(m2_clock));
@@ -107,8 +107,8 @@ module address_generator (
     m2_cache     <= m1_cache;
     m2_x         <= m1_x;
     m2_y         <= m1_y;
-    m2_x_product <= 20'(m1_x_low) + (20'(m1_x_high) <<< 4);
-    m2_y_product <= 19'(m1_y_low) + (19'(m1_y_high) <<< 4);
+    m2_x_product <= 19'(m1_x_low) + (19'(m1_x_high) <<< 4);
+    m2_y_product <= 18'(m1_y_low) + (18'(m1_y_high) <<< 4);
   end
 
   always_ff @(posedge clk) begin
@@ -169,7 +169,7 @@ module address_generator (
         .gated_clk (own_region_clock[c])
       );
 
-      logic [16:0] value;
+      logic [14:0] value;
 
       always_ff @(posedge own_region_clock[c]) begin
         value <= region_value;
@@ -190,7 +190,7 @@ module address_generator (
       );
 
       logic [24:0] offset_value;
-      logic [16:0] region_base;
+      logic [14:0] region_base;
 
       always_ff @(posedge offset_clock) begin
         offset_value <= m2_cache ? cur_offset : prev_offset;
@@ -213,25 +213,34 @@ module address_generator (
     end
   end
 
+  // Candidate indexes stop at 8, so bit 3 alone selects candidate 8
+  logic [3:0] offset_candidate;
+
   always_comb begin
+    offset_candidate = offset_vector - 4'd2;
     if (offset_vector < 4'd2)
       offset = own_offset[offset_slot][offset_vector[0]];
+    else if (offset_candidate[3])
+      offset = candidate_offset[offset_slot][8];
     else
-      offset = candidate_offset[offset_slot][offset_vector - 4'd2];
+      offset = candidate_offset[offset_slot][{1'b0, offset_candidate[2:0]}];
   end
 
   // REFETCH CHOICE AT E7
   // The background vector's offsets and regions in the refetch cache, or the block's own if none is eligible.
   logic        e8_clock;
   logic [24:0] e8_offset;
-  logic [16:0] e8_region;
+  logic [14:0] e8_region;
 
   clock_gate u_e8_gate (.clk(clk), .enable(e7_valid), .scan_en(scan_en), .gated_clk(e8_clock));
 
   always_ff @(posedge e8_clock) begin
-    if (e7_found) begin
-      e8_offset <= candidate_offset[e7_slot][e7_candidate];
-      e8_region <= candidate_region[e7_slot][e7_candidate];
+    if (e7_found && e7_candidate[3]) begin
+      e8_offset <= candidate_offset[e7_slot][8];
+      e8_region <= candidate_region[e7_slot][8];
+    end else if (e7_found) begin
+      e8_offset <= candidate_offset[e7_slot][{1'b0, e7_candidate[2:0]}];
+      e8_region <= candidate_region[e7_slot][{1'b0, e7_candidate[2:0]}];
     end else begin
       e8_offset <= own_offset[e7_slot][~e7_covered];
       e8_region <= own_region[e7_slot][~e7_covered];
@@ -256,7 +265,7 @@ module address_generator (
     logic               refetch;
     logic               load;
     logic [24:0]        source_offset;
-    logic [16:0]        source_region;
+    logic [14:0]        source_region;
     logic [12:0]        source_x;
     logic [12:0]        source_y;
 
@@ -267,7 +276,7 @@ module address_generator (
     logic signed [13:0] a_y;
     logic [3:0]         a_fx;
     logic [3:0]         a_fy;
-    logic [16:0]        a_region;
+    logic [14:0]        a_region;
 
     assign refetch = e8_refetch & (e8_covered == (c == 0));
     assign load    = issue | refetch;
@@ -314,18 +323,20 @@ module address_generator (
     logic [12:0] yi;
     logic [3:0]  fx;
     logic [3:0]  fy;
-    logic [3:0]  b_enable;
-    logic [7:0]  b_base [4];
-    logic [7:0]  b_line [4];
+    logic [1:0]  b_enable;                 // per word parity
+    logic [6:0]  b_base [2];               // per word parity
+    logic [1:0]  b_word;                   // per word parity
+    logic [6:0]  b_line [2];               // per line parity
     logic        b_valid;
     logic        b_clock;
     logic [3:0]  b_select;
     logic [7:0]  b_fraction;
     logic [12:0] b_x;
     logic [12:0] b_y;
-    logic [3:0]  enable_next;
-    logic [7:0]  base_next [4];
-    logic [7:0]  line_next [4];
+    logic [1:0]  enable_next;
+    logic [6:0]  base_next [2];
+    logic [1:0]  word_next;
+    logic [6:0]  line_next [2];
 
     always_comb begin
       if (a_x < 0) begin
@@ -349,23 +360,27 @@ module address_generator (
         fy = a_fy;
       end
 
-      for (int b = 0; b < 4; b++) begin
+      // Column xi + 1 reaches the other word parity only when xi ends a word
+      for (int p = 0; p < 2; p++) begin
         logic same_word;
-        logic word_bit;
         logic column_bit;
-        same_word      = (xi[2] == b[0]);
-        enable_next[b] = a_valid & (same_word | (xi[1:0] == 2'd3));
-        word_bit       = same_word ? xi[3] : (xi[3] ^ xi[2]);
+        same_word      = (xi[2] == p[0]);
+        enable_next[p] = a_valid & (same_word | (xi[1:0] == 2'd3));
+        word_next[p]   = same_word ? xi[3] : (xi[3] ^ xi[2]);
         column_bit     = same_word ? xi[4] : (xi[4] ^ (xi[3] & xi[2]));
-        base_next[b]   = (column_bit == a_region[16]) ? a_region[7:0] : a_region[15:8];
-        line_next[b]   = {yi[7:1] + {6'd0, yi[0] & ~b[1]}, word_bit};
+        base_next[p]   = (column_bit == a_region[14]) ? a_region[6:0] : a_region[13:7];
       end
+
+      // Line yi + 1 is in the even bank and one pair further down when yi is odd
+      line_next[0] = yi[7:1] + {6'd0, yi[0]};
+      line_next[1] = yi[7:1];
     end
 
     clock_gate u_b_gate (.clk(clk), .enable(a_valid), .scan_en(scan_en), .gated_clk(b_clock));
 
     always_ff @(posedge b_clock) begin
       b_base     <= base_next;
+      b_word     <= word_next;
       b_line     <= line_next;
       b_select   <= {xi[2:0], yi[0]};
       b_fraction <= {fy, fx};
@@ -386,13 +401,13 @@ module address_generator (
     // Bank addresses at the macro pins (E2 or E10)
     always_comb begin
       read_valid[c]    = b_valid;
-      read_enable[c]   = b_enable;
+      read_enable[c]   = {b_enable, b_enable};
       read_select[c]   = b_select;
       read_fraction[c] = b_fraction;
       read_x[c]        = b_x;
       read_y[c]        = b_y;
       for (int b = 0; b < 4; b++)
-        read_address[c][b] = b_base[b] + b_line[b];
+        read_address[c][b] = {b_base[b % 2] + b_line[b / 2], b_word[b % 2]};
     end
   end
 

@@ -8,7 +8,6 @@ module bilinear_filter (
   input  logic [29:0] footprint [4],      // (x, y), (x+1, y), (x, y+1), (x+1, y+1)
   input  logic [7:0]  footprint_fraction, // fy, fx
 
-  output logic        sample_valid,
   output logic [29:0] sample
 );
 
@@ -74,13 +73,6 @@ module bilinear_filter (
 
   always_ff @(posedge vertical_clock) begin
     sample <= sample_next;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      sample_valid <= 1'b0;
-    else
-      sample_valid <= horizontal_valid;
   end
 
 endmodule

@@ -54,7 +54,7 @@ module interp_stripe #(
   logic [7:0]  phase;
   logic [12:0] width;
   logic [12:0] height;
-  logic [12:0] first_x;
+  logic [8:0]  first_column;
   logic [6:0]  block_columns;
   logic [8:0]  block_rows;
   logic [12:0] x_limit;
@@ -74,7 +74,7 @@ module interp_stripe #(
     phase         <= frame_phase;
     width         <= frame_width;
     height        <= frame_height;
-    first_x       <= frame_x0;
+    first_column  <= frame_x0[12:4];
     block_columns <= frame_cols;
     block_rows    <= frame_rows;
   end
@@ -101,7 +101,6 @@ module interp_stripe #(
   logic         e6_valid;
   logic         e7_valid;
   logic [1:0]   e7_slot;
-  logic         e8_valid;
   logic [1:0]   e8_slot;
   logic [7:0]   e8_position;
   logic [3:0]   block_ready;
@@ -126,7 +125,7 @@ module interp_stripe #(
   logic         region_write;
   logic [1:0]   region_slot;
   logic [3:0]   region_vector;
-  logic [16:0]  region_value;
+  logic [14:0]  region_value;
   logic [8:0]   origin_x [4];
   logic [8:0]   origin_y [4];
   logic [8:0]   excluded [4];
@@ -155,7 +154,6 @@ module interp_stripe #(
   logic         footprint_valid [2];
   logic [29:0]  footprint [2][4];
   logic [7:0]   footprint_fraction [2];
-  logic         sample_valid [2];
   logic [29:0]  sample [2];
 
   logic [3:0]   e7_candidate;
@@ -193,7 +191,6 @@ module interp_stripe #(
     .e6_valid         (e6_valid),
     .e7_valid         (e7_valid),
     .e7_slot          (e7_slot),
-    .e8_valid         (e8_valid),
     .e8_slot          (e8_slot),
     .e8_position      (e8_position),
     .retire           (retire)
@@ -232,7 +229,7 @@ module interp_stripe #(
     .scan_en            (scan_en),
     .frame_clear        (frame_clear),
     .frame_active       (frame_active),
-    .first_column       (first_x[12:4]),
+    .first_column       (first_column),
     .block_columns      (block_columns),
     .block_rows         (block_rows),
     .x_limit            (x_limit),
@@ -402,7 +399,6 @@ module interp_stripe #(
       .footprint_valid    (footprint_valid[c]),
       .footprint          (footprint[c]),
       .footprint_fraction (footprint_fraction[c]),
-      .sample_valid       (sample_valid[c]),
       .sample             (sample[c])
     );
   end

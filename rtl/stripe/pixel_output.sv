@@ -22,7 +22,7 @@ module pixel_output (
   // The output register is the FIFO's head entry, so the store holds the other 31.
   localparam int STORE = 31;
 
-  logic [29:0] store [STORE];
+  logic [29:0] store [32];                 // the last entry is never read
   logic [4:0]  store_write;
   logic [4:0]  store_read;
   logic [4:0]  store_count;
@@ -58,6 +58,8 @@ module pixel_output (
 
     assign store[e] = pixel;
   end
+
+  assign store[31] = '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -29,7 +29,6 @@ module position_sequencer (
   output logic        e6_valid,
   output logic        e7_valid,
   output logic [1:0]  e7_slot,
-  output logic        e8_valid,
   output logic [1:0]  e8_slot,
   output logic [7:0]  e8_position,
   output logic        retire
@@ -161,7 +160,6 @@ module position_sequencer (
   assign e6_valid    = stage_valid[6];
   assign e7_valid    = stage_valid[7];
   assign e7_slot     = stage_slot[7];
-  assign e8_valid    = stage_valid[8];
   assign e8_slot     = stage_slot[8];
   assign e8_position = stage_position[8];
 

@@ -122,8 +122,8 @@ module reference_cache (
 
   // RETURN ORDER
   // Regions whose tiles are requested, in request order; a region is listed at most once.
-  logic [3:0] order_region [REGIONS];
-  logic [3:0] order_tiles [REGIONS];
+  logic [3:0] order_region [16];          // entries beyond 13 are never read
+  logic [3:0] order_tiles [16];
   logic [3:0] order_write;
   logic [3:0] order_read;
   logic [3:0] return_pair;
@@ -149,6 +149,11 @@ module reference_cache (
     assign order_tiles[e]  = tiles;
   end
 
+  for (genvar e = REGIONS; e < 16; e++) begin : g_order_none
+    assign order_region[e] = '0;
+    assign order_tiles[e]  = '0;
+  end
+
   // LANDING BUFFER
   // Two tile slots of four beats: line 0 low half, line 0 high half, line 1 low half, line 1 high half.
   logic [239:0] landing [2][4];
@@ -157,7 +162,7 @@ module reference_cache (
   logic         write_slot;
   logic [1:0]   write_beat;
   logic         oldest_slot;
-  logic [1:0]   slot_beats [2];                // index of the last beat received
+  logic [1:0]   slot_second;                   // the tile's second line has started
   logic [1:0]   slot_arrived;                  // last beat received
   logic [3:0]   slot_written [2];
   logic [7:0]   slot_base [2];
@@ -238,8 +243,8 @@ module reference_cache (
     parity_free[0] = ~read_enable[0] & ~read_enable[2];
     parity_free[1] = ~read_enable[1] & ~read_enable[3];
     for (int t = 0; t < 2; t++) begin
-      word_waiting[t][0] = slot_busy[t] & slot_beats[t][1] & ~slot_written[t][0];
-      word_waiting[t][1] = slot_busy[t] & slot_beats[t][1] & ~slot_written[t][1];
+      word_waiting[t][0] = slot_busy[t] & slot_second[t] & ~slot_written[t][0];
+      word_waiting[t][1] = slot_busy[t] & slot_second[t] & ~slot_written[t][1];
       word_waiting[t][2] = slot_arrived[t] & ~slot_written[t][2];
       word_waiting[t][3] = slot_arrived[t] & ~slot_written[t][3];
     end
@@ -276,11 +281,11 @@ module reference_cache (
     if (!rst_n) begin
       slot_busy       <= '0;
       slot_arrived    <= '0;
+      slot_second     <= '0;
       oldest_slot     <= 1'b0;
       credits_pending <= '0;
       credit          <= 1'b0;
       for (int t = 0; t < 2; t++) begin
-        slot_beats[t]   <= '0;
         slot_written[t] <= '0;
         slot_timer[t]   <= '0;
       end
@@ -288,7 +293,7 @@ module reference_cache (
       for (int t = 0; t < 2; t++) begin
         if (beat_valid && write_slot == t[0]) begin
           slot_busy[t]  <= 1'b1;
-          slot_beats[t] <= write_beat;
+          slot_second[t] <= write_beat[1];
         end else if (tile_done && oldest_slot == t[0]) begin
           slot_busy[t] <= 1'b0;
         end
@@ -354,6 +359,7 @@ module reference_cache (
   logic [29:0]  left [2];
   logic [29:0]  right [2];
   logic [1:0]   line_bank [2];
+  logic [1:0]   right_slot;
 
   clock_gate u_select_gate (.clk(clk), .enable(read_valid), .scan_en(scan_en), .gated_clk(select_clock));
 
@@ -365,15 +371,13 @@ module reference_cache (
   always_comb begin
     for (int b = 0; b < 4; b++)
       bank_word[b] = {bank_read[b][1][59:0], bank_read[b][0][59:0]};
-    column   = e3_select[3:1];
-    line_odd = e3_select[0];
+    column     = e3_select[3:1];
+    line_odd   = e3_select[0];
+    right_slot = column[1:0] + 2'd1;
     for (int r = 0; r < 2; r++) begin
       line_bank[r] = {line_odd ^ r[0], 1'b0};
       left[r]      = bank_word[line_bank[r] | {1'b0, column[2]}][30*column[1:0] +: 30];
-      if (column[1:0] == 2'd3)
-        right[r] = bank_word[line_bank[r] | {1'b0, ~column[2]}][29:0];
-      else
-        right[r] = bank_word[line_bank[r] | {1'b0, column[2]}][30*(32'(column[1:0]) + 1) +: 30];
+      right[r]     = bank_word[line_bank[r] | {1'b0, column[2] ^ (column[1:0] == 2'd3)}][30*right_slot +: 30];
     end
   end
 

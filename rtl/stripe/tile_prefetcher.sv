@@ -29,7 +29,7 @@ module tile_prefetcher #(
   output logic         region_write,
   output logic [1:0]   region_slot,
   output logic [3:0]   region_vector,
-  output logic [16:0]  region_value,
+  output logic [14:0]  region_value,
   output logic [8:0]   origin_x [4],
   output logic [8:0]   origin_y [4],
 
@@ -147,11 +147,17 @@ module tile_prefetcher #(
   logic       k1_valid;
   logic       k1_take;
   logic [3:0] k1_step;
-  logic [24:0] k1_offset;
+  logic signed [8:0] k1_x;               // integer offsets in pixels
+  logic signed [7:0] k1_y;
   logic [3:0] candidate;
 
+  logic [15:0] candidate_ready;
+  logic [15:0] candidate_wanted;
+
   always_comb begin
-    candidate  = front_step - 4'd2;
+    candidate        = front_step - 4'd2;
+    candidate_ready  = 16'(info_ready[block_slot][8:0]);
+    candidate_wanted = 16'(candidate_far[block_slot]);
     front_emit = 1'b0;
     front_skip = 1'b0;
     front_end  = 1'b0;
@@ -160,8 +166,8 @@ module tile_prefetcher #(
         front_emit = 1'b1;
       else if (front_step > 4'd10 || int'(candidate) >= BG_CANDIDATES || !inconsistent[block_slot])
         front_end = 1'b1;
-      else if (info_ready[block_slot][candidate])
-        if (candidate_far[block_slot][candidate])
+      else if (candidate_ready[candidate])
+        if (candidate_wanted[candidate])
           front_emit = 1'b1;
         else
           front_skip = 1'b1;
@@ -198,25 +204,26 @@ module tile_prefetcher #(
   clock_gate u_k1_gate (.clk(clk), .enable(k1_take), .scan_en(scan_en), .gated_clk(k1_clock));
 
   always_ff @(posedge k1_clock) begin
-    k1_step   <= front_step;
-    k1_offset <= offset;
+    k1_step <= front_step;
+    k1_x    <= offset[12:4];
+    k1_y    <= offset[24:17];
   end
 
   // FRONT: CLAMPED FOOTPRINT CORNERS
   logic               k2_valid;
   logic [3:0]         k2_step;
-  logic [12:0]        k2_first_x;
+  logic [8:0]         k2_first_column;
   logic [12:0]        k2_last_x;
-  logic [12:0]        k2_first_y;
+  logic [11:0]        k2_first_pair;
   logic signed [13:0] corner_x [2];
   logic signed [13:0] corner_y;
   logic [12:0]        clamped_x [2];
   logic [12:0]        clamped_y;
 
   always_comb begin
-    corner_x[0] = $signed({1'b0, origin_x[block_slot], 4'd0}) + 14'($signed(k1_offset[12:4]));
-    corner_x[1] = $signed({1'b0, origin_x[block_slot], 4'd15}) + 14'($signed(k1_offset[12:4]));
-    corner_y    = $signed({1'b0, origin_y[block_slot], 4'd0}) + 14'($signed(k1_offset[24:17]));
+    corner_x[0] = $signed({1'b0, origin_x[block_slot], 4'd0}) + 14'(k1_x);
+    corner_x[1] = $signed({1'b0, origin_x[block_slot], 4'd15}) + 14'(k1_x);
+    corner_y    = $signed({1'b0, origin_y[block_slot], 4'd0}) + 14'(k1_y);
     for (int n = 0; n < 2; n++) begin
       if (corner_x[n] < 0)
         clamped_x[n] = '0;
@@ -250,9 +257,9 @@ module tile_prefetcher #(
 
   always_ff @(posedge k2_clock) begin
     k2_step    <= k1_step;
-    k2_first_x <= clamped_x[0];
-    k2_last_x  <= clamped_x[1];
-    k2_first_y <= clamped_y;
+    k2_first_column <= clamped_x[0][12:4];
+    k2_last_x       <= clamped_x[1];
+    k2_first_pair   <= clamped_y[12:1];
   end
 
   // FRONT: REGION KEYS
@@ -262,12 +269,13 @@ module tile_prefetcher #(
   logic [11:0] k3_pair;
   logic        k3_two;
   logic [3:0]  k3_tiles;
-  logic [12:0] next_column_x;
+  logic [8:0]  last_column;
   logic [12:0] pairs_left;
 
+  // The footprint's last column is xi + 1 of its last pixel
   always_comb begin
-    next_column_x = k2_last_x + 13'd1;
-    pairs_left    = {1'b0, last_pair} - {1'b0, k2_first_y[12:1]};
+    last_column = 9'((k2_last_x + 13'd1) >> 4);
+    pairs_left  = {1'b0, last_pair} - {1'b0, k2_first_pair};
   end
 
   assign k3_take = k2_valid & (~k3_valid | look);
@@ -287,10 +295,10 @@ module tile_prefetcher #(
 
   always_ff @(posedge k3_clock) begin
     k3_step      <= k2_step;
-    k3_column[0] <= k2_first_x[12:4];
-    k3_column[1] <= next_column_x[12:4];
-    k3_two       <= next_column_x[12:4] != k2_first_x[12:4];
-    k3_pair      <= k2_first_y[12:1];
+    k3_column[0] <= k2_first_column;
+    k3_column[1] <= last_column;
+    k3_two       <= last_column != k2_first_column;
+    k3_pair      <= k2_first_pair;
     k3_tiles     <= (pairs_left > 13'd8) ? 4'd9 : 4'(pairs_left) + 4'd1;
   end
 
@@ -308,7 +316,7 @@ module tile_prefetcher #(
   logic [3:0]  key_count [2];
   logic [3:0]  holders [2][REGIONS];
   logic [13:0] block_regions;
-  logic [13:0] free_regions;
+  logic [15:0] free_regions;
   logic [3:0]  rotate [2];
   logic        key_cache;
 
@@ -347,6 +355,7 @@ module tile_prefetcher #(
   logic       key_is_fresh;
 
   always_comb begin
+    free_regions = '0;
     for (int r = 0; r < REGIONS; r++) begin
       block_regions[r] = holders[back_cache][r][block_slot];
       free_regions[r]  = (holders[back_cache][r] == '0) & ~back_match[0][r] & ~back_match[1][r];
@@ -365,10 +374,13 @@ module tile_prefetcher #(
     free_found  = 1'b0;
     free_region = '0;
     for (int n = REGIONS - 1; n >= 0; n--) begin
-      automatic int r = (int'(rotate[back_cache]) + n) % REGIONS;
-      if (free_regions[r]) begin
+      logic [4:0] r;
+      r = 5'(rotate[back_cache]) + 5'(n);
+      if (r >= 5'(REGIONS))
+        r = r - 5'(REGIONS);
+      if (free_regions[r[3:0]]) begin
         free_found  = 1'b1;
-        free_region = 4'(r);
+        free_region = r[3:0];
       end
     end
 
@@ -451,14 +463,16 @@ module tile_prefetcher #(
     allocate_tiles  <= back_tiles;
   end
 
-  // Region bases of the vector, written one cycle after its last key is taken
-  logic [7:0] base [2];
+  // Region bases of the vector, written one cycle after its last key is taken.
+  // A pixel's word address is 18 * region + 2 * (line pair - first pair) + word bit, so half the
+  // base, 9 * region - first pair, is kept in 7 bits.
+  logic [6:0] base [2];
   logic       vector_done;
 
   always_comb begin
     vector_done = take & ((back_state == TAKE_SECOND) | ~back_two);
-    base[0]     = {first_region, 4'd0} + {3'd0, first_region, 1'b0} - {back_key[0][6:0], 1'b0};
-    base[1]     = {taken_region, 4'd0} + {3'd0, taken_region, 1'b0} - {back_key[0][6:0], 1'b0};
+    base[0]     = {first_region, 3'd0} + {3'd0, first_region} - back_key[0][6:0];
+    base[1]     = {taken_region, 3'd0} + {3'd0, taken_region} - back_key[0][6:0];
     if (back_state == TAKE_FIRST)
       base[0] = base[1];
   end
