@@ -265,16 +265,60 @@ module reference_cache (
   end
 
   // TILE SLOT STATE
-  logic [1:0] slot_complete;
+  // A slot is free and its four credits go back once its last word is written. The tile's valid
+  // bit waits for its own timer, which keeps readiness a fixed delay after the tile's last beat.
+  logic       filled;
   logic [3:0] credits_pending;
+  logic [1:0] waiting;                         // filled tiles whose timer still runs
+  logic [3:0] waiting_region [2];
+  logic [3:0] waiting_pair [2];
+  logic [2:0] waiting_timer [2];
+  logic       waiting_slot;
+  logic       waiting_done;
+  logic       waiting_oldest;
 
   always_comb begin
-    for (int t = 0; t < 2; t++)
-      slot_complete[t] = slot_busy[t] & slot_arrived[t] & (slot_timer[t] == '0)
-                         & ((slot_written[t] | ({4{fill && fill_slot == t[0]}} & (4'b1 << fill_word))) == 4'hf);
-    tile_done        = slot_complete[oldest_slot];
-    tile_done_region = slot_region[oldest_slot];
-    tile_done_pair   = slot_pair[oldest_slot];
+    filled = slot_busy[oldest_slot] & slot_arrived[oldest_slot]
+             & ((slot_written[oldest_slot] | ({4{fill && fill_slot == oldest_slot}} & (4'b1 << fill_word))) == 4'hf);
+    waiting_done = waiting[waiting_oldest] & (waiting_timer[waiting_oldest] == '0);
+    if (waiting_done) begin
+      tile_done        = 1'b1;
+      tile_done_region = waiting_region[waiting_oldest];
+      tile_done_pair   = waiting_pair[waiting_oldest];
+    end else begin
+      tile_done        = filled & (slot_timer[oldest_slot] == '0);
+      tile_done_region = slot_region[oldest_slot];
+      tile_done_pair   = slot_pair[oldest_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting        <= '0;
+      waiting_slot   <= 1'b0;
+      waiting_oldest <= 1'b0;
+    end else begin
+      if (filled && slot_timer[oldest_slot] != '0) begin
+        waiting[waiting_slot] <= 1'b1;
+        waiting_slot          <= ~waiting_slot;
+      end
+      if (waiting_done) begin
+        waiting[waiting_oldest] <= 1'b0;
+        waiting_oldest          <= ~waiting_oldest;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 2; w++) begin
+      if (filled && slot_timer[oldest_slot] != '0 && waiting_slot == w[0]) begin
+        waiting_region[w] <= slot_region[oldest_slot];
+        waiting_pair[w]   <= slot_pair[oldest_slot];
+        waiting_timer[w]  <= slot_timer[oldest_slot] - 3'd1;
+      end else if (waiting_timer[w] != '0) begin
+        waiting_timer[w] <= waiting_timer[w] - 3'd1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -294,7 +338,7 @@ module reference_cache (
         if (beat_valid && write_slot == t[0]) begin
           slot_busy[t]  <= 1'b1;
           slot_second[t] <= write_beat[1];
-        end else if (tile_done && oldest_slot == t[0]) begin
+        end else if (filled && oldest_slot == t[0]) begin
           slot_busy[t] <= 1'b0;
         end
 
@@ -305,7 +349,7 @@ module reference_cache (
 
         if (beat_valid && write_slot == t[0] && write_beat == 2'd3)
           slot_arrived[t] <= 1'b1;
-        else if (tile_done && oldest_slot == t[0])
+        else if (filled && oldest_slot == t[0])
           slot_arrived[t] <= 1'b0;
 
         if (beat_valid && write_slot == t[0] && write_beat == 2'd3)
@@ -313,10 +357,10 @@ module reference_cache (
         else if (slot_timer[t] != '0)
           slot_timer[t] <= slot_timer[t] - 3'd1;
       end
-      if (tile_done)
+      if (filled)
         oldest_slot <= ~oldest_slot;
       credit          <= (credits_pending != '0);
-      credits_pending <= credits_pending - 4'((credits_pending != '0)) + (tile_done ? 4'd4 : 4'd0);
+      credits_pending <= credits_pending - 4'((credits_pending != '0)) + (filled ? 4'd4 : 4'd0);
     end
   end
 
@@ -415,6 +459,16 @@ module reference_cache (
                 && read_address[b][0] == 1'((x / 8) % 2))
           else $error("cache read misses its region at bank %0d", b);
       end
+    end
+  end
+
+  // Timers run in arrival order, so two valid bits never land in one cycle and two waiting places suffice.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(waiting_done && filled && slot_timer[oldest_slot] == '0))
+        else $error("two tiles become valid in one cycle");
+      assert (!(filled && slot_timer[oldest_slot] != '0 && waiting[waiting_slot]))
+        else $error("no place for a filled tile whose timer runs");
     end
   end
 

@@ -435,7 +435,7 @@ module tile_prefetcher #(
   end
 
   always_ff @(posedge clk) begin
-    if (block_start) begin
+    if (!rst_n || block_start) begin
       key_count[0] <= '0;
       key_count[1] <= '0;
     end else if (take && key_is_fresh) begin
@@ -496,10 +496,14 @@ module tile_prefetcher #(
 
   // Exclusions
   always_ff @(posedge clk) begin
-    if (block_start)
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++)
+        excluded[s] <= '0;
+    end else if (block_start) begin
       excluded[block_slot] <= '0;
-    else if (exclude)
+    end else if (exclude) begin
       excluded[block_slot][back_step - 4'd2] <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
