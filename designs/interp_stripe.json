@@ -3,7 +3,16 @@
   "files": [
     "rtl/common/sram_256x64.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/stripe/candidate_cost.sv",
+    "rtl/stripe/bilinear_filter.sv",
     "rtl/stripe/reference_cache.sv",
+    "rtl/stripe/address_generator.sv",
+    "rtl/stripe/vector_window.sv",
+    "rtl/stripe/tile_prefetcher.sv",
+    "rtl/stripe/position_sequencer.sv",
+    "rtl/stripe/occlusion_classifier.sv",
+    "rtl/stripe/pixel_blend.sv",
+    "rtl/stripe/pixel_output.sv",
     "rtl/stripe/interp_stripe.sv"
   ],
   "inc": [],
@@ -38,9 +47,10 @@
       "+test=rowturn +seed=6",
       "+test=twoframes +seed=7",
       "+test=edges +seed=8",
-      "+test=reset +seed=9",
-      "+test=slowmemory +seed=10",
-      "+test=random +seed=11"
+      "+test=pressure +seed=9",
+      "+test=reset +seed=10",
+      "+test=slowmemory +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

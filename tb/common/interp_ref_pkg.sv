@@ -231,7 +231,11 @@ package interp_ref_pkg;
     int backward_jitter;             // backward mismatch, +- quarter pixels per component
     int err_max;
     vector_rect_t rects[$];
-    bit random_field;                // full-range random entries in every block
+    bit random_field;                // random entries in every block, within the ranges below
+    int random_x_low, random_x_high;
+    int random_y_low, random_y_high;
+    int fwd_err_low, fwd_err_high;
+    int bwd_err_low, bwd_err_high;
 
     function new(int frame_width, int frame_height, int unsigned scene_seed);
       width = frame_width;
@@ -245,6 +249,27 @@ package interp_ref_pkg;
       backward_jitter = 0;
       err_max = 255;
       random_field = 0;
+      random_x_low = -1024;
+      random_x_high = 1023;
+      random_y_low = -512;
+      random_y_high = 511;
+      fwd_err_low = 0;
+      fwd_err_high = 1023;
+      bwd_err_low = 0;
+      bwd_err_high = 1023;
+    endfunction
+
+    // Random entries with |x| and |y| under the limits and errors in the given ranges
+    function void set_random_field(int x_limit, int y_limit, int fwd_low, int fwd_high, int bwd_low, int bwd_high);
+      random_field = 1;
+      random_x_low = -x_limit;
+      random_x_high = x_limit - 1;
+      random_y_low = -y_limit;
+      random_y_high = y_limit - 1;
+      fwd_err_low = fwd_low;
+      fwd_err_high = fwd_high;
+      bwd_err_low = bwd_low;
+      bwd_err_high = bwd_high;
     endfunction
 
     function void set_content_motion(int dx, int dy);
@@ -353,8 +378,9 @@ package interp_ref_pkg;
     virtual function vector_t fwd(int bx, int by);
       int r;
       if (random_field)
-        return make_vector(random_component(bx, by, 1, -1024, 1023), random_component(bx, by, 2, -512, 511),
-                           random_component(bx, by, 3, 0, 1023));
+        return make_vector(random_component(bx, by, 1, random_x_low, random_x_high),
+                           random_component(bx, by, 2, random_y_low, random_y_high),
+                           random_component(bx, by, 3, fwd_err_low, fwd_err_high));
       r = rect_index(bx, by);
       if (r >= 0) return make_vector(rects[r].fwd_x, rects[r].fwd_y, rects[r].fwd_err);
       return make_vector(background_x + jitter_of(bx, by, 4, jitter), background_y + jitter_of(bx, by, 5, jitter),
@@ -366,8 +392,9 @@ package interp_ref_pkg;
       int r;
       vector_t v;
       if (random_field)
-        return make_vector(random_component(bx, by, 7, -1024, 1023), random_component(bx, by, 8, -512, 511),
-                           random_component(bx, by, 9, 0, 1023));
+        return make_vector(random_component(bx, by, 7, random_x_low, random_x_high),
+                           random_component(bx, by, 8, random_y_low, random_y_high),
+                           random_component(bx, by, 9, bwd_err_low, bwd_err_high));
       v = fwd(bx, by);
       r = rect_index(bx, by);
       if (r >= 0) return make_vector(-v.x + rects[r].bwd_dx, -v.y + rects[r].bwd_dy, rects[r].bwd_err);

@@ -254,6 +254,20 @@ module interp_stripe_tb;
         scene.random_field = 1;
         add_frame(scene, cfg, "phase 128, full-range vectors");
       end
+      "pressure": begin
+        // Scattered candidates need up to 14 regions per block, so younger blocks wait for
+        // regions to be released; equal errors then leave the choice to the position terms
+        cfg = stripe_config(8, 3, 1, 128);
+        scene = new(cfg.width, cfg.height, 1212);
+        scene.set_random_field(600, 512, 0, 1023, 0, 1023);
+        add_frame(scene, cfg, "scattered candidates");
+        cfg = stripe_config(6, 2, 2, 96);
+        scene = new(cfg.width, cfg.height, 1213);
+        scene.set_random_field(200, 60, 300, 300, 299, 299);
+        add_frame(scene, cfg, "equal candidate errors");
+        latency_min = 2;
+        latency_max = 8;
+      end
       "reset": begin
         cfg = stripe_config(6, 2, 2, 140);
         scene = new(cfg.width, cfg.height, 909);
@@ -281,20 +295,28 @@ module interp_stripe_tb;
       end
       "random": begin
         for (int f = 0; f < 3; f++) begin
-          cfg = stripe_config(4, 2, pick(0, 3), pick(0, 255));
+          int cols;
+          cols = pick(1, 6);
+          cfg = stripe_config(cols, pick(1, 3), pick(0, 3), pick(0, 255));
           cfg.err_thresh = pick(0, 200);
           cfg.cons_thresh = pick(0, 32);
           cfg.fg_dist = pick(0, 64);
-          scene = new(cfg.width, cfg.height, 1111 + f);
+          scene = new(cfg.width, cfg.height, next_random());
+          if (chance(25)) scene.random_field = 1;
           scene.set_background_field(pick(-16, 16) * 4, pick(-8, 8) * 4, pick(0, 6), pick(0, 12), 400);
           scene.set_content_motion(scene.background_x / 4, scene.background_y / 4);
-          add_object(scene, cfg, cfg.x0 / 16 + 1, 0, 2, 1, pick(-12, 12) * 4, pick(-6, 6) * 4, 11110 + f);
-          add_frame(scene, cfg, $sformatf("random thresholds %0d %0d %0d", cfg.err_thresh, cfg.cons_thresh,
-                                          cfg.fg_dist));
+          if (cols >= 4)
+            add_object(scene, cfg, cfg.x0 / 16 + 1, 0, 2, 1, pick(-12, 12) * 4, pick(-6, 6) * 4, next_random());
+          add_frame(scene, cfg, $sformatf("random thresholds %0d %0d %0d%s", cfg.err_thresh, cfg.cons_thresh,
+                                          cfg.fg_dist, scene.random_field ? ", full-range vectors" : ""));
         end
-        vector_gap_percent = 10;
+        latency_min = pick(1, 40);
+        latency_max = latency_min + pick(0, 100);
+        beat_gap_percent = pick(0, 30);
+        request_ready_percent = pick(50, 100);
+        vector_gap_percent = pick(0, 30);
         ready_mode = 1;
-        ready_percent = 90;
+        ready_percent = pick(60, 100);
       end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
