@@ -52,8 +52,6 @@ module interp_stripe #(
 
   // FRAME CONFIGURATION
   logic [7:0]  phase;
-  logic [12:0] width;
-  logic [12:0] height;
   logic [8:0]  first_column;
   logic [6:0]  block_columns;
   logic [8:0]  block_rows;
@@ -66,26 +64,17 @@ module interp_stripe #(
   logic        frame_last_pixel;
 
   logic config_clock;
-  logic limit_clock;
 
   clock_gate u_config_gate (.clk(clk), .enable(frame_start), .scan_en(scan_en), .gated_clk(config_clock));
 
   always_ff @(posedge config_clock) begin
     phase         <= frame_phase;
-    width         <= frame_width;
-    height        <= frame_height;
     first_column  <= frame_x0[12:4];
     block_columns <= frame_cols;
     block_rows    <= frame_rows;
-  end
-
-  // Limits follow one cycle later, while the frame's state is cleared
-  clock_gate u_limit_gate (.clk(clk), .enable(frame_clear), .scan_en(scan_en), .gated_clk(limit_clock));
-
-  always_ff @(posedge limit_clock) begin
-    x_limit   <= width - 13'd2;
-    y_limit   <= height - 13'd2;
-    last_pair <= height[12:1] - 12'd1;
+    x_limit       <= frame_width - 13'd2;
+    y_limit       <= frame_height - 13'd2;
+    last_pair     <= frame_height[12:1] - 12'd1;
   end
 
   assign scan_out = '0;
