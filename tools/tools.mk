@@ -18,5 +18,10 @@ SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN
 # $(call synthesize,TOP,FILE_LIST,SDC,OUTPUT_DIR,MACRO_LIBS,BLACK_BOXES)
 synthesize = mkdir -p $(4) && \
   SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIBS="$(SYNTH_CELL_LIBS) $(5)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-  SYNTH_BLACKBOXES="$(6)" SYNTH_SOURCE_ROOT=$(RTL_ROOT) $(PIN) $(SYNTHESIS) tools/synth.tcl $(1) $(RTL_ROOT)/$(2) $(3) $(4) > $(4)/synth.log 2>&1 || \
+  SYNTH_BLACKBOXES="$(6)" SYNTH_SOURCE_ROOT=$(RTL_ROOT) $(PIN) $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) > $(4)/synth.log 2>&1 || \
   { tail -30 $(4)/synth.log; exit 1; }
+
+# EQUIVALENCE
+# $(call prove,TOP,FILE_LIST,NETLIST,STAGES,OUTPUT_DIR,CLOCKS,MACRO_LIBS)
+prove = SYNTH_LIBS="$(SYNTH_CELL_LIBS) $(7)" SYNTH_SOURCE_ROOT=$(RTL_ROOT) EQUIVALENCE_THREADS=$(TOOL_THREADS) \
+  $(PIN) tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) $(6)
