@@ -35,17 +35,36 @@ synth: synth-stripe synth-top
 synth-stripe: $(MEMORY_SET)
 	@$(STAGE) $(STRIPE)/synth.key $(STRIPE_SOURCES) constraints/interp_stripe/func.sdc tools/synth.tcl tools/tools.mk \
 	  $(call memory_lib,fakeram_256x64) RTL_ROOT=$(RTL_ROOT) out:$(STRIPE)/synth.v -- \
-	  bash -c '$(call synthesize,interp_stripe,rtl/stripe.f,constraints/interp_stripe/func.sdc,$(STRIPE),$(call memory_lib,fakeram_256x64),)'
+	  bash -c '$(call synthesize,interp_stripe,$(RTL_ROOT)/rtl/stripe.f,constraints/interp_stripe/func.sdc,$(STRIPE),$(call memory_lib,fakeram_256x64),)'
 	@$(PYTHON) scripts/withdrawn_macro_check.py $(STRIPE)/synth.v
 
+# The top reads the stripe's sources for its ports only: the stripe is a black box with its placed view's timing.
+synth-top: $(MEMORY_SET) views-stripe
+	@mkdir -p $(TOP)
+	@cat $(RTL_ROOT)/rtl/stripe.f $(RTL_ROOT)/rtl/top.f | awk '!seen[$$0]++' > $(TOP)/sources.f
+	@$(STAGE) $(TOP)/synth.key $(STRIPE_SOURCES) $(TOP_SOURCES) constraints/interp_top/func.sdc tools/synth.tcl tools/tools.mk \
+	  $(call memory_lib,fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe_slow.lib RTL_ROOT=$(RTL_ROOT) out:$(TOP)/synth.v -- \
+	  bash -c '$(call synthesize,interp_top,$(TOP)/sources.f,constraints/interp_top/func.sdc,$(TOP),\
+	    $(call memory_lib,fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe_slow.lib,interp_stripe)'
+	@$(PYTHON) scripts/withdrawn_macro_check.py $(TOP)/synth.v
+
 # LAYOUT
+# The placed design fails on a constraint that matched nothing when the flow read it, an unconstrained endpoint,
+# an illegal macro or an unconnected supply pin.
+define place_checks
+! grep -h -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(2)/flow/logs/asap7/$(1)/base/1_synth.log || \
+  { echo "FAIL constraints: names above match nothing"; exit 1; }; \
+$(call ORFS,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/place_checks.tcl RUN_LOG_NAME_STEM=3_checks \
+  CHECK_DB=3_place.odb CHECK_SDC=3_place.sdc CHECK_REPORT=$(CURDIR)/$(2)/place_check_setup.txt) | grep -E '^(PASS|FAIL)'
+endef
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
        DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(2)
 STRIPE_RESULTS = $(STRIPE)/flow/results/asap7/interp_stripe/base
 STRIPE_FLOW    = flow/interp_stripe flow/common tools/tools.mk $(MEMORY_SET)
 
-floorplan: floorplan-stripe
-place: place-stripe
+floorplan: floorplan-stripe floorplan-top
+place: place-stripe place-top
 
 .PHONY: floorplan-stripe place-stripe
 floorplan-stripe: synth-stripe
@@ -63,9 +82,57 @@ place-stripe: floorplan-stripe
 	  bash -c '$(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/flow/common/export.tcl RUN_LOG_NAME_STEM=3_export \
 	      EXPORT_STAGE=3_place EXPORT_PREFIX=$(CURDIR)/$(STRIPE)/place) > /dev/null && \
 	    $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl RUN_LOG_NAME_STEM=3_timing \
-	      TIMING_STAGE=3_place TIMING_REPORT=$(CURDIR)/$(STRIPE)/place_timing) > /dev/null'
+	      TIMING_DB=3_place.odb TIMING_SDC=3_place.sdc TIMING_REPORT=$(CURDIR)/$(STRIPE)/place_timing) > /dev/null'
+	@$(call place_checks,interp_stripe,$(STRIPE))
 	@$(PYTHON) scripts/withdrawn_macro_check.py $(STRIPE)/place.def
 	@cat $(STRIPE)/place_timing.summary
+
+TOP_RESULTS = $(TOP)/flow/results/asap7/interp_top/base
+TOP_FLOW    = flow/interp_top flow/common tools/tools.mk $(MEMORY_SET)
+
+.PHONY: floorplan-top place-top
+floorplan-top: synth-top
+	@$(STAGE) $(TOP)/floorplan.key $(TOP)/synth.v constraints/interp_top/func.sdc $(TOP_FLOW) $(STRIPE_VIEWS) \
+	  out:$(TOP_RESULTS)/2_floorplan.odb -- \
+	  bash -c 'mkdir -p $(TOP_RESULTS) && cp $(TOP)/synth.v $(TOP_RESULTS)/1_2_yosys.v && \
+	    cp constraints/interp_top/func.sdc $(TOP_RESULTS)/1_2_yosys.sdc && \
+	    $(PIN) $(call ORFS,interp_top,do-1_synth do-floorplan)'
+
+place-top: floorplan-top
+	@$(STAGE) $(TOP)/place.key $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW) out:$(TOP_RESULTS)/3_place.odb -- \
+	  bash -c '$(PIN) $(call ORFS,interp_top,do-place)'
+	@$(STAGE) $(TOP)/place_export.key $(TOP_RESULTS)/3_place.odb flow/common/export.tcl flow/common/timing.tcl \
+	  out:$(TOP)/place.def out:$(TOP)/place_timing.summary -- \
+	  bash -c '$(call ORFS,interp_top,run RUN_SCRIPT=$(CURDIR)/flow/common/export.tcl RUN_LOG_NAME_STEM=3_export \
+	      EXPORT_STAGE=3_place EXPORT_PREFIX=$(CURDIR)/$(TOP)/place) > /dev/null && \
+	    $(call ORFS,interp_top,run RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl RUN_LOG_NAME_STEM=3_timing \
+	      TIMING_DB=3_place.odb TIMING_SDC=3_place.sdc TIMING_REPORT=$(CURDIR)/$(TOP)/place_timing) > /dev/null'
+	@$(call place_checks,interp_top,$(TOP))
+	@$(PYTHON) scripts/withdrawn_macro_check.py $(TOP)/place.def
+	@cat $(TOP)/place_timing.summary
+
+# VIEWS
+# The placed stripe's abstract and timing views, from its constraints without the port drivers, which the views
+# would otherwise count into every arc.
+STRIPE_VIEWS := $(STRIPE)/views
+views: views-stripe
+
+.PHONY: views-stripe
+views-stripe: place-stripe
+	@$(STAGE) $(STRIPE)/views.key $(STRIPE_RESULTS)/3_place.odb flow/common/views.tcl constraints/interp_stripe/func.sdc \
+	  out:$(STRIPE_VIEWS)/interp_stripe.lef out:$(STRIPE_VIEWS)/interp_stripe_fast.lib -- \
+	  bash -c 'mkdir -p $(STRIPE_VIEWS) && grep -v set_driving_cell constraints/interp_stripe/func.sdc > $(STRIPE_RESULTS)/views.sdc && \
+	    for corner in slow fast; do $(PIN) $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	      RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DB=3_place.odb VIEWS_SDC=views.sdc \
+	      VIEWS_DIR=$(CURDIR)/$(STRIPE_VIEWS)) > /dev/null || exit 1; done'
+
+# EQUIVALENCE
+# The placed stripe, with its scan chains and repairs, against the RTL.
+equivalence: place-stripe
+	@$(STAGE) $(STRIPE)/equivalence.key $(STRIPE)/place.v $(STRIPE)/stages $(STRIPE_SOURCES) tools/equivalence.sh \
+	  out:$(STRIPE)/equivalence/report.json -- \
+	  bash -c '$(call prove,interp_stripe,$(RTL_ROOT)/rtl/stripe.f,$(STRIPE)/place.v,$(STRIPE)/stages,\
+	    $(STRIPE)/equivalence,clk,$(call memory_lib,fakeram_256x64))'
 
 # CHECKS
 check-withdrawn:

@@ -51,7 +51,7 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
-# scan and test, half of the period as at the stripes
+# scan and test, half of the period
 set_input_delay {*}$core -max 5000 [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in*}]
 set_output_delay {*}$core -max 5000 [get_ports scan_out*]
@@ -65,12 +65,15 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
-# Ring and core clocks are asynchronous. Every path between them ends at a synchroniser or at a staging register
-# that a synchronised handshake qualifies, so each is bounded to one core period to keep the bits of a word together.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Ring and core clocks are asynchronous. Each crossing ends at a synchroniser's first stage or at a held register
+# (shadow, status view) that a synchronised handshake qualifies, and is bounded to one core period so that the bits
+# of a word arrive together well inside the handshake.
+set ring_to_core [get_pins {u_config_sync.u_request_sync.meta*/D u_config_sync.u_status_acknowledge_sync.meta*/D u_config_sync.shadow*/D}]
+set core_to_ring [get_pins {u_config_sync.u_acknowledge_sync.meta*/D u_config_sync.u_status_request_sync.meta*/D u_config_sync.status_view*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
 # The same bound from the core to the ring domain.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $core_to_ring
 # No hold relation exists between asynchronous clocks.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
 # Likewise from the core to the ring domain.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to $core_to_ring

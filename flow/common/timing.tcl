@@ -1,6 +1,6 @@
 # Timing of a saved stage at the slow corner for setup and the fast corner for hold, with ideal clocks before the tree.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
+load_design $::env(TIMING_DB) $::env(TIMING_SDC)
 estimate_parasitics -placement
 set out $::env(TIMING_REPORT)
 

@@ -47,9 +47,10 @@ export IO_PLACER_V      = M5
 # PLACEMENT
 export PLACE_DENSITY    = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
-export SCAN_CHAINS      = 4
-export HOLD_SLACK_MARGIN = 0.015
-export SETUP_SLACK_MARGIN = 0.0
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/place_repair.tcl
+export SCAN_CHAINS      = 0:clk 1:clk 2:clk 3:clk
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

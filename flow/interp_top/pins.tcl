@@ -1,0 +1,45 @@
+proc ports_in_order {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set found [lmap port [get_ports $pattern] { get_full_name $port }]
+        foreach name [lsort -command compare_bits $found] { if {$name ni $names} { lappend names $name } }
+    }
+    return $names
+}
+
+proc compare_bits {a b} {
+    regexp {^(.*?)(?:\[(\d+)\])?$} $a -> base_a index_a
+    regexp {^(.*?)(?:\[(\d+)\])?$} $b -> base_b index_b
+    if {$base_a ne $base_b} { return [string compare $base_a $base_b] }
+    expr {($index_a eq "" ? 0 : $index_a) - ($index_b eq "" ? 0 : $index_b)}
+}
+
+proc edge_group {edge from to patterns} {
+    set_io_pin_constraint -group -order -pin_names [ports_in_order $patterns] -region $edge:$from-$to
+}
+
+set die [[ord::get_db_block] getDieArea]
+set width [expr {[$die dx] / 1000.0}]
+set centre [expr {$width / 2}]
+
+# NORTH EDGE
+# The read port sits at the centre of the north strip, requests west of the return data.
+edge_group top [expr {$centre - 80}] [expr {$centre - 52}] {axi_arvalid axi_arready axi_araddr* axi_arid* axi_arlen* axi_arsize* axi_arburst*}
+edge_group top [expr {$centre - 50}] [expr {$centre + 80}] {axi_rvalid axi_rready axi_rid* axi_rresp* axi_rlast axi_rdata*}
+
+# SOUTH EDGE
+# Each pixel stream leaves below the centre of its stripe.
+for {set stripe 0} {$stripe < 4} {incr stripe} {
+    set middle [expr {$::env(STRIPE_X0) + $stripe * $::env(STRIPE_PITCH) + 59.1}]
+    edge_group bottom [expr {$middle - 10}] [expr {$middle + 10}] [list pix${stripe}_valid pix${stripe}_ready pix${stripe}_data*]
+}
+
+# WEST EDGE
+# The clock, resets, ring and frame sync enter beside the north strip, where the clock trunk runs east; scan
+# enters below the vector memories.
+place_pin -pin_name clk -layer M4 -location {0 268} -pin_size {0.192 0.024}
+edge_group left 250 266 {rst_n ring_clk ring_rst_n frame_sync}
+edge_group left 270 286 {ring_in_* ring_out_*}
+edge_group left 4 76 {test_mode scan_en scan_in* scan_out*}
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
