@@ -403,8 +403,7 @@ module tile_prefetcher #(
         LOOK:        if (look) back_state <= TAKE_FIRST;
         TAKE_FIRST:  if (exclude || (take && !back_two)) back_state <= LOOK;
                      else if (take) back_state <= TAKE_SECOND;
-        TAKE_SECOND: if (take) back_state <= LOOK;
-        default:     back_state <= LOOK;
+        default:     if (take) back_state <= LOOK;        // TAKE_SECOND
       endcase
     end
   end
