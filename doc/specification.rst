@@ -259,8 +259,9 @@ that is being issued, so at most three blocks hold regions. For each block
 and cache it takes the keys in this order: main footprint, then candidates
 0 to ``BG_CANDIDATES-1``. A key that matches a region's tag is shared; no
 tile is fetched again. A key that matches none takes a free region and
-requests its tiles. A region is free when no block that holds it is still in
-flight.
+requests its tiles, in order of line pair from ``pair0`` down. A region is free when no
+block that holds it is still in flight. Which free region is taken is not
+specified; it changes the order of tile requests, never a pixel.
 
 A block is never given more than 14 regions in one cache. Before a
 candidate's keys are taken, the number of new distinct keys it brings is
@@ -296,10 +297,13 @@ keeps at most 32 requested tiles outstanding per cache.
 Each cache has a landing buffer of ``LANDING_DEPTH = 8`` beats. The top holds
 a credit count for each stripe and cache, starting at 8 after reset. It sends
 a beat (``rd_ret_valid`` with ``rd_ret_frame``) only against a credit and
-takes one credit per beat. The stripe pulses ``rd_ret_credit[frame]`` once for
-each beat that leaves its landing buffer. The first line of a tile waits in
-the buffer for the second, and since the buffer holds two whole tiles, the
-second line always has room. No beat is in flight without a place to land.
+takes one credit per beat. The stripe returns a tile's four credits, as four
+pulses of ``rd_ret_credit[frame]`` in consecutive cycles, once the tile's last
+word has been written into the banks. Returning them a tile at a time keeps
+the landing buffer's places whole: a beat is never sent into a place whose
+tile still has words waiting. The first line of a tile waits in the buffer
+for the second, and since the buffer holds two whole tiles, the second line
+always has room. No beat is in flight without a place to land.
 
 Fills use banks that a read leaves idle. A *half fill* writes one 4-pixel
 word of both lines of a tile, into the two banks of one word parity. It is
@@ -395,8 +399,8 @@ Frame control
 
 ``frame_start`` is a one-cycle pulse with the frame's fields valid in the
 same cycle. The stripe copies them, clears its region tags, valid bits,
-exclusion count and block counters, and raises ``frame_busy`` in the next
-cycle. ``frame_busy`` falls in the cycle after the handshake of the frame's
+exclusion count and block counters within two cycles, and raises
+``frame_busy`` in the next cycle. ``frame_busy`` falls in the cycle after the handshake of the frame's
 last pixel. The top never pulses ``frame_start`` while ``frame_busy`` is high.
 
 Vector beats
