@@ -256,14 +256,15 @@ module interp_stripe_tb;
       end
       "pressure": begin
         // Scattered candidates need up to 14 regions per block, so younger blocks wait for
-        // regions to be released; equal errors then leave the choice to the position terms
+        // regions to be released. In the second frame the neighbours' errors lie within 2 of
+        // each other and under the centre's backward error, so the position terms decide.
         cfg = stripe_config(8, 3, 1, 128);
         scene = new(cfg.width, cfg.height, 1212);
         scene.set_random_field(600, 512, 0, 1023, 0, 1023);
         add_frame(scene, cfg, "scattered candidates");
         cfg = stripe_config(6, 2, 2, 96);
         scene = new(cfg.width, cfg.height, 1213);
-        scene.set_random_field(200, 60, 300, 300, 299, 299);
+        scene.set_random_field(200, 60, 300, 302, 330, 330);
         add_frame(scene, cfg, "equal candidate errors");
         latency_min = 2;
         latency_max = 8;
