@@ -75,9 +75,9 @@ floorplan-stripe: synth-stripe
 	    $(PIN) $(call ORFS,interp_stripe,do-1_synth do-floorplan)'
 
 place-stripe: floorplan-stripe
-	@$(STAGE) $(STRIPE)/place.key $(STRIPE_RESULTS)/2_floorplan.odb $(STRIPE_FLOW) out:$(STRIPE_RESULTS)/3_place.odb -- \
+	@$(STAGE) $(STRIPE)/place.key $(STRIPE_RESULTS)/2_floorplan.odb $(STRIPE_RESULTS)/2_floorplan.sdc $(STRIPE_FLOW) out:$(STRIPE_RESULTS)/3_place.odb -- \
 	  bash -c '$(PIN) $(call ORFS,interp_stripe,do-place)'
-	@$(STAGE) $(STRIPE)/place_export.key $(STRIPE_RESULTS)/3_place.odb flow/common/export.tcl flow/common/timing.tcl \
+	@$(STAGE) $(STRIPE)/place_export.key $(STRIPE_RESULTS)/3_place.odb $(STRIPE_RESULTS)/3_place.sdc flow/common/export.tcl flow/common/timing.tcl \
 	  out:$(STRIPE)/place.def out:$(STRIPE)/place_timing.summary -- \
 	  bash -c '$(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/flow/common/export.tcl RUN_LOG_NAME_STEM=3_export \
 	      EXPORT_STAGE=3_place EXPORT_PREFIX=$(CURDIR)/$(STRIPE)/place) > /dev/null && \
@@ -99,9 +99,9 @@ floorplan-top: synth-top
 	    $(PIN) $(call ORFS,interp_top,do-1_synth do-floorplan)'
 
 place-top: floorplan-top
-	@$(STAGE) $(TOP)/place.key $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW) out:$(TOP_RESULTS)/3_place.odb -- \
+	@$(STAGE) $(TOP)/place.key $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW) out:$(TOP_RESULTS)/3_place.odb -- \
 	  bash -c '$(PIN) $(call ORFS,interp_top,do-place)'
-	@$(STAGE) $(TOP)/place_export.key $(TOP_RESULTS)/3_place.odb flow/common/export.tcl flow/common/timing.tcl \
+	@$(STAGE) $(TOP)/place_export.key $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc flow/common/export.tcl flow/common/timing.tcl \
 	  out:$(TOP)/place.def out:$(TOP)/place_timing.summary -- \
 	  bash -c '$(call ORFS,interp_top,run RUN_SCRIPT=$(CURDIR)/flow/common/export.tcl RUN_LOG_NAME_STEM=3_export \
 	      EXPORT_STAGE=3_place EXPORT_PREFIX=$(CURDIR)/$(TOP)/place) > /dev/null && \
@@ -119,10 +119,10 @@ views: views-stripe
 
 .PHONY: views-stripe
 views-stripe: place-stripe
-	@$(STAGE) $(STRIPE)/views.key $(STRIPE_RESULTS)/3_place.odb flow/common/views.tcl constraints/interp_stripe/func.sdc \
-	  out:$(STRIPE_VIEWS)/interp_stripe.lef out:$(STRIPE_VIEWS)/interp_stripe_fast.lib -- \
+	@$(STAGE) $(STRIPE)/views.key $(STRIPE_RESULTS)/3_place.odb $(STRIPE_RESULTS)/3_place.sdc flow/common/views.tcl constraints/interp_stripe/func.sdc \
+	  out:$(STRIPE_VIEWS)/interp_stripe.lef out:$(STRIPE_VIEWS)/interp_stripe_typ.lib -- \
 	  bash -c 'mkdir -p $(STRIPE_VIEWS) && grep -v set_driving_cell constraints/interp_stripe/func.sdc > $(STRIPE_RESULTS)/views.sdc && \
-	    for corner in slow fast; do $(PIN) $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	    for corner in slow fast typ; do $(PIN) $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	      RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DB=3_place.odb VIEWS_SDC=views.sdc \
 	      VIEWS_DIR=$(CURDIR)/$(STRIPE_VIEWS)) > /dev/null || exit 1; done'
 
@@ -139,9 +139,16 @@ check-withdrawn:
 	$(PYTHON) scripts/withdrawn_macro_check.py $(wildcard $(STRIPE)/synth.v $(STRIPE)/place.def $(STRIPE)/*.gds \
 	  $(TOP)/synth.v $(TOP)/place.def $(TOP)/*.gds)
 
-check-floorplan: place-stripe
+check-floorplan: check-floorplan-stripe
+
+.PHONY: check-floorplan-stripe check-floorplan-top
+check-floorplan-stripe: place-stripe
 	$(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
 	  CHECK_LEVEL=interp_stripe CHECK_DESIGN=$(CURDIR)/$(STRIPE)/place.def) | grep -E '^(PASS|FAIL|floorplan check)'
+
+check-floorplan-top: place-top
+	$(call ORFS,interp_top,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
+	  CHECK_LEVEL=interp_top CHECK_DESIGN=$(CURDIR)/$(TOP)/place.def) | grep -E '^(PASS|FAIL|floorplan check)'
 
 # Each check must fail on its bad input: a netlist, DEF and GDS with the withdrawn macro, and the placed stripe
 # with one cache column turned round.

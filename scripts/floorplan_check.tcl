@@ -25,12 +25,12 @@ proc um {dbu} { expr {$dbu / 1000.0} }
 # TARGETS
 set targets [dict create \
     interp_stripe {
-        utilisation {0.50 0.54} layers {M2 M6} supply_top M6 chains 4
+        utilisation {0.50 0.54} layers {M2 M6} supply_top M6 chains {0 1 2 3}
         macro fakeram_256x64 halo {2.0 1.08}
         north {clk rd_ret_* rd_req_* vec_* frame_* cfg_*} south {pix_*} west {} east {}
     } \
     interp_top {
-        utilisation {0.0 0.70} layers {M2 M7} supply_top M9 chains 3
+        utilisation {0.0 0.70} layers {M2 M7} supply_top M9 chains {16 17 18}
         macro fakeram7_2048x39 halo {2.0 1.08}
         north {axi_*} south {pix*} west {clk rst_n ring_* frame_sync scan_* test_mode} east {}
     }]
@@ -48,6 +48,7 @@ set high_level [[$tech findLayer $high] getRoutingLevel]
 set supply_level [[$tech findLayer [dict get $target supply_top]] getRoutingLevel]
 set above {}
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
             if {[[$box getTechLayer] getRoutingLevel] > $high_level} { lappend above [$bterm getName] }
@@ -61,7 +62,11 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             set layer [$box getTechLayer]
-            if {$layer eq "NULL"} { set layer [[$box getBlockVia] getTopLayer] }
+            if {$layer eq "NULL"} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                set layer [$via getTopLayer]
+            }
             if {[$layer getRoutingLevel] > $supply_level} { incr supply_above }
         }
     }
@@ -170,6 +175,51 @@ if {$level eq "interp_stripe"} {
     if {$offset > 1.0} { fail "clk is $offset um from the north edge centre" } else { pass "clk at the north edge centre" }
 }
 
+if {$level eq "interp_top"} {
+    # Stripes upright in a row from x0 at a fixed pitch, vector memories mirrored in the west column, the read port
+    # at the north edge centre and each pixel stream under its own stripe.
+    set stripes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "interp_stripe"} continue
+        regexp {g_stripe\\?\[(\d)} [$inst getName] -> index
+        set box [$inst getBBox]
+        set want_x [expr {round(($::env(STRIPE_X0) + $index * $::env(STRIPE_PITCH)) * 1000)}]
+        if {[$inst getOrient] ne "R0" || abs([$box xMin] - $want_x) > 100} {
+            fail "stripe $index at x [um [$box xMin]] [$inst getOrient], not at [um $want_x] R0"
+        }
+        dict set stripes $index [list [$box xMin] [$box xMax]]
+    }
+    set gaps {}
+    for {set index 1} {$index < [dict size $stripes]} {incr index} {
+        lappend gaps [um [expr {[lindex [dict get $stripes $index] 0] - [lindex [dict get $stripes [expr {$index - 1}]] 1]}]]
+    }
+    set uneven [lmap gap $gaps { expr {abs($gap - 12.0) > 0.1 ? $gap : [continue]} }]
+    if {[dict size $stripes] != 4 || [llength $uneven]} {
+        fail "[dict size $stripes] stripes with channels of $gaps um"
+    } else {
+        pass "four stripes in a row with 12 um channels"
+    }
+    foreach macro $macros {
+        if {[$macro getOrient] ne "MY" || [um [[$macro getBBox] xMax]] > 60.0} {
+            fail "vector memory [$macro getName] is [$macro getOrient] at x [um [[$macro getBBox] xMin]]"
+        }
+    }
+    if {[llength $macros] == 2} { pass "vector memories upright in the west column, pins east" } else { fail "[llength $macros] vector memories" }
+    set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
+    set far {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        if {[string match axi_* $name] && abs($x - $centre) > 100000} { lappend far $name }
+        if {[regexp {^pix(\d)_} $name -> index]} {
+            lassign [dict get $stripes $index] left right
+            if {$x < $left || $x > $right} { lappend far $name }
+        }
+    }
+    if {[llength $far]} { fail "[llength $far] pins away from their place, such as [lrange $far 0 4]" } else { pass "read port at the north centre, pixel streams under their stripes" }
+}
+
 # SCAN CHAINS
 proc kind {object} { expr {[string match *dbBTerm* $object] ? "port" : "pin"} }
 proc source_of {net} {
@@ -212,7 +262,9 @@ foreach inst [$block getInsts] {
 if {$enables} { fail "$enables scan flops whose enable is not scan_en" }
 set lengths {}
 set chained 0
-for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
+set ports [lmap entry $::env(SCAN_CHAINS) { lindex [split $entry :] 0 }]
+if {$ports ne [dict get $target chains]} { fail "scan chains on ports $ports, the target is [dict get $target chains]" }
+foreach chain $ports {
     if {![dict exists $head "scan_in\[$chain\]"]} { fail "no chain starts at scan_in\[$chain\]"; continue }
     set inst [dict get $head "scan_in\[$chain\]"]
     set length 1
@@ -229,7 +281,12 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
     lappend lengths $length
     incr chained $length
 }
-set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+# Chains of one clock differ by one flop at most.
+set spread 0
+foreach clock [lsort -unique [lmap entry $::env(SCAN_CHAINS) { lindex [split $entry :] 1 }]] {
+    set same [lmap entry $::env(SCAN_CHAINS) length $lengths { expr {[lindex [split $entry :] 1] eq $clock ? $length : [continue]} }]
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$same] - [tcl::mathfunc::min {*}$same])}]
+}
 if {$chained != $flops || $spread > 1} {
     fail "chains of $lengths flops hold $chained of $flops scan flops"
 } else {

@@ -57,6 +57,10 @@ set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in*}]
 set_output_delay {*}$core -max 5000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# resets, whose timing the bounds below replace
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+
 # ASYNCHRONOUS RESETS
 # Both resets are asserted at any time and released through a two-flop synchroniser, so they are bounded to one
 # period of the core clock instead of being timed against a clock edge.

@@ -20,20 +20,21 @@ export CORNER           = WC
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MEMORY_LIB_fakeram_256x64)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MEMORY_LIB_fakeram_256x64)
+export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(MEMORY_LIB_fakeram_256x64)
 export ADDITIONAL_LEFS  = $(MEMORY_LEF_fakeram_256x64)
 export ADDITIONAL_LIBS  = $(MEMORY_LIB_fakeram_256x64)
 
 # FLOORPLAN
 # The outline follows four columns of four macros with a logic column between the caches.
-export DIE_AREA         = 0 0 118.2 240
-export CORE_AREA        = 1.08 1.08 117.12 238.92
+export DIE_AREA         = 0 0 113.2 240
+export CORE_AREA        = 1.08 1.08 112.12 238.92
 export FOOTPRINT_TCL    = $(PROJECT)/flow/interp_stripe/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/interp_stripe/macros.tcl
 export MACRO_PLACE_HALO = 2 1.08
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 1.08
-export CACHE_CHANNEL    = 15
+export CACHE_CHANNEL    = 13.5
 export CACHE_STACK_BOTTOM = 28
 
 export PDN_TCL          = $(PROJECT)/flow/interp_stripe/pdn.tcl

@@ -27,10 +27,10 @@ export ADDITIONAL_LIBS  = $(MEMORY_LIB_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_
 # FLOORPLAN
 # Four stripes in a row from x = 62 um with 12 um channels, the vector memories in the west column and a 40 um
 # strip along the north edge for the read port and the return broadcast.
-export DIE_AREA         = 0 0 574 288
-export CORE_AREA        = 1.08 1.08 572.92 286.92
+export DIE_AREA         = 0 0 554 288
+export CORE_AREA        = 1.08 1.08 552.92 286.92
 export STRIPE_X0        = 62
-export STRIPE_PITCH     = 130.2
+export STRIPE_PITCH     = 125.2
 export STRIPE_Y0        = 8
 export FOOTPRINT_TCL    = $(PROJECT)/flow/interp_top/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl

@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 set height 166.6
 set width 20.33
 set channel 8.0
-set top [expr {$::env(STRIPE_Y0) + 240.0}]
+set top [expr {$::env(STRIPE_Y0) + [[[ord::get_db] findMaster interp_stripe] getHeight] / 1000.0}]
 set memories 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} continue

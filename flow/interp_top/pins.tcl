@@ -29,8 +29,9 @@ edge_group top [expr {$centre - 50}] [expr {$centre + 80}] {axi_rvalid axi_rread
 
 # SOUTH EDGE
 # Each pixel stream leaves below the centre of its stripe.
+set stripe_width [expr {[[[ord::get_db] findMaster interp_stripe] getWidth] / 1000.0}]
 for {set stripe 0} {$stripe < 4} {incr stripe} {
-    set middle [expr {$::env(STRIPE_X0) + $stripe * $::env(STRIPE_PITCH) + 59.1}]
+    set middle [expr {$::env(STRIPE_X0) + $stripe * $::env(STRIPE_PITCH) + $stripe_width / 2}]
     edge_group bottom [expr {$middle - 10}] [expr {$middle + 10}] [list pix${stripe}_valid pix${stripe}_ready pix${stripe}_data*]
 }
 
