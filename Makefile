@@ -18,7 +18,7 @@ $(MEMORY_SET): scripts/memory_set.tcl
 
 memory_lib = $(if $(MEMORY_LIB_$(1)),$(MEMORY_LIB_$(1)),$(error $(1) is not in the memory set))
 
-.PHONY: all synth floorplan place views early check-withdrawn check-floorplan equivalence ci
+.PHONY: all synth floorplan place views early check-withdrawn check-floorplan check-cases equivalence ci-layout
 all: place
 
 # SYNTHESIS
@@ -149,6 +149,26 @@ check-floorplan-stripe: place-stripe
 check-floorplan-top: place-top
 	$(call ORFS,interp_top,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
 	  CHECK_LEVEL=interp_top CHECK_DESIGN=$(CURDIR)/$(TOP)/place.def) | grep -E '^(PASS|FAIL|floorplan check)'
+
+# EARLY SIGN-OFF
+# Each level's constraints and taps before routing: the placed stripe and the top's synthesized netlist.
+early: early-stripe early-top
+
+.PHONY: early-stripe early-top
+early-stripe: place-stripe
+	signoff run signoff/interp_stripe.toml --early $(STRIPE)/place.def > $(STRIPE)/early.log 2>&1 || { tail -30 $(STRIPE)/early.log; exit 1; }
+	@tail -3 $(STRIPE)/early.log
+
+early-top: synth-top
+	signoff run signoff/interp_top.toml --early $(TOP)/synth.v > $(TOP)/early.log 2>&1 || { tail -30 $(TOP)/early.log; exit 1; }
+	@tail -3 $(TOP)/early.log
+
+# CONTINUOUS INTEGRATION
+# The stripe through placement with its checks, then equivalence, both early sign-off runs, the withdrawn macro
+# check and the floorplan check side by side; make -j 4 keeps this to four concurrent jobs of four threads.
+ci-layout: place-stripe
+	$(MAKE) --no-print-directory equivalence early-stripe early-top check-floorplan-stripe
+	$(MAKE) --no-print-directory check-withdrawn
 
 # Each check must fail on its bad input: a netlist, DEF and GDS with the withdrawn macro, and the placed stripe
 # with one cache column turned round.

@@ -20,12 +20,12 @@ sdc = ["constraints/interp_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/interp_top/shift.sdc"]
 
-# Scan and test ports have the whole period in functional mode and half of it in shift
+# Scan and test ports have most of the period in functional mode, and every port half of it in shift
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -42,3 +42,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's three chains stitched after global placement"
+
+# The placed stripe's abstract and timing views, which the build makes before the top is synthesized
+[[macro]]
+name = "interp_stripe"
+lef = "build/interp_stripe/views/interp_stripe.lef"
+lib = { slow = "build/interp_stripe/views/interp_stripe_slow.lib", fast = "build/interp_stripe/views/interp_stripe_fast.lib", typical = "build/interp_stripe/views/interp_stripe_typ.lib" }

@@ -51,10 +51,10 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
-# scan and test, which carry chain data only in shift, keep the whole period here
-set_input_delay {*}$core -max 0 [get_ports {test_mode scan_en scan_in*}]
+# scan and test, which carry chain data only in shift, keep most of the period here
+set_input_delay {*}$core -max 100 [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in*}]
-set_output_delay {*}$core -max 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # resets, whose timing the bounds below replace

@@ -25,24 +25,25 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
+# Every core port has half of the shift period.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # AXI read port
-set_input_delay {*}$core -max 450 [get_ports {axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast}]
+set_input_delay {*}$core -max 5000 [get_ports {axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast}]
 set_input_delay {*}$core -min 0 [get_ports {axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast}]
-set_output_delay {*}$core -max 450 [get_ports {axi_arvalid axi_araddr* axi_arid* axi_arlen* axi_arsize* axi_arburst* axi_rready}]
+set_output_delay {*}$core -max 5000 [get_ports {axi_arvalid axi_araddr* axi_arid* axi_arlen* axi_arsize* axi_arburst* axi_rready}]
 set_output_delay {*}$core -min 0 [get_ports {axi_arvalid axi_araddr* axi_arid* axi_arlen* axi_arsize* axi_arburst* axi_rready}]
 
 # pixel streams
-set_input_delay {*}$core -max 400 [get_ports pix*_ready]
+set_input_delay {*}$core -max 5000 [get_ports pix*_ready]
 set_input_delay {*}$core -min 0 [get_ports pix*_ready]
-set_output_delay {*}$core -max 400 [get_ports {pix*_valid pix*_data*}]
+set_output_delay {*}$core -max 5000 [get_ports {pix*_valid pix*_data*}]
 set_output_delay {*}$core -min 0 [get_ports {pix*_valid pix*_data*}]
 
 # frame sync
-set_input_delay {*}$core -max 350 [get_ports frame_sync]
+set_input_delay {*}$core -max 5000 [get_ports frame_sync]
 set_input_delay {*}$core -min 0 [get_ports frame_sync]
 
 # configuration ring
