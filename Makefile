@@ -52,10 +52,12 @@ synth-top: $(MEMORY_SET) views-stripe
 # The placed design fails on a constraint that matched nothing when the flow read it, an unconstrained endpoint,
 # an illegal macro or an unconnected supply pin.
 define place_checks
-! grep -h -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(2)/flow/logs/asap7/$(1)/base/1_synth.log || \
-  { echo "FAIL constraints: names above match nothing"; exit 1; }; \
-$(call ORFS,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/place_checks.tcl RUN_LOG_NAME_STEM=3_checks \
-  CHECK_DB=3_place.odb CHECK_SDC=3_place.sdc CHECK_REPORT=$(CURDIR)/$(2)/place_check_setup.txt) | grep -E '^(PASS|FAIL)'
+( status=0; \
+  $(call ORFS,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/place_checks.tcl RUN_LOG_NAME_STEM=$(4) \
+    CHECK_DB=3_place.odb CHECK_SDC=$(3) CHECK_REPORT=$(CURDIR)/$(2)/$(4)_setup.txt) | grep -E '^(PASS|FAIL)' || status=1; \
+  if grep -h -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(2)/flow/logs/asap7/$(1)/base/{1_synth,$(4)}.log; then \
+    echo "FAIL constraints: the names above match nothing"; status=1; fi; \
+  exit $$status )
 endef
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -83,7 +85,7 @@ place-stripe: floorplan-stripe
 	      EXPORT_STAGE=3_place EXPORT_PREFIX=$(CURDIR)/$(STRIPE)/place) > /dev/null && \
 	    $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl RUN_LOG_NAME_STEM=3_timing \
 	      TIMING_DB=3_place.odb TIMING_SDC=3_place.sdc TIMING_REPORT=$(CURDIR)/$(STRIPE)/place_timing) > /dev/null'
-	@$(call place_checks,interp_stripe,$(STRIPE))
+	@$(call place_checks,interp_stripe,$(STRIPE),3_place.sdc,3_checks)
 	@$(PYTHON) scripts/withdrawn_macro_check.py $(STRIPE)/place.def
 	@cat $(STRIPE)/place_timing.summary
 
@@ -107,7 +109,7 @@ place-top: floorplan-top
 	      EXPORT_STAGE=3_place EXPORT_PREFIX=$(CURDIR)/$(TOP)/place) > /dev/null && \
 	    $(call ORFS,interp_top,run RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl RUN_LOG_NAME_STEM=3_timing \
 	      TIMING_DB=3_place.odb TIMING_SDC=3_place.sdc TIMING_REPORT=$(CURDIR)/$(TOP)/place_timing) > /dev/null'
-	@$(call place_checks,interp_top,$(TOP))
+	@$(call place_checks,interp_top,$(TOP),3_place.sdc,3_checks)
 	@$(PYTHON) scripts/withdrawn_macro_check.py $(TOP)/place.def
 	@cat $(TOP)/place_timing.summary
 
@@ -171,7 +173,8 @@ ci-layout: place-stripe
 	$(MAKE) --no-print-directory check-withdrawn
 
 # Each check must fail on its bad input: a netlist, DEF and GDS with the withdrawn macro, and the placed stripe
-# with one cache column turned round.
+# with one cache column turned round, and its constraints without the pixel port delays and with a name that
+# matches nothing.
 CASES := $(BUILD)/flow/cases
 check-cases: place-stripe
 	@mkdir -p $(CASES)
@@ -184,4 +187,7 @@ check-cases: place-stripe
 	@if $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_case \
 	  CHECK_LEVEL=interp_stripe CHECK_DESIGN=$(CURDIR)/$(CASES)/turned_column.def) | grep -E '^(FAIL|floorplan check)'; \
 	  then :; fi; ! grep -q "all passed" $(STRIPE)/flow/logs/asap7/interp_stripe/base/floorplan_case.log
+	@{ grep -v pix_ constraints/interp_stripe/func.sdc; echo 'set_false_path -to [get_pins no_such_register/D]'; } \
+	  > $(STRIPE_RESULTS)/case.sdc
+	@if $(call place_checks,interp_stripe,$(STRIPE),case.sdc,3_checks_case); then echo "placement checks passed"; exit 1; fi
 	@echo "every check failed on its bad input"

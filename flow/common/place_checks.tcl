@@ -13,7 +13,7 @@ set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\[|^\s*
 close $handle
 set text [join $lines \n]
 if {$text ne ""} {
-    puts "FAIL timing setup:\n[join [lrange [split $text \n] 0 20] \n]"
+    puts "FAIL timing setup: [join [lmap line [lrange $lines 0 8] { string trim $line }] { }]"
     incr failures
 } else {
     puts "PASS timing setup: every endpoint constrained, every register clocked, no loop"
