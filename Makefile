@@ -158,11 +158,11 @@ early: early-stripe early-top
 
 .PHONY: early-stripe early-top
 early-stripe: place-stripe
-	signoff run signoff/interp_stripe.toml --early $(STRIPE)/place.def > $(STRIPE)/early.log 2>&1 || { tail -30 $(STRIPE)/early.log; exit 1; }
+	$(PIN) signoff run signoff/interp_stripe.toml --early $(STRIPE)/place.def > $(STRIPE)/early.log 2>&1 || { tail -30 $(STRIPE)/early.log; exit 1; }
 	@tail -3 $(STRIPE)/early.log
 
 early-top: synth-top
-	signoff run signoff/interp_top.toml --early $(TOP)/synth.v > $(TOP)/early.log 2>&1 || { tail -30 $(TOP)/early.log; exit 1; }
+	$(PIN) signoff run signoff/interp_top.toml --early $(TOP)/synth.v > $(TOP)/early.log 2>&1 || { tail -30 $(TOP)/early.log; exit 1; }
 	@tail -3 $(TOP)/early.log
 
 # CONTINUOUS INTEGRATION
