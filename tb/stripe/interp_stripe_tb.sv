@@ -362,7 +362,9 @@ module interp_stripe_tb;
   int     credit [2];
   int     outstanding [2];
   longint beats_sent [2];
+  longint tiles_landed [2];         // tiles whose four beats reached the stripe
   longint credits_back [2];
+  int     credit_run [2];           // consecutive cycles of credit pulses
   int     return_turn;
   bit     beat_last;                // the beat on rd_ret_ now completes a tile
   int     beat_key;
@@ -454,7 +456,9 @@ module interp_stripe_tb;
       credit[cache] = LANDING_DEPTH;
       outstanding[cache] = 0;
       beats_sent[cache] = 0;
+      tiles_landed[cache] = 0;
       credits_back[cache] = 0;
+      credit_run[cache] = 0;
     end
     beat_last = 0;
     rd_ret_valid <= 1'b0;
@@ -572,19 +576,26 @@ module interp_stripe_tb;
   endfunction
 
   // MONITORS
+  // A tile's four credits come back in four consecutive cycles, after its last beat
   function automatic void watch_credits();
     for (int cache = 0; cache < 2; cache++)
       if (rd_ret_credit[cache] === 1'b1) begin
         credit[cache]++;
         credits_back[cache]++;
-        if (credits_back[cache] > beats_sent[cache] || credit[cache] > LANDING_DEPTH)
-          fail($sformatf("cache %0d returned credit %0d for %0d beats sent", cache, credits_back[cache],
-                         beats_sent[cache]));
+        credit_run[cache]++;
+        if (credits_back[cache] > 4 * tiles_landed[cache] || credit[cache] > LANDING_DEPTH)
+          fail($sformatf("cache %0d returned credit %0d with %0d tiles landed", cache, credits_back[cache],
+                         tiles_landed[cache]));
+      end else begin
+        if (credit_run[cache] % 4 != 0)
+          fail($sformatf("cache %0d returned %0d credits in a row, not whole tiles", cache, credit_run[cache]));
+        credit_run[cache] = 0;
       end
   endfunction
 
   function automatic void watch_return();
     if (rd_ret_valid && beat_last) begin
+      tiles_landed[beat_key / (1 << 24)]++;
       tile_done[beat_key].push_back(cycle);
       outstanding[beat_key / (1 << 24)]--;
     end
@@ -842,7 +853,9 @@ module interp_stripe_tb;
       credit[cache] = LANDING_DEPTH;
       outstanding[cache] = 0;
       beats_sent[cache] = 0;
+      tiles_landed[cache] = 0;
       credits_back[cache] = 0;
+      credit_run[cache] = 0;
     end
     beat_last = 0;
     if (errors != 0) finish_run();
