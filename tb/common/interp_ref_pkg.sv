@@ -375,13 +375,14 @@ package interp_ref_pkg;
     endfunction
 
     // Forward (previous-to-current) entry of a block inside the frame
+    // A rectangle overrides the random field too
     virtual function vector_t fwd(int bx, int by);
       int r;
-      if (random_field)
+      r = rect_index(bx, by);
+      if (random_field && r < 0)
         return make_vector(random_component(bx, by, 1, random_x_low, random_x_high),
                            random_component(bx, by, 2, random_y_low, random_y_high),
                            random_component(bx, by, 3, fwd_err_low, fwd_err_high));
-      r = rect_index(bx, by);
       if (r >= 0) return make_vector(rects[r].fwd_x, rects[r].fwd_y, rects[r].fwd_err);
       return make_vector(background_x + jitter_of(bx, by, 4, jitter), background_y + jitter_of(bx, by, 5, jitter),
                          jitter_of(bx, by, 6, err_max / 2) + err_max / 2);
@@ -391,12 +392,12 @@ package interp_ref_pkg;
     virtual function vector_t bwd(int bx, int by);
       int r;
       vector_t v;
-      if (random_field)
+      r = rect_index(bx, by);
+      if (random_field && r < 0)
         return make_vector(random_component(bx, by, 7, random_x_low, random_x_high),
                            random_component(bx, by, 8, random_y_low, random_y_high),
                            random_component(bx, by, 9, bwd_err_low, bwd_err_high));
       v = fwd(bx, by);
-      r = rect_index(bx, by);
       if (r >= 0) return make_vector(-v.x + rects[r].bwd_dx, -v.y + rects[r].bwd_dy, rects[r].bwd_err);
       return make_vector(-v.x + jitter_of(bx, by, 10, backward_jitter), -v.y + jitter_of(bx, by, 11, backward_jitter),
                          jitter_of(bx, by, 12, err_max / 2) + err_max / 2);

@@ -249,10 +249,14 @@ module interp_stripe_tb;
         scene = new(cfg.width, cfg.height, 809);
         scene.random_field = 1;
         add_frame(scene, cfg, "east edge, phase 255, full-range vectors");
+        // Two blocks whose backward entries are the most negative, so that the centre
+        // candidate's negation saturates
         cfg = stripe_config(5, 3, 2, 128);
         scene = new(cfg.width, cfg.height, 810);
         scene.random_field = 1;
-        add_frame(scene, cfg, "phase 128, full-range vectors");
+        scene.add_vector_rect(11, 1, 11, 1, 1000, 500, -24, -12, 500, 0);
+        scene.add_vector_rect(13, 1, 13, 1, 1000, 500, -24, -12, 0, 1);
+        add_frame(scene, cfg, "phase 128, full-range vectors, saturating negation");
       end
       "pressure": begin
         // Scattered candidates need up to 14 regions per block, so younger blocks wait for
