@@ -18,7 +18,7 @@ $(MEMORY_SET): scripts/memory_set.tcl
 
 memory_lib = $(if $(MEMORY_LIB_$(1)),$(MEMORY_LIB_$(1)),$(error $(1) is not in the memory set))
 
-.PHONY: all synth floorplan place views early check-withdrawn check-floorplan check-cases equivalence ci-layout
+.PHONY: all synth floorplan place views early check-withdrawn check-floorplan check-cases equivalence ci-layout cell-table pictures signoff
 all: place
 
 # SYNTHESIS
@@ -26,6 +26,7 @@ STRIPE := $(BUILD)/interp_stripe
 TOP    := $(BUILD)/interp_top
 # RTL_ROOT can point at another checkout of the RTL, such as an export of one commit.
 RTL_ROOT ?= .
+RTL_ID   ?= $(shell git rev-parse --short HEAD)
 STRIPE_SOURCES := $(addprefix $(RTL_ROOT)/,rtl/stripe.f $(shell cat $(RTL_ROOT)/rtl/stripe.f 2>/dev/null))
 TOP_SOURCES    := $(addprefix $(RTL_ROOT)/,rtl/top.f $(shell cat $(RTL_ROOT)/rtl/top.f 2>/dev/null))
 
@@ -47,6 +48,15 @@ synth-top: $(MEMORY_SET) views-stripe
 	  bash -c '$(call synthesize,interp_top,$(TOP)/sources.f,constraints/interp_top/func.sdc,$(TOP),\
 	    $(call memory_lib,fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe_slow.lib,interp_stripe)'
 	@$(PYTHON) scripts/withdrawn_macro_check.py $(TOP)/synth.v
+
+# Cells by unit from both levels' synthesis, as a table for runs/
+cell-table: synth-stripe synth-top
+	{ echo "Cells by unit"; echo "============="; echo; \
+	  echo "Written by make cell-table from the synthesis reports of cells by module, RTL $(RTL_ID)."; \
+	  echo "Registers count flops before the scan swap; area is cell area in um2, macros included."; \
+	  echo; echo "Stripe"; echo "------"; echo; $(PYTHON) scripts/unit_cells.py $(STRIPE)/cells_by_module.txt interp_stripe; \
+	  echo; echo "Top"; echo "---"; echo; echo "The four stripes are black boxes here and count as macros."; echo; \
+	  $(PYTHON) scripts/unit_cells.py $(TOP)/cells_by_module.txt interp_top; } > runs/cells.rst
 
 # LAYOUT
 # The placed design fails on a constraint that matched nothing when the flow read it, an unconstrained endpoint,
@@ -135,6 +145,21 @@ equivalence: place-stripe
 	  out:$(STRIPE)/equivalence/report.json -- \
 	  bash -c '$(call prove,interp_stripe,$(RTL_ROOT)/rtl/stripe.f,$(STRIPE)/place.v,$(STRIPE)/stages,\
 	    $(STRIPE)/equivalence,clk,$(call memory_lib,fakeram_256x64))'
+
+# PICTURES
+ASAP7_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+picture = PICTURE_LEFS="$(ASAP7_LEFS) $(2)" PICTURE_DEF=$(1)/place.def PICTURE_PNG=$(1)/place.png PICTURE_RESOLUTION=$(3) \
+  QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(1)/picture.log 2>&1
+
+pictures: place-stripe place-top
+	$(call picture,$(STRIPE),$(MEMORY_LEF_fakeram_256x64),0.1)
+	$(call picture,$(TOP),$(MEMORY_LEF_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe.lef,0.4)
+
+# SIGN-OFF
+# Every check of each level; these stand open until the levels are routed.
+signoff: views-stripe place-top
+	$(PIN) signoff run signoff/interp_stripe.toml
+	$(PIN) signoff run signoff/interp_top.toml
 
 # CHECKS
 check-withdrawn:
