@@ -95,6 +95,20 @@ set line [format "starting utilisation %.3f (%.0f um2 of cells and taps over %.0
     $start $cells $rows [expr {($cells + $added) / $rows}]]
 if {$start >= $least && $start <= $most} { pass $line } else { fail "$line, the target is $least to $most" }
 
+# THRESHOLD MIX
+# SLVT cells stay under 28% of the standard cells, taps left out.
+set counts [dict create R 0 L 0 SL 0]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master]} continue
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} { dict incr counts $vt }
+}
+set all [tcl::mathop::+ {*}[dict values $counts]]
+set share [expr {$all ? double([dict get $counts SL]) / $all : 0.0}]
+set line [format "SLVT %.1f%% of %d cells (LVT %d, RVT %d, SLVT %d)" [expr {100 * $share}] $all \
+    [dict get $counts L] [dict get $counts R] [dict get $counts SL]]
+if {$share <= 0.28} { pass $line } else { fail "$line, the limit is 28%" }
+
 # KEEP-OUTS
 lassign [dict get $target halo] halo_x halo_y
 set macros {}
