@@ -48,3 +48,28 @@ reason = "scan flops are swapped in after the floorplan and the top's three chai
 name = "interp_stripe"
 lef = "build/interp_stripe/views/interp_stripe.lef"
 lib = { slow = "build/interp_stripe/views/interp_stripe_slow.lib", fast = "build/interp_stripe/views/interp_stripe_fast.lib", typical = "build/interp_stripe/views/interp_stripe_typ.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.acknowledge", "u_config_sync.request", "u_config_sync.status_acknowledge", "u_config_sync.status_request"]
+reason = "the four-phase handshakes of configuration and status, each level through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.staging", "u_config_sync.snapshot"]
+reason = "held words: the shadow and the status view load them only after the synchronised request shows them stable"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.reset_out_n"]
+modes = ["func"]
+reason = "the core reset is asserted at any time and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.meta", "u_ring_reset.reset_out_n"]
+modes = ["func"]
+reason = "the ring reset is asserted at any time and released through its synchroniser"

@@ -52,10 +52,18 @@ set_output_delay {*}$ring -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # scan and test, which carry chain data only in shift, keep most of the period here
-set_input_delay {*}$core -max 100 [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in*}]
-set_output_delay {*}$core -max 100 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set core_scan_in [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
+set_input_delay {*}$core -max 100 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 100 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# the ring chain's ports, on the ring clock
+set_input_delay {*}$ring -max 100 [get_ports {scan_in[18]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[18]}]
+set_output_delay {*}$ring -max 100 [get_ports {scan_out[18]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[18]}]
 
 # resets, whose timing the bounds below replace
 set_input_delay {*}$core 0 [get_ports rst_n]

@@ -1,0 +1,40 @@
+Stripe clock tree trial
+=======================
+
+The brief for this stage ends at placement, but the clock budget is one of the
+plan's known risks, so we ran the flow's clock tree step once on stripe-place-5
+with the stock settings, and the constraints read again after the tree so that
+the port budgets count from the mean arrival.
+
+::
+
+   [INFO CTS-0010]  Clock net "clk" has 11560 sinks.
+   [INFO CTS-0018]     Created 872 clock buffers.
+   [INFO CTS-0901]  Latency 344.0 - 367.3 ps, skew 23.4 ps, largest slew at a register 46.1 ps, wire 27390 um
+   [INFO RSZ-0032] Inserted 7373 hold buffers.
+
+=======================  ===============  =============
+figure                   stripe-cts-1     budget
+=======================  ===============  =============
+insertion delay (slow)   344 to 367 ps    300 ps
+skew                     23.4 ps          within 100 ps
+setup WNS, TNS           +7.6 ps, 0       --
+hold WNS (fast)          +14.6 ps         --
+hold buffers             7,373            --
+=======================  ===============  =============
+
+The stripe's tree is about 60 ps over its share of the 600 ps cap. The plan
+leaves 50 ps of margin, and the top's trunk has 250 ps, so the cap holds only if
+the trunk comes in under 200 ps or the stripe's tree shrinks. The clock wires
+are estimated at the platform's default resistance; building the tree on M5
+with its lower resistance, or with stronger buffers, is the next thing to try.
+
+The hold repair is large. Of the 7,373 hold buffers, 4,943 drive a scan flop's
+scan input directly and 1,938 drive another hold buffer, so most of them pad
+the chains' flop-to-flop paths, which carry no logic; a few hundred feed the
+memories' data and address pins. At about 0.06 um2 each they add some 440 um2,
+6% of the standard-cell area. Stitching with a short delay cell between flops
+that stand side by side, or ordering each chain so that neighbours are not
+clocked by the same leaf buffer, would cut this.
+
+Not run: routing, extraction and sign-off timing after the tree.
