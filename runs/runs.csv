@@ -10,3 +10,4 @@ stripe-place-5,interp_stripe,5a47aea,placement,113.2 x 240,0.519,16.6,0.0,0.8,0.
 top-place-3,interp_top,5a47aea,placement,554 x 288,0.104,66.8,0.0,6.1,,,3760,"against the views of stripe-place-5"
 top-place-4,interp_top,5a47aea,placement,554 x 288,,12.1,0.0,6.6,0.0992,,,"scan ports at 100 ps in functional mode"
 stripe-cts-1,interp_stripe,5a47aea,clock tree (trial),113.2 x 240,0.519,7.6,0.0,14.6,,,6556,"latency 344 to 367 ps, skew 23 ps; 7373 hold buffers"
+stripe-cts-2,interp_stripe,5a47aea,clock tree (trial),113.2 x 240,0.519,,,,,,6556,"M5 clock wires, BUFx12f and BUFx8: latency 332 to 374 ps, skew 42 ps; 7259 hold buffers"

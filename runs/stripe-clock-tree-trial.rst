@@ -25,9 +25,12 @@ hold buffers             7,373            --
 
 The stripe's tree is about 60 ps over its share of the 600 ps cap. The plan
 leaves 50 ps of margin, and the top's trunk has 250 ps, so the cap holds only if
-the trunk comes in under 200 ps or the stripe's tree shrinks. The clock wires
-are estimated at the platform's default resistance; building the tree on M5
-with its lower resistance, or with stronger buffers, is the next thing to try.
+the trunk comes in under 200 ps or the stripe's tree shrinks. A second try
+with the clock wires estimated on M5 and only BUFx12f and BUFx8 in the tree gave
+331.8 to 373.6 ps (skew 41.8 ps), so the wire estimate is not what sets the
+latency; the tree has ten levels above 11,560 sinks, most of them behind the
+RTL's 215 clock gates. Fewer, larger gate groups or a hand-built trunk to the four
+cache quadrants are the next things to try.
 
 The hold repair is large. Of the 7,373 hold buffers, 4,943 drive a scan flop's
 scan input directly and 1,938 drive another hold buffer, so most of them pad
