@@ -27,8 +27,7 @@ The stripe's tree is about 60 ps over its share of the 600 ps cap. The plan
 leaves 50 ps of margin, and the top's trunk has 250 ps, so the cap holds only if
 the trunk comes in under 200 ps or the stripe's tree shrinks. A second try
 with the clock wires estimated on M5 and only BUFx12f and BUFx8 in the tree gave
-331.8 to 373.6 ps (skew 41.8 ps), so the wire estimate is not what sets the
-latency; the tree has ten levels above 11,560 sinks, clocked through the
+331.8 to 373.6 ps (skew 41.8 ps), little change; the tree has ten levels above 11,560 sinks, clocked through the
 RTL's 295 clock gates. Fewer, larger gate groups or a hand-built trunk to the four
 cache quadrants are the next things to try.
 
