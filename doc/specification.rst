@@ -410,7 +410,9 @@ For every block of the stripe, in block order, the top sends nine beats on
 ``vec_`` (``vec_fwd`` and ``vec_bwd`` of one neighbour each) in the order
 centre, west, east, north, south, north-west, north-east, south-west,
 south-east. The stripe accepts beats while its vector window has room for
-them (four blocks).
+them (four blocks). ``vec_ready`` is low in the cycle of ``frame_start``
+and the cycle after it, while the frame state is cleared, and the top sends
+no beat of a frame before its ``frame_start``.
 
 Top level
 ---------
