@@ -1,10 +1,10 @@
-# Each stage runs again only when the content of its inputs changes (scripts/stage.sh keeps the keys in build/).
 SHELL      := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 FLOW_HOME  ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON     ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 BUILD      := build
+# A stage runs again only when the content of its inputs changes; the keys stand in build/.
 STAGE      := scripts/stage.sh
 
 include tools/tools.mk
