@@ -1,9 +1,8 @@
 Stripe clock tree trial
 =======================
 
-The brief for this stage ends at placement, but the clock budget is one of the
-plan's known risks, so we ran the flow's clock tree step once on stripe-place-5
-with the stock settings, and the constraints read again after the tree so that
+The layout so far ends at placement, but the clock budget is a known risk, so
+we ran the flow's clock tree step once on stripe-place-5 with the stock settings, and the constraints read again after the tree so that
 the port budgets count from the mean arrival.
 
 ::
@@ -23,8 +22,8 @@ hold WNS (fast)          +14.6 ps         --
 hold buffers             7,373            --
 =======================  ===============  =============
 
-The stripe's tree is about 60 ps over its share of the 600 ps cap. The plan
-leaves 50 ps of margin, and the top's trunk has 250 ps, so the cap holds only if
+The stripe's tree is about 60 ps over its 300 ps share of the 600 ps cap. The
+budget leaves 50 ps of margin and gives the top's trunk 250 ps, so the cap holds only if
 the trunk comes in under 200 ps or the stripe's tree shrinks. A second try
 with the clock wires estimated on M5 and only BUFx12f and BUFx8 in the tree gave
 331.8 to 373.6 ps (skew 41.8 ps), little change; the tree has ten levels above 11,560 sinks, clocked through the

@@ -1,15 +1,16 @@
 Stripe outline and starting utilisation
 =======================================
 
-The plan's stripe is about 100 x 210 um at 52% starting utilisation, counted as
+The stripe was planned at about 100 x 210 um with 52% starting utilisation, counted as
 standard cells and taps over the core less the macros and their halos. The first
 synthesis of the full stripe RTL (stripe-synth-1, RTL fc84bfb) gave 34,808 cells,
 12,554 of them registers, and 6,128 um2 of standard cells before scan. Scan flops
 add 0.073 um2 a register, so the stripe needs about 7,200 um2 of cells and taps.
 
-At 100 x 210 um the rows between and around the 16 macros hold about 6,000 um2,
-so the stripe cannot start below 100%. We kept the height, which the four-high
-macro columns set, and widened the stripe:
+At 100 x 210 um the rows between and around the 16 macros hold about 6,000 um2
+by our estimate, so the stripe cannot start below 100%. We made the stripe both
+taller and wider. At 240 um the top, with its 40 um north strip, stays near
+2:1 with the stripes in a row; the width then follows from the utilisation:
 
 ==============  ============  ==========  =====================  ===================
 run             RTL           outline     cells and taps (um2)   starting utilisation
@@ -33,8 +34,8 @@ stripes at a pitch of 125.2 um from x = 62 um, 554 x 288 um in all (1.92:1).
 
 The largest units by registers are the two reference caches (6,388 registers
 before the RTL change, mostly the landing buffers of eight 256-bit beats) and
-the address generator (2,315). The plan's scan figure of about 1,900 flops a
-chain assumed some 7,600 registers; the chains now hold 2,886 each.
+the address generator (2,315). The planned chain length of about 1,900 flops
+assumed some 7,600 registers; the chains now hold 2,886 each.
 
 Not yet checked: routing congestion in the 13.5 um channels, which hold the
 caches' read registers beside 64 macro pins a side.
