@@ -9,8 +9,9 @@ set top [expr {[$core yMax] / 1000.0}]
 # The previous-frame cache takes the two west columns and the current-frame cache the two east ones. Within a cache,
 # the word-parity-0 banks face the word-parity-1 banks across the channel of the read registers, so the outer column
 # is mirrored to turn its pins east (west cache) or is left upright with its pins west (east cache).
-set width 16.72
-set height 42.0
+set memory [[ord::get_db] findMaster fakeram_256x64]
+set width [expr {[$memory getWidth] / 1000.0}]
+set height [expr {[$memory getHeight] / 1000.0}]
 set gap 1.08
 set column_x [dict create \
     prev,0 $left \

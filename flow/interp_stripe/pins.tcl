@@ -1,23 +1,4 @@
-proc ports_in_order {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        set found [lmap port [get_ports $pattern] { get_full_name $port }]
-        set bits [lsort -command compare_bits $found]
-        foreach name $bits { if {$name ni $names} { lappend names $name } }
-    }
-    return $names
-}
-
-proc compare_bits {a b} {
-    regexp {^(.*?)(?:\[(\d+)\])?$} $a -> base_a index_a
-    regexp {^(.*?)(?:\[(\d+)\])?$} $b -> base_b index_b
-    if {$base_a ne $base_b} { return [string compare $base_a $base_b] }
-    expr {($index_a eq "" ? 0 : $index_a) - ($index_b eq "" ? 0 : $index_b)}
-}
-
-proc edge_group {edge from to patterns} {
-    set_io_pin_constraint -group -order -pin_names [ports_in_order $patterns] -region $edge:$from-$to
-}
+source [file join [file dirname [info script]] .. common pin_groups.tcl]
 
 set die [[ord::get_db_block] getDieArea]
 set width [expr {[$die dx] / 1000.0}]

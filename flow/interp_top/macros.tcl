@@ -17,8 +17,9 @@ foreach inst [$block getInsts] {
 # VECTOR MEMORIES
 # Both stand upright in the west column, mirrored so that their pins face east towards the vector path, with their
 # north edges level with the stripes' and a channel for the west one's pins between them.
-set height 166.6
-set width 20.33
+set memory [[ord::get_db] findMaster fakeram7_2048x39]
+set width [expr {[$memory getWidth] / 1000.0}]
+set height [expr {[$memory getHeight] / 1000.0}]
 set channel 8.0
 set top [expr {$::env(STRIPE_Y0) + [[[ord::get_db] findMaster interp_stripe] getHeight] / 1000.0}]
 set memories 0
