@@ -1,6 +1,3 @@
-# Chains are stitched by location after the first global placement. SCAN_CHAINS lists each chain as
-# scan port index and clock, so that no chain mixes clocks. The flops of one clock are cut into strips from west to
-# east, one a chain; each chain runs south through the west half of its strip and back north through the east half.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
@@ -26,6 +23,8 @@ proc clock_root {iterm} {
     return ""
 }
 
+# FLOPS BY CLOCK
+# SCAN_CHAINS lists each chain as scan port index and clock, so that no chain mixes clocks.
 set by_clock {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -56,6 +55,9 @@ proc port_buffer {block master name port_net inside_net x y} {
     return $inst
 }
 
+# CHAINS BY LOCATION
+# The flops of one clock are cut into strips from west to east, one a chain. Each chain runs south through the
+# west half of its strip and back north through the east half, so it starts and ends near the north edge.
 set lengths {}
 dict for {clock ports} $assignments {
     set flops [lsort -integer -index 1 [dict get $by_clock $clock]]

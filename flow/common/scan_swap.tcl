@@ -1,10 +1,10 @@
-# Every plain flip-flop becomes the muxed-D scan flop of the same drive and threshold. Both have only an inverted
-# output, so the functional netlist is unchanged. Flops named in SCAN_EXCLUDE (the synchronisers) stay plain.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
 
+# FLOPS TO SWAP
+# The synchronisers named in SCAN_EXCLUDE stay plain flops.
 set flops {}
 foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive vt]} continue
@@ -15,6 +15,8 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $drive $vt]
 }
 
+# SWAP
+# The scan flop of the same drive and threshold has the same inverted-only output, so the logic is unchanged.
 foreach flop $flops {
     lassign $flop inst drive vt
     set name [$inst getName]
