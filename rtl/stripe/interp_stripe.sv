@@ -55,6 +55,8 @@ module interp_stripe #(
   logic [8:0]  first_column;
   logic [6:0]  block_columns;
   logic [8:0]  block_rows;
+  logic [12:0] width;
+  logic [12:0] height;
   logic [12:0] x_limit;
   logic [12:0] y_limit;
   logic [11:0] last_pair;
@@ -72,9 +74,32 @@ module interp_stripe #(
     first_column  <= frame_x0[12:4];
     block_columns <= frame_cols;
     block_rows    <= frame_rows;
-    x_limit       <= frame_width - 13'd2;
-    y_limit       <= frame_height - 13'd2;
-    last_pair     <= frame_height[12:1] - 12'd1;
+    width         <= frame_width;
+    height        <= frame_height;
+  end
+
+  // The limits are formed in the cycle after frame_start, from the registered size, so that
+  // the size ports meet a register and no adder. Nothing reads them before the frame is active.
+  logic limit_clock;
+
+  clock_gate u_limit_gate (.clk(clk), .enable(frame_clear), .scan_en(scan_en), .gated_clk(limit_clock));
+
+  always_ff @(posedge limit_clock) begin
+    x_limit   <= width - 13'd2;
+    y_limit   <= height - 13'd2;
+    last_pair <= height[12:1] - 12'd1;
+  end
+
+  // CONFIGURATION REGISTERS
+  // The top holds cfg_* for the whole frame, so registering them changes no behaviour.
+  logic [11:0] err_thresh;
+  logic [12:0] cons_thresh;
+  logic [11:0] fg_dist;
+
+  always_ff @(posedge clk) begin
+    err_thresh  <= cfg_err_thresh;
+    cons_thresh <= cfg_cons_thresh;
+    fg_dist     <= cfg_fg_dist;
   end
 
   assign scan_out = '0;
@@ -191,8 +216,8 @@ module interp_stripe #(
     .scan_en         (scan_en),
     .frame_clear     (frame_clear),
     .frame_active_next (frame_active_next),
-    .cons_thresh     (cfg_cons_thresh),
-    .fg_dist         (cfg_fg_dist),
+    .cons_thresh     (cons_thresh),
+    .fg_dist         (fg_dist),
     .vec_valid       (vec_valid),
     .vec_ready       (vec_ready),
     .vec_fwd         (vec_fwd),
@@ -398,7 +423,7 @@ module interp_stripe #(
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .frame_clear     (frame_clear),
-    .err_thresh      (cfg_err_thresh),
+    .err_thresh      (err_thresh),
     .inconsistent    (inconsistent),
     .covered         (covered),
     .candidate_error (candidate_error),
