@@ -1,15 +1,16 @@
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LAYOUT_BUILD ?= $(PROJECT)/build
 include $(PROJECT)/tools/tools.mk
-include $(PROJECT)/build/flow/memories.mk
+include $(LAYOUT_BUILD)/flow/memories.mk
 
 # DESIGN
 export DESIGN_NAME      = interp_stripe
 export DESIGN_NICKNAME  = interp_stripe
 export PLATFORM         = asap7
-export WORK_HOME        = $(PROJECT)/build/interp_stripe/flow
+export WORK_HOME        = $(LAYOUT_BUILD)/interp_stripe/flow
 export OPENROAD_EXE     = $(PNR_EXE)
 export NUM_CORES        = $(TOOL_THREADS)
-export SYNTH_NETLIST_FILES = $(PROJECT)/build/interp_stripe/synth.v
+export SYNTH_NETLIST_FILES = $(LAYOUT_BUILD)/interp_stripe/synth.v
 export SDC_FILE         = $(PROJECT)/constraints/interp_stripe/func.sdc
 export LEVEL_SDC        = $(SDC_FILE)
 
@@ -50,9 +51,22 @@ export PLACE_DENSITY    = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/place_repair.tcl
 export SCAN_CHAINS      = 0:clk 1:clk 2:clk 3:clk
-export HOLD_SLACK_MARGIN = 15
+# Hold inside the block reads 4 to 6 ps worse in flat timing than alone, and extraction a few ps worse than the estimate.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
+# SLVT buffers and gates bring the insertion delay from about 370 ps to 250 ps; the memories stay on the tree.
+export PRE_CTS_TCL      = $(PROJECT)/flow/common/pre_cts.tcl
+export CTS_BUF_LIST     = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(PROJECT)/flow/common/post_cts.tcl
+
+# ROUTED HOLD REPAIR
+# Extraction finds hold some ps worse than the estimates did; the last repair leaves the flat-timing margin.
+export ECO_HOLD_MARGIN  = 6
+export ECO_ROUNDS       = 3
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

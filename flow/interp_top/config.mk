@@ -1,16 +1,17 @@
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LAYOUT_BUILD ?= $(PROJECT)/build
 include $(PROJECT)/tools/tools.mk
-include $(PROJECT)/build/flow/memories.mk
-STRIPE_VIEWS := $(PROJECT)/build/interp_stripe/views
+include $(LAYOUT_BUILD)/flow/memories.mk
+STRIPE_VIEWS := $(LAYOUT_BUILD)/interp_stripe/views
 
 # DESIGN
 export DESIGN_NAME      = interp_top
 export DESIGN_NICKNAME  = interp_top
 export PLATFORM         = asap7
-export WORK_HOME        = $(PROJECT)/build/interp_top/flow
+export WORK_HOME        = $(LAYOUT_BUILD)/interp_top/flow
 export OPENROAD_EXE     = $(PNR_EXE)
 export NUM_CORES        = $(TOOL_THREADS)
-export SYNTH_NETLIST_FILES = $(PROJECT)/build/interp_top/synth.v
+export SYNTH_NETLIST_FILES = $(LAYOUT_BUILD)/interp_top/synth.v
 export SDC_FILE         = $(PROJECT)/constraints/interp_top/func.sdc
 export LEVEL_SDC        = $(SDC_FILE)
 
@@ -52,9 +53,28 @@ export PLACE_DENSITY    = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/place_repair.tcl
 export SCAN_CHAINS      = 16:clk 17:clk 18:ring_clk
-export HOLD_SLACK_MARGIN = 15
+# Hold reads a few ps worse in extraction than in the estimates.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
+# SLVT buffers and gates, as in the stripe. The stripes' views give their own insertion delay, against which the
+# tree balances the top's registers and memories; the shift constraints get a hold repair of their own.
+export PRE_CTS_TCL      = $(PROJECT)/flow/common/pre_cts.tcl
+export CTS_BUF_LIST     = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(PROJECT)/flow/common/post_cts.tcl
+export SHIFT_SDC        = $(PROJECT)/constraints/interp_top/shift.sdc
+
+# ROUTED HOLD REPAIR
+export ECO_HOLD_MARGIN  = 6
+export ECO_ROUNDS       = 3
+
+# FINISH
+# The stripes' GDS goes into the merge; M8 and M9 need a resistance for the final report's drop analysis.
+export ADDITIONAL_GDS   = $(LAYOUT_BUILD)/interp_stripe/final.gds
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/interp_top/final_rc.tcl
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1
