@@ -3,7 +3,9 @@ SHELL      := /bin/bash
 FLOW_HOME  ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON     ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-BUILD      := build
+# BUILD can name another folder, so that two layouts of one work tree stay apart.
+BUILD      ?= build
+export LAYOUT_BUILD := $(abspath $(BUILD))
 # A stage runs again only when the content of its inputs changes; the keys stand in build/.
 STAGE      := scripts/stage.sh
 
@@ -24,9 +26,15 @@ all: place
 # SYNTHESIS
 STRIPE := $(BUILD)/interp_stripe
 TOP    := $(BUILD)/interp_top
-# RTL_ROOT can point at another checkout of the RTL, such as an export of one commit.
+# RTL_ROOT can point at another checkout of the RTL, such as an export of one commit. RTL_COMMIT makes that export
+# under build/, so that a layout is built from committed RTL while the work tree changes.
+RTL_COMMIT ?=
+ifneq ($(RTL_COMMIT),)
+RTL_ROOT := $(BUILD)/rtl_export
+$(shell rm -rf $(RTL_ROOT) && mkdir -p $(RTL_ROOT) && git archive $(RTL_COMMIT) rtl | tar -x -C $(RTL_ROOT))
+endif
 RTL_ROOT ?= .
-RTL_ID   ?= $(shell git rev-parse --short HEAD)
+RTL_ID   ?= $(if $(RTL_COMMIT),$(RTL_COMMIT),$(shell git rev-parse --short HEAD))
 STRIPE_SOURCES := $(addprefix $(RTL_ROOT)/,rtl/stripe.f $(shell cat $(RTL_ROOT)/rtl/stripe.f 2>/dev/null))
 TOP_SOURCES    := $(addprefix $(RTL_ROOT)/,rtl/top.f $(shell cat $(RTL_ROOT)/rtl/top.f 2>/dev/null))
 
@@ -73,7 +81,10 @@ endef
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
        DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(2)
 STRIPE_RESULTS = $(STRIPE)/flow/results/asap7/interp_stripe/base
-STRIPE_FLOW    = flow/interp_stripe flow/common tools/tools.mk $(MEMORY_SET)
+PLACE_SCRIPTS  = $(addprefix flow/common/,pin_groups.tcl scan_swap.tcl scan_stitch.tcl place_repair.tcl)
+TREE_SCRIPTS   = $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_order.tcl)
+REPORT_SCRIPTS = $(addprefix flow/common/,timing.tcl parasitics.tcl export.tcl)
+STRIPE_FLOW    = flow/interp_stripe $(PLACE_SCRIPTS) tools/tools.mk $(MEMORY_SET)
 
 floorplan: floorplan-stripe floorplan-top
 place: place-stripe place-top
@@ -100,7 +111,7 @@ place-stripe: floorplan-stripe
 	@cat $(STRIPE)/place_timing.summary
 
 TOP_RESULTS = $(TOP)/flow/results/asap7/interp_top/base
-TOP_FLOW    = flow/interp_top flow/common tools/tools.mk $(MEMORY_SET)
+TOP_FLOW    = flow/interp_top $(PLACE_SCRIPTS) tools/tools.mk $(MEMORY_SET)
 
 .PHONY: floorplan-top place-top
 floorplan-top: synth-top
@@ -123,20 +134,95 @@ place-top: floorplan-top
 	@$(PYTHON) scripts/withdrawn_macro_check.py $(TOP)/place.def
 	@cat $(TOP)/place_timing.summary
 
+
+# ROUTED LAYOUT
+# $(call stage_timing,LEVEL,LEVEL_DIR,STAGE,SDC,PARASITICS): slack, latency and paths of a saved stage
+define stage_timing
+$(call ORFS,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl RUN_LOG_NAME_STEM=$(3)_timing \
+  TIMING_DB=$(3).odb TIMING_SDC=$(4).sdc PARASITICS=$(5) TIMING_REPORT=$(CURDIR)/$(2)/$(3)_timing) > /dev/null
+endef
+
+# $(call export_stage,LEVEL,LEVEL_DIR,STAGE,PREFIX): a saved stage as DEF and netlist
+define export_stage
+$(call ORFS,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/export.tcl RUN_LOG_NAME_STEM=$(3)_export \
+  EXPORT_STAGE=$(3) EXPORT_PREFIX=$(CURDIR)/$(2)/$(4)) > /dev/null
+endef
+
+# $(call routed_stages,LEVEL,LEVEL_DIR,RESULTS,FLOW,SDC,INPUTS): clock tree, global and detailed routing with fill,
+# hold repair on extracted wires, the final database, DEF, netlist and GDS, each content-keyed
+define routed_stages
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1)
+cts-$(1): place-$(1)
+	@$$(STAGE) $(2)/cts.key $(3)/3_place.odb $(3)/3_place.sdc $(4) $(TREE_SCRIPTS) $(REPORT_SCRIPTS) $(5) $(6) \
+	  out:$(3)/4_cts.odb out:$(2)/4_cts_timing.summary -- \
+	  bash -c '$$(PIN) $$(call ORFS,interp_$(1),do-cts) > $(2)/cts.log 2>&1 || { tail -30 $(2)/cts.log; exit 1; }; \
+	    $$(call stage_timing,interp_$(1),$(2),4_cts,4_cts,placement)'
+	@grep -h -E 'CTS-0901|FLW-092[12]|RSZ-0032' $(2)/flow/logs/asap7/interp_$(1)/base/4_1_cts.log || true
+	@cat $(2)/4_cts_timing.summary
+
+grt-$(1): cts-$(1)
+	@$$(STAGE) $(2)/grt.key $(3)/4_cts.odb $(3)/4_cts.sdc $(4) $(REPORT_SCRIPTS) out:$(3)/5_1_grt.odb out:$(2)/5_1_grt_timing.summary -- \
+	  bash -c '$$(PIN) $$(call ORFS,interp_$(1),do-grt) > $(2)/grt.log 2>&1 || { tail -30 $(2)/grt.log; exit 1; }; \
+	    $$(call stage_timing,interp_$(1),$(2),5_1_grt,5_1_grt,global_routing)'
+	@grep -h -E 'GRT-0096|GRT-0018|RSZ-00(32|40)' $(2)/flow/logs/asap7/interp_$(1)/base/5_1_grt.log || true
+	@cat $(2)/5_1_grt_timing.summary
+
+route-$(1): grt-$(1)
+	@$$(STAGE) $(2)/route.key $(3)/5_1_grt.odb $(3)/5_1_grt.sdc $(4) out:$(3)/5_route.odb -- \
+	  bash -c '$$(PIN) $$(call ORFS,interp_$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) > $(2)/route.log 2>&1 || \
+	    { tail -30 $(2)/route.log; exit 1; }'
+	@grep -h -E 'DRT-0199|Number of violations' $(2)/flow/logs/asap7/interp_$(1)/base/5_2_route.log | tail -2 || true
+
+eco-$(1): route-$(1)
+	@$$(STAGE) $(2)/eco.key $(3)/5_route.odb $(3)/5_route.sdc $(4) flow/common/eco.tcl flow/common/parasitics.tcl $(5) \
+	  out:$(3)/6_1_fill.odb -- \
+	  bash -c '$$(PIN) $$(call ORFS,interp_$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) \
+	    > $(2)/eco.log 2>&1 || { tail -30 $(2)/eco.log; exit 1; }'
+	@grep -h -E 'FLW-094[01]' $(2)/eco.log; grep -h 'DRT-0199' $(2)/eco.log | tail -1
+
+final-$(1): eco-$(1)
+	@$$(STAGE) $(2)/final.key $(3)/6_1_fill.odb $(3)/6_1_fill.sdc $(4) $(REPORT_SCRIPTS) flow/common/gds_pins.py $(6) \
+	  out:$(2)/final.def out:$(2)/final.v out:$(2)/final.gds out:$(2)/6_final_timing.summary -- \
+	  bash -c '$$(PIN) $$(call ORFS,interp_$(1),do-6_final.sdc do-6_report do-gds) > $(2)/final.log 2>&1 || \
+	    { tail -30 $(2)/final.log; exit 1; }; \
+	    $$(call export_stage,interp_$(1),$(2),6_final,final) && \
+	    $$(PYTHON) flow/common/gds_pins.py $(3)/6_final.gds $(2)/final.gds && \
+	    $$(call stage_timing,interp_$(1),$(2),6_final,6_final,extract TIMING_CONSTRAINTS=$(CURDIR)/$(5))'
+	@$$(PYTHON) scripts/withdrawn_macro_check.py $(2)/final.def $(2)/final.gds
+	@cat $(2)/6_final_timing.summary
+endef
+
+$(eval $(call routed_stages,stripe,$(STRIPE),$(STRIPE_RESULTS),$(STRIPE_FLOW),constraints/interp_stripe/func.sdc,))
+$(eval $(call routed_stages,top,$(TOP),$(TOP_RESULTS),$(TOP_FLOW),constraints/interp_top/func.sdc,\
+  constraints/interp_top/shift.sdc $(STRIPE)/final.gds))
+
 # VIEWS
-# The placed stripe's abstract and timing views, from its constraints without the port drivers, which the views
-# would otherwise count into every arc.
+# The stripe's abstract and timing views, from its constraints without the port drivers, which the views would
+# otherwise count into every arc. They come from the routed stripe, with extracted wires, once it exists, and from
+# the placed one until then.
 STRIPE_VIEWS := $(STRIPE)/views
+STRIPE_VIEW_SOURCE ?= $(if $(wildcard $(STRIPE)/final.def),routed,placed)
 views: views-stripe
 
+ifeq ($(STRIPE_VIEW_SOURCE),routed)
+views_stage = final-stripe
+views_db    = 6_final.odb
+views_args  = VIEWS_TREE=1 PARASITICS=extract
+else
+views_stage = place-stripe
+views_db    = 3_place.odb
+views_args  = VIEWS_TREE=0 PARASITICS=placement
+endif
+
 .PHONY: views-stripe
-views-stripe: place-stripe
-	@$(STAGE) $(STRIPE)/views.key $(STRIPE_RESULTS)/3_place.odb $(STRIPE_RESULTS)/3_place.sdc flow/common/views.tcl constraints/interp_stripe/func.sdc \
-	  out:$(STRIPE_VIEWS)/interp_stripe.lef out:$(STRIPE_VIEWS)/interp_stripe_typ.lib -- \
+views-stripe: $(views_stage)
+	@$(STAGE) $(STRIPE)/views.key $(STRIPE_RESULTS)/$(views_db) flow/common/views.tcl flow/common/parasitics.tcl constraints/interp_stripe/func.sdc \
+	  VIEWS="$(views_db) $(views_args)" out:$(STRIPE_VIEWS)/interp_stripe.lef out:$(STRIPE_VIEWS)/interp_stripe_typ.lib -- \
 	  bash -c 'mkdir -p $(STRIPE_VIEWS) && grep -v set_driving_cell constraints/interp_stripe/func.sdc > $(STRIPE_RESULTS)/views.sdc && \
 	    for corner in slow fast typ; do $(PIN) $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
-	      RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DB=3_place.odb VIEWS_SDC=views.sdc \
+	      RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DB=$(views_db) $(views_args) VIEWS_SDC=views.sdc \
 	      VIEWS_DIR=$(CURDIR)/$(STRIPE_VIEWS)) > /dev/null || exit 1; done'
+	@echo "stripe views from the $(STRIPE_VIEW_SOURCE) stripe"
 
 # EQUIVALENCE
 # The placed stripe, with its scan chains and repairs, against the RTL.

@@ -6,7 +6,9 @@ set centre [expr {$width / 2}]
 
 # CLOCK
 # The clock enters at the north edge centre, above the logic column between the caches.
-place_pin -pin_name clk -layer M5 -location [list $centre [expr {[$die dy] / 1000.0}]] -pin_size {0.024 0.192}
+# The pin stands on the M5 track nearest the centre, or the router leaves it off the grid.
+set track [expr {0.012 + round(($centre - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk -layer M5 -location [list $track [expr {[$die dy] / 1000.0}]] -pin_size {0.024 0.192}
 
 # NORTH EDGE
 # Vectors, reset and scan sit over the previous-frame cache, tile returns straddle the clock so that both
