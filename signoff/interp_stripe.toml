@@ -1,12 +1,18 @@
-include = "signoff/interp_stripe.limits.toml"
+include = ["signoff/interp_stripe.limits.toml", "signoff/interp_stripe.sources.toml"]
 design = "designs/interp_stripe.json"
+
+# The layout's build folder; -D build=FOLDER names another.
+[vars]
+build = "build"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 [files]
-synth = "build/interp_stripe/synth.v"
+synth = "${build}/interp_stripe/synth.v"
+def = "${build}/interp_stripe/final.def"
+gds = "${build}/interp_stripe/final.gds"
 
 [[mode]]
 name = "func"
