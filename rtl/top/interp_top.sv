@@ -50,8 +50,9 @@ module interp_top
 );
 
   // RESETS
-  // The synchronisers' outputs also hold the handshake outputs low from the first
-  // instant of a reset, before the synchronous resets have acted.
+  // The synchronisers' outputs hold axi_arvalid and ring_out_valid low from the first
+  // instant of a reset. axi_rready and the pixel valids leave from flops that the same
+  // output clears at the first edge of a reset, a cycle before the synchronous resets act.
   logic core_reset_n;
   logic ring_reset_n;
   logic core_rst_n;                       // registered, for the top's own logic
@@ -208,16 +209,16 @@ module interp_top
   logic [1:0]   vector_beat;
   logic         vector_last;
   logic [1:0]   vector_credit;
-  logic         rready;
   logic         axi_error;
   logic [31:0]  axi_error_count;
 
   read_return u_read_return (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_enable     (core_reset_n),
     .scan_en         (scan_en),
     .axi_rvalid      (axi_rvalid),
-    .axi_rready      (rready),
+    .axi_rready      (axi_rready),
     .axi_rid         (axi_rid),
     .axi_rdata       (axi_rdata),
     .axi_rresp       (axi_rresp),
@@ -233,7 +234,6 @@ module interp_top
     .axi_error_count (axi_error_count)
   );
 
-  assign axi_rready = rready && core_reset_n;
 
   // STATUS
   assign status.busy            = frame_active;
@@ -349,20 +349,21 @@ module interp_top
   for (genvar s = 0; s < 4; s++) begin : g_pixel
     pixel_buffer u_buffer (
       .clk       (clk),
-      .rst_n     (core_rst_n),
-      .in_valid  (pix_valid[s]),
-      .in_ready  (pix_ready[s]),
-      .in_data   (pix_data[s]),
-      .out_valid (stream_valid[s]),
-      .out_ready (stream_ready[s]),
-      .out_data  (stream_data[s])
+      .rst_n       (core_rst_n),
+      .port_enable (core_reset_n),
+      .in_valid    (pix_valid[s]),
+      .in_ready    (pix_ready[s]),
+      .in_data     (pix_data[s]),
+      .out_valid   (stream_valid[s]),
+      .out_ready   (stream_ready[s]),
+      .out_data    (stream_data[s])
     );
   end
 
-  assign pix0_valid      = stream_valid[0] && core_reset_n;
-  assign pix1_valid      = stream_valid[1] && core_reset_n;
-  assign pix2_valid      = stream_valid[2] && core_reset_n;
-  assign pix3_valid      = stream_valid[3] && core_reset_n;
+  assign pix0_valid      = stream_valid[0];
+  assign pix1_valid      = stream_valid[1];
+  assign pix2_valid      = stream_valid[2];
+  assign pix3_valid      = stream_valid[3];
   assign pix0_data       = stream_data[0];
   assign pix1_data       = stream_data[1];
   assign pix2_data       = stream_data[2];

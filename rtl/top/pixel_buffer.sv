@@ -2,6 +2,7 @@
 module pixel_buffer (
   input  logic        clk,
   input  logic        rst_n,            // synchronous
+  input  logic        port_enable,      // low from the first edge of a reset
 
   // STRIPE SIDE
   input  logic        in_valid,
@@ -32,7 +33,7 @@ module pixel_buffer (
       second_valid <= 1'b0;
       in_ready     <= 1'b0;
     end else begin
-      out_valid    <= count_next != 2'd0;
+      out_valid    <= port_enable && count_next != 2'd0;
       second_valid <= count_next == 2'd2;
       in_ready     <= count_next != 2'd2;
     end

@@ -4,6 +4,7 @@ module read_return
 (
   input  logic         clk,
   input  logic         rst_n,               // synchronous
+  input  logic         port_enable,         // low from the first edge of a reset
   input  logic         scan_en,
 
   // AXI R CHANNEL
@@ -200,12 +201,13 @@ module read_return
   end
 
   // The port takes a beat only while the skid buffer can hold it and the beat
-  // that may already be in the input register, whatever the credits do
+  // that may already be in the input register, whatever the credits do.
+  // The unregistered reset closes the port one edge ahead of the synchronous reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_rready <= 1'b0;
     end else begin
-      axi_rready <= (count_next == 2'd0) || (count_next == 2'd1 && !axi_rready);
+      axi_rready <= port_enable && ((count_next == 2'd0) || (count_next == 2'd1 && !axi_rready));
     end
   end
 
