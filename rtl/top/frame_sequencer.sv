@@ -180,17 +180,26 @@ module frame_sequencer
   end
 
   // COUNTERS
+  // Each saturating counter flags its all-ones value one count early, so that no
+  // 32-bit compare sits in front of its enable.
+  logic overrun_full;
+  logic frame_count_full;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      overrun_count  <= 32'd0;
-      frame_count    <= 32'd0;
-      excluded_count <= 18'd0;
+      overrun_count    <= 32'd0;
+      overrun_full     <= 1'b0;
+      frame_count      <= 32'd0;
+      frame_count_full <= 1'b0;
+      excluded_count   <= 18'd0;
     end else begin
-      if (shadow.enable && sync_event && !idle && overrun_count != 32'hffff_ffff) begin
+      if (shadow.enable && sync_event && !idle && !overrun_full) begin
         overrun_count <= overrun_count + 32'd1;
+        overrun_full  <= overrun_count == 32'hffff_fffe;
       end
-      if (start_now && frame_count != 32'hffff_ffff) begin
-        frame_count <= frame_count + 32'd1;
+      if (start_now && !frame_count_full) begin
+        frame_count      <= frame_count + 32'd1;
+        frame_count_full <= frame_count == 32'hffff_fffe;
       end
       if (frame_end) begin
         excluded_count <= excluded_sum;

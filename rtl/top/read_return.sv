@@ -56,14 +56,20 @@ module read_return
   end
 
   // ERROR COUNT
+  // The all-ones value is flagged one count early, so that no 32-bit compare sits
+  // in front of the counter's enable.
+  logic error_count_full;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_error       <= 1'b0;
-      axi_error_count <= 32'd0;
+      axi_error        <= 1'b0;
+      axi_error_count  <= 32'd0;
+      error_count_full <= 1'b0;
     end else if (input_valid && input_error) begin
       axi_error <= 1'b1;
-      if (axi_error_count != 32'hffff_ffff) begin
-        axi_error_count <= axi_error_count + 32'd1;
+      if (!error_count_full) begin
+        axi_error_count  <= axi_error_count + 32'd1;
+        error_count_full <= axi_error_count == 32'hffff_fffe;
       end
     end
   end
