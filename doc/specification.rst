@@ -578,10 +578,11 @@ both             everything returns to defaults.
 Minimum lengths: ``rst_n`` low for at least 64 ``clk`` cycles and 4
 ``ring_clk`` cycles; ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles and
 4 ``clk`` cycles. At 1 GHz and 100 MHz both come to 64 ns and 40 ns, so 100 ns
-is used as the minimum for either reset in every bench. While a domain is in
-reset and for the synchroniser's release delay after it, its ports accept no
-transfer: ``axi_arvalid``, ``axi_rready``, ``pixN_valid`` and
-``ring_out_valid`` are low and ``ring_in_`` flits are ignored.
+is used as the minimum for either reset in every bench. From the first edge of its clock after a reset is asserted, for as long as it
+is asserted and for the synchroniser's release delay after it, a domain's
+ports accept no transfer: ``axi_arvalid``, ``axi_rready``, ``pixN_valid``
+and ``ring_out_valid`` are low and ``ring_in_`` flits are ignored. A transfer
+presented before that edge may still complete at it.
 
 Clocks, modes and test
 ----------------------
