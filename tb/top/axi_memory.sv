@@ -1,0 +1,331 @@
+// Frame memory as an AXI4 read slave, with checks of the master's requests.
+module axi_memory (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         axi_arvalid,
+  output logic         axi_arready,
+  input  logic [31:0]  axi_araddr,
+  input  logic [3:0]   axi_arid,
+  input  logic [7:0]   axi_arlen,
+  input  logic [2:0]   axi_arsize,
+  input  logic [1:0]   axi_arburst,
+  output logic         axi_rvalid,
+  input  logic         axi_rready,
+  output logic [3:0]   axi_rid,
+  output logic [255:0] axi_rdata,
+  output logic [1:0]   axi_rresp,
+  output logic         axi_rlast
+);
+  import interp_ref_pkg::*;
+  import top_bench_pkg::*;
+
+  localparam int IDS = 10;
+  localparam int MAX_ROWS = 270;
+
+  typedef struct {
+    int id;
+    longint address;
+    int beats;
+    int sent;
+    longint ready_cycle;
+  } burst_t;
+
+  // One queue in AR order: arrays of queues of structures lose updates in the simulator
+  burst_t bursts [$];
+  longint last_ready [IDS];
+  longint cycle = 0;
+
+  // Request stability
+  bit ar_held = 0;
+  logic [31:0] held_address;
+  logic [3:0]  held_id;
+  logic [7:0]  held_len;
+
+  // A tile's second burst must follow its first
+  bit pair_open = 0;
+  int pair_id;
+  longint pair_line;
+  longint pair_column;
+
+  // Vector rows requested this frame, one bit per beat
+  logic [63:0] row_mask [2][MAX_ROWS];
+  int highest_row [2];
+
+  // Beat on the R channel
+  bit presenting = 0;
+  int present_index;
+  bit present_error;
+
+  // FRAME BOOKKEEPING
+  function automatic void clear_frame_tracking();
+    for (int f = 0; f < 2; f++) begin
+      highest_row[f] = -1;
+      for (int r = 0; r < MAX_ROWS; r++) row_mask[f][r] = '0;
+    end
+    pair_open = 0;
+  endfunction
+
+  function automatic int outstanding_beats();
+    int total;
+    total = 0;
+    foreach (bursts[n]) total += bursts[n].beats - bursts[n].sent;
+    return total;
+  endfunction
+
+  function automatic int row_beats(frame_setup f);
+    return (f.width() / 16 + 7) / 8;
+  endfunction
+
+  // Called by the bench once every pixel of a frame has left
+  function automatic void close_frame();
+    frame_setup f;
+    f = axi_frame;
+    if (f != null) begin
+      logic [63:0] full;
+      full = (row_beats(f) >= 64) ? '1 : ((64'd1 << row_beats(f)) - 1);
+      for (int field = 0; field < 2; field++)
+        for (int r = 0; r < f.height() / 16 && r < MAX_ROWS; r++)
+          if (row_mask[field][r] != full)
+            fail($sformatf("AXI: vector row %0d of field %0d read as beats %h, expected %h", r, field,
+                           row_mask[field][r], full));
+    end
+    if (outstanding_beats() != 0) fail($sformatf("AXI: %0d beats still outstanding at frame end", outstanding_beats()));
+    if (pair_open) fail("AXI: tile left without its second burst at frame end");
+    clear_frame_tracking();
+    axi_frame = null;
+    axi_frame_open = 0;
+    axi_candidates.delete();
+  endfunction
+
+  // REQUEST CHECKS
+  function automatic bit resolve_frame(int id, longint address);
+    if (axi_frame != null) return 1;
+    if (!axi_frame_open || axi_candidates.size() == 0) begin
+      fail($sformatf("AXI: read ID %0d at %h while no frame was started", id, address));
+      return 0;
+    end
+    if (id < 8) begin
+      fail($sformatf("AXI: first read of a frame is a tile (ID %0d), not a vector row", id));
+      return 0;
+    end
+    foreach (axi_candidates[n]) begin
+      longint base;
+      base = (id == 8) ? axi_candidates[n].fwd_base() : axi_candidates[n].bwd_base();
+      if (address >= base && address < base + axi_candidates[n].vec_stride() * (axi_candidates[n].height() / 16)) begin
+        axi_frame = axi_candidates[n];
+        ->axi_frame_resolved;
+        return 1;
+      end
+    end
+    fail($sformatf("AXI: first vector read at %h matches no configuration that may be applied", address));
+    return 0;
+  endfunction
+
+  function automatic void check_request(int id, longint address, int len, int size, int burst);
+    frame_setup f;
+    if (size != 5) fail($sformatf("AXI: ARSIZE %0d, expected 5", size));
+    if (burst != 1) fail($sformatf("AXI: ARBURST %0d, expected INCR", burst));
+    if (id >= IDS) begin
+      fail($sformatf("AXI: ARID %0d out of range", id));
+      return;
+    end
+    if (address[4:0] != 0) fail($sformatf("AXI: address %h not aligned to the beat", address));
+    if ((address & 64'hFFF) + 32 * (len + 1) > 4096)
+      fail($sformatf("AXI: burst at %h of %0d beats crosses a 4 KB boundary", address, len + 1));
+    if (!resolve_frame(id, address)) return;
+    f = axi_frame;
+
+    if (id < 8) begin
+      int frame;
+      longint base, offset, line, column, in_line;
+      frame = id & 1;
+      axi_tile_requests++;
+      base = frame ? f.cur_base() : f.prev_base();
+      offset = address - base;
+      line = (offset >= 0) ? offset / f.frame_stride() : -1;
+      in_line = (offset >= 0) ? offset % f.frame_stride() : -1;
+      column = in_line / 64;
+      if (len != 1) fail($sformatf("AXI: tile burst of ID %0d has ARLEN %0d, expected 1", id, len));
+      if (offset < 0 || in_line % 64 != 0 || column >= f.width() / 16 || line >= f.height())
+        fail($sformatf("AXI: tile read ID %0d at %h is not a tile of frame %0d (base %h, stride %h, line %0d, byte %0d)",
+                       id, address, frame, base, f.frame_stride(), line, in_line));
+      if (pair_open) begin
+        if (id != pair_id || line != pair_line || column != pair_column)
+          fail($sformatf("AXI: tile second burst expected (ID %0d line %0d column %0d), got ID %0d line %0d column %0d",
+                         pair_id, pair_line, pair_column, id, line, column));
+        pair_open = 0;
+      end else begin
+        if (line % 2 != 0) fail($sformatf("AXI: tile first burst on odd line %0d (ID %0d)", line, id));
+        pair_open = 1;
+        pair_id = id;
+        pair_line = line + 1;
+        pair_column = column;
+      end
+    end else begin
+      int field;
+      longint base, offset, row, in_line, first_beat;
+      field = id - 8;
+      if (pair_open) begin
+        fail($sformatf("AXI: vector read between the two bursts of a tile (ID %0d)", pair_id));
+        pair_open = 0;
+      end
+      base = field ? f.bwd_base() : f.fwd_base();
+      offset = address - base;
+      row = (offset >= 0) ? offset / f.vec_stride() : -1;
+      in_line = (offset >= 0) ? offset % f.vec_stride() : -1;
+      first_beat = in_line / 32;
+      if (len > 15) fail($sformatf("AXI: vector burst of %0d beats, at most 16", len + 1));
+      if (offset < 0 || row >= f.height() / 16 || first_beat + len + 1 > row_beats(f)) begin
+        fail($sformatf("AXI: vector read ID %0d at %h of %0d beats is outside the field (base %h, stride %h)",
+                       id, address, len + 1, base, f.vec_stride()));
+      end else begin
+        if (row < highest_row[field])
+          fail($sformatf("AXI: vector row %0d of field %0d read after row %0d", row, field, highest_row[field]));
+        if (row > highest_row[field]) highest_row[field] = int'(row);
+        for (int b = 0; b <= len; b++) begin
+          if (row_mask[field][row][first_beat + b])
+            fail($sformatf("AXI: vector row %0d beat %0d of field %0d read twice", row, first_beat + b, field));
+          row_mask[field][row][first_beat + b] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  // BEAT DATA
+  function automatic logic [255:0] beat_data(int id, longint address);
+    frame_setup f;
+    logic [255:0] data;
+    f = axi_frame;
+    data = '0;
+    if (f == null || f.scene == null) return {8{32'hDEAD_BEEF}};
+    if (id < 8) begin
+      int frame;
+      longint base, offset;
+      frame = id & 1;
+      base = frame ? f.cur_base() : f.prev_base();
+      offset = address - base;
+      if (offset < 0) return {8{32'hDEAD_BEEF}};
+      return f.scene.beat(frame, int'((offset % f.frame_stride()) / 4), int'(offset / f.frame_stride()));
+    end else begin
+      longint base, offset;
+      int row, entry;
+      base = (id == 9) ? f.bwd_base() : f.fwd_base();
+      offset = address - base;
+      if (offset < 0) return {8{32'hDEAD_BEEF}};
+      row = int'(offset / f.vec_stride());
+      entry = int'((offset % f.vec_stride()) / 4);
+      for (int k = 0; k < 8; k++) begin
+        int bx;
+        bx = entry + k;
+        // Words past the end of a row hold a vector that would show in the pixels if used
+        if (bx >= f.width() / 16) data[32*k +: 32] = {1'b0, vector_pack(make_vector(-700, 300, 1000))};
+        else if (id == 9) data[32*k +: 32] = {1'b0, vector_pack(f.scene.bwd(bx, row))};
+        else data[32*k +: 32] = {1'b0, vector_pack(f.scene.fwd(bx, row))};
+      end
+      return data;
+    end
+  endfunction
+
+  // BEAT SELECTION
+  // Index of the burst whose beat goes next, -1 for none; each ID's oldest burst only
+  function automatic int pick_burst();
+    int ready [$];
+    bit seen [IDS];
+    for (int id = 0; id < IDS; id++) seen[id] = 0;
+    foreach (bursts[n]) begin
+      int id;
+      id = bursts[n].id;
+      if (!seen[id] && bursts[n].ready_cycle + bursts[n].sent <= cycle) ready.push_back(n);
+      seen[id] = 1;
+      if (!axi_interleave) break;
+    end
+    if (ready.size() == 0) return -1;
+    return ready[random_below(ready.size())];
+  endfunction
+
+  // CHANNELS
+  initial begin
+    axi_arready = 1'b0;
+    axi_rvalid = 1'b0;
+    axi_rid = '0;
+    axi_rdata = '0;
+    axi_rresp = '0;
+    axi_rlast = 1'b0;
+    for (int id = 0; id < IDS; id++) last_ready[id] = 0;
+    clear_frame_tracking();
+  end
+
+  always @(posedge clk) begin
+    burst_t head;
+    bit error;
+    cycle++;
+    if (!rst_n) begin
+      // The AXI reset is rst_n on both sides: everything in flight is gone.
+      for (int id = 0; id < IDS; id++) last_ready[id] = 0;
+      bursts.delete();
+      presenting = 0;
+      ar_held = 0;
+      clear_frame_tracking();
+      axi_rvalid <= 1'b0;
+      axi_rlast <= 1'b0;
+      axi_arready <= 1'b1;
+    end else begin
+      // AR channel
+      if (ar_held && !(axi_arvalid && axi_araddr == held_address && axi_arid == held_id && axi_arlen == held_len))
+        fail("AXI: ARVALID or the request changed before ARREADY");
+      if (axi_arvalid && axi_arready) begin
+        burst_t b;
+        check_request(int'(axi_arid), longint'(axi_araddr), int'(axi_arlen), int'(axi_arsize), int'(axi_arburst));
+        axi_bursts++;
+        if (int'(axi_arid) < IDS) begin
+          b.id = int'(axi_arid);
+          b.address = longint'(axi_araddr);
+          b.beats = int'(axi_arlen) + 1;
+          b.sent = 0;
+          b.ready_cycle = cycle + axi_read_latency + random_below(axi_latency_jitter + 1);
+          if (b.ready_cycle < last_ready[b.id]) b.ready_cycle = last_ready[b.id];
+          last_ready[b.id] = b.ready_cycle;
+          bursts.push_back(b);
+        end
+      end
+      ar_held = axi_arvalid && !axi_arready;
+      held_address = axi_araddr;
+      held_id = axi_arid;
+      held_len = axi_arlen;
+      axi_arready <= random_chance(axi_arready_per_mille);
+
+      // R channel
+      if (presenting && axi_rvalid && axi_rready) begin
+        axi_beats++;
+        if (present_error) axi_error_beats++;
+        head = bursts[present_index];
+        head.sent++;
+        bursts[present_index] = head;
+        if (head.sent == head.beats) bursts.delete(present_index);
+        presenting = 0;
+      end
+      if (!presenting) begin
+        int index;
+        index = pick_burst();
+        if (index >= 0) begin
+          
+          head = bursts[index];
+          error = random_chance(axi_error_per_mille);
+          presenting = 1;
+          present_index = index;
+          present_error = error;
+          axi_rvalid <= 1'b1;
+          axi_rid <= 4'(head.id);
+          axi_rdata <= beat_data(head.id, head.address + 32 * head.sent);
+          axi_rresp <= error ? (random_chance(500) ? 2'd2 : 2'd3) : 2'd0;
+          axi_rlast <= (head.sent + 1 == head.beats);
+        end else begin
+          axi_rvalid <= 1'b0;
+          axi_rlast <= 1'b0;
+          axi_rresp <= 2'd0;
+        end
+      end
+    end
+  end
+
+endmodule

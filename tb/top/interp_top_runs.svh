@@ -1,0 +1,604 @@
+  // ============================================================================================
+  // WORKLOAD: A REDUCED FRAME AT FULL RATE
+  // ============================================================================================
+
+  localparam int WORKLOAD_WIDTH = 512;
+  localparam int WORKLOAD_HEIGHT = 64;
+  localparam int WORKLOAD_INCONSISTENT = 36;   // of 128 blocks
+
+  task automatic run_workload();
+    interp_scene scene;
+    int phases [$];
+    int sum;
+    scene = occluded_scene(WORKLOAD_WIDTH, WORKLOAD_HEIGHT, WORKLOAD_INCONSISTENT);
+    phases.push_back(96);
+    set_up(scene, phases);
+    frame_sync_event();
+    wait_frame_done();
+
+    sum = 0;
+    for (int s = 0; s < 4; s++) begin
+      int rate;
+      rate = pixels_per_kilocycle(stream_count[s], stream_first[s], stream_last[s]);
+      $display("stream %0d: %0d pixels from cycle %0d to %0d, %0d per kilocycle", s, stream_count[s],
+               stream_first[s], stream_last[s], rate);
+      sum += rate;
+    end
+    $display("AXI: %0d beats for %0d pixels, %0d tile requests", axi_beats, frame_pixels, axi_tile_requests);
+    $display("FIGURE pixels_per_kilocycle %0d", sum);
+    $display("FIGURE occluded_per_mille %0d", (1000 * frame_occluded) / frame_pixels);
+    check_status("workload");
+  endtask
+
+  // ============================================================================================
+  // AXIERROR: ERROR RESPONSES, INTERLEAVED AND OUT-OF-ORDER RETURNS, STALLS
+  // ============================================================================================
+
+  task automatic run_axierror();
+    interp_scene scene;
+    int phases [$];
+    axi_interleave = 1;
+    axi_latency_jitter = 80;
+    axi_error_per_mille = 40;
+    axi_arready_per_mille = 600;
+    ready_mode = 1;
+
+    // Errors counted and sticky, their data used
+    scene = plain_scene(256, 32);
+    phases.push_back(64);
+    set_up(scene, phases);
+    run_frame("error responses");
+    if (axi_error_beats == 0) fail("bench: no error response was sent");
+    check_status("after error responses");
+
+    // New source buffers of the same geometry: no tile of the last frame may be used
+    scene = plain_scene(256, 32);
+    phases[0] = 200;
+    set_up(scene, phases, 0);
+    run_frame("new source buffers");
+    check_status("after new source buffers");
+
+    // Candidates everywhere and long stalls on the pixel streams
+    ready_mode = 2;
+    axi_error_per_mille = 0;
+    scene = random_scene(256, 32);
+    phases[0] = 150;
+    set_up(scene, phases, 0);
+    run_frame("random field");
+    $display("random field: %0d candidates excluded", excluded_last);
+    check_status("after random field");
+
+    // The sticky bit and the counter clear on rst_n alone
+    reset_core();
+    settle();
+    check_status("after core reset");
+    check_ring_registers("after core reset");
+  endtask
+
+  // ============================================================================================
+  // OVERRUN: SYNC WHILE BUSY, THE PHASE INDEX ADVANCES
+  // ============================================================================================
+
+  task automatic run_overrun();
+    interp_scene pair_a, pair_b, pair_c, short_scene;
+    placement_t place_b, place_c;
+    int phases [$];
+    logic [31:0] status;
+
+    // A host with the sequence {0, 128} and a new frame pair before every second sync
+    pair_a = plain_scene(128, 32);
+    pair_b = plain_scene(128, 32);
+    pair_c = plain_scene(128, 32);
+    place_b = place_scene(pair_b);
+    place_c = place_scene(pair_c);
+    phases = '{0, 128};
+    set_up(pair_a, phases);
+    run_frame("pair A at 0");
+    frame_sync_event();                              // pair A at 128
+
+    // The next pair is applied while the frame runs, and its sync comes while still busy
+    repeat (20) @(posedge clk);
+    frame_sync_event();                              // ignored, the index still advances
+    ring_read(REG_STATUS, status);
+    if (!frame_expected) fail("bench: overrun frame ended before the busy checks");
+    if (status[1] !== 1'b1) fail($sformatf("overrun: STATUS.busy reads %b during a frame", status[1]));
+    write_placement(place_b);
+    apply(0);
+    if (!frame_expected) fail("bench: frame ended before the overrun apply");
+    wait_frame_done();
+    check_status("after the overrun");
+    run_frame("pair B at 128");
+    write_placement(place_c);
+    apply(0);
+    run_frame("pair C at 0");
+    run_frame("pair C at 128");
+    check_status("after pair C");
+
+    // Two syncs ignored in a row with three phases
+    phases = '{30, 60, 90};
+    set_up(pair_a, phases, 1);
+    frame_sync_event();
+    repeat (20) @(posedge clk);
+    frame_sync_event();
+    repeat (20) @(posedge clk);
+    frame_sync_event();
+    wait_frame_done();
+    for (int n = 0; n < 3; n++) run_frame("after two overruns");
+    check_status("after two overruns");
+
+    // SEQ_LEN 0 is taken as 1 and above 8 as 8
+    short_scene = plain_scene(128, 16);
+    phases = '{11, 22, 33, 44, 55, 66, 77, 88};
+    write_placement(place_scene(short_scene));
+    write_sequence(phases);
+    ring_write(REG_SEQ_LEN, 32'd12);
+    apply(1);
+    for (int n = 0; n < 9; n++) run_frame("sequence of twelve");
+    ring_write(REG_SEQ_LEN, 32'd0);
+    apply(1);
+    for (int n = 0; n < 2; n++) run_frame("sequence of zero");
+    check_status("after sequence lengths");
+    check_ring_registers("after sequence lengths");
+  endtask
+
+  // ============================================================================================
+  // RING: REGISTERS, FORWARDING, APPLY WHILE PENDING, RESTART
+  // ============================================================================================
+
+  task automatic run_ring();
+    interp_scene scene_a, scene_b;
+    placement_t place_b;
+    int phases [$];
+    logic [31:0] value;
+
+    ring_gap_per_mille = 300;
+
+    // Defaults after reset
+    check_ring_registers("defaults");
+    for (int address = 0; address < 4 * REGISTER_WORDS; address += 4)
+      if (!register_writable(address)) expect_register(address, 32'h0, "defaults");
+
+    // Every register written and read back, reserved bits set
+    for (int round = 0; round < 3; round++)
+      for (int address = 0; address < 4 * REGISTER_WORDS; address += 4) begin
+        logic [31:0] data;
+        data = random32() & ~register_unset(address) & ~CONTROL_APPLY;
+        ring_write(address, data);
+      end
+    check_ring_registers("written");
+    for (int address = 0; address < 4 * REGISTER_WORDS; address += 4)
+      if (!register_writable(address)) expect_register(address, 32'h0, "read-only after writes");
+
+    // Absent addresses read 0 and take no write
+    for (int n = 0; n < 6; n++) begin
+      int address;
+      address = 4 * random_range(REGISTER_WORDS, 63);
+      ring_write(address, random32());
+      expect_register(address, 32'h0, "absent address");
+    end
+    check_ring_registers("after absent writes");
+
+    // Packets for other nodes pass with the hop count decremented, operations 0 and 3 untouched
+    for (int n = 0; n < 24; n++) begin
+      int operation, hop;
+      logic [31:0] data;
+      operation = random_below(4);
+      hop = (n < 4) ? 0 : random_range(1, 63);
+      if (hop == 0) operation = (n % 2) ? 3 : 0;
+      data = random32();
+      ring_packet(operation, hop, 4 * random_below(REGISTER_WORDS), data, value);
+      if (value !== data) fail($sformatf("ring: data %h of a passing packet forwarded as %h", data, value));
+    end
+    check_ring_registers("after passing packets");
+
+    // Back to back without gaps
+    ring_gap_per_mille = 0;
+    for (int n = 0; n < 4; n++) ring_write(REG_FG_DIST, 32'(random_range(0, 4095)));
+    check_ring_registers("back to back");
+
+    // Configuration for frames
+    for (int address = 0; address < 4 * REGISTER_WORDS; address += 4)
+      if (register_writable(address) && address != REG_CONTROL) ring_write(address, register_default(address));
+    ring_write(REG_CONTROL, 32'h0);
+    scene_a = plain_scene(256, 32);
+    scene_b = plain_scene(128, 16);
+    place_b = place_scene(scene_b);
+    ready_mode = 1;
+    ready_per_mille = 500;
+    phases = '{10, 20, 30, 40};
+    set_up(scene_a, phases, 1);
+    check_status("applied, not yet taken");
+    run_frame("A at 10");
+
+    // Apply while pending: the first apply is taken at the next frame, the last one at the frame after
+    frame_sync_event();                              // A at 20
+    write_placement(place_b);
+    ring_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_APPLY);
+    ring_read(REG_STATUS, value);
+    if (value[0] !== 1'b1) fail("ring: STATUS.apply_pending clear after an apply");
+    write_thresholds(100, 24, 12);
+    write_sequence('{50, 60});
+    ring_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_APPLY | CONTROL_RESTART);
+    write_sequence('{70, 80});                       // no apply, but still before the acknowledge
+    if (!frame_expected) fail("bench: frame ended before the second apply");
+    wait_frame_done();
+    check_status("two applies pending");
+    run_frame("B at 30, first apply");
+    check_status("second apply pending");
+    run_frame("B at 70, last apply");
+    check_status("last apply taken");
+    run_frame("B at 80");
+
+    // Restart returns the index to 0; an apply without it keeps the index
+    ring_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_APPLY | CONTROL_RESTART);
+    repeat (3) @(posedge ring_clk);
+    run_frame("restart at 70");
+    ring_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_APPLY);
+    repeat (3) @(posedge ring_clk);
+    run_frame("no restart at 80");
+    run_frame("no restart at 70");
+    check_status("after restarts");
+    check_ring_registers("after restarts");
+  endtask
+
+  // ============================================================================================
+  // RESETS: EACH ALONE IN MID-TRAFFIC, BOTH, AND AN ACCESS IN THE FIRST CYCLE AFTER
+  // ============================================================================================
+
+  // Wait until a running frame is in full flow on every stream
+  task automatic wait_traffic(input int pixels);
+    longint limit;
+    limit = cycle + 50000;
+    while (cycle < limit && (stream_count[0] < pixels || stream_count[3] < pixels)) @(posedge clk);
+    if (cycle >= limit) fail("bench: traffic never reached the reset point");
+  endtask
+
+  // A write in flight on the ring, cut by a reset after some of its flits
+  task automatic start_cut_packet(input int address, input logic [31:0] data);
+    ring_slot_t slot;
+    for (int n = 0; n < 6; n++) begin
+      slot.valid = 1;
+      case (n)
+        0: slot.data = 8'h40;
+        1: slot.data = 8'(address);
+        default: slot.data = data[8*(n-2) +: 8];
+      endcase
+      ring_slots.push_back(slot);
+    end
+  endtask
+
+  // The reset is held at 100 ns; zero flits span its release
+  task automatic ring_reset_with_access(input bit core_too);
+    ring_slot_t slot;
+    ring_rst_n = 1'b0;
+    if (core_too) rst_n = 1'b0;
+    ring_slots.delete();
+    model_ring_reset();
+    if (core_too) begin
+      model_core_reset();
+      abandon_frame();
+    end
+    release_access = 1;
+    #(70.0);
+    ring_forwarded.delete();
+    slot.valid = 1;
+    slot.data = 8'h00;
+    for (int n = 0; n < 12; n++) ring_slots.push_back(slot);
+    #(30.0);
+    ring_rst_n = 1'b1;
+    if (core_too) rst_n = 1'b1;
+    while (ring_slots.size() > 0) @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
+    begin
+      int forwarded;
+      forwarded = ring_forwarded.size();
+      if (forwarded == 0) fail("ring: no flit taken in the first ten cycles after the reset");
+      for (int n = 0; n < (6 - forwarded % 6) % 6; n++) ring_slots.push_back(slot);
+    end
+    while (ring_slots.size() > 0) @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
+    ring_forwarded.delete();
+    release_access = 0;
+  endtask
+
+  // A sync that the core must ignore, and no read on the AXI port after it
+  task automatic expect_no_frame(input string what);
+    longint start;
+    frame_sync_event();
+    if (frame_expected) begin
+      fail($sformatf("bench: %s expected no frame", what));
+      return;
+    end
+    start = cycle;
+    repeat (1500) @(posedge clk);
+    for (int s = 0; s < 4; s++)
+      if (stream_count[s] != 0) fail($sformatf("%s: pixels on stream %0d with no frame", what, s));
+  endtask
+
+  task automatic run_resets();
+    interp_scene scene_a, scene_b;
+    placement_t place_a, place_b;
+    int phases [$];
+
+    scene_a = plain_scene(256, 32);
+    scene_b = plain_scene(256, 32);
+    place_a = place_scene(scene_a);
+    place_b = place_scene(scene_b);
+    phases = '{90};
+    write_placement(place_a);
+    write_sequence(phases);
+    apply(1);
+    run_frame("first frame");
+
+    // Core reset alone in mid-traffic: ring registers kept, core disabled
+    frame_sync_event();
+    wait_traffic(100);
+    release_access = 1;
+    reset_core();
+    repeat (4) @(posedge clk);
+    release_access = 0;
+    settle();
+    check_ring_registers("after core reset");
+    check_status("after core reset");
+    expect_no_frame("core reset alone");
+    apply(0);
+    run_frame("after core reset");
+
+    // Ring reset alone in mid-traffic with a write in flight: the frame goes on
+    frame_sync_event();
+    wait_traffic(100);
+    start_cut_packet(REG_PREV_BASE, 32'(place_b.prev_base));
+    repeat (3) @(posedge ring_clk);
+    ring_reset_with_access(0);
+    wait_frame_done();
+    check_ring_registers("after ring reset");
+    check_status("after ring reset");
+    run_frame("applied configuration kept after a ring reset");
+
+    // Core reset while an apply is pending: it stays pending and is taken at the next frame
+    write_placement(place_b);
+    write_sequence('{170});
+    frame_sync_event();
+    apply(0);
+    wait_traffic(50);
+    release_access = 1;
+    reset_core();
+    repeat (4) @(posedge clk);
+    release_access = 0;
+    settle();
+    check_status("pending across a core reset");
+    run_frame("pending apply taken after a core reset");
+    check_status("pending apply taken");
+
+    // Ring reset while an apply is pending: dropped, the core keeps its configuration
+    write_placement(place_a);
+    write_sequence('{40});
+    frame_sync_event();
+    apply(0);
+    wait_traffic(50);
+    ring_reset_with_access(0);
+    wait_frame_done();
+    check_status("apply dropped by a ring reset");
+    run_frame("configuration kept after a dropped apply");
+
+    // Both resets together in mid-traffic
+    write_placement(place_a);
+    write_sequence('{60});
+    apply(0);
+    frame_sync_event();
+    wait_traffic(100);
+    start_cut_packet(REG_THRESH, 32'h0005_0020);
+    repeat (2) @(posedge ring_clk);
+    ring_reset_with_access(1);
+    settle();
+    check_ring_registers("after both resets");
+    check_status("after both resets");
+    expect_no_frame("both resets");
+    write_placement(place_b);
+    write_sequence('{220});
+    apply(1);
+    run_frame("after both resets");
+
+    // Ring reset after an odd number of applies, and a core reset with none pending
+    apply(0);
+    run_frame("before the last ring reset");
+    reset_ring();
+    settle();
+    check_status("ring reset after even applies");
+    run_frame("configuration kept again");
+    reset_core();
+    settle();
+    check_status("core reset with nothing pending");
+    expect_no_frame("core reset with nothing pending");
+  endtask
+
+  // ============================================================================================
+  // TRANSFER: RESETS IN EACH CYCLE OF A CONFIGURATION TRANSFER BETWEEN THE CLOCKS
+  // ============================================================================================
+
+  placement_t transfer_place [2];
+  int         transfer_phase [2];
+  frame_setup transfer_setups [2];
+
+  // Which of the two configurations the core holds, -1 for none
+  function automatic int held_configuration();
+    if (!core_enabled()) return -1;
+    return (shadow.prev_base() == transfer_place[0].prev_base) ? 0 : 1;
+  endfunction
+
+  task automatic load_configuration(input int n);
+    int phases [$];
+    phases.push_back(transfer_phase[n]);
+    write_placement(transfer_place[n]);
+    write_sequence(phases);
+  endtask
+
+  task automatic reset_of_kind(input int kind);
+    case (kind)
+      0: reset_core();
+      1: reset_ring();
+      default: reset_both();
+    endcase
+  endtask
+
+  // A sync, then the frame of whichever configuration the core holds; none when there are no options
+  task automatic observe_core(input frame_setup options [$], input bit may_be_none, input string what);
+    frame_setup started [$];
+    longint limit;
+    if (options.size() == 0) begin
+      shadow = null;
+      expect_no_frame(what);
+      return;
+    end
+    foreach (options[n]) started.push_back(with_phase(options[n], options[n].phase_at(0)));
+    frame_starts(started);
+    pulse_sync();
+    limit = cycle + 3000;
+    while (axi_frame == null && cycle < limit) @(posedge clk);
+    if (axi_frame == null) begin
+      if (!may_be_none) fail($sformatf("%s: the sync started no frame", what));
+      abandon_frame();
+      shadow = null;
+      repeat (1000) @(posedge clk);
+      for (int s = 0; s < 4; s++)
+        if (stream_count[s] != 0) fail($sformatf("%s: pixels on stream %0d with no frame", what, s));
+      return;
+    end
+    frame_count++;
+    wait_frame_done();
+    shadow = transfer_setups[(last_frame.prev_base() == transfer_place[0].prev_base) ? 0 : 1];
+    phase_index = 0;
+  endtask
+
+  // kind 0 core, 1 ring, 2 both. A transfer to a disabled core runs at once after the apply; one to an
+  // enabled core waits for the frame start, and its reset is timed from the sync edge instead.
+  task automatic transfer_case(input int kind, input bit at_frame_start, input real offset_ns);
+    int next, start_count;
+    frame_setup old_setup, new_setup, options [$];
+    bit may_be_none;
+    string what;
+
+    what = $sformatf("%s reset %0.1f ns after the %s", (kind == 0) ? "core" : (kind == 1) ? "ring" : "both",
+                     offset_ns, at_frame_start ? "sync edge" : "apply");
+
+    if (at_frame_start && !core_enabled()) begin
+      load_configuration(0);
+      apply(1);
+    end
+    if (!at_frame_start && core_enabled()) begin
+      reset_core();
+      settle();
+    end
+    next = (held_configuration() == 0) ? 1 : 0;
+    load_configuration(next);
+    old_setup = core_enabled() ? shadow : null;
+    new_setup = transfer_setups[next];
+    may_be_none = 0;
+
+    if (!at_frame_start) begin
+      start_count = apply_count;
+      fork
+        ring_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_APPLY);
+        begin
+          wait (apply_count != start_count);
+          #(offset_ns);
+          reset_of_kind(kind);
+        end
+      join
+      settle();
+      // The request rises a ring cycle after the last flit; its acknowledge returns two to three later.
+      case (kind)
+        1: begin
+          if (offset_ns > 18.0) options.push_back(new_setup);
+          else if (offset_ns > 9.0) begin
+            options.push_back(new_setup);
+            may_be_none = 1;
+          end
+        end
+        0: begin
+          options.push_back(new_setup);
+          may_be_none = offset_ns > 25.0;
+          if (offset_ns > 55.0) options.delete();
+        end
+        default: ;
+      endcase
+    end else begin
+      apply(0);
+      repeat (4) @(posedge ring_clk);
+      @(posedge clk);
+      fork
+        begin
+          repeat (9) @(posedge clk);
+          @(negedge clk);
+          frame_sync = 1'b1;
+          repeat (3) @(negedge clk);
+          frame_sync = 1'b0;
+        end
+        begin
+          #(10 * period_ns + offset_ns);
+          // A frame that starts before a core reset is cut by it; one before a ring reset runs on.
+          if (kind == 1) begin
+            frame_setup started [$];
+            if (offset_ns < 12.0) started.push_back(with_phase(old_setup, old_setup.phase_at(0)));
+            if (offset_ns > -8.0) started.push_back(with_phase(new_setup, new_setup.phase_at(0)));
+            frame_starts(started);
+            frame_count++;
+          end else if (offset_ns > -3.0) begin
+            frame_setup started [$];
+            started.push_back(with_phase(new_setup, new_setup.phase_at(0)));
+            frame_starts(started);
+          end
+          reset_of_kind(kind);
+        end
+      join
+      settle();
+      if (kind == 1) begin
+        wait_frame_done();
+        shadow = transfer_setups[(last_frame.prev_base() == transfer_place[0].prev_base) ? 0 : 1];
+        phase_index = 0;
+      end else if (kind == 0) begin
+        // Taken again after the reset unless its acknowledge reached the ring domain first
+        options.push_back(new_setup);
+        may_be_none = offset_ns > 8.0;
+        if (offset_ns > 55.0) options.delete();
+      end
+    end
+
+    // Nothing is pending once the dust settles
+    ring_pending = 0;
+    ring_again = 0;
+    core_request = null;
+    check_status(what);
+    if (!(at_frame_start && kind == 1)) observe_core(options, may_be_none, what);
+    check_status(what);
+  endtask
+
+  task automatic run_transfer();
+    interp_scene scenes [2];
+    real offsets [$];
+    bit at_frame_start;
+
+    if (!$value$plusargs("start=%d", at_frame_start)) at_frame_start = 0;
+    for (int n = 0; n < 2; n++) begin
+      scenes[n] = plain_scene(128, 16);
+      transfer_place[n] = place_scene(scenes[n]);
+      transfer_phase[n] = 40 + 100 * n;
+    end
+    for (int n = 0; n < 2; n++) begin
+      load_configuration(n);
+      transfer_setups[n] = ring_snapshot();
+      transfer_setups[n].registers[0] = CONTROL_ENABLE;
+    end
+
+    // Apply to a disabled core: the last flit, the staging copy, the request and its two flops, the
+    // take, the acknowledge and its two flops in ring cycles, then the lowering of both levels.
+    if (!at_frame_start)
+      offsets = '{0.5, 4.0, 9.5, 10.5, 11.5, 12.5, 13.5, 14.5, 16.0, 19.5, 24.0, 29.5, 34.0, 39.5, 44.0, 49.5,
+                  59.5, 69.5};
+    // Apply to an enabled core, timed from the sync edge that lets the core take it
+    else
+      offsets = '{-9.0, -5.0, -2.0, -0.5, 0.5, 1.5, 2.5, 4.0, 8.0, 15.0, 25.0, 35.0, 45.0, 60.0, 90.0};
+
+    foreach (offsets[n])
+      for (int kind = 0; kind < 3; kind++) transfer_case(kind, at_frame_start, offsets[n]);
+  endtask

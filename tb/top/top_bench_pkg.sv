@@ -1,0 +1,234 @@
+package top_bench_pkg;
+  import interp_ref_pkg::*;
+
+  // REPORTING
+  int error_count = 0;
+  localparam int ERROR_LIMIT = 20;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR %0t: %s", $realtime, message);
+  endfunction
+
+  // RANDOM NUMBERS
+  // A generator of our own keeps the stimulus the same whatever seeds the simulator's own generator.
+  longint unsigned random_state = 64'h2545_f491_4f6c_dd1d;
+
+  function automatic void random_seed(int unsigned seed);
+    random_state = 64'h2545_f491_4f6c_dd1d ^ (longint'(seed) * 64'h9e37_79b9_7f4a_7c15);
+    if (random_state == 0) random_state = 1;
+  endfunction
+
+  function automatic int unsigned random32();
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return int'((random_state * 64'h2545_f491_4f6c_dd1d) >> 32);
+  endfunction
+
+  function automatic int random_below(int n);
+    if (n <= 1) return 0;
+    return int'(random32() % n);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit random_chance(int per_mille);
+    return random_below(1000) < per_mille;
+  endfunction
+
+  // REGISTER MAP
+  localparam int REG_CONTROL        = 8'h00;
+  localparam int REG_STATUS         = 8'h04;
+  localparam int REG_PREV_BASE      = 8'h08;
+  localparam int REG_CUR_BASE       = 8'h0C;
+  localparam int REG_FWD_BASE       = 8'h10;
+  localparam int REG_BWD_BASE       = 8'h14;
+  localparam int REG_FRAME_STRIDE   = 8'h18;
+  localparam int REG_VEC_STRIDE     = 8'h1C;
+  localparam int REG_FRAME_SIZE     = 8'h20;
+  localparam int REG_PHASE_SEQ0     = 8'h24;
+  localparam int REG_PHASE_SEQ1     = 8'h28;
+  localparam int REG_SEQ_LEN        = 8'h2C;
+  localparam int REG_THRESH         = 8'h30;
+  localparam int REG_FG_DIST        = 8'h34;
+  localparam int REG_OVERRUN_COUNT  = 8'h38;
+  localparam int REG_AXI_ERR_COUNT  = 8'h3C;
+  localparam int REG_EXCLUDED_COUNT = 8'h40;
+  localparam int REG_FRAME_COUNT    = 8'h44;
+  localparam int REGISTER_WORDS     = 18;
+
+  localparam logic [31:0] CONTROL_ENABLE  = 32'h1;
+  localparam logic [31:0] CONTROL_APPLY   = 32'h2;
+  localparam logic [31:0] CONTROL_RESTART = 32'h4;
+
+  localparam logic [31:0] STATUS_APPLY_PENDING = 32'h1;
+  localparam logic [31:0] STATUS_BUSY          = 32'h2;
+  localparam logic [31:0] STATUS_AXI_ERROR     = 32'h4;
+
+  // Fields that a ring write stores and a read returns; CONTROL.apply reads 0
+  function automatic logic [31:0] register_mask(int address);
+    case (address)
+      REG_CONTROL:      return 32'h0000_0005;
+      REG_PREV_BASE,
+      REG_CUR_BASE:     return 32'hFFFF_FFC0;
+      REG_FWD_BASE,
+      REG_BWD_BASE:     return 32'hFFFF_FE00;
+      REG_FRAME_STRIDE: return 32'hFFFF_FFC0;
+      REG_VEC_STRIDE:   return 32'hFFFF_FE00;
+      REG_FRAME_SIZE:   return 32'h1FFF_1FFF;
+      REG_PHASE_SEQ0,
+      REG_PHASE_SEQ1:   return 32'hFFFF_FFFF;
+      REG_SEQ_LEN:      return 32'h0000_000F;
+      REG_THRESH:       return 32'h1FFF_0FFF;
+      REG_FG_DIST:      return 32'h0000_0FFF;
+      default:          return 32'h0;
+    endcase
+  endfunction
+
+  // Low bits of bases and strides are the host's to keep zero, so the bench never sets them
+  function automatic logic [31:0] register_unset(int address);
+    case (address)
+      REG_PREV_BASE, REG_CUR_BASE, REG_FRAME_STRIDE: return 32'h0000_003F;
+      REG_FWD_BASE, REG_BWD_BASE, REG_VEC_STRIDE:    return 32'h0000_01FF;
+      default:                                       return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit register_writable(int address);
+    return register_mask(address) != 0;
+  endfunction
+
+  function automatic bit register_present(int address);
+    return (address % 4 == 0) && address >= 0 && address < 4 * REGISTER_WORDS;
+  endfunction
+
+  function automatic logic [31:0] register_default(int address);
+    case (address)
+      REG_FRAME_STRIDE: return 32'h0000_7800;
+      REG_VEC_STRIDE:   return 32'h0000_0800;
+      REG_FRAME_SIZE:   return {3'b0, 13'd4320, 3'b0, 13'd7680};
+      REG_PHASE_SEQ0:   return 32'h0000_0080;
+      REG_SEQ_LEN:      return 32'h0000_0001;
+      REG_THRESH:       return {3'b0, 13'd16, 4'b0, 12'd64};
+      REG_FG_DIST:      return 32'h0000_0008;
+      default:          return 32'h0;
+    endcase
+  endfunction
+
+  // CONFIGURATION AS THE CORE TAKES IT
+  class frame_setup;
+    logic [31:0] registers [REGISTER_WORDS];
+    interp_scene scene;
+    int phase;                     // of a started frame
+
+    function new();
+      for (int n = 0; n < REGISTER_WORDS; n++) registers[n] = register_default(4 * n);
+      scene = null;
+      phase = 0;
+    endfunction
+
+    function frame_setup copy();
+      frame_setup other;
+      other = new();
+      other.registers = registers;
+      other.scene = scene;
+      other.phase = phase;
+      return other;
+    endfunction
+
+    function logic [31:0] get(int address);
+      return registers[address / 4];
+    endfunction
+
+    function bit enabled();
+      return registers[0][0];
+    endfunction
+
+    function bit restart();
+      return registers[0][2];
+    endfunction
+
+    function int width();
+      return int'(registers[REG_FRAME_SIZE / 4][12:0]);
+    endfunction
+
+    function int height();
+      return int'(registers[REG_FRAME_SIZE / 4][28:16]);
+    endfunction
+
+    function longint prev_base();
+      return longint'(registers[REG_PREV_BASE / 4]);
+    endfunction
+
+    function longint cur_base();
+      return longint'(registers[REG_CUR_BASE / 4]);
+    endfunction
+
+    function longint fwd_base();
+      return longint'(registers[REG_FWD_BASE / 4]);
+    endfunction
+
+    function longint bwd_base();
+      return longint'(registers[REG_BWD_BASE / 4]);
+    endfunction
+
+    function longint frame_stride();
+      return longint'(registers[REG_FRAME_STRIDE / 4]);
+    endfunction
+
+    function longint vec_stride();
+      return longint'(registers[REG_VEC_STRIDE / 4]);
+    endfunction
+
+    function int sequence_length();
+      int length;
+      length = int'(registers[REG_SEQ_LEN / 4][3:0]);
+      if (length == 0) return 1;
+      if (length > 8) return 8;
+      return length;
+    endfunction
+
+    function int phase_at(int index);
+      logic [63:0] phases;
+      phases = {registers[REG_PHASE_SEQ1 / 4], registers[REG_PHASE_SEQ0 / 4]};
+      return int'(phases[8*index +: 8]);
+    endfunction
+
+    // Reference model configuration of stripe s at phase a
+    function frame_config_t stripe_config(int s, int phase);
+      frame_config_t cfg;
+      cfg = default_config(width(), height(), phase);
+      cfg.err_thresh = int'(registers[REG_THRESH / 4][11:0]);
+      cfg.cons_thresh = int'(registers[REG_THRESH / 4][28:16]);
+      cfg.fg_dist = int'(registers[REG_FG_DIST / 4][11:0]);
+      cfg.x0 = s * width() / 4;
+      cfg.cols = width() / 64;
+      cfg.rows = height() / 16;
+      return cfg;
+    endfunction
+  endclass
+
+  // FRAMES EXPECTED ON THE AXI PORT
+  // The bench lists the configurations that a started frame may use; the first vector row read decides.
+  frame_setup axi_candidates[$];
+  frame_setup axi_frame = null;
+  bit axi_frame_open = 0;
+  event axi_frame_resolved;
+
+  // AXI MEMORY BEHAVIOUR
+  int  axi_read_latency = 120;      // cycles from the AR handshake to the first beat
+  int  axi_latency_jitter = 0;      // extra cycles per burst, same ID kept in order
+  bit  axi_interleave = 0;          // beats of different IDs mixed
+  int  axi_arready_per_mille = 1000;
+  int  axi_error_per_mille = 0;
+
+  // AXI STATISTICS
+  longint axi_beats = 0;
+  longint axi_error_beats = 0;
+  longint axi_bursts = 0;
+  longint axi_tile_requests = 0;
+
+endpackage
