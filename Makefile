@@ -234,18 +234,38 @@ equivalence: place-stripe
 
 # PICTURES
 ASAP7_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-picture = PICTURE_LEFS="$(ASAP7_LEFS) $(2)" PICTURE_DEF=$(1)/place.def PICTURE_PNG=$(1)/place.png PICTURE_RESOLUTION=$(3) \
-  QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(1)/picture.log 2>&1
+# $(call picture,DEF,PNG,LEF_FILES,UM_PER_PIXEL)
+picture = PICTURE_LEFS="$(ASAP7_LEFS) $(3)" PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=$(4) \
+  QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(basename $(2)).log 2>&1
 
 pictures: place-stripe place-top
-	$(call picture,$(STRIPE),$(MEMORY_LEF_fakeram_256x64),0.1)
-	$(call picture,$(TOP),$(MEMORY_LEF_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe.lef,0.4)
+	$(call picture,$(STRIPE)/place.def,$(STRIPE)/place.png,$(MEMORY_LEF_fakeram_256x64),0.1)
+	$(call picture,$(TOP)/place.def,$(TOP)/place.png,$(MEMORY_LEF_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe.lef,0.4)
+
+# The routed levels, small enough to commit
+.PHONY: images
+images:
+	@mkdir -p doc/images
+	$(call picture,$(STRIPE)/final.def,$(STRIPE)/final.png,$(MEMORY_LEF_fakeram_256x64),0.4)
+	$(call picture,$(TOP)/final.def,$(TOP)/final.png,$(MEMORY_LEF_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe.lef,1.0)
+	cp $(STRIPE)/final.png doc/images/interp_stripe_routed.png
+	cp $(TOP)/final.png doc/images/interp_top_routed.png
 
 # SIGN-OFF
-# Every check of each level; these stand open until the levels are routed.
-signoff: views-stripe place-top
-	$(PIN) signoff run signoff/interp_stripe.toml
-	$(PIN) signoff run signoff/interp_top.toml
+# Both levels from the RTL to GDS, the stripe's drop feed points from the top's grid, then every check of each
+# level, the stripe first, since the top reads its run. The stripe's views come from the routed stripe.
+STRIPE_INSTANCE := g_stripe\[0\].u_stripe
+signoff:
+	$(MAKE) --no-print-directory final-stripe
+	$(MAKE) --no-print-directory final-top STRIPE_VIEW_SOURCE=routed
+	$(MAKE) --no-print-directory stripe-ir-sources
+	$(PIN) signoff run signoff/interp_stripe.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/interp_stripe
+	$(PIN) signoff run signoff/interp_top.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/interp_top
+
+# The stripe's drop analysis is fed where the top's M7 straps cross the stripe's M6 straps.
+.PHONY: stripe-ir-sources
+stripe-ir-sources:
+	$(PYTHON) scripts/stripe_ir_sources.py $(STRIPE)/final.def $(TOP)/place.def '$(STRIPE_INSTANCE)' signoff/interp_stripe.sources.toml
 
 # CHECKS
 check-withdrawn:

@@ -44,3 +44,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["rd_ret_data[30]", "rd_ret_data[31]", "rd_ret_data[62]", "rd_ret_data[63]", "rd_ret_data[94]", "rd_ret_data[95]",
+         "rd_ret_data[126]", "rd_ret_data[127]", "rd_ret_data[158]", "rd_ret_data[159]", "rd_ret_data[190]", "rd_ret_data[191]",
+         "rd_ret_data[222]", "rd_ret_data[223]", "rd_ret_data[254]", "rd_ret_data[255]"]
+reason = "bits 31:30 of each pixel word of a beat, which are zero in frame memory"
+
+[[allow]]
+what = "unread_input"
+names = ["frame_x0[0]", "frame_x0[1]", "frame_x0[2]", "frame_x0[3]"]
+reason = "a stripe's first column is a multiple of 1,920 and so of the 16-pixel block"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the stripe's clock gates take their test enable from scan_en; test_mode stays in the port list for the interface"
+
+# RTL ALIASES
+# Each of these RTL names is an assign or an output port of a register that the netlist keeps under the
+# register's own name (e1_valid, e8_valid and the sequencer's outputs), so the comparison finds no partner for
+# either; the stripe's equivalence proof covers them.
+[[retimed]]
+registers = ["issue_slot", "u_sequencer.block_x", "u_blend.output_valid", "u_blend.delay_valid[0]",
+             "u_blend.delay_occluded[0]", "u_blend.delay_covered[0]", "u_classifier.level_valid[0]"]
+reason = "the RTL names assigns and output ports of registers that the netlist names after the registers"

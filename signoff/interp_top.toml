@@ -1,6 +1,13 @@
 include = "signoff/interp_top.limits.toml"
 design = "design.json"
 
+# The drc deck takes most of a top's run.
+patience = 3
+
+# The layout's build folder; -D build=FOLDER names another.
+[vars]
+build = "build"
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.sv"]
@@ -10,7 +17,9 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 [files]
-synth = "build/interp_top/synth.v"
+synth = "${build}/interp_top/synth.v"
+def = "${build}/interp_top/final.def"
+gds = "${build}/interp_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -43,11 +52,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's three chains stitched after global placement"
 
-# The placed stripe's abstract and timing views, which the build makes before the top is synthesized
+# The routed stripe, by its abstract and timing views, its GDS and its own sign-off run
 [[macro]]
 name = "interp_stripe"
-lef = "build/interp_stripe/views/interp_stripe.lef"
-lib = { slow = "build/interp_stripe/views/interp_stripe_slow.lib", fast = "build/interp_stripe/views/interp_stripe_fast.lib", typical = "build/interp_stripe/views/interp_stripe_typ.lib" }
+lef = "${build}/interp_stripe/views/interp_stripe.lef"
+lib = { slow = "${build}/interp_stripe/views/interp_stripe_slow.lib", fast = "${build}/interp_stripe/views/interp_stripe_fast.lib", typical = "${build}/interp_stripe/views/interp_stripe_typ.lib" }
+gds = "${build}/interp_stripe/final.gds"
+report = "${build}/signoff/interp_stripe/report.json"
 
 # CROSSINGS
 [[crossing]]

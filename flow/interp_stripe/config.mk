@@ -63,6 +63,9 @@ export CTS_CLUSTER_SIZE = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(PROJECT)/flow/common/post_cts.tcl
 
+# ROUTING
+export FASTROUTE_TCL    = $(PROJECT)/flow/interp_stripe/fastroute.tcl
+
 # ROUTED HOLD REPAIR
 # Extraction finds hold some ps worse than the estimates did; the last repair leaves the flat-timing margin.
 export ECO_HOLD_MARGIN  = 6
