@@ -23,23 +23,39 @@ foreach inst [$block getInsts] {
     set previous [scan_driver_flop [[$inst findITerm SI] getNet]]
     if {$previous ne ""} { dict set next_of [$previous getName] $inst }
 }
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set chains {}
 foreach entry $::env(SCAN_CHAINS) {
     set chain [lindex [split $entry :] 0]
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
     set in_buffer [$block findInst scan_chain${chain}_in_buffer]
-    set out_buffer [$block findInst scan_chain${chain}_out_buffer]
-    if {$in_buffer eq "NULL" || $out_buffer eq "NULL"} {
-        utl::error FLW 920 "scan order: chain $chain has no port buffers"
-    }
+    set in_net [expr {$in_buffer eq "NULL" ? [$in_port getNet] : [[$in_buffer findITerm Y] getNet]}]
     set head ""
-    foreach iterm [[[$in_buffer findITerm Y] getNet] getITerms] {
+    foreach iterm [$in_net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} { set head [$iterm getInst] }
+    }
+    if {$head eq ""} {
+        utl::error FLW 920 "scan order: chain $chain has no scan flop at its input"
     }
     set flops {}
     for {set flop $head} {$flop ne ""} {set flop [expr {[dict exists $next_of [$flop getName]] ? [dict get $next_of [$flop getName]] : ""}]} {
         lappend flops $flop
     }
-    dict set chains $chain [list $in_buffer $out_buffer $flops]
+
+    # Timing repair may have taken out the output's port buffer; a new one drives the port again.
+    set out_buffer [$block findInst scan_chain${chain}_out_buffer]
+    if {$out_buffer eq "NULL"} {
+        set outside [odb::dbNet_create $block scan_chain${chain}_port]
+        $out_port disconnect
+        $out_port connect $outside
+        set out_buffer [odb::dbInst_create $block $buffer_master scan_chain${chain}_out_buffer]
+        [$out_buffer findITerm Y] connect $outside
+        $out_buffer setLocation {*}[[lindex $flops end] getLocation]
+        $out_buffer setPlacementStatus PLACED
+        utl::info FLW 923 "scan order: chain $chain gets its output port buffer back"
+    }
+    dict set chains $chain [list $in_net $out_buffer $flops]
 }
 
 # ORDER BY CLOCK LEAF
@@ -48,7 +64,7 @@ foreach entry $::env(SCAN_CHAINS) {
 # on its east half, as the first stitch did.
 set moved 0
 dict for {chain members} $chains {
-    lassign $members in_buffer out_buffer flops
+    lassign $members in_net out_buffer flops
     set groups {}
     foreach flop $flops {
         dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
@@ -76,7 +92,7 @@ dict for {chain members} $chains {
     }
 
     # restitch
-    set previous [[$in_buffer findITerm Y] getNet]
+    set previous $in_net
     foreach flop $order {
         set scan_in [$flop findITerm SI]
         if {[$scan_in getNet] ne $previous} {
@@ -111,3 +127,4 @@ while {$again} {
     }
 }
 utl::info FLW 922 "scan order: $moved scan inputs moved, $removed idle buffers removed"
+global_connect

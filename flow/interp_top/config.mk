@@ -67,6 +67,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(PROJECT)/flow/common/post_cts.tcl
 export SHIFT_SDC        = $(PROJECT)/constraints/interp_top/shift.sdc
 
+# ROUTING
+export FASTROUTE_TCL    = $(PROJECT)/flow/interp_top/fastroute.tcl
+
 # ROUTED HOLD REPAIR
 export ECO_HOLD_MARGIN  = 6
 export ECO_ROUNDS       = 3

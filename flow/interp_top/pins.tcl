@@ -20,7 +20,8 @@ for {set stripe 0} {$stripe < 4} {incr stripe} {
 # WEST EDGE
 # The clock, resets, ring and frame sync enter beside the north strip, where the clock trunk runs east; scan
 # enters below the vector memories.
-place_pin -pin_name clk -layer M4 -location {0 268} -pin_size {0.192 0.024}
+# On the M4 track nearest 268 um, or the router leaves the pin off the grid.
+place_pin -pin_name clk -layer M4 -location {0 267.996} -pin_size {0.192 0.024}
 edge_group left 250 266 {rst_n ring_clk ring_rst_n frame_sync}
 edge_group left 270 286 {ring_in_* ring_out_*}
 edge_group left 4 76 {test_mode scan_en scan_in* scan_out*}
