@@ -1,0 +1,53 @@
+BUILD ?= $(abspath ../build/model)
+LIMIT ?= 300
+CHECK = ./check.sh $(BUILD)
+
+# MODELS AND THEIR VARIANTS
+# Each variant breaks one rule of the design and must fail on the check
+# that guards it.
+RUNS = messages \
+       messages_one_line \
+       messages_first_holder \
+       messages_keep_tags \
+       messages_reload_credits \
+       port_schedule \
+       port_schedule_no_empty_slot \
+       port_schedule_early_release \
+       port_schedule_idle_fills
+
+.NOTPARALLEL:
+.PHONY: all stalls $(RUNS)
+
+all: $(RUNS)
+
+messages:
+	$(CHECK) $@ messages.m $(LIMIT) pass
+
+messages_one_line:
+	$(CHECK) $@ messages.m $(LIMIT) deadlock LANDING_BEATS=1
+
+messages_first_holder:
+	$(CHECK) $@ messages.m $(LIMIT) 'invariant "ownership" failed' FREE_ON_YOUNGEST=false
+
+messages_keep_tags:
+	$(CHECK) $@ messages.m $(LIMIT) 'invariant "ownership" failed' CLEAR_AT_FRAME=false
+
+messages_reload_credits:
+	$(CHECK) $@ messages.m $(LIMIT) 'invariant "credits" failed' CREDITS_AT_FRAME=true
+
+port_schedule:
+	$(CHECK) $@ port_schedule.m $(LIMIT) pass
+
+port_schedule_no_empty_slot:
+	$(CHECK) $@ port_schedule.m $(LIMIT) 'first fetch and refetch meet' EMPTY_SLOT=false
+
+port_schedule_early_release:
+	$(CHECK) $@ port_schedule.m $(LIMIT) 'region released before its last refetch' RELEASE=8
+
+port_schedule_idle_fills:
+	$(CHECK) $@ port_schedule.m $(LIMIT) 'half fill starved' FILL_BESIDE_READ=false
+
+# Output credit stalls grow the schedule model past the five minutes of the
+# runs above, so they run on their own.
+stalls:
+	$(CHECK) port_schedule_stalls port_schedule.m 900 pass STALLS=true FILL_BOUND=26
