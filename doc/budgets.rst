@@ -1,0 +1,322 @@
+Frame interpolator budgets
+==========================
+
+These notes derive the main sizes and margins of the interpolator from the
+figures of the Frame interpolator specification and the requirements. A
+figure marked as an estimate rests on an assumption stated with it and is
+to be replaced by a measured one as the flow produces them. The block time
+used throughout is 256 positions at the target of 0.75 pixels per cycle,
+341.3 cycles.
+
+Reference caches
+----------------
+
+A cache holds 4 banks of 256 words of 4 pixels, 4,096 pixels. A region is
+one tile column (16 pixels) of 9 line pairs (18 lines). In each bank it
+takes the two words of its parity in each of its 9 lines, 18 words, so 14
+regions take 252 of the 256 words (4,032 pixels) and a fifteenth would need
+270. The region count is therefore the largest that the banks allow.
+
+A block's main footprint spans 17 columns and 17 lines, which is two tile
+columns and nine line pairs from ``pair0``, so two regions per cache. Under
+uniform motion the next block's footprint shares one of those columns, and
+each block brings one new region per cache. A candidate's footprint is two
+more regions in the refetch cache, and it shares a column with the main
+footprint of a horizontal neighbour whose vector it is.
+
+.. list-table:: Regions that one block can ask for in its refetch cache
+   :header-rows: 1
+
+   * - ``BG_CANDIDATES``
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - main plus all candidates distinct
+     - 12
+     - 14
+     - 16
+     - 18
+     - 20
+   * - candidates excluded at worst
+     - 0
+     - 0
+     - 1
+     - 2
+     - 3
+
+Exclusion therefore needs at least seven candidates, each with a different
+vector that passes the ``fg_dist`` test and none sharing a column.
+
+The message model showed that four blocks hold regions at once, not three:
+the block draining its last refetches, the block being issued and the two
+blocks that the prefetcher runs ahead. At a foreground edge under uniform
+motion, with one background vector, these four blocks need 5 main regions
+and 5 background regions in the refetch cache, 10 of 14. The 4 left over
+cover a block-row turn, where the first blocks of the next row start new
+columns at a new ``pair0``. A block that finds no free region waits for a
+retirement, which costs throughput but never correctness.
+
+Landing buffer and credits
+--------------------------
+
+A tile is two lines of 16 pixels, four beats. A half fill needs the same
+word of both lines, so the first line of a tile must wait in the landing
+buffer until the second arrives. With room for one line only the second
+line can never be sent, the beat at the head of the top's skid buffer holds
+the shared R channel, and every stripe stops. The message model shows this
+deadlock. A beat leaves the buffer when both its words are written, so 3
+beats is the least that cannot deadlock, and 4 holds a whole tile. The
+specification's 8 beats hold two tiles, so one tile lands while the one
+before it drains.
+
+Credits start at 8 and are never reloaded at frame start, because a credit
+pulse can still be crossing when the next frame begins (the model's variant
+that reloads them overflows the count). Only ``rst_n``, which resets both
+sides, returns them to 8.
+
+.. list-table:: Credit round trip, one beat, banks idle
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - top sends the beat and takes a credit
+   * - 1
+     - beat in the top's output register
+   * - 2
+     - beat in the stripe's input register, written to the landing buffer
+   * - 3
+     - half fill chosen, once the tile's other line is in
+   * - 4
+     - half fill written, beat leaves, ``rd_ret_credit`` registered
+   * - 5
+     - credit in the top's input register
+   * - 6
+     - credit count updated and usable
+
+A cache needs about 0.13 beats per cycle at full rate (36 beats of its main
+column and a quarter of a candidate column per block time). Eight credits
+over a loop of 6 cycles plus the wait for idle banks carry that rate as long
+as the wait stays under 55 cycles. The port schedule model bounds the wait
+from a tile's landing to its last half fill at 20 cycles, and at 26 with
+output credit stalls, so credits never limit the rate.
+
+AXI bandwidth
+-------------
+
+Main footprints fetch one new column of 9 tiles, 36 beats, per block and
+cache. A block row of a stripe also fetches one column beyond its 120
+blocks, so main tiles cost 4 stripes x 2 caches x 36 x 121/120 = 290.4
+beats per block time. This is the plan's 1.14 fetched pixels per output
+pixel (18 lines for 16, 121 columns for 120).
+
+Candidate tiles are fetched only for inconsistent blocks, only in the
+refetch cache and only for eligible candidates. With a background vector
+from the west or east neighbour, the candidate footprint shares one column
+with that neighbour's resident main region and brings one new column, 36
+beats. Vector rows add 2 fields x 60 beats per block row of the frame, one
+beat per block time.
+
+.. list-table:: Port load at 0.75 pixels per cycle per stripe
+   :header-rows: 1
+
+   * - case
+     - beats per block time
+     - beats per cycle
+     - stripe rate that the port allows
+   * - main footprints only
+     - 291.4
+     - 0.854
+     - 0.88
+   * - 25% inconsistent blocks, one new candidate column each
+     - 327.4
+     - 0.959
+     - 0.78
+   * - 25% inconsistent blocks, two new candidate columns each
+     - 363.4
+     - 1.065
+     - 0.70
+
+With one new candidate column per inconsistent block the port carries
+3.0 Gpixel/s with 4% in hand, 30.7 GB/s from frame memory (20.5 GB/s at
+the 2.0 Gpixel/s that 60 frames per second need). The budget allows on
+average 1.4 new candidate columns per inconsistent block at 25%
+inconsistent blocks. A background vector taken from a north or south
+neighbour, or several distinct background vectors in one block, costs two
+columns each, and a workload made mostly of those would hold the stripes
+under 0.75.
+
+Prefetch lead and read latency
+------------------------------
+
+The prefetcher may take block b+2 as soon as block b starts to issue, and
+the 14 regions leave room for its new columns without waiting for a
+retirement. Block b+2 must be ready when block b+1 finishes, two block times
+(682.7 cycles) later. With the four stripes in step, their requests for one
+block time reach the port together, and the port then needs 327.4 cycles to
+return them.
+
+.. list-table:: Lead of block b+2, stripes in step
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - footprints and keys from the vector window (the ready allowance
+       after the ninth vector beat)
+     - 64
+   * - request to the top, arbiter, AR register
+     - 3
+   * - frame memory read latency, AR handshake to first R beat
+     - L
+   * - one block time of returns for all four stripes
+     - 327.4
+   * - R input register, skid buffer, broadcast to the stripe
+     - 3
+   * - last tile beat to ready
+     - 8
+   * - total, at most 682.7
+     - 405.4 + L
+
+The design therefore tolerates a read latency L of about 277 cycles, and
+about 265 if the ready allowance after the last tile beat grows to 20
+cycles (see Latency). The AR channel is not on the path: four stripes
+request at most 108 tiles, 216 bursts, per block time, which leave the port
+before the returns of the first ones have ended. The 32 tiles that a cache
+may keep outstanding cover 18 tiles per block for 265 cycles with room to
+spare. We use 200 cycles in the top bench's memory model, which leaves 65
+cycles for variation in the fabric.
+
+Stripe throughput
+-----------------
+
+Each occluded position costs one empty issue slot, so a stripe issues
+1/(1+f) positions per cycle when its blocks are ready: 0.80 at f = 0.25,
+against the target of 0.75. The target holds up to f = 1/3.
+
+Fills take no slot. A block brings 36 half fills per cache for its main
+column and, when inconsistent, 36 more for a candidate column, 0.14 to 0.18
+half fills per position. A first fetch leaves one word parity idle in three
+positions of four, and a refetch leaves the other cache wholly idle, so
+each cache has at least 0.75 chances per position for its fills, four times
+what it needs.
+
+Latency
+-------
+
+=======================================  ========  ======  ======
+figure                                   design    bound   margin
+=======================================  ========  ======  ======
+entry to ``pix_`` handshake              19        22      3
+first fetch to refetch at the macro      8         10      2
+=======================================  ========  ======  ======
+
+From the decision registered at E7 to the macro pins at E10 the refetch
+takes one stage each for its position, its selects and its address. The
+split macros keep the cache read at one cycle, so the rebanking uses none
+of the two cycles of margin.
+
+The ready allowance of 8 cycles after a block's last tile beat holds only
+when that tile's half fills find idle banks. When the previous block ends
+with occluded positions, its refetches can read both parities of the refetch
+cache for 8 cycles after its last issue, and a tile waiting ahead in the
+landing buffer takes 4 more half fills. The last half fill then comes about
+19 cycles after the beat: 2 to land, 8 of refetches, 8 half fills and 1 to
+register ready. A position that enters later than its rebuilt entry shows
+as a latency above 19 at the port, so the allowance needs to be about 20
+cycles (a specification question).
+
+Clock insertion
+---------------
+
+=====================================  =======
+part                                   ps
+=====================================  =======
+top trunk, ``clk`` pin to each stripe  250
+stripe tree to flops, gates, macros    300
+margin                                 50
+total, against the cap                 600
+=====================================  =======
+
+The trunk is balanced across the four stripe pins, and the top's own flops
+and macros are delayed to the stripes' mean sink arrival, so the skew of
+100 ps is shared between the trunk's imbalance and each stripe's own skew.
+The fabric and the panel timing block balance their interface flops to the
+same 600 ps, so the external port budgets below need no insertion term.
+
+Port budgets
+------------
+
+Ports between the top and a stripe are registered on both sides. Each side
+has half the period, 500 ps, counted from the mean clock arrival, and 30 ps
+of setup uncertainty comes off it, leaving 470 ps for a flop and a short
+wire on each side. The top's registers for each stripe sit in the north
+strip above it, so the wire across the boundary is short.
+
+=================  ==============  ===================================
+port               external delay  left inside the block (less 30 ps)
+=================  ==============  ===================================
+``axi_*``          450 ps          520 ps
+``pixN_*``         400 ps          570 ps
+``frame_sync``     350 ps          620 ps
+``ring_*``         4 ns            5.97 ns of the 10 ns ring period
+=================  ==============  ===================================
+
+Static IR drop
+--------------
+
+At 0.63 V the 3% limit is 18.9 mV per rail, shared as 1.0% (6.3 mV) to the
+stripe and 2.0% (12.6 mV) to the top, since the drops add. The stripe's own
+run is fed where the top's via stacks land on its M6 straps, so the drop
+along those straps is in the stripe's share. Scaling the estimate of
+7.8 mV at a 50 um feed spacing with the square of the spacing gives 3.4 mV
+at 33 um, 54% of the stripe's share, which leaves 2.9 mV for the rails and
+vias (estimate). The top's run carries the stripes' current through M8 and
+M9: at least 32 mW of macros per stripe (16 at 2.0 mW) and the stripe's
+cells, plus 8 mW for its own two vector SRAMs.
+
+Floorplan area
+--------------
+
+The stripe is 100 x 210 um, 21,000 um². Its 16 ``fakeram_256x64`` of
+16.72 x 42 um take 11,236 um², four columns of four that are 67 um wide and
+168 um tall, which leaves 9,764 um² before any keep-out.
+
+The kit's LEF gives the scan flop ``SDFHx1`` as 1.350 x 0.270 um
+(0.365 um²) and the common two- and three-input gates at 0.058 to 0.131 um²,
+about 0.08 um² on average. The specification fixes much of the stripe's
+storage, so we count its flops from it (estimate).
+
+=========================================================  ======
+storage                                                    flops
+=========================================================  ======
+landing buffers, 2 x 8 beats x 240 bits                    3,840
+vector window, 4 blocks x 9 beats x 62 bits                2,232
+read registers, 2 caches x 4 banks x 120 bits              960
+output FIFO, 32 x 30 bits                                  960
+region tags, valid bits and holders, 2 x 14 regions        920
+outstanding requests, 2 x 32                               510
+pipeline E1 to E18, candidate costs, control               2,600
+total                                                      12,000
+=========================================================  ======
+
+With 12,000 flops among the 26,000 cells the average cell is 0.21 um², and
+the cells with their taps (about 90 um²) cover 5,590 um². That is 57% of
+the area left by the macros with no keep-out at all, and 68% with a 1 um
+keep-out around each column of macros (8,270 um² left). The 52% starting
+figure would need about 10,750 um² besides the macros and keep-outs, an
+outline of about 100 x 235 um. With the 7,600 flops that a chain length of
+1,900 implies, the cells cover 4,330 um² and 52% holds with a keep-out of
+up to about 0.9 um around each column. The flop count of the first
+synthesis decides between the two, and the outline or the utilisation
+figure moves with it.
+
+Scan chains
+-----------
+
+Each stripe has four chains, so 12,000 flops give chains of about 3,000
+(1,900 at the plan's count). At 100 MHz a chain of 3,000 flops shifts in
+30 us. The top's two core chains and its ring chain are kept no longer than
+the stripe chains, so the stripes set the shift time. The chains invert at
+every flop, since ``SDFH`` has only an inverted output.
