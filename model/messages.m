@@ -32,8 +32,8 @@ type
   tile_state_t: enum { T_FREE, T_REQUESTED, T_FILLING, T_VALID };
   block_state_t: enum { B_IDLE, B_FETCH, B_ISSUE, B_DRAIN, B_RETIRED };
 
-  -- one line of a tile as frame memory returns it; the stripe never sees
-  -- key, tile or line, which ride along only for the checks
+  -- One line of a tile as frame memory returns it. Key, tile and line ride
+  -- along only for the checks, since the stripe sees none of them.
   beat_t: record
     key: key_t;
     tile: tile_t;
@@ -119,10 +119,8 @@ function held_in_flight(c: cache_t; r: region_t): boolean;
 begin
   for b: block_t do
     if blocks[b].state != B_IDLE & blocks[b].state != B_RETIRED then
-      if !isundefined(blocks[b].region[c]) then
-        if blocks[b].region[c] = r then
-          return true;
-        endif;
+      if blocks[b].region[c] = r then
+        return true;
       endif;
     endif;
   endfor;
@@ -185,7 +183,7 @@ end;
 -- PREFETCHER
 
 -- The next block takes one key in both caches, since both footprints follow
--- one vector. A key that matches a tag shares that region; any other key
+-- one vector. A key that matches a tag shares that region. Any other key
 -- takes a free region, and the block waits while either cache has none.
 function tagged(c: cache_t; r: region_t; k: key_t): boolean;
 begin
@@ -289,7 +287,7 @@ ruleset c: cache_t do
 endruleset;
 
 -- The beat at the head of the skid buffer goes to its stripe only against
--- a credit; without one it holds the read port for every stripe. The
+-- a credit. Without one it holds the read port for every stripe. The
 -- stripe matches it to the oldest request of its cache.
 rule "send beat"
   skid_count > 0 & credit[skid[0].cache] > 0

@@ -71,7 +71,7 @@ begin
 end;
 
 -- A footprint whose two columns lie in one 4-pixel word reads one word
--- parity; one at the last column of a word reads both.
+-- parity. One that starts at the last column of a word reads both.
 function first_reads(x: phase_t): reads_t;
 begin
   if x % 4 = 3 then
@@ -319,7 +319,7 @@ begin
     next_alloc := (next_alloc + 1) % SLOTS;
   endif;
 
-  -- pipeline advance; the decision made in E7 is registered into E8
+  -- pipeline advance, with the decision of E7 registered into E8
   for i: 0..DEPTH-2 do
     stage[DEPTH-i] := stage[DEPTH-1-i];
     if DEPTH-i > FIRST_FETCH & stage[DEPTH-i].valid then
