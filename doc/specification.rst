@@ -255,7 +255,8 @@ Region allocation and exclusion rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The prefetcher handles blocks in order, at most two blocks ahead of the block
-that is being issued, so at most three blocks hold regions. For each block
+that is being issued, so at most four blocks hold regions: the block that is
+draining its last refetches, the block being issued and two blocks ahead. For each block
 and cache it takes the keys in this order: main footprint, then candidates
 0 to ``BG_CANDIDATES-1``. A key that matches a region's tag is shared; no
 tile is fetched again. A key that matches none takes a free region and
@@ -276,8 +277,11 @@ When a key needs a new region and none is free, the prefetcher waits until a
 block retires. The block being issued never waits for a younger block, so
 this cannot deadlock.
 
-A block retires, and its regions become free unless a younger block holds
-them, in the cycle after the last possible refetch of its last position
+Each region records the youngest block that holds it and is free once that
+block has retired. A free region keeps its tag and valid bits, so a later
+matching key shares it without a fetch until the region is taken for another
+key or frame start clears it. A block retires, and its regions become free
+unless a younger block holds them, in the cycle after the last possible refetch of its last position
 (E10 of that position, see the pipeline below). A region held by a block in
 flight is never refilled.
 
@@ -311,7 +315,9 @@ written in any cycle in which that cache reads neither bank of that parity: a
 first fetch whose footprint columns lie in one word (``xi & 3`` other than 3)
 reads one word parity, a cycle with no read reads none. A tile takes four
 half fills; a beat leaves the landing buffer when both its words are written.
-When both parities are free, the older waiting word goes first.
+When both parities are free, the older waiting word goes first. A cache
+writes at most one half fill per cycle. Frame start does not change the
+credit counts; only ``rst_n`` returns them to 8.
 
 Pipeline
 ~~~~~~~~
@@ -394,6 +400,14 @@ over the ``N`` pixels of a run, from the first pixel's handshake to the
 last's, and ``occluded_per_mille`` as 1000 times the occluded pixels over
 ``N``.
 
+At the top the four stripes share one read port. With line-pair tiles and
+one new tile column per block, main footprints cost about 0.86 beats per
+cycle at 3.0 pixels per cycle. Candidate tiles come on top only for
+inconsistent blocks, in one frame and for eligible candidates, so the port
+holds 3.0 Gpixel/s while a quarter of the blocks are inconsistent and each
+brings on average at most 1.4 new candidate tile columns (Frame interpolator
+budgets, AXI bandwidth).
+
 Frame control
 ~~~~~~~~~~~~~
 
@@ -465,6 +479,12 @@ vector row buffer has a beat buffer of 4 beats with the same credit rule.
 
 Vector row buffers
 ~~~~~~~~~~~~~~~~~~
+
+Static IR drop is shared between the levels, 1.0% to the stripe and 2.0%
+to the top. The top's run loads each stripe at its supply pins with that
+stripe's own power from its own run, macros at 2.0 mW each and cells from
+the stripe's workload, so the drop in the top's straps from the stripes'
+current is counted at the top.
 
 Each field has one ``sram_2048x39`` holding four block rows of up to 480
 entries as a ring, entry ``(r, c)`` at address ``480*(r mod 4) + c``. At
