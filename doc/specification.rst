@@ -480,12 +480,6 @@ vector row buffer has a beat buffer of 4 beats with the same credit rule.
 Vector row buffers
 ~~~~~~~~~~~~~~~~~~
 
-Static IR drop is shared between the levels, 1.0% to the stripe and 2.0%
-to the top. The top's run loads each stripe at its supply pins with that
-stripe's own power from its own run, macros at 2.0 mW each and cells from
-the stripe's workload, so the drop in the top's straps from the stripes'
-current is counted at the top.
-
 Each field has one ``sram_2048x39`` holding four block rows of up to 480
 entries as a ring, entry ``(r, c)`` at address ``480*(r mod 4) + c``. At
 frame start rows 0 and 1 are fetched. Row ``r+2`` is fetched once every
@@ -632,3 +626,9 @@ levels. The budget is 250 ps for the top's trunk to each stripe's clock pin,
 Ports between the top and a stripe are registered on both sides. In the
 stripe's constraints each such port has half the period (500 ps) outside
 the stripe, counted from the mean clock arrival.
+
+Static IR drop is shared between the levels, 1.0% to the stripe and 2.0%
+to the top. The top's run loads each stripe at its supply pins with that
+stripe's own power from its own run, macros at 2.0 mW each and cells from
+the stripe's workload, so the drop in the top's straps from the stripes'
+current is counted at the top.
