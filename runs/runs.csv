@@ -13,3 +13,21 @@ stripe-cts-1,interp_stripe,5a47aea,clock tree (trial),113.2 x 240,0.519,7.6,0.0,
 stripe-cts-2,interp_stripe,5a47aea,clock tree (trial),113.2 x 240,0.519,,,,,,6556,"M5 clock wires, BUFx12f and BUFx8: latency 332 to 374 ps, skew 42 ps; 7259 hold buffers"
 stripe-place-6,interp_stripe,c08e877,placement,113.2 x 240,0.519,24.7,0.0,1.4,0.0998,,6562,"31456 cells, 11518 registers; all checks passed; equivalence proved"
 top-place-5,interp_top,c08e877,placement,554 x 288,0.105,55.9,0.0,0.2,0.0983,,3796,"18179 cells, 6561 registers; all checks passed"
+stripe-cts-3a,interp_stripe,work tree,clock tree (trial),113.2 x 240,0.519,-175.5,,-103.8,,,,"RVT BUFx12f and BUFx8, M5 clock wires, memories hung on the nearest free leaf: tree 349.5 to 379.0 ps"
+stripe-cts-3b,interp_stripe,work tree,clock tree (trial),113.2 x 240,0.519,-49.4,,-96.9,,,,"SLVT BUFx12f and BUFx8 and SLVT clock gates: tree 220.7 to 242.3 ps"
+stripe-cts-3c,interp_stripe,work tree,clock tree (trial),113.2 x 240,0.519,-81.5,,-80.8,,,,"LVT BUFx12f and BUFx8 and LVT clock gates: tree 263.3 to 291.2 ps"
+stripe-cts-3d,interp_stripe,work tree,clock tree (trial),113.2 x 240,0.519,-41.5,,-95.6,,,,"SLVT BUFx16f and BUFx12f, clusters of 40: tree 214.0 to 240.9 ps; 702 memory pins under 10 ps of hold"
+stripe-cts-3e,interp_stripe,work tree,clock tree (trial),113.2 x 240,0.519,-30.4,,-26.4,,,,"as 3d with the memories left on the tree: 217.2 to 240.6 ps; 4 memory pins and 1073 scan inputs under 10 ps of hold"
+stripe-cts-3f,interp_stripe,work tree,clock tree (trial),113.2 x 240,0.519,-30.4,,-26.4,,,,"as 3e with each chain ordered by clock leaf: 55 scan inputs under 10 ps of hold"
+stripe-route-1,interp_stripe,08e954d,final,113.2 x 240,0.519,52.8,0.0,-15.9,0,1,,"extracted; 630 hold buffers after the tree and 488 at global route; RightWayOnGridOnly at the clock pin"
+stripe-eco-1,interp_stripe,08e954d,routed hold repair (trial),113.2 x 240,0.519,49.5,0.0,-0.4,0,1,,"one round on stripe-route-1: 2383 ends under 6 ps, 2793 buffers"
+stripe-route-2,interp_stripe,08e954d,final,113.2 x 240,0.519,38.3,0.0,5.9,0,0,,"clock pin on an M5 track; 3 rounds of routed hold repair, 1512 buffers"
+stripe-route-3,interp_stripe,d8b3b8e,final,113.2 x 240,0.519,62.8,0.0,6.0,1,0,,"32672 cells after synthesis; 810 + 457 + 2560 hold buffers; latency 105.5 to 161.7 ps extracted; utilisation 71.2%"
+signoff-stripe-1,interp_stripe,d8b3b8e,sign-off,113.2 x 240,0.519,,,,,,,"stripe-route-3: 26 passed; rtl failed on 17 registers named by RTL aliases, structure on 21 unread inputs, record without a row"
+stripe-route-4,interp_stripe,d8b3b8e,final,113.2 x 240,0.519,54.8,0.0,6.0,0,0,,"M5 held back 15% in global routing; 614 + 805 + 1808 hold buffers; latency 107.7 to 174.2 ps extracted; utilisation 71.0%"
+top-route-1,interp_top,c50e7ca,clock tree,554 x 288,0.105,28.6,0.0,0.1,,,,"stopped: timing repair had taken out chain 17's output port buffer, which the scan order looked for"
+top-route-2,interp_top,c50e7ca,global route,554 x 288,0.105,32.8,0.0,10.2,,,,"stopped: 1908 stripe pins without access, the abstract closing every busy layer over the whole stripe"
+top-route-3,interp_top,c50e7ca,global route,554 x 288,0.105,38.4,0.0,10.1,,,,"stopped: 24 stripe pins without access, shapes merged along the stripe's north edge"
+top-route-4,interp_top,c50e7ca,final,554 x 288,0.105,54.9,0.0,8.6,70,27,,"26 markers between M8 and M9 supply straps 0.4 um apart, 1 at the clock pin off the M4 tracks"
+top-route-5,interp_top,c50e7ca,final,554 x 288,0.105,63.9,0.0,6.1,1,0,,"M8 and M9 straps 1 um apart, clock pin on an M4 track; 11 gcells over after the last repair's routing, all inside the stripes' 2 um pin bands"
+top-route-6,interp_top,c50e7ca,final,554 x 288,0.105,67.4,0.0,6.4,0,0,,"stripe abstract open 0.5 um at its edge; 12 gcells one track over after the repair's incremental routes; 3 routed hold buffers"
