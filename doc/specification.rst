@@ -632,3 +632,44 @@ to the top. The top's run loads each stripe at its supply pins with that
 stripe's own power from its own run, macros at 2.0 mW each and cells from
 the stripe's workload, so the drop in the top's straps from the stripes'
 current is counted at the top.
+
+Floorplan
+---------
+
+The frozen outlines follow from the first synthesis, which gave the stripe
+about 11,500 registers against the plan's 7,600, so the plan's 100 x 210 um
+stripe could not hold 52% utilisation (Frame interpolator budgets, Floorplan
+area).
+
+=========================  ==============================  =====================
+item                       stripe                          top
+=========================  ==============================  =====================
+die                        113.2 x 240 um                  554 x 288 um (1.92:1)
+core                       1.08 um inside the die          1.08 um inside the die
+macros                     16 ``fakeram_256x64``, four     4 stripes from x = 62
+                           columns of four                 um at a 125.2 um pitch
+                                                           (12 um channels),
+                                                           y = 8 um; 2
+                                                           ``fakeram7_2048x39``
+                                                           in the west column
+signal routing             M2 to M6                        M2 to M7
+supply                     M1 and M2 rails, M5 and M6      M7, M8 and M9 straps
+                           straps
+=========================  ==============================  =====================
+
+In the stripe the previous-frame cache takes the two west columns and the
+current-frame cache the two east ones. Within a cache the columns of the two
+word parities face each other across a 13.5 um channel that holds the read
+registers and the landing buffer, and the two halves of a bank stand one above
+the other. The address generator, filters and classifier sit in the centre
+column, the tag stores, prefetcher and vector window in the north band, and
+the blend and output FIFO in the south band beside the ``pix_`` pins. The
+clock pin is at the centre of the north edge with ``rd_ret_``, ``rd_req_``,
+``vec_``, ``frame_`` and ``cfg_``; ``pix_`` is on the south edge.
+
+At the top the two vector row buffers stand upright in the west column with
+their pins facing east. The north strip (40 um) holds the AXI master, the
+read return and one set of feed registers above each stripe. ``axi_*`` pins
+are at the centre of the north edge, each ``pixN_*`` group on the south edge
+under its stripe, and ``clk``, the resets, the ring, ``frame_sync``,
+``test_mode`` and scan on the west edge.
