@@ -84,3 +84,24 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset.meta", "u_ring_reset.reset_out_n"]
 modes = ["func"]
 reason = "the ring reset is asserted at any time and released through its synchroniser"
+
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]"]
+reason = "bases and strides are multiples of 64 bytes, and tile columns step by 64 bytes, so every burst starts on a 64-byte boundary"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "bursts are of 16 beats at most"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize", "axi_arburst"]
+reason = "every burst is of 32-byte beats (ARSIZE 5) and incrementing (ARBURST 1)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "responses 2 and 3 count as errors, which bit 1 alone tells"

@@ -43,9 +43,15 @@ foreach entry $::env(SCAN_CHAINS) {
         lappend flops $flop
     }
 
-    # Timing repair may have taken out the output's port buffer; a new one drives the port again.
+    # Timing repair may have taken out the output's port buffer, or given it loads of the old tail's logic; a new
+    # buffer then drives the port, and the old one keeps those loads on the old tail.
     set out_buffer [$block findInst scan_chain${chain}_out_buffer]
-    if {$out_buffer eq "NULL"} {
+    set shared 0
+    if {$out_buffer ne "NULL"} {
+        set shared [expr {[llength [[[$out_buffer findITerm Y] getNet] getITerms]] > 1}]
+    }
+    if {$out_buffer eq "NULL" || $shared} {
+        if {$shared} { $out_buffer rename scan_chain${chain}_tail_buffer }
         set outside [odb::dbNet_create $block scan_chain${chain}_port]
         $out_port disconnect
         $out_port connect $outside
@@ -53,7 +59,7 @@ foreach entry $::env(SCAN_CHAINS) {
         [$out_buffer findITerm Y] connect $outside
         $out_buffer setLocation {*}[[lindex $flops end] getLocation]
         $out_buffer setPlacementStatus PLACED
-        utl::info FLW 923 "scan order: chain $chain gets its output port buffer back"
+        utl::info FLW 923 "scan order: chain $chain gets an output port buffer of its own"
     }
     dict set chains $chain [list $in_net $out_buffer $flops]
 }
