@@ -31,3 +31,7 @@ top-route-3,interp_top,c50e7ca,global route,554 x 288,0.105,38.4,0.0,10.1,,,,"st
 top-route-4,interp_top,c50e7ca,final,554 x 288,0.105,54.9,0.0,8.6,70,27,,"26 markers between M8 and M9 supply straps 0.4 um apart, 1 at the clock pin off the M4 tracks"
 top-route-5,interp_top,c50e7ca,final,554 x 288,0.105,63.9,0.0,6.1,1,0,,"M8 and M9 straps 1 um apart, clock pin on an M4 track; 11 gcells over after the last repair's routing, all inside the stripes' 2 um pin bands"
 top-route-6,interp_top,c50e7ca,final,554 x 288,0.105,67.4,0.0,6.4,0,0,,"stripe abstract open 0.5 um at its edge; 12 gcells one track over after the repair's incremental routes; 3 routed hold buffers"
+signoff-stripe-2,interp_stripe,d8b3b8e,sign-off,113.2 x 240,0.519,23.8,,8.8,0,0,,"stripe-route-4: 27 passed; rtl failed with single registers listed as retimed"
+signoff-stripe-3,interp_stripe,d8b3b8e,sign-off,113.2 x 240,0.519,23.8,,8.8,0,0,,"stripe-route-4: SIGNOFF PASS, 28 passed; latency 219 ps, skew 32 ps; drop 0.70%; 87.6 mW"
+signoff-top-1,interp_top,c50e7ca,sign-off (stopped),554 x 288,0.105,,,,,448,,"top-route-6, stopped after rtl: equiv and rtl differ at u_ring_node.read_value[22], 448 end-of-line keep-out markers at the stripes' pins, 2 unbuffered inputs, unlisted constant outputs"
+top-route-7,interp_top,c50e7ca,final,554 x 288,0.105,65.9,0.0,6.9,0,0,,"scan port buffers kept off functional loads, 262 inputs buffered again; 2 routed hold buffers"

@@ -50,17 +50,44 @@ between wires a micron wide or more over a run of 1.8 um. The straps now stand
 1 um apart. The last marker was the clock pin at y = 268 um, 4 nm off the M4
 tracks, as in the stripe; it now sits on the nearest track.
 
+A gate rewired by the scan order
+--------------------------------
+
+The first sign-off run of the top (signoff-top-1, on top-route-6) found one
+register whose next state differs from the synthesised netlist and from the
+RTL:
+
+::
+
+   FAIL  equiv  fail registers: 1 of 6564 registers' next states differ from
+                the synthesised netlist: u_ring_node.read_value[22]
+
+Input C2 of ``u_ring_node._1123_``, on that register's next-state path, came
+from ``u_config_sync.status_view[22]`` in the synthesised netlist and from
+``u_config_sync.staging[142]`` in the routed one. Placement repair had hung the
+gate on ``scan_chain18_out_buffer``, the ring chain's output port buffer, whose
+input was then the chain's last flop, status_view[22]. The scan order after the
+tree moved that buffer's input to the new last flop, staging[142], and so
+rewired the gate. A chain whose port buffer carries other loads now gets a
+port buffer of its own, and the old one stays on the old tail; in top-route-7
+the gate traces back to status_view[22] again. The stripe's chain buffers
+carried no other loads, and its equivalence proof passed.
+
+The same run found pix1_ready and ring_rst_n meeting logic with no buffer: the
+repairs had taken out their port buffers. After the tree, every input that
+meets anything but a buffer gets a buffer again, which later repairs keep.
+
 Figures
 -------
 
-===============================  ===========  ===========  ===========
-figure                           top-route-4  top-route-5  top-route-6
-===============================  ===========  ===========  ===========
-router markers                   27           0            0
-global route overflow (first)    70           1            0
-setup WNS (slow, extracted)      +54.9 ps     +63.9 ps     +67.4 ps
-hold WNS (fast, extracted)       +8.6 ps      +6.1 ps      +6.4 ps
-===============================  ===========  ===========  ===========
+===============================  ===========  ===========  ===========  ===========
+figure                           top-route-4  top-route-5  top-route-6  top-route-7
+===============================  ===========  ===========  ===========  ===========
+router markers                   27           0            0            0
+global route overflow (first)    70           1            0            0
+setup WNS (slow, extracted)      +54.9 ps     +63.9 ps     +67.4 ps     +65.9 ps
+hold WNS (fast, extracted)       +8.6 ps      +6.1 ps      +6.4 ps      +6.9 ps
+===============================  ===========  ===========  ===========  ===========
 
 The incremental global routes after the repair at global routing still leave
 12 gcells one track over, all in the north strip beside the stripes' north
