@@ -83,7 +83,8 @@
   "model": "tb/common/interp_ref_pkg.sv",
   "macros": [
     "fakeram7_2048x39",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "interp_stripe"
   ],
   "platform": "asap7",
   "flow": {

@@ -95,29 +95,47 @@ module axi_memory (
     axi_frame = null;
     axi_frame_open = 0;
     axi_candidates.delete();
+    axi_candidates_left = 0;
   endfunction
 
   // REQUEST CHECKS
+  // The configurations that a started frame may use narrow with each read; the first that fits gives the data.
+  function automatic bit fits(frame_setup f, int id, longint address);
+    longint base, size;
+    if (id < 8) begin
+      base = (id & 1) ? f.cur_base() : f.prev_base();
+      size = f.frame_stride() * f.height();
+    end else begin
+      base = (id == 8) ? f.fwd_base() : f.bwd_base();
+      size = f.vec_stride() * (f.height() / 16);
+    end
+    return address >= base && address < base + size;
+  endfunction
+
   function automatic bit resolve_frame(int id, longint address);
-    if (axi_frame != null) return 1;
+    frame_setup left [$];
+    string bases;
     if (!axi_frame_open || axi_candidates.size() == 0) begin
       fail($sformatf("AXI: read ID %0d at %h while no frame was started", id, address));
       return 0;
     end
-    if (id < 8) begin
+    if (axi_frame == null && id < 8) begin
       fail($sformatf("AXI: first read of a frame is a tile (ID %0d), not a vector row", id));
       return 0;
     end
-    foreach (axi_candidates[n]) begin
-      longint base;
-      base = (id == 8) ? axi_candidates[n].fwd_base() : axi_candidates[n].bwd_base();
-      if (address >= base && address < base + axi_candidates[n].vec_stride() * (axi_candidates[n].height() / 16)) begin
-        axi_frame = axi_candidates[n];
-        ->axi_frame_resolved;
-        return 1;
-      end
+    foreach (axi_candidates[n]) if (fits(axi_candidates[n], id, address)) left.push_back(axi_candidates[n]);
+    if (left.size() != 0) begin
+      axi_candidates = left;
+      axi_candidates_left = left.size();
+      if (axi_frame == null) axi_frame_resolutions++;
+      if (axi_frame == null || left.size() == 1) axi_frame = left[0];
+      return 1;
     end
-    fail($sformatf("AXI: first vector read at %h matches no configuration that may be applied", address));
+    bases = "";
+    foreach (axi_candidates[n])
+      bases = {bases, $sformatf(" %h/%h/%h/%h", axi_candidates[n].prev_base(), axi_candidates[n].cur_base(),
+                                axi_candidates[n].fwd_base(), axi_candidates[n].bwd_base())};
+    fail($sformatf("AXI: read ID %0d at %h fits no configuration that the frame may use:%s", id, address, bases));
     return 0;
   endfunction
 
@@ -275,6 +293,7 @@ module axi_memory (
         fail("AXI: ARVALID or the request changed before ARREADY");
       if (axi_arvalid && axi_arready) begin
         burst_t b;
+        if (axi_trace && axi_arid >= 8) $display("TRACE %0t: AR ID %0d at %h", $realtime, axi_arid, axi_araddr);
         check_request(int'(axi_arid), longint'(axi_araddr), int'(axi_arlen), int'(axi_arsize), int'(axi_arburst));
         axi_bursts++;
         if (int'(axi_arid) < IDS) begin

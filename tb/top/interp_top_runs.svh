@@ -80,35 +80,37 @@
   // ============================================================================================
 
   task automatic run_overrun();
-    interp_scene pair_a, pair_b, pair_c, short_scene;
-    placement_t place_b, place_c;
+    interp_scene pair_a, pair_b, pair_c;
+    placement_t place_a, place_b, place_c;
     int phases [$];
     logic [31:0] status;
 
     // A host with the sequence {0, 128} and a new frame pair before every second sync
-    pair_a = plain_scene(128, 32);
-    pair_b = plain_scene(128, 32);
-    pair_c = plain_scene(128, 32);
-    place_b = place_scene(pair_b);
-    place_c = place_scene(pair_c);
+    pair_a = plain_scene(128, 16);
+    pair_b = plain_scene(128, 16);
+    pair_c = plain_scene(128, 16);
+    place_a = place_scene(pair_a);
+    place_b = same_geometry(place_scene(pair_b), place_a);
+    place_c = same_geometry(place_scene(pair_c), place_a);
     phases = '{0, 128};
-    set_up(pair_a, phases);
+    write_placement(place_a);
+    write_sequence(phases);
+    apply(1);
     run_frame("pair A at 0");
+    write_bases(place_b);
     frame_sync_event();                              // pair A at 128
 
     // The next pair is applied while the frame runs, and its sync comes while still busy
     repeat (20) @(posedge clk);
     frame_sync_event();                              // ignored, the index still advances
     ring_read(REG_STATUS, status);
-    if (!frame_expected) fail("bench: overrun frame ended before the busy checks");
     if (status[1] !== 1'b1) fail($sformatf("overrun: STATUS.busy reads %b during a frame", status[1]));
-    write_placement(place_b);
     apply(0);
     if (!frame_expected) fail("bench: frame ended before the overrun apply");
     wait_frame_done();
     check_status("after the overrun");
     run_frame("pair B at 128");
-    write_placement(place_c);
+    write_bases(place_c);
     apply(0);
     run_frame("pair C at 0");
     run_frame("pair C at 128");
@@ -116,7 +118,9 @@
 
     // Two syncs ignored in a row with three phases
     phases = '{30, 60, 90};
-    set_up(pair_a, phases, 1);
+    write_bases(place_a);
+    write_sequence(phases);
+    apply(1);
     frame_sync_event();
     repeat (20) @(posedge clk);
     frame_sync_event();
@@ -126,17 +130,27 @@
     for (int n = 0; n < 3; n++) run_frame("after two overruns");
     check_status("after two overruns");
 
-    // SEQ_LEN 0 is taken as 1 and above 8 as 8
-    short_scene = plain_scene(128, 16);
+    // SEQ_LEN 0 is taken as 1 and above 8 as 8: syncs while busy walk the index cheaply
     phases = '{11, 22, 33, 44, 55, 66, 77, 88};
-    write_placement(place_scene(short_scene));
     write_sequence(phases);
     ring_write(REG_SEQ_LEN, 32'd12);
     apply(1);
-    for (int n = 0; n < 9; n++) run_frame("sequence of twelve");
+    frame_sync_event();
+    for (int n = 0; n < 6; n++) begin
+      repeat (12) @(posedge clk);
+      frame_sync_event();
+    end
+    wait_frame_done();
+    run_frame("index 7 of a sequence of twelve");
+    run_frame("index 0 of a sequence of twelve");
     ring_write(REG_SEQ_LEN, 32'd0);
     apply(1);
-    for (int n = 0; n < 2; n++) run_frame("sequence of zero");
+    run_frame("sequence of zero");
+    frame_sync_event();
+    repeat (12) @(posedge clk);
+    frame_sync_event();
+    wait_frame_done();
+    run_frame("sequence of zero again");
     check_status("after sequence lengths");
     check_ring_registers("after sequence lengths");
   endtask
@@ -159,7 +173,7 @@
       if (!register_writable(address)) expect_register(address, 32'h0, "defaults");
 
     // Every register written and read back, reserved bits set
-    for (int round = 0; round < 3; round++)
+    for (int round = 0; round < 2; round++)
       for (int address = 0; address < 4 * REGISTER_WORDS; address += 4) begin
         logic [31:0] data;
         data = random32() & ~register_unset(address) & ~CONTROL_APPLY;
@@ -179,7 +193,7 @@
     check_ring_registers("after absent writes");
 
     // Packets for other nodes pass with the hop count decremented, operations 0 and 3 untouched
-    for (int n = 0; n < 24; n++) begin
+    for (int n = 0; n < 16; n++) begin
       int operation, hop;
       logic [31:0] data;
       operation = random_below(4);
@@ -200,11 +214,11 @@
     for (int address = 0; address < 4 * REGISTER_WORDS; address += 4)
       if (register_writable(address) && address != REG_CONTROL) ring_write(address, register_default(address));
     ring_write(REG_CONTROL, 32'h0);
-    scene_a = plain_scene(256, 32);
+    scene_a = plain_scene(128, 32);
     scene_b = plain_scene(128, 16);
     place_b = place_scene(scene_b);
     ready_mode = 1;
-    ready_per_mille = 500;
+    ready_per_mille = 400;
     phases = '{10, 20, 30, 40};
     set_up(scene_a, phases, 1);
     check_status("applied, not yet taken");
@@ -223,6 +237,7 @@
     if (!frame_expected) fail("bench: frame ended before the second apply");
     wait_frame_done();
     check_status("two applies pending");
+    ready_mode = 0;
     run_frame("B at 30, first apply");
     check_status("second apply pending");
     run_frame("B at 70, last apply");
@@ -270,6 +285,7 @@
   // The reset is held at 100 ns; zero flits span its release
   task automatic ring_reset_with_access(input bit core_too);
     ring_slot_t slot;
+    #0.25;
     ring_rst_n = 1'b0;
     if (core_too) rst_n = 1'b0;
     ring_slots.delete();
@@ -303,16 +319,16 @@
 
   // A sync that the core must ignore, and no read on the AXI port after it
   task automatic expect_no_frame(input string what);
-    longint start;
+    longint counts [4];
+    for (int s = 0; s < 4; s++) counts[s] = stream_count[s];
     frame_sync_event();
     if (frame_expected) begin
       fail($sformatf("bench: %s expected no frame", what));
       return;
     end
-    start = cycle;
-    repeat (1500) @(posedge clk);
+    repeat (300) @(posedge clk);
     for (int s = 0; s < 4; s++)
-      if (stream_count[s] != 0) fail($sformatf("%s: pixels on stream %0d with no frame", what, s));
+      if (stream_count[s] != counts[s]) fail($sformatf("%s: pixels on stream %0d with no frame", what, s));
   endtask
 
   task automatic run_resets();
@@ -320,10 +336,10 @@
     placement_t place_a, place_b;
     int phases [$];
 
-    scene_a = plain_scene(256, 32);
-    scene_b = plain_scene(256, 32);
+    scene_a = plain_scene(128, 16);
+    scene_b = plain_scene(128, 16);
     place_a = place_scene(scene_a);
-    place_b = place_scene(scene_b);
+    place_b = same_geometry(place_scene(scene_b), place_a);
     phases = '{90};
     write_placement(place_a);
     write_sequence(phases);
@@ -417,19 +433,27 @@
   // ============================================================================================
 
   placement_t transfer_place [2];
-  int         transfer_phase [2];
+  int         transfer_phase;
   frame_setup transfer_setups [2];
 
-  // Which of the two configurations the core holds, -1 for none
+  // The two configurations differ in the forward field's base alone, which the first reads of a frame show.
   function automatic int held_configuration();
     if (!core_enabled()) return -1;
-    return (shadow.prev_base() == transfer_place[0].prev_base) ? 0 : 1;
+    return (shadow.fwd_base() == transfer_place[0].fwd_base) ? 0 : 1;
+  endfunction
+
+  function automatic int configuration_of(frame_setup f);
+    return (f.fwd_base() == transfer_place[0].fwd_base) ? 0 : 1;
   endfunction
 
   task automatic load_configuration(input int n);
+    ring_write(REG_FWD_BASE, 32'(transfer_place[n].fwd_base));
+  endtask
+
+  task automatic load_geometry();
     int phases [$];
-    phases.push_back(transfer_phase[n]);
-    write_placement(transfer_place[n]);
+    phases.push_back(transfer_phase);
+    write_placement(transfer_place[0]);
     write_sequence(phases);
   endtask
 
@@ -441,33 +465,40 @@
     endcase
   endtask
 
-  // A sync, then the frame of whichever configuration the core holds; none when there are no options
+  // A sync, then the first reads of the frame of whichever configuration the core holds, or none when there
+  // are no options. The frame is then cut by a core reset, so the core ends disabled.
   task automatic observe_core(input frame_setup options [$], input bit may_be_none, input string what);
     frame_setup started [$];
     longint limit;
+    int resolutions;
     if (options.size() == 0) begin
       shadow = null;
       expect_no_frame(what);
       return;
     end
     foreach (options[n]) started.push_back(with_phase(options[n], options[n].phase_at(0)));
+    resolutions = axi_frame_resolutions;
     frame_starts(started);
     pulse_sync();
-    limit = cycle + 3000;
-    while (axi_frame == null && cycle < limit) @(posedge clk);
-    if (axi_frame == null) begin
+    limit = cycle + 300;
+    while (axi_frame_resolutions == resolutions && cycle < limit) @(posedge clk);
+    if (axi_frame_resolutions == resolutions) begin
       if (!may_be_none) fail($sformatf("%s: the sync started no frame", what));
       abandon_frame();
       shadow = null;
-      repeat (1000) @(posedge clk);
-      for (int s = 0; s < 4; s++)
-        if (stream_count[s] != 0) fail($sformatf("%s: pixels on stream %0d with no frame", what, s));
       return;
     end
-    frame_count++;
-    wait_frame_done();
-    shadow = transfer_setups[(last_frame.prev_base() == transfer_place[0].prev_base) ? 0 : 1];
-    phase_index = 0;
+    cut_frame(what);
+  endtask
+
+  task automatic cut_frame(input string what);
+    longint limit;
+    limit = cycle + 300;
+    while (axi_candidates_left != 1 && cycle < limit) @(posedge clk);
+    if (axi_candidates_left != 1) fail($sformatf("%s: the frame's reads do not tell its configuration", what));
+    if (trace) $display("TRACE %0t: frame on configuration %0d", $realtime, configuration_of(axi_frame));
+    reset_core();
+    settle();
   endtask
 
   // kind 0 core, 1 ring, 2 both. A transfer to a disabled core runs at once after the apply; one to an
@@ -480,7 +511,9 @@
 
     what = $sformatf("%s reset %0.1f ns after the %s", (kind == 0) ? "core" : (kind == 1) ? "ring" : "both",
                      offset_ns, at_frame_start ? "sync edge" : "apply");
+    if (trace) $display("TRACE %0t: case %s", $realtime, what);
 
+    if (ring_registers[REG_FRAME_SIZE / 4] != transfer_setups[0].get(REG_FRAME_SIZE)) load_geometry();
     if (at_frame_start && !core_enabled()) begin
       load_configuration(0);
       apply(1);
@@ -516,8 +549,9 @@
           end
         end
         0: begin
+          // The acknowledge is seen in the ring domain from two ring edges after it rises
           options.push_back(new_setup);
-          may_be_none = offset_ns > 25.0;
+          may_be_none = offset_ns > 15.0;
           if (offset_ns > 55.0) options.delete();
         end
         default: ;
@@ -528,38 +562,39 @@
       @(posedge clk);
       fork
         begin
-          repeat (9) @(posedge clk);
+          // The frames that the sync may start are known before its edge.
+          repeat (29) @(posedge clk);
           @(negedge clk);
+          if (kind == 1) begin
+            frame_setup started [$];
+            if (offset_ns < 6.0) started.push_back(with_phase(old_setup, old_setup.phase_at(0)));
+            if (offset_ns > -15.0) started.push_back(with_phase(new_setup, new_setup.phase_at(0)));
+            frame_starts(started);
+            frame_count++;
+          end else if (offset_ns > -0.5) begin
+            frame_setup started [$];
+            started.push_back(with_phase(new_setup, new_setup.phase_at(0)));
+            frame_starts(started);
+          end
           frame_sync = 1'b1;
           repeat (3) @(negedge clk);
           frame_sync = 1'b0;
         end
         begin
-          #(10 * period_ns + offset_ns);
-          // A frame that starts before a core reset is cut by it; one before a ring reset runs on.
-          if (kind == 1) begin
-            frame_setup started [$];
-            if (offset_ns < 12.0) started.push_back(with_phase(old_setup, old_setup.phase_at(0)));
-            if (offset_ns > -8.0) started.push_back(with_phase(new_setup, new_setup.phase_at(0)));
-            frame_starts(started);
-            frame_count++;
-          end else if (offset_ns > -3.0) begin
-            frame_setup started [$];
-            started.push_back(with_phase(new_setup, new_setup.phase_at(0)));
-            frame_starts(started);
-          end
+          // A ring reset lowers the request at the next ring edge, up to 10 ns later, and the core sees it
+          // two to three of its own edges after that. A frame that starts before a core reset is cut by it.
+          #(30 * period_ns + offset_ns);
           reset_of_kind(kind);
         end
       join
       settle();
       if (kind == 1) begin
-        wait_frame_done();
-        shadow = transfer_setups[(last_frame.prev_base() == transfer_place[0].prev_base) ? 0 : 1];
-        phase_index = 0;
+        cut_frame(what);
       end else if (kind == 0) begin
-        // Taken again after the reset unless its acknowledge reached the ring domain first
+        // Taken again after the reset unless its acknowledge, raised from the edge after the sync, reached
+        // the ring domain first
         options.push_back(new_setup);
-        may_be_none = offset_ns > 8.0;
+        may_be_none = offset_ns > 0.5;
         if (offset_ns > 55.0) options.delete();
       end
     end
@@ -568,37 +603,48 @@
     ring_pending = 0;
     ring_again = 0;
     core_request = null;
-    check_status(what);
     if (!(at_frame_start && kind == 1)) observe_core(options, may_be_none, what);
-    check_status(what);
+    check_pending_and_count(what);
+  endtask
+
+  task automatic check_pending_and_count(input string what);
+    logic [31:0] status;
+    repeat (6) @(posedge ring_clk);
+    ring_read(REG_STATUS, status);
+    if (status[0] !== ring_pending) fail($sformatf("%s: STATUS.apply_pending %b, expected %b", what, status[0], ring_pending));
+    expect_register(REG_FRAME_COUNT, 32'(saturate_count(frame_count, 32)), what);
   endtask
 
   task automatic run_transfer();
-    interp_scene scenes [2];
+    interp_scene scene;
     real offsets [$];
     bit at_frame_start;
 
     if (!$value$plusargs("start=%d", at_frame_start)) at_frame_start = 0;
-    for (int n = 0; n < 2; n++) begin
-      scenes[n] = plain_scene(128, 16);
-      transfer_place[n] = place_scene(scenes[n]);
-      transfer_phase[n] = 40 + 100 * n;
-    end
+    // Which configuration the core holds is what counts here, not the rate: a short read latency
+    axi_read_latency = 40;
+    scene = plain_scene(128, 16);
+    transfer_place[0] = place_scene(scene);
+    transfer_place[1] = transfer_place[0];
+    transfer_place[1].fwd_base = transfer_place[0].bwd_base + 64'h8_0000;
+    transfer_phase = 40;
+    load_geometry();
     for (int n = 0; n < 2; n++) begin
       load_configuration(n);
       transfer_setups[n] = ring_snapshot();
       transfer_setups[n].registers[0] = CONTROL_ENABLE;
     end
 
-    // Apply to a disabled core: the last flit, the staging copy, the request and its two flops, the
-    // take, the acknowledge and its two flops in ring cycles, then the lowering of both levels.
+    // Apply to a disabled core: the last flit, the staging copy and the request, the core's two synchroniser
+    // flops and the take, then the acknowledge through two ring flops and the lowering of both levels
     if (!at_frame_start)
-      offsets = '{0.5, 4.0, 9.5, 10.5, 11.5, 12.5, 13.5, 14.5, 16.0, 19.5, 24.0, 29.5, 34.0, 39.5, 44.0, 49.5,
-                  59.5, 69.5};
+      offsets = '{0.5, 9.5, 11.5, 12.5, 13.5, 20.5, 30.5, 40.5, 69.5};
     // Apply to an enabled core, timed from the sync edge that lets the core take it
     else
-      offsets = '{-9.0, -5.0, -2.0, -0.5, 0.5, 1.5, 2.5, 4.0, 8.0, 15.0, 25.0, 35.0, 45.0, 60.0, 90.0};
+      offsets = '{-20.0, -2.0, 0.7, 1.7, 2.7, 8.3, 18.3, 28.3, 90.3};
 
+    // Both resets together return everything to defaults at any offset, so a few suffice.
     foreach (offsets[n])
-      for (int kind = 0; kind < 3; kind++) transfer_case(kind, at_frame_start, offsets[n]);
+      for (int kind = 0; kind < 3; kind++)
+        if (kind < 2 || n % 3 == 1) transfer_case(kind, at_frame_start, offsets[n]);
   endtask

@@ -156,6 +156,7 @@ module interp_top_tb;
   longint       excluded_last = 0;
   longint       errors_at_reset = 0;     // error beats counted before the last rst_n
   int           apply_count = 0;
+  bit           trace = 0;
   int           ring_reset_count = 0;
   frame_setup   last_frame = null;       // configuration of the last frame that started
 
@@ -322,6 +323,7 @@ module interp_top_tb;
   endfunction
 
   function automatic void ring_write_effect(int address, logic [31:0] data);
+    if (trace) $display("TRACE %0t: ring write %h = %h", $realtime, address, data);
     if (register_present(address) && register_writable(address))
       ring_registers[address / 4] = data & register_mask(address);
     if (address == REG_CONTROL && data[1]) begin
@@ -615,9 +617,11 @@ module interp_top_tb;
 
   task automatic await_frame_model();
     longint limit;
+    int resolutions;
+    resolutions = axi_frame_resolutions;
     limit = cycle + 20000;
-    while (axi_frame == null && cycle < limit && axi_frame_open) @(posedge clk);
-    if (axi_frame == null) begin
+    while (axi_frame_resolutions == resolutions && cycle < limit && axi_frame_open) @(posedge clk);
+    if (axi_frame_resolutions == resolutions) begin
       if (axi_frame_open) fail("frame: no vector row read within 20000 cycles of the frame start");
       return;
     end
@@ -630,6 +634,7 @@ module interp_top_tb;
     if (frame_expected) fail("bench: a frame is started while the previous one is still expected");
     clear_streams();
     axi_candidates = candidates;
+    axi_candidates_left = candidates.size();
     axi_frame = null;
     axi_frame_open = 1;
     frame_expected = 1;
@@ -650,10 +655,12 @@ module interp_top_tb;
       for (int s = 0; s < 4; s++) left += expected_pixels[s].size();
       fail($sformatf("frame: %0d pixels still missing after %0d cycles", left, limit_cycles));
     end
+    frame_end_cycle = cycle;
     repeat (60) @(posedge clk);
+    if (axi_candidates_left != 1) fail("frame: the configuration it used is not known at its end");
+    last_frame = axi_frame;
     memory.close_frame();
     frame_expected = 0;
-    frame_end_cycle = cycle;
     excluded_last = frame_excluded;
   endtask
 
@@ -678,6 +685,7 @@ module interp_top_tb;
   // Driven at the falling edge, clear of the edge that samples it
   task automatic pulse_sync();
     @(negedge clk);
+    if (trace) $display("TRACE %0t: sync", $realtime);
     frame_sync = 1'b1;
     repeat (3) @(negedge clk);
     frame_sync = 1'b0;
@@ -692,8 +700,11 @@ module interp_top_tb;
     pulse_sync();
   endtask
 
-  // Resets of the minimum length, 100 ns, at any time
+  // Resets of the minimum length, 100 ns. Each starts a quarter nanosecond late, so that a reset
+  // asked for at a clock edge is not asserted in the same time step as the edge.
   task automatic reset_core(input real low_ns = 100.0);
+    #0.25;
+    if (trace) $display("TRACE %0t: reset_core", $realtime);
     rst_n = 1'b0;
     model_core_reset();
     abandon_frame();
@@ -702,6 +713,8 @@ module interp_top_tb;
   endtask
 
   task automatic reset_ring(input real low_ns = 100.0);
+    #0.25;
+    if (trace) $display("TRACE %0t: reset_ring", $realtime);
     ring_rst_n = 1'b0;
     ring_slots.delete();
     model_ring_reset();
@@ -710,6 +723,8 @@ module interp_top_tb;
   endtask
 
   task automatic reset_both(input real low_ns = 100.0);
+    #0.25;
+    if (trace) $display("TRACE %0t: reset_both", $realtime);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     ring_slots.delete();
@@ -727,6 +742,7 @@ module interp_top_tb;
     axi_frame = null;
     axi_frame_open = 0;
     axi_candidates.delete();
+    axi_candidates_left = 0;
     for (int s = 0; s < 4; s++) expected_pixels[s].delete();
   endfunction
 
@@ -762,6 +778,20 @@ module interp_top_tb;
     scene_at_base[p.prev_base] = scene;
     return p;
   endfunction
+
+  // A second scene of the same size whose buffers share the first one's strides, so that only bases change
+  function automatic placement_t same_geometry(placement_t p, placement_t like);
+    p.frame_stride = like.frame_stride;
+    p.vec_stride = like.vec_stride;
+    return p;
+  endfunction
+
+  task automatic write_bases(input placement_t p);
+    ring_write(REG_PREV_BASE, 32'(p.prev_base));
+    ring_write(REG_CUR_BASE, 32'(p.cur_base));
+    ring_write(REG_FWD_BASE, 32'(p.fwd_base));
+    ring_write(REG_BWD_BASE, 32'(p.bwd_base));
+  endtask
 
   task automatic write_placement(input placement_t p);
     ring_write(REG_PREV_BASE, 32'(p.prev_base));
@@ -909,6 +939,9 @@ module interp_top_tb;
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    axi_trace = trace;
+    if ($value$plusargs("latency=%d", axi_read_latency)) $display("read latency %0d cycles", axi_read_latency);
     random_seed(seed);
     watchdog_cycles = 3_000_000;
     for (int s = 0; s < 4; s++) begin

@@ -216,7 +216,8 @@ package top_bench_pkg;
   frame_setup axi_candidates[$];
   frame_setup axi_frame = null;
   bit axi_frame_open = 0;
-  event axi_frame_resolved;
+  int axi_frame_resolutions = 0;
+  int axi_candidates_left = 0;    // waiters poll this count: a poll of the handle itself is not seen to change
 
   // AXI MEMORY BEHAVIOUR
   int  axi_read_latency = 120;      // cycles from the AR handshake to the first beat
@@ -224,6 +225,7 @@ package top_bench_pkg;
   bit  axi_interleave = 0;          // beats of different IDs mixed
   int  axi_arready_per_mille = 1000;
   int  axi_error_per_mille = 0;
+  bit  axi_trace = 0;
 
   // AXI STATISTICS
   longint axi_beats = 0;
