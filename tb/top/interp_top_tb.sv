@@ -176,12 +176,21 @@ module interp_top_tb;
     return shadow != null && shadow.enabled();
   endfunction
 
-  // The core takes the staging register into its shadows and acknowledges
+  // The core takes the staging register into its shadows and acknowledges; a remembered apply reloads the
+  // staging register, which a core left disabled takes again at once.
   function automatic void core_take();
-    shadow = core_request;
-    core_request = null;
-    if (shadow.restart()) phase_index = 0;
-    ring_acknowledge();
+    do begin
+      shadow = core_request;
+      core_request = null;
+      if (shadow.restart()) phase_index = 0;
+      if (ring_again) begin
+        ring_staging = ring_snapshot();
+        core_request = ring_staging;
+        ring_again = 0;
+      end else begin
+        ring_pending = 0;
+      end
+    end while (core_request != null && !core_enabled());
   endfunction
 
   // CONTROL write with apply set, at the node's last flit; a disabled core takes it at once
@@ -193,18 +202,6 @@ module interp_top_tb;
       if (!core_enabled()) core_take();
     end else begin
       ring_again = 1;
-    end
-  endfunction
-
-  // Acknowledge seen in the ring domain
-  function automatic void ring_acknowledge();
-    if (ring_again) begin
-      ring_staging = ring_snapshot();
-      core_request = ring_staging;
-      ring_again = 0;
-      if (!core_enabled()) core_take();
-    end else begin
-      ring_pending = 0;
     end
   endfunction
 
