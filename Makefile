@@ -236,7 +236,7 @@ equivalence: place-stripe
 ASAP7_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 # $(call picture,DEF,PNG,LEF_FILES,UM_PER_PIXEL)
 picture = PICTURE_LEFS="$(ASAP7_LEFS) $(3)" PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=$(4) \
-  QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(basename $(2)).log 2>&1
+  QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(basename $(2))_picture.log 2>&1
 
 pictures: place-stripe place-top
 	$(call picture,$(STRIPE)/place.def,$(STRIPE)/place.png,$(MEMORY_LEF_fakeram_256x64),0.1)

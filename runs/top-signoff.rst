@@ -1,0 +1,43 @@
+Top sign-off
+============
+
+The routed top (top-route-7, RTL c50e7ca) against the signed-off stripe
+(signoff-stripe-3) ran whole once (signoff-top-2) and failed; the open items
+stand in the pending list.
+
+::
+
+   PASS  equiv        6 of 6 items passed, 86 s
+   FAIL  electrical   11 of 13 items passed, 459 s
+           fail slew/func/SS: 35 pins over; worst rebuffer794/A 0.3247 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 462 s
+   PASS  rtl          6 of 6 items passed, 506 s
+   PASS  clocks       16 of 16 items passed, 621 s
+   FAIL  routing      5 of 6 items passed, 760 s
+           fail rules/Lef58EolKeepOut/M5: 436 in .../routing/violations.txt
+   PASS  lvs          7 of 7 items passed, 770 s
+   FAIL  drc          3 of 4 items passed, 2213 s
+           fail rule/V5.S.1-2-3: 1 of 'Min. spacing between V5 : 33nm' at (225.80, 247.92)
+   PASS  levels       1 of 1 items passed, 0 s
+   ERROR bench        0 of 1 items passed, 228 s
+           error run: make exited with 2: ... error: declaration of ... core_take_TOP ... outside of class is not definition
+
+==========================  ===============
+figure                      signoff-top-2
+==========================  ===============
+setup slack (SS)            +27.2 ps
+hold slack (FF, both modes) +12.6 ps
+clock latency (SS)          367 ps
+clock skew                  45 ps
+port skew                   30.5 ps
+cells, both levels          148,726
+utilisation                 76.3%
+==========================  ===============
+
+The bench of the top does not compile in the simulator, so the workload, gate
+simulation, mutants, coverage, power and drop analysis did not run; the levels
+check passed on the stripe's run, whose 87.6 mW each stripe would carry. The
+routing markers lie where the top's M5 wires end on the stripes' 24 nm north
+pins: the stripe's abstract gives each pin's own M5 stub as an obstruction,
+inside the wire end's 48 nm keep-out. The one drc marker is a top via beside a
+stripe via in the same band.
