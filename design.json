@@ -72,6 +72,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=axierror +seed=2",
+      "+test=frames +seed=8",
       "+test=overrun +seed=3",
       "+test=ring +seed=4",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",

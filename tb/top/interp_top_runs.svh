@@ -10,7 +10,9 @@
     interp_scene scene;
     int phases [$];
     int sum;
-    scene = occluded_scene(WORKLOAD_WIDTH, WORKLOAD_HEIGHT, WORKLOAD_INCONSISTENT);
+    int inconsistent;
+    if (!$value$plusargs("inconsistent=%d", inconsistent)) inconsistent = WORKLOAD_INCONSISTENT;
+    scene = occluded_scene(WORKLOAD_WIDTH, WORKLOAD_HEIGHT, inconsistent);
     phases.push_back(96);
     set_up(scene, phases);
     frame_sync_event();
@@ -24,7 +26,9 @@
                stream_first[s], stream_last[s], rate);
       sum += rate;
     end
-    $display("AXI: %0d beats for %0d pixels, %0d tile requests", axi_beats, frame_pixels, axi_tile_requests);
+    $display("AXI: %0d beats for %0d pixels, %0d tile bursts, %0d beats per block, port busy %0d per mille",
+             axi_beats, frame_pixels, axi_tile_requests, (256 * axi_beats) / frame_pixels,
+             (1000 * axi_beats) / (stream_last[0] - stream_first[0] + 1));
     $display("FIGURE pixels_per_kilocycle %0d", sum);
     $display("FIGURE occluded_per_mille %0d", (1000 * frame_occluded) / frame_pixels);
     check_status("workload");
@@ -61,7 +65,7 @@
     // Candidates everywhere and long stalls on the pixel streams
     ready_mode = 2;
     axi_error_per_mille = 0;
-    scene = random_scene(256, 32);
+    scene = random_scene(256, 48);
     phases[0] = 150;
     set_up(scene, phases, 0);
     run_frame("random field");
@@ -73,6 +77,36 @@
     settle();
     check_status("after core reset");
     check_ring_registers("after core reset");
+  endtask
+
+  // ============================================================================================
+  // FRAMES: THE FULL WIDTH, AND CHANGES OF GEOMETRY BETWEEN FRAMES
+  // ============================================================================================
+
+  task automatic run_frames();
+    interp_scene scene;
+    int phases [$];
+    ready_mode = 1;
+    ready_per_mille = 900;
+    axi_arready_per_mille = 800;
+
+    // Full width: 120 blocks per stripe and a vector row of 60 beats
+    scene = plain_scene(7680, 16);
+    phases.push_back(200);
+    set_up(scene, phases);
+    run_frame("full width");
+    check_status("after the full width");
+
+    // Narrower and taller, then three stripes' worth of odd block counts
+    scene = plain_scene(256, 48);
+    phases[0] = 17;
+    set_up(scene, phases, 0);
+    run_frame("256 by 48");
+    scene = occluded_scene(384, 32, 12);
+    phases[0] = 255;
+    set_up(scene, phases, 0);
+    run_frame("384 by 32");
+    check_status("after geometry changes");
   endtask
 
   // ============================================================================================
@@ -621,8 +655,6 @@
     bit at_frame_start;
 
     if (!$value$plusargs("start=%d", at_frame_start)) at_frame_start = 0;
-    // Which configuration the core holds is what counts here, not the rate: a short read latency
-    axi_read_latency = 40;
     scene = plain_scene(128, 16);
     transfer_place[0] = place_scene(scene);
     transfer_place[1] = transfer_place[0];

@@ -155,10 +155,12 @@ module interp_top_tb;
   longint       overrun_count = 0;
   longint       excluded_last = 0;
   longint       errors_at_reset = 0;     // error beats counted before the last rst_n
+
+  // Bookkeeping
   int           apply_count = 0;
-  bit           trace = 0;
   int           ring_reset_count = 0;
-  frame_setup   last_frame = null;       // configuration of the last frame that started
+  frame_setup   last_frame = null;       // configuration of the last frame
+  bit           trace = 0;
 
   function automatic void ring_defaults();
     for (int n = 0; n < REGISTER_WORDS; n++) ring_registers[n] = register_writable(4 * n) ? register_default(4 * n) : '0;
@@ -471,6 +473,7 @@ module interp_top_tb;
   longint      frame_excluded = 0;
   bit          frame_expected = 0;       // a frame is started and not yet complete
   bit          frame_modelled = 0;       // its pixels are in the expected queues
+  string       frame_label = "";
   longint      frame_end_cycle = 0;
 
   // Throughput
@@ -499,8 +502,8 @@ module interp_top_tb;
       core_high_edges++;
     end
 
-    // No port takes a transfer while its logic is in reset, nor in the first cycles after
-    // From the first edge after assertion; a transfer presented before that edge may complete at it
+    // No port takes a transfer from the first edge after assertion to the first cycles after release. A
+    // transfer presented before that first edge may still complete at it.
     if ((reset_low && core_low_edges >= 2) || (!reset_low && core_low_edges >= 2 && core_high_edges <= 2)) begin
       if (axi_arvalid !== 1'b0) fail("reset: axi_arvalid is not low while the core is in reset");
       if (axi_rready !== 1'b0) fail("reset: axi_rready is not low while the core is in reset");
@@ -522,9 +525,8 @@ module interp_top_tb;
           logic [29:0] expected;
           expected = expected_pixels[s].pop_front();
           if (pix_data[s] !== expected)
-            fail($sformatf("pix%0d: pixel %0d of the frame is %h, expected %h (%0d left)", s,
-                           frame_pixels / 4 - expected_pixels[s].size() - 1, pix_data[s], expected,
-                           expected_pixels[s].size()));
+            fail($sformatf("pix%0d: pixel %0d of frame \"%s\" is %h, expected %h", s,
+                           frame_pixels / 4 - expected_pixels[s].size() - 1, frame_label, pix_data[s], expected));
         end
         if (stream_count[s] == 0) stream_first[s] = cycle;
         stream_last[s] = cycle;
@@ -650,7 +652,7 @@ module interp_top_tb;
       int left;
       left = 0;
       for (int s = 0; s < 4; s++) left += expected_pixels[s].size();
-      fail($sformatf("frame: %0d pixels still missing after %0d cycles", left, limit_cycles));
+      fail($sformatf("frame \"%s\": %0d pixels still missing after %0d cycles", frame_label, left, limit_cycles));
     end
     frame_end_cycle = cycle;
     repeat (60) @(posedge clk);
@@ -863,7 +865,9 @@ module interp_top_tb;
     return scene;
   endfunction
 
-  // Foreground blocks far from the background, a quarter and a little more of the frame
+  // Foreground blocks, a quarter and a little more of the frame. One in three moves far from the
+  // background, so that its background candidates lie well away from its own footprint. The others move
+  // a few pixels against it, and a patch in the current frame makes their match error large.
   function automatic interp_scene occluded_scene(int width, int height, int inconsistent_blocks);
     interp_scene scene;
     int columns, rows;
@@ -874,17 +878,25 @@ module interp_top_tb;
     scene.set_content_motion(3, 1);
     scene.set_background_field(12, 4, 2, 0, 200);
     for (int n = 0; n < inconsistent_blocks; n++) begin
-      int bx, by, fwd_x;
+      int bx, by, fwd_x, fwd_y, bwd_dx, bwd_dy, fwd_err, bwd_err;
       do begin
         bx = random_below(columns);
         by = random_below(rows);
       end while (taken.exists(by * columns + bx));
       taken[by * columns + bx] = 1;
-      fwd_x = (random_chance(500) ? 1 : -1) * random_range(240, 480);
-      if (random_chance(500))
-        scene.add_vector_rect(bx, by, bx, by, fwd_x, random_range(-24, 24), random_range(40, 80), 0, 700, 100);
-      else
-        scene.add_vector_rect(bx, by, bx, by, fwd_x, random_range(-24, 24), 0, random_range(40, 80), 100, 700);
+      if (n % 3 == 0) begin
+        fwd_x = (random_chance(500) ? 1 : -1) * random_range(240, 480);
+        fwd_y = random_range(-24, 24);
+      end else begin
+        fwd_x = 12 + (random_chance(500) ? 1 : -1) * random_range(16, 40);
+        fwd_y = 4 + random_range(-8, 8);
+        scene.add_patch(CACHE_CUR, 16 * bx - 8, 16 * by - 8, 16 * bx + 23, 16 * by + 23, 250);
+      end
+      bwd_dx = random_range(40, 80);
+      bwd_dy = random_range(-8, 8);
+      fwd_err = random_chance(500) ? 700 : 100;
+      bwd_err = 800 - fwd_err;
+      scene.add_vector_rect(bx, by, bx, by, fwd_x, fwd_y, bwd_dx, bwd_dy, fwd_err, bwd_err);
     end
     return scene;
   endfunction
@@ -908,6 +920,7 @@ module interp_top_tb;
 
   // One frame from the sync to its last pixel
   task automatic run_frame(input string what);
+    frame_label = what;
     frame_sync_event();
     wait_frame_done();
   endtask
@@ -940,7 +953,7 @@ module interp_top_tb;
     axi_trace = trace;
     if ($value$plusargs("latency=%d", axi_read_latency)) $display("read latency %0d cycles", axi_read_latency);
     random_seed(seed);
-    watchdog_cycles = 3_000_000;
+    watchdog_cycles = 300_000;
     for (int s = 0; s < 4; s++) begin
       held_valid[s] = 0;
       stall_left[s] = 0;
@@ -950,6 +963,7 @@ module interp_top_tb;
     case (test_name)
       "workload":  run_workload();
       "axierror":  run_axierror();
+      "frames":    run_frames();
       "overrun":   run_overrun();
       "ring":      run_ring();
       "resets":    run_resets();
