@@ -261,6 +261,14 @@ signoff:
 	$(MAKE) --no-print-directory stripe-ir-sources
 	$(PIN) signoff run signoff/interp_stripe.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/interp_stripe
 	$(PIN) signoff run signoff/interp_top.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/interp_top
+	bash scripts/scan_shift.sh stripe top
+	bash scripts/xcheck.sh
+
+# PROTOCOL MODELS
+# The two Murphi models of the caches' protocols, outside CI; they need Debian's rumur.
+.PHONY: model
+model:
+	$(MAKE) --no-print-directory -C model
 
 # The stripe's drop analysis is fed where the top's M7 straps cross the stripe's M6 straps.
 .PHONY: stripe-ir-sources
