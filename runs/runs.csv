@@ -36,3 +36,4 @@ signoff-stripe-3,interp_stripe,d8b3b8e,sign-off,113.2 x 240,0.519,23.8,,8.8,0,0,
 signoff-top-1,interp_top,c50e7ca,sign-off (stopped),554 x 288,0.105,,,,,448,,"top-route-6, stopped after rtl: equiv and rtl differ at u_ring_node.read_value[22], 448 end-of-line keep-out markers at the stripes' pins, 2 unbuffered inputs, unlisted constant outputs"
 top-route-7,interp_top,c50e7ca,final,554 x 288,0.105,65.9,0.0,6.9,0,0,,"scan port buffers kept off functional loads, 262 inputs buffered again; 2 routed hold buffers"
 signoff-top-2,interp_top,c50e7ca,sign-off,554 x 288,0.105,27.2,,12.6,0,1,,"top-route-7: 18 passed, equiv, rtl, levels and lvs among them; the bench does not compile, so power, ir and goals did not run; 436 end-of-line keep-out markers, 1 V5 spacing marker, 35 scan-enable pins 4.7 ps over the slew limit"
+signoff-top-3,interp_top,c50e7ca,sign-off,554 x 288,0.105,27.2,,12.6,0,1,,"top-route-7 against signoff-stripe-3: 17 passed; bench 7 of 7 runs, coverage 99.6% lines and 99.2% branches; open: IR 4.67%, workload 1651 pixels per kilocycle, gate simulation, mutants 24 of 30, 436 M5 end-of-line markers, 1 V5 marker, 35 scan-enable slews"

@@ -41,3 +41,42 @@ routing markers lie where the top's M5 wires end on the stripes' 24 nm north
 pins: the stripe's abstract gives each pin's own M5 stub as an obstruction,
 inside the wire end's 48 nm keep-out. The one drc marker is a top via beside a
 stripe via in the same band.
+
+Second run
+----------
+
+signoff-top-3 ran whole on the same layout once the top bench compiled in the
+simulator, so the workload, gate simulation, mutants, coverage, power and the
+drop analysis ran for the first time at this level::
+
+   PASS  coverage     lines 99.6%, branches 99.2%
+   OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught
+   OPEN  gatesim      0 of 14 items passed
+           %Error: reference_cache.sv:460: Assertion failed in ...u_g_stripe[0].u_stripe...: cache read misses its region at bank 1
+   OPEN  ir           fail drop/VDD: 4.598 % (at most 2), 32.2 mV at g_stripe[2].u_stripe (369.024, 126.077)
+                      fail drop/VSS: 4.6679 % (at most 2), 32.7 mV at g_stripe[2].u_stripe (369.024, 125.693)
+   OPEN  goals        fail bench_pixels_per_kilocycle: 1651 (at least 3000)
+   PASS  levels       1 of 1 items passed
+
+The power check counts each stripe with the 87.6 mW of its own run, and the
+top comes to 374 mW, so the top's drop now carries the stripes' current. It
+peaks over stripe 2, the furthest from the M9 pin shapes that feed the grid.
+The gate simulation stops at the first clock edge: each stripe's reset comes
+from a plain register of the top, which starts at a random value, and the
+stripe's region assertion sees its random start state before the reset
+arrives. The workload's frame is 512 x 64 pixels, eight blocks per stripe
+row, and needs 0.49 beats per pixel against 0.28 at full width, so it cannot
+show 3.0 pixels per cycle on one read port. Each item stands in the pending
+list with its cause; the first two runs' rows that no longer fail were taken
+out.
+
+=======================  ===============  ===============
+figure                   signoff-top-2    signoff-top-3
+=======================  ===============  ===============
+setup slack (SS)         +27.2 ps         +27.2 ps
+hold slack (FF)          +12.6 ps         +12.6 ps
+power                    not run          374 mW
+IR drop (VDD, VSS)       not run          4.60%, 4.67%
+pixels per kilocycle     not run          1651
+mutants caught           not run          24 of 30, 17 of 20
+=======================  ===============  ===============
