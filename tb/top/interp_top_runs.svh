@@ -187,6 +187,20 @@
     run_frame("sequence of zero again");
     check_status("after sequence lengths");
     check_ring_registers("after sequence lengths");
+
+    // An apply that clears enable is taken at the next sync, which then starts no frame and keeps the index
+    write_sequence('{5, 15, 25});
+    apply(1);
+    run_frame("5 before disabling");
+    run_frame("15 before disabling");
+    ring_write(REG_CONTROL, CONTROL_APPLY);
+    repeat (3) @(posedge ring_clk);
+    expect_no_frame("disabling apply");
+    check_status("disabled");
+    expect_no_frame("disabled");
+    apply(0);
+    run_frame("25 after enabling again");
+    check_status("enabled again");
   endtask
 
   // ============================================================================================
