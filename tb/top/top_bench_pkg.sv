@@ -64,10 +64,6 @@ package top_bench_pkg;
   localparam logic [31:0] CONTROL_APPLY   = 32'h2;
   localparam logic [31:0] CONTROL_RESTART = 32'h4;
 
-  localparam logic [31:0] STATUS_APPLY_PENDING = 32'h1;
-  localparam logic [31:0] STATUS_BUSY          = 32'h2;
-  localparam logic [31:0] STATUS_AXI_ERROR     = 32'h4;
-
   // Fields that a ring write stores and a read returns; CONTROL.apply reads 0
   function automatic logic [31:0] register_mask(int address);
     case (address)
