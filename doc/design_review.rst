@@ -128,9 +128,11 @@ Bench runs are named by bench and run: the stripe bench has ``workload``,
        Two new columns per inconsistent block would need 1.06 and hold the
        stripes to 0.70 pixels per cycle, so the budget allows at most 1.4
        new candidate columns per inconsistent block on average.
-     - top bench ``workload`` with background vectors 128 pixels from the
-       main ones (``pixels_per_kilocycle`` at least 3000), top sign-off
-       ``goals``
+     - top bench ``workload`` with background vectors far from the main
+       ones, and top sign-off ``goals``. The case holds on the design: the
+       workload reaches 2101 pixels per kilocycle against 3000 with the port
+       87% busy at 100 beats per block (77 without occlusion), so the fix is
+       not yet enough and the item stays open
    * - S2
      - With 48-pixel regions released whole, block b+2 could request its
        new column only after block b retired, leaving about 50 cycles of a
