@@ -15,8 +15,8 @@ interp_stripe,setup_slack_ns,0.023759
 interp_stripe,synth_cells,32656
 interp_stripe,timed_endpoints,60886
 interp_stripe,wire_length_um,397813
-interp_top,bench_occluded_per_mille,277
-interp_top,bench_pixels_per_kilocycle,1651
+interp_top,bench_occluded_per_mille,280
+interp_top,bench_pixels_per_kilocycle,2101
 interp_top,cell_area_um2,4552.91
 interp_top,core_area_um2,157635
 interp_top,die_area_um2,159552
@@ -25,7 +25,7 @@ interp_top,exceptions,16
 interp_top,hold_slack_ns,0.01257
 interp_top,max_delays_ns,1
 interp_top,period_ns,1
-interp_top,power_mw,374.345
+interp_top,power_mw,374.58
 interp_top,setup_slack_ns,0.027241
 interp_top,synth_cells,18146
 interp_top,timed_endpoints,30064
