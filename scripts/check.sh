@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Landing checks: function at both levels, the stripe's layout through placement, equivalence and early sign-off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
