@@ -312,11 +312,20 @@ module address_generator (
         a_valid <= load;
     end
 
+`ifndef SYNTHESIS
+    // The checks start with the first reset, since the state before it is arbitrary.
+    bit checks_on = 1'b0;
     always_ff @(posedge clk) begin
-      if (rst_n)
+      if (!rst_n)
+        checks_on <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (checks_on && rst_n)
         assert (!(issue && refetch))
           else $error("first fetch and refetch meet at cache %0d", c);
     end
+`endif
 
     // Clamp, bank and word selects (E1 or E9)
     logic [12:0] xi;

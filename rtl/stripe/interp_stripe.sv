@@ -1,6 +1,6 @@
 // Stripe partition of the frame interpolator.
 module interp_stripe #(
-  parameter int BG_CANDIDATES = 9
+  parameter int BG_CANDIDATES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

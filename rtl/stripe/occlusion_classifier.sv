@@ -1,6 +1,6 @@
 // Background choice per pixel, match error and the occlusion decision.
 module occlusion_classifier #(
-  parameter int BG_CANDIDATES = 9
+  parameter int BG_CANDIDATES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

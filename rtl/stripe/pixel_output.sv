@@ -84,11 +84,20 @@ module pixel_output (
     pix_data <= from_store ? store[store_read] : write_pixel;
   end
 
+`ifndef SYNTHESIS
+  // The checks start with the first reset, since the state before it is arbitrary.
+  bit checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n)
       assert (!(store_push && store_count == 5'(STORE) && !from_store))
         else $error("output FIFO overflow");
   end
+`endif
 
   // FRAME END
   logic [7:0] position;

@@ -446,10 +446,18 @@ module reference_cache (
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The checks start with the first reset, since the state before it is arbitrary.
+  bit checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // Every read hits a valid tile of the region that its address names.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (rst_n && read_enable[b]) begin
+      if (checks_on && rst_n && read_enable[b]) begin
         automatic int region = int'(read_address[b]) / 18;
         automatic int pair = (int'(read_address[b]) % 18) / 2;
         automatic int x = int'(read_x) + ((read_x[2] == b[0]) ? 0 : 1);
@@ -464,7 +472,7 @@ module reference_cache (
 
   // Timers run in arrival order, so two valid bits never land in one cycle and two waiting places suffice.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on && rst_n) begin
       assert (!(waiting_done && filled && slot_timer[oldest_slot] == '0))
         else $error("two tiles become valid in one cycle");
       assert (!(filled && slot_timer[oldest_slot] != '0 && waiting[waiting_slot]))
@@ -474,9 +482,10 @@ module reference_cache (
 
   // A fill never meets a read on one bank.
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (checks_on && rst_n)
       assert ((bank_write & read_enable) == '0)
         else $error("fill meets a read");
   end
+`endif
 
 endmodule

@@ -1,6 +1,6 @@
 // Block footprints, region allocation with the exclusion rule, tile requests and block readiness.
 module tile_prefetcher #(
-  parameter int BG_CANDIDATES = 9
+  parameter int BG_CANDIDATES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Vector beats of up to four blocks: block decision, candidate errors and distances, offset requests.
 module vector_window #(
-  parameter int BG_CANDIDATES = 9
+  parameter int BG_CANDIDATES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -2,6 +2,7 @@ package interp_ref_pkg;
 
   // FIXED SIZES AND TIMING
   localparam int CANDIDATES        = 9;
+  localparam int STRIPE_CANDIDATES = 5;   // BG_CANDIDATES of the stripe
   localparam int CACHE_REGIONS     = 14;
   localparam int REGION_PAIRS      = 9;
   localparam int LANDING_DEPTH     = 8;
@@ -58,7 +59,7 @@ package interp_ref_pkg;
     cfg.err_thresh = 64;
     cfg.cons_thresh = 16;
     cfg.fg_dist = 8;
-    cfg.bg_candidates = CANDIDATES;
+    cfg.bg_candidates = STRIPE_CANDIDATES;
     cfg.x0 = 0;
     cfg.cols = width / 64;
     cfg.rows = height / 16;

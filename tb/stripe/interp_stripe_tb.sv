@@ -812,7 +812,7 @@ module interp_stripe_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", random_state)) random_state = 1;
     random_state = random_state * 32'h9e3779b9 + 32'h7f4a7c15;
-    if (!$value$plusargs("bg_candidates=%d", bg_candidates)) bg_candidates = CANDIDATES;
+    if (!$value$plusargs("bg_candidates=%d", bg_candidates)) bg_candidates = STRIPE_CANDIDATES;
     errors = 0;
     cycle = 0;
     frame_index = 0;
