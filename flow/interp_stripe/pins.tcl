@@ -24,3 +24,14 @@ edge_group top [expr {$centre + 26}] [expr {$width - 2}] {rd_ret_credit* rd_req_
 edge_group bottom [expr {$centre - 10}] [expr {$centre + 10}] {pix_valid pix_ready pix_data*}
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# CUTS AT THE PIN EDGES
+# The block keeps its vias 0.1 um clear of the north and south edges. Its abstract carries no cuts, so the top's
+# router could otherwise set a via just outside the edge beside one of them.
+set block [ord::get_db_block]
+set clear [ord::microns_to_dbu 0.1]
+foreach name {V4 V5} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbObstruction_create $block $layer 0 0 [$die xMax] $clear
+    odb::dbObstruction_create $block $layer 0 [expr {[$die yMax] - $clear}] [$die xMax] [$die yMax]
+}
