@@ -216,12 +216,14 @@ endif
 
 .PHONY: views-stripe
 views-stripe: $(views_stage)
-	@$(STAGE) $(STRIPE)/views.key $(STRIPE_RESULTS)/$(views_db) flow/common/views.tcl flow/common/parasitics.tcl constraints/interp_stripe/func.sdc \
+	@$(STAGE) $(STRIPE)/views.key $(STRIPE_RESULTS)/$(views_db) flow/common/views.tcl flow/common/parasitics.tcl flow/common/abstract_pins.py \
+	  constraints/interp_stripe/func.sdc \
 	  VIEWS="$(views_db) $(views_args)" out:$(STRIPE_VIEWS)/interp_stripe.lef out:$(STRIPE_VIEWS)/interp_stripe_typ.lib -- \
 	  bash -c 'mkdir -p $(STRIPE_VIEWS) && grep -v set_driving_cell constraints/interp_stripe/func.sdc > $(STRIPE_RESULTS)/views.sdc && \
 	    for corner in slow fast typ; do $(PIN) $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	      RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DB=$(views_db) $(views_args) VIEWS_SDC=views.sdc \
-	      VIEWS_DIR=$(CURDIR)/$(STRIPE_VIEWS)) > /dev/null || exit 1; done'
+	      VIEWS_DIR=$(CURDIR)/$(STRIPE_VIEWS)) > /dev/null || exit 1; done && \
+	    $(PYTHON) flow/common/abstract_pins.py $(STRIPE_VIEWS)/interp_stripe.lef 0.5'
 	@echo "stripe views from the $(STRIPE_VIEW_SOURCE) stripe"
 
 # EQUIVALENCE
