@@ -52,6 +52,8 @@ export IO_PLACER_V      = M5
 export PLACE_DENSITY    = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/place_repair.tcl
+# Extraction puts the long scan-enable branches a few ps over the slew limit that the estimates met.
+export SLEW_MARGIN      = 20
 export SCAN_CHAINS      = 16:clk 17:clk 18:ring_clk
 # Hold reads a few ps worse in extraction than in the estimates.
 export HOLD_SLACK_MARGIN = 10
