@@ -277,6 +277,12 @@ model:
 stripe-ir-sources:
 	$(PYTHON) scripts/stripe_ir_sources.py $(STRIPE)/final.def $(TOP)/place.def '$(STRIPE_INSTANCE)' signoff/interp_stripe.sources.toml
 
+# The top's drop analysis is fed on its M9 straps under the chip's supply bumps, each rail's bumps 50 um apart
+# with 16 um pads.
+.PHONY: top-ir-sources
+top-ir-sources:
+	$(PYTHON) scripts/top_ir_sources.py $(TOP)/final.def 50 16 signoff/interp_top.sources.toml
+
 # CHECKS
 check-withdrawn:
 	$(PYTHON) scripts/withdrawn_macro_check.py $(wildcard $(STRIPE)/synth.v $(STRIPE)/place.def $(STRIPE)/*.gds \

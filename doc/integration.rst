@@ -202,3 +202,17 @@ chain inverts, and the pattern generator must take the chain's length into
 account. The stripe chains are the longest, about 3,000 flops each by
 estimate, so one load takes about 30 us. ``test_mode`` and ``scan_en`` are 0
 in functional operation.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, on straps of M8
+(horizontal) and M9 (vertical), 1.6 um wide in pairs every 11 um. The chip
+must feed them from above at its supply bumps. Our drop analysis assumes
+each rail's bumps on a 50 um grid over the block, ``VDD`` at
+(25 + 50i, 25 + 50j) um and ``VSS`` half a pitch further in x and y, with
+16 um pads, and feeds the top's grid on the M9 straps under each pad. A
+sparser array raises the drop, since M9 is thin. The static drop is shared
+out as 2.0% of the supply to the top and 1.0% to each stripe, fed where the
+top's M7 straps land on the stripe's M6 straps. Each stripe draws about
+88 mW and the top's own logic and memories add the rest.

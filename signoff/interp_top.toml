@@ -1,4 +1,4 @@
-include = "signoff/interp_top.limits.toml"
+include = ["signoff/interp_top.limits.toml", "signoff/interp_top.sources.toml"]
 design = "design.json"
 
 # The drc deck takes most of a top's run.
