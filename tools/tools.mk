@@ -8,6 +8,10 @@ TOOL_THREADS  ?= 4
 CPU_SET ?=
 PIN     := $(if $(CPU_SET),taskset -c $(CPU_SET),)
 
+# PLACE AND ROUTE SCRIPTS
+# $(call pnr_script,SCRIPT): a Tcl script in laypnr outside the flow, which ends with the script's exit status
+pnr_script = $(PIN) $(PNR_EXE) -no_splash -threads $(TOOL_THREADS) -exit $(1)
+
 # SYNTHESIS
 ASAP7_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_VTS       := RVT LVT SLVT
