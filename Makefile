@@ -255,16 +255,68 @@ images:
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the stripe's drop feed points from the top's grid, then every check of each
-# level, the stripe first, since the top reads its run. The stripe's views come from the routed stripe.
+# level, the stripe first, since the top reads its run, and the project's own checks: flat timing, floorplan and
+# scan targets, withdrawn macros, scan shift and the four-state run. The stripe's views come from the routed stripe.
 STRIPE_INSTANCE := g_stripe\[0\].u_stripe
 signoff:
 	$(MAKE) --no-print-directory final-stripe
 	$(MAKE) --no-print-directory final-top STRIPE_VIEW_SOURCE=routed
-	$(MAKE) --no-print-directory stripe-ir-sources
+	$(MAKE) --no-print-directory stripe-ir-sources top-ir-sources
 	$(PIN) signoff run signoff/interp_stripe.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/interp_stripe
 	$(PIN) signoff run signoff/interp_top.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/interp_top
+	$(MAKE) --no-print-directory flat-timing check-floorplan-stripe check-floorplan-top check-withdrawn
 	bash scripts/scan_shift.sh stripe top
 	bash scripts/xcheck.sh
+
+# FLAT TIMING
+# The top with its four stripes as netlists, with the top's extracted wires and each stripe copy's own, in one session
+# for each mode and corner, then each level's clock tree alone and the two added up. The figures stand in
+# $(FLAT)/flat_timing.summary, and the target fails on a missing input, an unannotated net or a broken limit.
+FLAT := $(BUILD)/flat_timing
+flat_cells = $(filter %.lib %.lib.gz,$(shell $(call ORFS,interp_top,print-$(1))))
+# $(call flat_run,LEVEL,MODE,CORNER,LIBERTY)
+define flat_run
+FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$(4)" FLAT_STRIPE=$(STRIPE) FLAT_TOP=$(TOP) FLAT_REPORT=$(FLAT) \
+  $(call pnr_script,scripts/flat_timing.tcl) > $(FLAT)/$(1)_$(2)_$(3).log 2>&1; status=$$?; \
+  grep -h -E '^(FAIL|PASS|  (max|min) )' $(FLAT)/$(1)_$(2)_$(3).log; [ $$status = 0 ]
+endef
+
+.PHONY: flat-timing
+flat-timing: final-stripe final-top
+	@rm -rf $(FLAT) && mkdir -p $(FLAT)
+	@failed=0; \
+	for corner in slow fast; do \
+	  if [ $${corner} = slow ]; then cells="$(call flat_cells,WC_NLDM_LIB_FILES)"; else cells="$(call flat_cells,BC_NLDM_LIB_FILES)"; fi; \
+	  $(call flat_run,interp_stripe,func,$${corner},$$cells $(call memory_lib,fakeram_256x64)) || failed=1; \
+	  $(call flat_run,interp_top,func,$${corner},$$cells $(call memory_lib,fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe_$${corner}.lib) || failed=1; \
+	  for mode in func shift; do \
+	    $(call flat_run,flat,$${mode},$${corner},$$cells $(call memory_lib,fakeram_256x64) $(call memory_lib,fakeram7_2048x39)) || failed=1; \
+	  done; \
+	done; \
+	cat $(FLAT)/*.summary > $(FLAT)/flat_timing.summary; exit $$failed
+
+# Flat timing must fail on a stripe copy's wires with one net left out, on a stripe copy that the top lacks, on a
+# lowered insertion cap and on a missing top netlist.
+FLAT_CASES := $(CASES)/flat_timing
+flat_case_libs = $(call flat_cells,WC_NLDM_LIB_FILES) $(call memory_lib,fakeram_256x64) $(call memory_lib,fakeram7_2048x39)
+# $(call flat_case,NAME,EXPECTED,SETTINGS)
+define flat_case
+if env $(3) FLAT_LEVEL=flat FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(flat_case_libs)" FLAT_REPORT=$(FLAT_CASES) \
+  $(call pnr_script,scripts/flat_timing.tcl) > $(FLAT_CASES)/$(1).log 2>&1; then echo "flat timing passed $(1)"; exit 1; fi; \
+  grep -F '$(2)' $(FLAT_CASES)/$(1).log || { echo "flat timing $(1) failed without '$(2)'"; exit 1; }
+endef
+
+.PHONY: check-flat-cases
+check-flat-cases: final-stripe final-top
+	@rm -rf $(FLAT_CASES) && mkdir -p $(FLAT_CASES)/stripe $(FLAT_CASES)/empty
+	@ln -s $(abspath $(STRIPE))/final.v $(FLAT_CASES)/stripe/final.v
+	@awk -f tests/cases/flat_timing/drop_net.awk $(STRIPE_RESULTS)/6_final.spef > $(FLAT_CASES)/stripe/final.spef
+	@$(call flat_case,dropped_net,loaded drivers without parasitics,FLAT_STRIPE=$(FLAT_CASES)/stripe FLAT_TOP=$(TOP))
+	@$(call flat_case,wrong_copy,no stripe g_stripe[4].u_stripe,FLAT_STRIPE=$(STRIPE) FLAT_TOP=$(TOP) \
+	  FLAT_INSTANCES='g_stripe[0].u_stripe g_stripe[1].u_stripe g_stripe[2].u_stripe g_stripe[4].u_stripe')
+	@$(call flat_case,low_cap,over the 400 ps cap,FLAT_STRIPE=$(STRIPE) FLAT_TOP=$(TOP) FLAT_LATENCY_CAP_PS=400)
+	@$(call flat_case,missing_top,no final.v for interp_top,FLAT_STRIPE=$(STRIPE) FLAT_TOP=$(FLAT_CASES)/empty)
+	@echo "flat timing failed on every bad input"
 
 # PROTOCOL MODELS
 # The two Murphi models of the caches' protocols, outside CI; they need Debian's rumur.

@@ -2,7 +2,10 @@ Checks on bad inputs
 ====================
 
 Each of the project's layout checks was seen to fail on a bad input.
-``make check-cases`` repeats all of them and fails if any check passes.
+``make check-cases`` repeats the first seven and fails if any check passes;
+``make check-flat-cases`` repeats the flat timing cases on the routed levels
+(tests/cases/flat_timing). The flat timing figures are from the routed
+levels of the previous revision.
 
 =====================  ==============================================  ============================================
 check                  bad input                                       result
@@ -14,6 +17,10 @@ floorplan              stripe-place-4 (real run)                        ``FAIL s
 placement, setup       stripe constraints without the pixel ports      ``There is 1 input port missing set_input_delay``
 placement, names       a false path to ``no_such_register/D``           ``pin 'no_such_register/D' not found``
 placement, supplies    stripe-place-4 before the fix (real run)        ``16 unconnected, such as scan_chain0_in_buffer/VDD``
+flat timing, wires     stripe SPEF less one inner net                  ``4 loaded drivers without parasitics``, exit 1
+flat timing, copies    parasitics for ``g_stripe[4].u_stripe``          ``no stripe g_stripe[4].u_stripe ...``, exit 1
+flat timing, cap       insertion cap lowered to 400 ps                 ``clock insertion 469.7 ps over the 400 ps cap``
+flat timing, inputs    a top folder with no netlist                    ``no final.v for interp_top``, exit 1
 =====================  ==============================================  ============================================
 
 The supply check found a real fault: the buffers that the scan stitching puts
