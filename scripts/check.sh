@@ -26,7 +26,7 @@ step() {
 # FUNCTION
 step stripe-function signoff run signoff/interp_stripe.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/stripe-function -j 8
-step top-function signoff run signoff/interp_top.toml --only lock,design,bench,mutants \
+step top-function signoff run signoff/interp_top.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/top-function -j 8
 step xcheck bash scripts/xcheck.sh
 
