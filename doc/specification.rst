@@ -653,7 +653,7 @@ macros                     16 ``fakeram_256x64``, four     4 stripes from x = 62
                                                            ``fakeram7_2048x39``
                                                            in the west column
 signal routing             M2 to M6                        M2 to M7
-supply                     M1 and M2 rails, M5 and M6      M7 straps every 16.2 um,
+supply                     M1 and M2 rails, M5 and M6      M7 straps every 5.4 um,
                            straps                          M8 and M9 pairs every
                                                            11 um, fed at the
                                                            chip's bumps

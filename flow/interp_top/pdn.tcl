@@ -12,7 +12,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 16.2 -offset 2.0
+# Over the stripes the M7 straps are the stripes' feed: every 5.4 um, so that no stretch of a stripe's M6 strap
+# between two via stacks is longer than its own M6 strap pitch.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
 # Wires a micron wide or more need a micron between them on M8 and M9 where they run side by side. A pair every
 # 11 um puts straps of both nets under every 16 um bump pad, and M9's thin metal needs that density for the
 # stripes' current.
