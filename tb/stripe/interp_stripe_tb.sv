@@ -1,6 +1,31 @@
 module interp_stripe_tb;
   import interp_ref_pkg::*;
 
+  // A scene whose listed blocks take their entries from a table
+  class table_scene extends interp_scene;
+    vector_t table_fwd [int];
+    vector_t table_bwd [int];
+
+    function new(int frame_width, int frame_height, int unsigned scene_seed);
+      super.new(frame_width, frame_height, scene_seed);
+    endfunction
+
+    function void set_block(int bx, int by, vector_t forward, vector_t backward);
+      table_fwd[by * 4096 + bx] = forward;
+      table_bwd[by * 4096 + bx] = backward;
+    endfunction
+
+    virtual function vector_t fwd(int bx, int by);
+      if (table_fwd.exists(by * 4096 + bx)) return table_fwd[by * 4096 + bx];
+      return super.fwd(bx, by);
+    endfunction
+
+    virtual function vector_t bwd(int bx, int by);
+      if (table_bwd.exists(by * 4096 + bx)) return table_bwd[by * 4096 + bx];
+      return super.bwd(bx, by);
+    endfunction
+  endclass
+
   // CLOCK
   real  period_ns;
   logic clk;
@@ -67,6 +92,7 @@ module interp_stripe_tb;
   interp_scene   frame_scene [$];
   frame_config_t frame_cfg [$];
   string         frame_note [$];
+  int            frame_rate_percent [$];   // least share of 1/(1+f) positions per cycle, 0 for no check
 
   // BENCH RANDOM NUMBERS
   int unsigned random_state;
@@ -136,6 +162,56 @@ module interp_stripe_tb;
     frame_scene.push_back(scene);
     frame_cfg.push_back(cfg);
     frame_note.push_back(note);
+    frame_rate_percent.push_back(0);
+  endfunction
+
+  // Region pressure in the previous frame. At phase 255 a vector of -512 quarter pixels takes
+  // every previous-frame footprint of a frame two blocks high to its last line pair, so each
+  // region is one tile. Every block of the top row is covered, and its east neighbour's vector and its south
+  // neighbour's are drawn until the block needs 8 regions and shares exactly two with the block
+  // before it. Two blocks in flight then hold all 14 regions, so the next block can only take
+  // those of the block that retires.
+  function automatic int pressure_vector(ref int unsigned draw);
+    int column;
+    draw = mix(draw + 1);
+    column = int'(draw % 29) - 14;
+    return -((256 * column + 128) * 64) / 255;
+  endfunction
+
+  function automatic interp_scene pressure_scene(frame_config_t cfg, int unsigned seed);
+    table_scene  scene;
+    interp_block block, earlier;
+    int first, tries, vx;
+    int unsigned draw;
+    scene = new(cfg.width, cfg.height, seed);
+    scene.set_content_motion(1, 0);
+    first = cfg.x0 / 16;
+    draw = seed;
+    tries = 0;
+    for (int i = 0; i < cfg.cols; i++) begin
+      bit found;
+      found = 0;
+      while (!found && tries < 20000) begin
+        int shared;
+        tries++;
+        for (int k = (i == 0) ? -1 : 1; k <= 1; k++) begin
+          vx = pressure_vector(draw);
+          scene.set_block(first + i + k, 0, make_vector(vx, -512, 300), make_vector(40 - vx, 511, 100));
+        end
+        vx = pressure_vector(draw);
+        scene.set_block(first + i, 1, make_vector(vx, -512, 100), make_vector(-vx, 511, 200));
+        block = new(scene, cfg, first + i, 0);
+        if (block.key_count(CACHE_PREV) != 8) continue;
+        shared = 0;
+        if (i > 0)
+          for (int n = 0; n < 8; n++)
+            if (interp_block::has_key(earlier.prev_keys, block.key_at(CACHE_PREV, n))) shared++;
+        found = (i == 0) || (shared == 2);
+      end
+      if (!found) fail($sformatf("no pressure vectors for block %0d after %0d draws", i, tries));
+      earlier = block;
+    end
+    return scene;
   endfunction
 
   // RUNS
@@ -259,9 +335,14 @@ module interp_stripe_tb;
         add_frame(scene, cfg, "phase 128, full-range vectors, saturating negation");
       end
       "pressure": begin
-        // Scattered candidates need up to 14 regions per block, so younger blocks wait for
-        // regions to be released. In the second frame the neighbours' errors lie within 2 of
+        // First two blocks in flight fill the 14 regions of the previous frame, so that a region
+        // that is never released costs every block a wait, which the 100-cycle memory makes
+        // plain in the frame's rate. Then scattered candidates, so that younger blocks wait for
+        // regions to be released. In the third frame the neighbours' errors lie within 2 of
         // each other and under the centre's backward error, so the position terms decide.
+        cfg = stripe_config(8, 2, 1, 255);
+        add_frame(pressure_scene(cfg, 1214), cfg, "two blocks in flight fill the 14 regions of the previous frame");
+        frame_rate_percent[$] = 98;
         cfg = stripe_config(8, 3, 1, 128);
         scene = new(cfg.width, cfg.height, 1212);
         scene.set_random_field(600, 512, 0, 1023, 0, 1023);
@@ -270,8 +351,8 @@ module interp_stripe_tb;
         scene = new(cfg.width, cfg.height, 1213);
         scene.set_random_field(200, 60, 300, 302, 330, 330);
         add_frame(scene, cfg, "equal candidate errors");
-        latency_min = 2;
-        latency_max = 8;
+        latency_min = 100;
+        latency_max = 100;
       end
       "reset": begin
         cfg = stripe_config(6, 2, 2, 140);
@@ -337,6 +418,7 @@ module interp_stripe_tb;
   interp_block blocks [$];
   int     model_excluded;
   int     frame_occluded;
+  longint frame_first_leave;
 
   // Per-pixel and per-block records of the frame, for the latency rebuild
   longint leave [$];
@@ -577,6 +659,16 @@ module interp_stripe_tb;
     if (measure_latency) rebuild_latency();
     $display("frame %0d done at cycle %0d: %0d pixels, %0d occluded, cfg_excluded %0d", frame_index, cycle,
              pixels_received, frame_occluded, cfg_excluded);
+    // With every block ready in time a stripe issues 1/(1+f) positions per cycle
+    if (frame_rate_percent[frame_index] > 0) begin
+      int rate, ideal;
+      rate = pixels_per_kilocycle(frame_pixels, frame_first_leave, leave[$]);
+      ideal = (1000 * frame_pixels) / (frame_pixels + frame_occluded);
+      $display("frame %0d: %0d pixels per kilocycle against %0d at 1/(1+f)", frame_index, rate, ideal);
+      if (100 * rate < frame_rate_percent[frame_index] * ideal)
+        fail($sformatf("frame %0d ran at %0d pixels per kilocycle, under %0d%% of %0d", frame_index, rate,
+                       frame_rate_percent[frame_index], ideal));
+    end
   endfunction
 
   // MONITORS
@@ -666,6 +758,7 @@ module interp_stripe_tb;
                      result.match_error, result.chosen));
     if (pixels_received == frame_pixels - 1 && frame_busy !== 1'b1)
       fail("frame_busy low at the handshake of the last pixel");
+    if (pixels_received == 0) frame_first_leave = cycle;
     leave.push_back(cycle);
     occluded_at.push_back(result.occluded);
     if (result.occluded) frame_occluded++;
