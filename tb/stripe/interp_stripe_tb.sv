@@ -92,6 +92,8 @@ module interp_stripe_tb;
   interp_scene   frame_scene [$];
   frame_config_t frame_cfg [$];
   string         frame_note [$];
+  int            frame_vector_lead [$];    // a block's beats wait for the first pixel of the block this many before it
+  int            frame_centre_pause [$];   // cycles between a block's centre beat and its other eight
   int            frame_rate_percent [$];   // least share of 1/(1+f) positions per cycle, 0 for no check
 
   // BENCH RANDOM NUMBERS
@@ -162,6 +164,8 @@ module interp_stripe_tb;
     frame_scene.push_back(scene);
     frame_cfg.push_back(cfg);
     frame_note.push_back(note);
+    frame_vector_lead.push_back(0);
+    frame_centre_pause.push_back(0);
     frame_rate_percent.push_back(0);
   endfunction
 
@@ -273,6 +277,15 @@ module interp_stripe_tb;
         scene.set_background_field(-8, 4, 3, 4, 300);
         add_object(scene, cfg, 2, 0, 2, 1, 48, -16, 4041);
         add_frame(scene, cfg, "long pix_ready stalls, back-to-back returns");
+        // Each block's vectors start only when the block two before it leaves, and its eight
+        // neighbour beats follow its centre beat after a pause, so that the prefetcher waits
+        // for the candidates of a block while the block two before it is still in flight
+        cfg = stripe_config(8, 2, 1, 160);
+        scene = new(cfg.width, cfg.height, 405);
+        scene.set_random_field(200, 100, 0, 1023, 0, 1023);
+        add_frame(scene, cfg, "vector beats paced by the pixel stream, a pause after each centre beat");
+        frame_vector_lead[$] = 2;
+        frame_centre_pause[$] = 40;
         latency_min = 1;
         latency_max = 2;
         request_ready_percent = 60;
@@ -458,6 +471,7 @@ module interp_stripe_tb;
   // Vector side
   int     vector_block;
   int     vector_beat;
+  int     pause_left;
 
   // Pixel side
   bit     pix_waiting;
@@ -504,6 +518,7 @@ module interp_stripe_tb;
     pixels_received = 0;
     vector_block = 0;
     vector_beat = 0;
+    pause_left = 0;
     pix_waiting = 0;
     $display("frame %0d of %s: %s, stripe x0 %0d, %0dx%0d blocks, frame %0dx%0d, phase %0d, %0d exclusions by the model",
              frame_index, test_name, frame_note[frame_index], cfg.x0, cfg.cols, cfg.rows, cfg.width, cfg.height,
@@ -727,6 +742,7 @@ module interp_stripe_tb;
   function automatic void watch_vectors();
     if (!(vec_valid && vec_ready === 1'b1)) return;
     if (vector_beat == 8) vector_done[vector_block] = cycle;
+    if (vector_beat == 0) pause_left = frame_centre_pause[frame_index];
     vector_beat++;
     if (vector_beat == 9) begin
       vector_beat = 0;
@@ -776,7 +792,14 @@ module interp_stripe_tb;
     int bx, by;
     cfg = frame_cfg[frame_index];
     if (vec_valid && vec_ready !== 1'b1) return;
-    if (!frame_active || frame_starting || vector_block >= cfg.cols * cfg.rows || chance(vector_gap_percent)) begin
+    if (pause_left > 0) begin
+      pause_left--;
+      vec_valid <= 1'b0;
+      return;
+    end
+    if (!frame_active || frame_starting || vector_block >= cfg.cols * cfg.rows || chance(vector_gap_percent) ||
+        (frame_vector_lead[frame_index] > 0 && vector_beat == 0 &&
+         pixels_received < 256 * (vector_block - frame_vector_lead[frame_index]))) begin
       vec_valid <= 1'b0;
       return;
     end
