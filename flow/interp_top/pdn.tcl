@@ -16,10 +16,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # between two via stacks is longer than its own M6 strap pitch.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
 # Wires a micron wide or more need a micron between them on M8 and M9 where they run side by side. A pair every
-# 11 um puts straps of both nets under every 16 um bump pad, and M9's thin metal needs that density for the
-# stripes' current.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 11.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 11.0 -offset 4.0
+# 5.5 um puts two or three straps of each net under every 16 um bump pad: M8 and M9 are thin, and at 11 um most
+# of the drop lay in spreading each bump's current from its one or two straps.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.5 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.5 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
