@@ -207,7 +207,7 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, on straps of M8
-(horizontal) and M9 (vertical), 1.6 um wide in pairs every 11 um. The chip
+(horizontal) and M9 (vertical), 1.6 um wide in pairs every 5.5 um. The chip
 must feed them from above at its supply bumps. Our drop analysis assumes
 each rail's bumps on a 50 um grid over the block, ``VDD`` at
 (25 + 50i, 25 + 50j) um and ``VSS`` half a pitch further in x and y, with

@@ -655,7 +655,7 @@ macros                     16 ``fakeram_256x64``, four     4 stripes from x = 62
 signal routing             M2 to M6                        M2 to M7
 supply                     M1 and M2 rails, M5 and M6      M7 straps every 5.4 um,
                            straps                          M8 and M9 pairs every
-                                                           11 um, fed at the
+                                                           5.5 um, fed at the
                                                            chip's bumps
 =========================  ==============================  =====================
 
