@@ -26,8 +26,8 @@ module interp_top_tb;
   end
 
   // DUT
-  logic         rst_n = 1'b0;
-  logic         ring_rst_n = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         ring_rst_n = 1'b1;
   logic         frame_sync = 1'b0;
   logic [18:0]  scan_out;
   logic         axi_arvalid;
@@ -929,7 +929,10 @@ module interp_top_tb;
   // RUNS
   // ============================================================================================
 
+  // Both resets fall before the first clock edge. A reset held low from time zero has no falling edge, and the
+  // synchronisers would then clear only at the first edge, a cycle late for the port rule.
   task automatic power_on();
+    #0.1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     ring_defaults();
