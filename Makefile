@@ -246,10 +246,11 @@ pictures: place-stripe place-top
 
 # The routed levels, small enough to commit
 .PHONY: images
+# The top's picture leaves out its M7 to M9 supply straps, which cover the whole die.
 images:
 	@mkdir -p doc/images
 	$(call picture,$(STRIPE)/final.def,$(STRIPE)/final.png,$(MEMORY_LEF_fakeram_256x64),0.4)
-	$(call picture,$(TOP)/final.def,$(TOP)/final.png,$(MEMORY_LEF_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe.lef,1.0)
+	PICTURE_HIDE="M7 M8 M9 V7 V8" $(call picture,$(TOP)/final.def,$(TOP)/final.png,$(MEMORY_LEF_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe.lef,1.0)
 	cp $(STRIPE)/final.png doc/images/interp_stripe_routed.png
 	cp $(TOP)/final.png doc/images/interp_top_routed.png
 
