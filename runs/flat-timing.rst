@@ -54,5 +54,11 @@ script reports and does not judge. The worst setup paths of flat-2 are
 inside the stripes (``u_blend`` at +18.2 ps); the worst hold paths are scan
 shifts into the prefetcher at +10.7 ps at FF.
 
+The final layouts (top-route-11, with the denser M8 and M9 straps, and
+stripe-route-6) gave flat-3: setup +18.2 ps (func, SS), hold +11.0 ps (FF),
+insertion 330 to 444 ps and skew 56.8 ps at SS (114.1 ps with the derates),
+227 to 310 ps at FF; each level alone, the stripe's tree 177 to 240 ps with
+28.4 ps of skew and the top's trunk 161 to 210 ps to the stripe pins.
+
 Flat timing runs on the memories' typical-only Liberty with the stripe's
 10% derate, so paths through them are estimates.

@@ -37,3 +37,15 @@ signoff-top-1,interp_top,c50e7ca,sign-off (stopped),554 x 288,0.105,,,,,448,,"to
 top-route-7,interp_top,c50e7ca,final,554 x 288,0.105,65.9,0.0,6.9,0,0,,"scan port buffers kept off functional loads, 262 inputs buffered again; 2 routed hold buffers"
 signoff-top-2,interp_top,c50e7ca,sign-off,554 x 288,0.105,27.2,,12.6,0,1,,"top-route-7: 18 passed, equiv, rtl, levels and lvs among them; the bench does not compile, so power, ir and goals did not run; 436 end-of-line keep-out markers, 1 V5 spacing marker, 35 scan-enable pins 4.7 ps over the slew limit"
 signoff-top-3,interp_top,c50e7ca,sign-off,554 x 288,0.105,27.2,,12.6,0,1,,"top-route-7 against signoff-stripe-3: 17 passed; bench 7 of 7 runs, coverage 99.6% lines and 99.2% branches; open: IR 4.67%, workload 1651 pixels per kilocycle, gate simulation, mutants 24 of 30, 436 M5 end-of-line markers, 1 V5 marker, 35 scan-enable slews"
+stripe-route-5,interp_stripe,a97e712,final,113.2 x 240,0.514,52.9,0.0,5.9,0,0,,"BG_CANDIDATES 5 (30,898 cells in synthesis), vias kept 0.1 um off the pin edges; the flow's reports and routed hold repair timed no wires"
+signoff-stripe-4,interp_stripe,a97e712,sign-off,113.2 x 240,0.514,26.7,,10.6,0,0,,"stripe-route-5: 27 passed; mutants 23 of 30 with the bench of that time, recorded figures out of date"
+top-route-8,interp_top,a97e712,final,554 x 288,0.105,123.7,0.0,7.7,0,0,,"stripe pins with their own stubs in the abstract, M8 and M9 pairs every 11 um, 20% slew margin; flow figures without wires"
+signoff-top-4,interp_top,a97e712,sign-off,554 x 288,0.105,91.8,,10.8,0,0,,"top-route-8: 22 passed; routing, drc, electrical and gate simulation clean; drop 3.31% and 3.68%, mutants 23 of 30, workload 2400"
+stripe-route-6,interp_stripe,a97e712,final,113.2 x 240,0.514,18.2,0.0,9.0,0,0,,"extraction read back as SPEF before timing: routed hold repair on real wires, views with 240 ps of tree"
+top-route-9,interp_top,a97e712,final,554 x 288,0.105,66.3,0.0,13.3,0,0,,"against stripe-route-6's views; flat timing passed (+18.2 ps, skew 48.9 ps)"
+top-route-10,interp_top,a97e712,final,554 x 288,0.105,61.0,0.0,10.7,0,0,,"M7 supply straps every 5.4 um; drop 2.45% and 2.49%; flat-2: +18.2 ps setup, +10.7 ps hold, insertion 352 to 452 ps, skew 43.6 ps"
+flat-1,both,c50e7ca,flat timing,554 x 288,,-187.9,-9101.3,7.4,,,,"top-route-7 with stripe-route-4: skew 110.5 ps; the flow had timed no wires"
+flat-2,both,a97e712,flat timing,554 x 288,,18.2,0.0,10.7,,,,"top-route-10 with stripe-route-6: insertion 352 to 452 ps, skew 43.6 ps at SS; both modes pass"
+top-route-11,interp_top,a97e712,final,554 x 288,0.105,28.7,0.0,13.1,1,0,,"M8 and M9 pairs every 5.5 um; drop 1.66% and 1.59%"
+signoff-stripe-5,interp_stripe,a97e712,sign-off,113.2 x 240,0.514,26.7,,8.0,0,0,,"stripe-route-6 with the reworked bench: SIGNOFF PASS, 28 passed; mutants 26 of 30, latency 211 ps, skew 29 ps, drop 0.76%, 87.2 mW"
+flat-3,both,a97e712,flat timing,554 x 288,,18.2,0.0,11.0,,,,"top-route-11 with stripe-route-6, the final layouts: insertion 330 to 444 ps, skew 56.8 ps at SS; both modes pass"
