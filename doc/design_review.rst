@@ -109,8 +109,9 @@ Bench runs are named by bench and run: the stripe bench has ``workload``,
        estimated at 7.8 mV (1.1%), more than the stripe's whole 1.0% share.
      - minor
      - The stripe's IR run is fed at the top's via-stack positions, and the
-       top's strap pitch over the stripes is set from that run (about 33 um
-       to start).
+       top's strap pitch over the stripes is set from that run (33 um to
+       start, 16.2 um in the first routed top, now 5.4 um, the stripe's own
+       M6 pitch).
      - stripe sign-off ``ir`` with those sources, top sign-off ``ir``
    * - S1
      - The port budget counted main footprints only. With a quarter of the
