@@ -296,6 +296,7 @@ module axi_memory (
         if (axi_trace && axi_arid >= 8) $display("TRACE %0t: AR ID %0d at %h", $realtime, axi_arid, axi_araddr);
         check_request(int'(axi_arid), longint'(axi_araddr), int'(axi_arlen), int'(axi_arsize), int'(axi_arburst));
         axi_bursts++;
+        if (axi_first_request_cycle < 0) axi_first_request_cycle = cycle;
         if (int'(axi_arid) < IDS) begin
           b.id = int'(axi_arid);
           b.address = longint'(axi_araddr);
@@ -316,8 +317,10 @@ module axi_memory (
       // R channel
       if (presenting && axi_rvalid && axi_rready) begin
         axi_beats++;
+        axi_last_beat_cycle = cycle;
         if (present_error) axi_error_beats++;
         head = bursts[present_index];
+        if (head.id >= 8) axi_vector_beats++;
         head.sent++;
         bursts[present_index] = head;
         if (head.sent == head.beats) bursts.delete(present_index);

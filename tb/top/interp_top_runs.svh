@@ -2,33 +2,50 @@
   // WORKLOAD: A REDUCED FRAME AT FULL RATE
   // ============================================================================================
 
-  localparam int WORKLOAD_WIDTH = 512;
-  localparam int WORKLOAD_HEIGHT = 64;
-  localparam int WORKLOAD_INCONSISTENT = 36;   // of 128 blocks
+  // The full width gives each stripe its real 120 blocks per row, so the over-fetch at stripe edges and
+  // block-row turns is that of a real frame. The mix is that of the reduced workload: 9 blocks in 32
+  // inconsistent, a third of those far from the background.
+  localparam int WORKLOAD_WIDTH = 7680;
+  localparam int WORKLOAD_HEIGHT = 32;
+  localparam int WORKLOAD_INCONSISTENT_32NDS = 9;
 
   task automatic run_workload();
     interp_scene scene;
     int phases [$];
-    int sum;
-    int inconsistent;
-    if (!$value$plusargs("inconsistent=%d", inconsistent)) inconsistent = WORKLOAD_INCONSISTENT;
-    scene = occluded_scene(WORKLOAD_WIDTH, WORKLOAD_HEIGHT, inconsistent);
+    int sum, width, height, blocks, inconsistent;
+    longint span, port_cycles, tile_beats;
+    if (!$value$plusargs("width=%d", width)) width = WORKLOAD_WIDTH;
+    if (!$value$plusargs("height=%d", height)) height = WORKLOAD_HEIGHT;
+    blocks = (width / 16) * (height / 16);
+    if (!$value$plusargs("inconsistent=%d", inconsistent)) inconsistent = blocks * WORKLOAD_INCONSISTENT_32NDS / 32;
+    scene = occluded_scene(width, height, inconsistent);
     phases.push_back(96);
     set_up(scene, phases);
+    axi_statistics_clear();
     frame_sync_event();
     wait_frame_done();
 
     sum = 0;
+    span = 0;
     for (int s = 0; s < 4; s++) begin
       int rate;
       rate = pixels_per_kilocycle(stream_count[s], stream_first[s], stream_last[s]);
       $display("stream %0d: %0d pixels from cycle %0d to %0d, %0d per kilocycle", s, stream_count[s],
                stream_first[s], stream_last[s], rate);
       sum += rate;
+      if (stream_last[s] - stream_first[s] > span) span = stream_last[s] - stream_first[s];
     end
-    $display("AXI: %0d beats for %0d pixels, %0d tile bursts, %0d beats per block, port busy %0d per mille",
-             axi_beats, frame_pixels, axi_tile_requests, (256 * axi_beats) / frame_pixels,
-             (1000 * axi_beats) / (stream_last[0] - stream_first[0] + 1));
+
+    // Port occupancy: R beats over the cycles from the first AR handshake to the last R beat
+    port_cycles = axi_last_beat_cycle - axi_first_request_cycle + 1;
+    tile_beats = axi_beats - axi_vector_beats;
+    $display("frame %0d x %0d, %0d inconsistent blocks of %0d, read latency %0d cycles", width, height,
+             inconsistent, blocks, axi_read_latency);
+    $display("AXI: %0d beats (%0d tile, %0d vector) for %0d pixels, %0d beats per block, port busy %0d per mille",
+             axi_beats, tile_beats, axi_vector_beats, frame_pixels, (256 * axi_beats) / frame_pixels,
+             (1000 * axi_beats) / port_cycles);
+    $display("AXI: %0d.%02d fetched pixels per output pixel and cache, %0d tile bursts",
+             (4 * tile_beats) / frame_pixels, ((400 * tile_beats) / frame_pixels) % 100, axi_tile_requests);
     $display("FIGURE pixels_per_kilocycle %0d", sum);
     $display("FIGURE occluded_per_mille %0d", (1000 * frame_occluded) / frame_pixels);
     check_status("workload");

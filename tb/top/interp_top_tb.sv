@@ -851,7 +851,7 @@ module interp_top_tb;
 
   // Smooth motion everywhere, a few foreground blocks
   function automatic interp_scene plain_scene(int width, int height);
-    interp_scene scene;
+    cached_scene scene;
     scene = new(width, height, random32());
     scene.set_content_motion(random_range(-3, 3), random_range(-2, 2));
     scene.set_background_field(4 * scene.content_dx, 4 * scene.content_dy, 2, 0, 200);
@@ -869,7 +869,7 @@ module interp_top_tb;
   // background, so that its background candidates lie well away from its own footprint. The others move
   // a few pixels against it, and a patch in the current frame makes their match error large.
   function automatic interp_scene occluded_scene(int width, int height, int inconsistent_blocks);
-    interp_scene scene;
+    cached_scene scene;
     int columns, rows;
     bit taken [int];
     columns = width / 16;
@@ -903,7 +903,7 @@ module interp_top_tb;
 
   // Full-range random vectors in every block: many candidates excluded
   function automatic interp_scene random_scene(int width, int height);
-    interp_scene scene;
+    cached_scene scene;
     scene = new(width, height, random32());
     scene.random_field = 1;
     return scene;

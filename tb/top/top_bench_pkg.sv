@@ -114,6 +114,26 @@ package top_bench_pkg;
     endcase
   endfunction
 
+  // SCENES
+  // Source pixels are worked out once per scene: the reference model and the memory model read each of them
+  // many times, and the patches of a large scene make every read slow.
+  class cached_scene extends interp_scene;
+    logic [30:0] known [];                 // bit 30 set once the pixel is worked out
+
+    function new(int frame_width, int frame_height, int unsigned scene_seed);
+      super.new(frame_width, frame_height, scene_seed);
+      known = new[2 * frame_width * frame_height];
+    endfunction
+
+    virtual function logic [29:0] pixel(int frame, int x, int y);
+      int index;
+      if (x < 0 || x >= width || y < 0 || y >= height) return super.pixel(frame, x, y);
+      index = (frame * height + y) * width + x;
+      if (!known[index][30]) known[index] = {1'b1, super.pixel(frame, x, y)};
+      return known[index][29:0];
+    endfunction
+  endclass
+
   // CONFIGURATION AS THE CORE TAKES IT
   class frame_setup;
     logic [31:0] registers [REGISTER_WORDS];
@@ -228,5 +248,17 @@ package top_bench_pkg;
   longint axi_error_beats = 0;
   longint axi_bursts = 0;
   longint axi_tile_requests = 0;
+  longint axi_vector_beats = 0;
+  longint axi_first_request_cycle = -1;
+  longint axi_last_beat_cycle = 0;
+
+  function automatic void axi_statistics_clear();
+    axi_beats = 0;
+    axi_bursts = 0;
+    axi_tile_requests = 0;
+    axi_vector_beats = 0;
+    axi_first_request_cycle = -1;
+    axi_last_beat_cycle = 0;
+  endfunction
 
 endpackage
