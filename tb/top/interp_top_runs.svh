@@ -1,5 +1,5 @@
   // ============================================================================================
-  // WORKLOAD: A REDUCED FRAME AT FULL RATE
+  // WORKLOAD: THE FULL WIDTH AT FULL RATE
   // ============================================================================================
 
   // The full width gives each stripe its real 120 blocks per row, so the over-fetch at stripe edges and
@@ -97,8 +97,75 @@
   endtask
 
   // ============================================================================================
-  // FRAMES: THE FULL WIDTH, AND CHANGES OF GEOMETRY BETWEEN FRAMES
+  // FRAMES: A TALL FRAME CUT BY A RESET, AND CHANGES OF GEOMETRY BETWEEN FRAMES
   // ============================================================================================
+
+  localparam int TALL_WIDTH = 320;
+  localparam int TALL_HEIGHT = 2112;        // bit 11 set, 132 block rows
+  localparam int TALL_ROWS_MODELLED = 10;
+  localparam int TALL_ROWS_CHECKED = 7;
+  localparam int TALL_HOLD_CYCLES = 2000;     // after the others stop
+
+  bit watching_lead = 0;
+
+  // Other stripes run at most two block rows ahead of the slowest one
+  task automatic watch_row_lead(input int row_pixels);
+    while (watching_lead) begin
+      longint slowest;
+      slowest = stream_count[0];
+      for (int s = 1; s < 4; s++) if (stream_count[s] < slowest) slowest = stream_count[s];
+      for (int s = 0; s < 4; s++)
+        if (stream_count[s] > (slowest / row_pixels + 3) * row_pixels)
+          fail($sformatf("frame \"%s\": stream %0d has %0d pixels, more than two block rows ahead of the slowest at %0d",
+                         frame_label, s, stream_count[s], slowest));
+      repeat (50) @(posedge clk);
+    end
+  endtask
+
+  // A frame of 132 block rows, of which the first seven are checked before a core reset cuts it. Stream 0
+  // is held from the start, so the other stripes run ahead until the vector row buffers stop them. The objects
+  // in its first rows make near neighbours the cheapest candidates, which the fg_dist test must refuse.
+  task automatic tall_frame();
+    interp_scene scene;
+    int row_pixels;
+    longint limit;
+    row_pixels = 256 * TALL_WIDTH / 64;
+    scene = object_scene(TALL_WIDTH, TALL_HEIGHT, TALL_ROWS_MODELLED);
+    set_up(scene, '{40}, 1);
+    model_rows = TALL_ROWS_MODELLED;
+    hold_stream[0] = 1;
+    frame_label = "tall, stream 0 held";
+    frame_sync_event();
+    watching_lead = 1;
+    fork
+      watch_row_lead(row_pixels);
+    join_none
+    limit = cycle + 30000;
+    while (cycle < limit && (stream_count[1] < 2 * row_pixels || stream_count[2] < 2 * row_pixels ||
+                             stream_count[3] < 2 * row_pixels))
+      @(posedge clk);
+    if (cycle >= limit) fail($sformatf("frame \"%s\": the other streams stopped short of two block rows", frame_label));
+    repeat (TALL_HOLD_CYCLES) @(posedge clk);
+    hold_stream[0] = 0;
+    frame_label = "tall";
+    limit = cycle + 60000;
+    while (cycle < limit && frame_expected &&
+           (stream_count[0] < TALL_ROWS_CHECKED * row_pixels || stream_count[1] < TALL_ROWS_CHECKED * row_pixels ||
+            stream_count[2] < TALL_ROWS_CHECKED * row_pixels || stream_count[3] < TALL_ROWS_CHECKED * row_pixels))
+      @(posedge clk);
+    if (cycle >= limit || !frame_modelled) fail("frame \"tall\": the first block rows did not come out");
+    $display("tall frame: %0d occluded pixels whose cheapest candidate is near the block's own vector",
+             frame_near_winners);
+    if (frame_near_winners == 0) fail("bench: no pixel of the tall frame depends on the fg_dist test");
+    watching_lead = 0;
+    release_access = 1;
+    reset_core();
+    repeat (4) @(posedge clk);
+    release_access = 0;
+    model_rows = 0;
+    settle();
+    check_status("after the tall frame");
+  endtask
 
   task automatic run_frames();
     interp_scene scene;
@@ -107,17 +174,12 @@
     ready_per_mille = 900;
     axi_arready_per_mille = 800;
 
-    // Full width: 120 blocks per stripe and a vector row of 60 beats
-    scene = plain_scene(7680, 16);
-    phases.push_back(200);
-    set_up(scene, phases);
-    run_frame("full width");
-    check_status("after the full width");
+    tall_frame();
 
-    // Narrower and taller, then three stripes' worth of odd block counts
+    // Narrower, then three stripes' worth of odd block counts
     scene = plain_scene(256, 48);
-    phases[0] = 17;
-    set_up(scene, phases, 0);
+    phases.push_back(17);
+    set_up(scene, phases, 1);
     run_frame("256 by 48");
     scene = occluded_scene(384, 32, 12);
     phases[0] = 255;

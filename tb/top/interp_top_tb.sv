@@ -475,6 +475,8 @@ module interp_top_tb;
   bit          frame_modelled = 0;       // its pixels are in the expected queues
   string       frame_label = "";
   longint      frame_end_cycle = 0;
+  int          model_rows = 0;           // block rows modelled, 0 for all, for a frame that a reset cuts
+  longint      frame_near_winners = 0;   // occluded pixels whose cheapest candidate is near the block's own
 
   // Throughput
   longint      stream_count [4];
@@ -491,6 +493,7 @@ module interp_top_tb;
   int          core_low_edges = 0;
   int          core_high_edges = 100;
   bit          release_access = 0;       // the bench offers every transfer around a release
+  bit          hold_stream [4] = '{0, 0, 0, 0};
 
   always @(posedge clk) begin
     bit reset_low;
@@ -554,6 +557,7 @@ module interp_top_tb;
           end
         end
       endcase
+      if (hold_stream[s]) ready = 0;
       if (release_access) ready = 1;
       pix_ready[s] <= ready;
     end
@@ -580,6 +584,7 @@ module interp_top_tb;
     frame_pixels = 0;
     frame_occluded = 0;
     frame_excluded = 0;
+    frame_near_winners = 0;
     if (f.scene == null) begin
       fail("bench: frame started on buffers that hold no scene");
       return;
@@ -589,7 +594,7 @@ module interp_top_tb;
       longint excluded;
       cfg = f.stripe_config(s, f.phase);
       excluded = 0;
-      for (int by = 0; by < cfg.rows; by++)
+      for (int by = 0; by < cfg.rows && (model_rows == 0 || by < model_rows); by++)
         for (int bx = cfg.x0 / 16; bx < cfg.x0 / 16 + cfg.cols; bx++) begin
           interp_block block;
           block = new(f.scene, cfg, bx, by);
@@ -601,10 +606,28 @@ module interp_top_tb;
               expected_pixels[s].push_back(result.value);
               frame_pixels++;
               if (result.occluded) frame_occluded++;
+              if (result.occluded && near_winner(block, i, j)) frame_near_winners++;
             end
         end
       frame_excluded += saturate_count(excluded, 16);
     end
+  endfunction
+
+  // A candidate that fails the fg_dist test and would be cheapest if it passed
+  function automatic bit near_winner(interp_block block, int i, int j);
+    int best, best_cost;
+    best = -1;
+    best_cost = 0;
+    for (int k = 0; k < STRIPE_CANDIDATES; k++) begin
+      int cost;
+      if (!block.near[k] && !block.eligible[k]) continue;
+      cost = candidate_cost(block.candidate[k].err, k, i, j);
+      if (best < 0 || cost < best_cost) begin
+        best = k;
+        best_cost = cost;
+      end
+    end
+    return best >= 0 && block.near[best];
   endfunction
 
   function automatic frame_setup with_phase(frame_setup f, int phase);
@@ -901,7 +924,32 @@ module interp_top_tb;
     return scene;
   endfunction
 
-  // Full-range random vectors in every block: many candidates excluded
+  // Objects of two or three blocks square, moving far from a background in smooth motion, in the first
+  // block rows. Inside an object the neighbours carry the block's own vector with a low error, so only
+  // the fg_dist test keeps them from being the cheapest background candidate.
+  function automatic interp_scene object_scene(int width, int height, int object_rows);
+    cached_scene scene;
+    int columns;
+    columns = width / 16;
+    scene = new(width, height, random32());
+    scene.set_content_motion(2, 1);
+    scene.set_background_field(8, 4, 2, 0, 200);
+    for (int n = 0; n < columns * object_rows / 6; n++) begin
+      int bx, by, size_x, size_y, fwd_err;
+      size_x = random_range(2, 3);
+      size_y = random_range(2, 3);
+      bx = random_below(columns - size_x + 1);
+      by = random_below(object_rows - size_y + 1);
+      fwd_err = random_range(1, 12);
+      scene.add_vector_rect(bx, by, bx + size_x - 1, by + size_y - 1,
+                            (random_chance(500) ? 1 : -1) * random_range(80, 240), random_range(-24, 24),
+                            random_range(40, 80), random_range(-8, 8), fwd_err, random_chance(500) ? 0 : 600);
+      scene.add_patch(CACHE_CUR, 16 * bx - 8, 16 * by - 8, 16 * (bx + size_x) + 7, 16 * (by + size_y) + 7, 250);
+    end
+    return scene;
+  endfunction
+
+  // Full-range random vectors in every block, so that blocks wait for free regions
   function automatic interp_scene random_scene(int width, int height);
     cached_scene scene;
     scene = new(width, height, random32());
