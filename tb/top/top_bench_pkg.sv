@@ -122,7 +122,9 @@ package top_bench_pkg;
 
     function new(int frame_width, int frame_height, int unsigned scene_seed);
       super.new(frame_width, frame_height, scene_seed);
+      // Cleared here, since a run from a random start state fills new arrays with random values
       known = new[2 * frame_width * frame_height];
+      foreach (known[n]) known[n] = '0;
     endfunction
 
     virtual function logic [29:0] pixel(int frame, int x, int y);
