@@ -48,3 +48,21 @@ The first two runs failed on two things, both settled in the configuration:
 The signed-off layout predates two later changes to the steps after the tree
 (the scan order's port buffer and the input buffers, in the top routing
 record). The next build of the stripe runs those steps again.
+
+This revision
+-------------
+
+signoff-stripe-5 ran whole on stripe-route-6 (RTL a97e712, BG_CANDIDATES 5,
+the reworked bench) with ``--record``::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed     (0.76%, fed at 1,804 points)
+   PASS  mutants      2 of 2 items passed     (26 of 30, control 19 of 20)
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS interp_stripe: 28 passed
+
+It is the first stripe run after the flow began to time its extracted wires,
+and it includes the scan-order and input-buffer steps named above. Setup
++26.7 ps, hold +8.0 ps at FF, insertion 211 ps, skew 29 ps, 87.2 mW. The
+earlier run on stripe-route-5 (signoff-stripe-4) failed only on mutants, at
+23 of 30 with the bench written for nine candidates.

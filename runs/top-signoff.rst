@@ -80,3 +80,34 @@ IR drop (VDD, VSS)       not run          4.60%, 4.67%
 pixels per kilocycle     not run          1651
 mutants caught           not run          24 of 30, 17 of 20
 =======================  ===============  ===============
+
+This revision
+-------------
+
+signoff-top-5 ran whole on top-route-11 with signoff-stripe-5 (RTL a97e712)::
+
+   PASS  electrical   13 of 13 items passed, 371 s
+   PASS  slack        42 of 42 items passed, 374 s
+   PASS  coverage     3 of 3 items passed, 539 s
+   PASS  lvs          7 of 7 items passed, 730 s
+   PASS  routing      6 of 6 items passed, 795 s
+   PASS  gatesim      16 of 16 items passed, 853 s
+   PASS  ir           2 of 2 items passed, 1026 s
+   OPEN  mutants      1 of 2 items passed, 2564 s
+   PASS  drc          3 of 3 items passed, 2726 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   FAIL  record       16 of 17 items passed, 0 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside); see /var/
+           fail bench_pixels_per_kilocycle: 2210 (at least 3000) [open: 2101 against 3000 in the top workload (51
+           fail bench_pixels_per_kilocycle: 2210, recorded as 2101 (within 42)
+
+The end-of-line markers went once the stripe's abstract took each pin's own
+stub into the pin, the V5 marker once the stripe kept its vias 0.1 um off its
+pin edges, and the scan-enable slews with a 20% slew margin in the repairs.
+The drop fell from 4.6% to 1.66% with the feed under the chip's bumps and
+denser M7 to M9 straps (runs/top-power-grid.rst). Gate simulation passes now
+that the stripe's assertions wait for its first reset. The workload and the
+mutants stay open (23 of 30 here with the bench of that hour, 25 of 30 in a
+trial run of the bench at 9d47802); record failed only on the workload figure, which changed
+with the bench.
