@@ -131,9 +131,11 @@ Bench runs are named by bench and run: the stripe bench has ``workload``,
        new candidate columns per inconsistent block on average.
      - top bench ``workload`` with background vectors far from the main
        ones, and top sign-off ``goals``. The case holds on the design: the
-       workload reaches 2101 pixels per kilocycle against 3000 with the port
-       87% busy at 100 beats per block (77 without occlusion), so the fix is
-       not yet enough and the item stays open
+       workload on a full-width 7680 x 32 frame fetches 80 beats per block
+       and reaches 2400 pixels per kilocycle against 3000; the return channel
+       carries 0.726 beats per cycle and its head beat waits for a credit in
+       26% of cycles, so head-of-line blocking on the shared return, not this
+       budget, now limits it, and the item stays open
    * - S2
      - With 48-pixel regions released whole, block b+2 could request its
        new column only after block b retired, leaving about 50 cycles of a
