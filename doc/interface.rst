@@ -88,40 +88,40 @@ registers and take effect in the core at the frame start after an apply.
 ``ro`` registers show the last status snapshot from the core, except
 ``STATUS.apply_pending``, which is the ring domain's own.
 
-=======  =================  ====  ========  ====================================
-address  name               kind  default   fields
-=======  =================  ====  ========  ====================================
-0x00     ``CONTROL``        rw    0         bit 0 ``enable``; bit 1 ``apply``
-                                            (write 1 to apply, reads 0); bit 2
-                                            ``restart`` (the phase index
-                                            returns to 0 when this apply is
-                                            taken)
-0x04     ``STATUS``         ro    0         bit 0 ``apply_pending``; bit 1
-                                            ``busy``; bit 2 ``axi_error``
-                                            (sticky until ``rst_n``)
-0x08     ``PREV_BASE``      rw    0         previous frame base, bits 5:0 zero
-0x0C     ``CUR_BASE``       rw    0         current frame base, bits 5:0 zero
-0x10     ``FWD_BASE``       rw    0         forward field base, bits 8:0 zero
-0x14     ``BWD_BASE``       rw    0         backward field base, bits 8:0 zero
-0x18     ``FRAME_STRIDE``   rw    0x7800    bytes per source line, bits 5:0
-                                            zero
-0x1C     ``VEC_STRIDE``     rw    0x800     bytes per vector row, bits 8:0 zero
-0x20     ``FRAME_SIZE``     rw    see       bits 12:0 width (7680), bits 28:16
-                                            height (4320)
-0x24     ``PHASE_SEQ0``     rw    0x80      phases 0 to 3, phase ``i`` in bits
-                                            ``8i+7:8i``
-0x28     ``PHASE_SEQ1``     rw    0         phases 4 to 7
-0x2C     ``SEQ_LEN``        rw    1         bits 3:0, 1 to 8 (0 is taken as 1,
-                                            above 8 as 8)
-0x30     ``THRESH``         rw    see       bits 11:0 ``err_thresh`` (64),
-                                            bits 28:16 ``cons_thresh`` (16)
-0x34     ``FG_DIST``        rw    8         bits 11:0, quarter pixels
-0x38     ``OVERRUN_COUNT``  ro    0         sync events ignored while busy
-0x3C     ``AXI_ERR_COUNT``  ro    0         error responses
-0x40     ``EXCLUDED_COUNT`` ro    0         candidates excluded in the last
-                                            frame, four stripes together
-0x44     ``FRAME_COUNT``    ro    0         frames started
-=======  =================  ====  ========  ====================================
+=======  ==================  ====  ========  ====================================
+address  name                kind  default   fields
+=======  ==================  ====  ========  ====================================
+0x00     ``CONTROL``         rw    0         bit 0 ``enable``; bit 1 ``apply``
+                                             (write 1 to apply, reads 0); bit 2
+                                             ``restart`` (the phase index
+                                             returns to 0 when this apply is
+                                             taken)
+0x04     ``STATUS``          ro    0         bit 0 ``apply_pending``; bit 1
+                                             ``busy``; bit 2 ``axi_error``
+                                             (sticky until ``rst_n``)
+0x08     ``PREV_BASE``       rw    0         previous frame base, bits 5:0 zero
+0x0C     ``CUR_BASE``        rw    0         current frame base, bits 5:0 zero
+0x10     ``FWD_BASE``        rw    0         forward field base, bits 8:0 zero
+0x14     ``BWD_BASE``        rw    0         backward field base, bits 8:0 zero
+0x18     ``FRAME_STRIDE``    rw    0x7800    bytes per source line, bits 5:0
+                                             zero
+0x1C     ``VEC_STRIDE``      rw    0x800     bytes per vector row, bits 8:0 zero
+0x20     ``FRAME_SIZE``      rw    see       bits 12:0 width (7680), bits 28:16
+                                             height (4320)
+0x24     ``PHASE_SEQ0``      rw    0x80      phases 0 to 3, phase ``i`` in bits
+                                             ``8i+7:8i``
+0x28     ``PHASE_SEQ1``      rw    0         phases 4 to 7
+0x2C     ``SEQ_LEN``         rw    1         bits 3:0, 1 to 8 (0 is taken as 1,
+                                             above 8 as 8)
+0x30     ``THRESH``          rw    see       bits 11:0 ``err_thresh`` (64),
+                                             bits 28:16 ``cons_thresh`` (16)
+0x34     ``FG_DIST``         rw    8         bits 11:0, quarter pixels
+0x38     ``OVERRUN_COUNT``   ro    0         sync events ignored while busy
+0x3C     ``AXI_ERR_COUNT``   ro    0         error responses
+0x40     ``EXCLUDED_COUNT``  ro    0         candidates excluded in the last
+                                             frame, four stripes together
+0x44     ``FRAME_COUNT``     ro    0         frames started
+=======  ==================  ====  ========  ====================================
 
 Counters saturate at their all-ones value and clear on ``rst_n``.
 
