@@ -440,6 +440,14 @@ module interp_stripe_tb;
   longint tile_done [int][$];
   bit     tile_needed [int];
 
+  // Per-cache beats and credit pulses, and the banks that each pixel's reads take, for the fill check
+  longint beat_at [2][$];
+  longint credit_at [2][$];
+  bit [6:0] read_use [$];         // {refetch cache, refetch parities, current parities, previous parities}
+  bit     check_fills;
+  int     fill_credit_delay;
+  int     tiles_checked;
+
   // Run totals
   longint run_pixels;
   longint run_occluded;
@@ -495,6 +503,11 @@ module interp_stripe_tb;
     blocks.delete();
     leave.delete();
     occluded_at.delete();
+    read_use.delete();
+    for (int cache = 0; cache < 2; cache++) begin
+      beat_at[cache].delete();
+      credit_at[cache].delete();
+    end
     vector_done.delete();
     tile_done.delete();
     tile_needed.delete();
@@ -657,6 +670,109 @@ module interp_stripe_tb;
              latency_max_frame, refetchers.size());
   endfunction
 
+  // HALF FILL CHECK
+  // With pix_ready high each position enters 19 cycles before it leaves, so the word parities that
+  // reads take are known in every cycle: first fetches at E2 in both caches, refetches at E10 in one.
+  // A beat is in the landing buffer from the cycle after it is on rd_ret_. In each cycle the oldest
+  // waiting word whose parity no read takes is written, and of two words that became waiting together
+  // the left one. A tile's credits follow its last word after one fixed delay, behind the tile before.
+  localparam int FIRST_READ_STAGE = 2;
+  localparam int REFETCH_READ_STAGE = 10;
+
+  function automatic bit [1:0] footprint_parities(frame_config_t cfg, int cache, int px, vector_t v);
+    int xi;
+    xi = sample_x(cfg, px, cache_offset(cache, cfg.phase, v.x)) >> 4;
+    return 2'(1 << ((xi >> 2) & 1)) | 2'(1 << (((xi + 1) >> 2) & 1));
+  endfunction
+
+  function automatic bit [6:0] bank_use(frame_config_t cfg, interp_block block, int i, pixel_result_t result);
+    int px;
+    bit [1:0] refetch;
+    px = 16 * block.bx + i;
+    refetch = '0;
+    if (result.occluded)
+      refetch = footprint_parities(cfg, block.refetch_cache, px,
+                                   (result.chosen >= 0) ? block.candidate[result.chosen] : block.fwd);
+    return {1'(block.refetch_cache), refetch, footprint_parities(cfg, CACHE_CUR, px, block.fwd),
+            footprint_parities(cfg, CACHE_PREV, px, block.fwd)};
+  endfunction
+
+  function automatic void check_fill_order();
+    bit [1:0] busy [2][];
+    longint span;
+    span = cycle - start_cycle + 64;
+    for (int cache = 0; cache < 2; cache++) busy[cache] = new [span];
+
+    // Reads
+    for (int k = 0; k < read_use.size(); k++) begin
+      longint entry;
+      entry = leave[k] - longint'(PIPELINE_LATENCY) - start_cycle;
+      busy[CACHE_PREV][entry + FIRST_READ_STAGE] |= read_use[k][1:0];
+      busy[CACHE_CUR][entry + FIRST_READ_STAGE] |= read_use[k][3:2];
+      if (occluded_at[k]) busy[read_use[k][6]][entry + REFETCH_READ_STAGE] |= read_use[k][5:4];
+    end
+
+    for (int cache = 0; cache < 2; cache++) begin
+      int tiles, front;
+      bit [3:0] written [$];
+      longint done [$];
+      longint t;
+      if (beat_at[cache].size() % 4 != 0 || credit_at[cache].size() != beat_at[cache].size()) begin
+        fail($sformatf("cache %0d took %0d beats and returned %0d credits in the frame", cache,
+                       beat_at[cache].size(), credit_at[cache].size()));
+        continue;
+      end
+      tiles = beat_at[cache].size() / 4;
+      if (tiles == 0) continue;
+      for (int n = 0; n < tiles; n++) begin
+        written.push_back('0);
+        done.push_back(-1);
+      end
+
+      // Half fills, one per cycle
+      front = 0;
+      t = beat_at[cache][2] + 1;
+      while (front < tiles && t - start_cycle < span) begin
+        bit [1:0] idle;
+        bit found;
+        idle = ~busy[cache][t - start_cycle];
+        found = 0;
+        for (int n = front; n < tiles && !found; n++) begin
+          if (beat_at[cache][4 * n + 2] >= t) break;
+          for (int w = 0; w < 4 && !found; w++)
+            if (!written[n][w] && beat_at[cache][4 * n + ((w < 2) ? 2 : 3)] < t && idle[w % 2]) begin
+              written[n][w] = 1'b1;
+              found = 1;
+              if (written[n] == 4'hf) done[n] = t;
+            end
+        end
+        while (front < tiles && written[front] == 4'hf) front++;
+        t++;
+      end
+      if (front < tiles) begin
+        fail($sformatf("cache %0d: tile %0d of the frame is never written by the fill rule", cache, front));
+        continue;
+      end
+
+      // Credits
+      for (int n = 0; n < tiles; n++) begin
+        longint start, expected;
+        start = credit_at[cache][4 * n];
+        if (fill_credit_delay < 0) begin
+          fill_credit_delay = int'(start - done[n]);
+          $display("credits follow a tile's last half fill by %0d cycles", fill_credit_delay);
+          if (fill_credit_delay < 1) fail("credits returned before the tile's last half fill");
+        end
+        expected = done[n] + longint'(fill_credit_delay);
+        if (n > 0 && credit_at[cache][4 * n - 1] + 1 > expected) expected = credit_at[cache][4 * n - 1] + 1;
+        if (start != expected)
+          fail($sformatf("cache %0d tile %0d (last beat at cycle %0d): credits at cycle %0d, the fill rule gives %0d",
+                         cache, n, beat_at[cache][4 * n + 3], start, expected));
+        tiles_checked++;
+      end
+    end
+  endfunction
+
   // END OF FRAME
   function automatic void end_frame();
     int expected_excluded;
@@ -672,6 +788,7 @@ module interp_stripe_tb;
                        pending[cache].size()));
     end
     if (measure_latency) rebuild_latency();
+    if (check_fills) check_fill_order();
     $display("frame %0d done at cycle %0d: %0d pixels, %0d occluded, cfg_excluded %0d", frame_index, cycle,
              pixels_received, frame_occluded, cfg_excluded);
     // With every block ready in time a stripe issues 1/(1+f) positions per cycle
@@ -691,6 +808,7 @@ module interp_stripe_tb;
   function automatic void watch_credits();
     for (int cache = 0; cache < 2; cache++)
       if (rd_ret_credit[cache] === 1'b1) begin
+        credit_at[cache].push_back(cycle);
         credit[cache]++;
         credits_back[cache]++;
         credit_run[cache]++;
@@ -705,6 +823,7 @@ module interp_stripe_tb;
   endfunction
 
   function automatic void watch_return();
+    if (rd_ret_valid) beat_at[int'(rd_ret_frame)].push_back(cycle);
     if (rd_ret_valid && beat_last) begin
       tiles_landed[beat_key / (1 << 24)]++;
       tile_done[beat_key].push_back(cycle);
@@ -777,6 +896,7 @@ module interp_stripe_tb;
     if (pixels_received == 0) frame_first_leave = cycle;
     leave.push_back(cycle);
     occluded_at.push_back(result.occluded);
+    read_use.push_back(bank_use(cfg, blocks[b], position % 16, result));
     if (result.occluded) frame_occluded++;
     if (run_pixels == 0) first_leave = cycle;
     last_leave = cycle;
@@ -915,6 +1035,10 @@ module interp_stripe_tb;
       $display("FIGURE refetch_cycles_max %0d", refetch_max_seen);
       if (refetch_measured == 0) fail("no refetch was measured");
     end
+    if (check_fills) begin
+      $display("half fill check: %0d tiles", tiles_checked);
+      if (tiles_checked == 0) fail("the half fill check saw no tile");
+    end
     if (errors == 0) $display("BENCH PASS");
     else begin
       $display("%0d errors", errors);
@@ -933,6 +1057,9 @@ module interp_stripe_tb;
     cycle = 0;
     frame_index = 0;
     setup_run();
+    check_fills = (ready_mode == 0);
+    fill_credit_delay = -1;
+    tiles_checked = 0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 4'b0;
