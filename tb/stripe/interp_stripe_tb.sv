@@ -353,6 +353,13 @@ module interp_stripe_tb;
         // plain in the frame's rate. Then scattered candidates, so that younger blocks wait for
         // regions to be released. In the third frame the neighbours' errors lie within 2 of
         // each other and under the centre's backward error, so the position terms decide.
+        // A still lead-in row of 12 blocks takes 13 regions in each cache and returns all their
+        // tiles, so the 14 regions that the next frame awaits at once wrap the caches' record of
+        // request order at its last place rather than at its first.
+        cfg = stripe_config(12, 1, 1, 128);
+        scene = new(cfg.width, cfg.height, 1211);
+        scene.set_background_field(0, 0, 0, 0, 100);
+        add_frame(scene, cfg, "still lead-in row of 13 regions in each cache");
         cfg = stripe_config(8, 2, 1, 255);
         add_frame(pressure_scene(cfg, 1214), cfg, "two blocks in flight fill the 14 regions of the previous frame");
         frame_rate_percent[$] = 98;
