@@ -259,12 +259,14 @@ images:
 # level, the stripe first, since the top reads its run, and the project's own checks: flat timing, floorplan and
 # scan targets, withdrawn macros, scan shift and the four-state run. The stripe's views come from the routed stripe.
 STRIPE_INSTANCE := g_stripe\[0\].u_stripe
+# SIGNOFF_FLAGS = --record writes the runs' figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory final-stripe
 	$(MAKE) --no-print-directory final-top STRIPE_VIEW_SOURCE=routed
 	$(MAKE) --no-print-directory stripe-ir-sources top-ir-sources
-	$(PIN) signoff run signoff/interp_stripe.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/interp_stripe
-	$(PIN) signoff run signoff/interp_top.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff/interp_top
+	$(PIN) signoff run signoff/interp_stripe.toml -j 8 $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/interp_stripe
+	$(PIN) signoff run signoff/interp_top.toml -j 8 $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/interp_top
 	$(MAKE) --no-print-directory flat-timing check-floorplan-stripe check-floorplan-top check-withdrawn
 	bash scripts/scan_shift.sh stripe top
 	bash scripts/xcheck.sh
