@@ -67,14 +67,14 @@ model at 200 cycles.
 AXI read port
 -------------
 
-=======================  ===============================================
+=======================  ================================================
 ARID                     requester
-=======================  ===============================================
+=======================  ================================================
 0 to 7                   tiles, ``2*stripe + frame`` (frame 0 previous, 1
                          current)
 8                        forward vector field
 9                        backward vector field
-=======================  ===============================================
+=======================  ================================================
 
 Every burst is INCR with 32-byte beats. A tile is two bursts of two beats,
 one for each of its lines. A vector row is read in bursts of up to 16
@@ -188,13 +188,13 @@ Scan
 
 The block has 19 scan chains on ``scan_in[18:0]`` and ``scan_out[18:0]``.
 
-==========  ===================================
+==========  ====================================
 bits        chains
-==========  ===================================
+==========  ====================================
 4s to 4s+3  the four chains of stripe s (0 to 3)
 16, 17      the top's core chains
 18          the top's ring chain
-==========  ===================================
+==========  ====================================
 
 Scan shift runs with ``scan_en`` = 1 and ``test_mode`` = 1, both clocks at
 100 MHz. The scan flops have only an inverted output, so every flop in a

@@ -16,9 +16,9 @@ Top level (interp_top)
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-==================  ===  =====  ============================================
+==================  ===  =====  ==============================================
 port                dir  width  description
-==================  ===  =====  ============================================
+==================  ===  =====  ==============================================
 ``clk``             in   1      core clock, 1.0 GHz
 ``rst_n``           in   1      core and AXI reset, active low, asynchronous
                                 assertion
@@ -29,7 +29,7 @@ port                dir  width  description
 ``scan_in``         in   19     scan chain inputs
 ``scan_out``        out  19     scan chain outputs
 ``frame_sync``      in   1      frame sync; a rising edge is an event
-==================  ===  =====  ============================================
+==================  ===  =====  ==============================================
 
 AXI4 read port
 ~~~~~~~~~~~~~~
@@ -131,46 +131,46 @@ Stripe partition (interp_stripe)
 Every input of the stripe is driven from a register of the top and every
 output feeds one, so each port has half the period on each side.
 
-==================  ===  =====  ============================================
-port                dir  width  description
-==================  ===  =====  ============================================
-``clk``             in   1      core clock
-``rst_n``           in   1      synchronous reset, active low
-``test_mode``       in   1
-``scan_en``         in   1
-``scan_in``         in   4
-``scan_out``        out  4
-``frame_start``     in   1      one-cycle pulse, fields below valid with it
-``frame_phase``     in   8      ``a``
-``frame_width``     in   13     frame width in pixels
-``frame_height``    in   13     frame height in pixels
-``frame_x0``        in   13     the stripe's first column
-``frame_cols``      in   7      blocks per row in this stripe, 1 to 120
-``frame_rows``      in   9      block rows, 1 to 270
-``frame_busy``      out  1      frame in progress
-``cfg_err_thresh``  in   12
-``cfg_cons_thresh`` in   13
-``cfg_fg_dist``     in   12
-``cfg_excluded``    out  16     exclusions this frame, saturating
-``rd_req_valid``    out  1      tile request
-``rd_req_ready``    in   1
-``rd_req_frame``    out  1      0 previous, 1 current
-``rd_req_col``      out  9      tile column, ``x >> 4``
-``rd_req_pair``     out  12     line pair, ``y >> 1``
-``rd_ret_valid``    in   1      a beat for this stripe; no ready, sent
-                                against credit
-``rd_ret_frame``    in   1      cache of the beat
-``rd_ret_data``     in   256    beat, shared by the four stripes
-``rd_ret_credit``   out  2      one pulse per beat that leaves a landing
-                                buffer, bit = cache
-``vec_valid``       in   1
-``vec_ready``       out  1
-``vec_fwd``         in   31     forward entry of one neighbour
-``vec_bwd``         in   31     backward entry of the same neighbour
-``pix_valid``       out  1
-``pix_ready``       in   1
-``pix_data``        out  30
-==================  ===  =====  ============================================
+===================  ===  =====  ============================================
+port                 dir  width  description
+===================  ===  =====  ============================================
+``clk``              in   1      core clock
+``rst_n``            in   1      synchronous reset, active low
+``test_mode``        in   1
+``scan_en``          in   1
+``scan_in``          in   4
+``scan_out``         out  4
+``frame_start``      in   1      one-cycle pulse, fields below valid with it
+``frame_phase``      in   8      ``a``
+``frame_width``      in   13     frame width in pixels
+``frame_height``     in   13     frame height in pixels
+``frame_x0``         in   13     the stripe's first column
+``frame_cols``       in   7      blocks per row in this stripe, 1 to 120
+``frame_rows``       in   9      block rows, 1 to 270
+``frame_busy``       out  1      frame in progress
+``cfg_err_thresh``   in   12
+``cfg_cons_thresh``  in   13
+``cfg_fg_dist``      in   12
+``cfg_excluded``     out  16     exclusions this frame, saturating
+``rd_req_valid``     out  1      tile request
+``rd_req_ready``     in   1
+``rd_req_frame``     out  1      0 previous, 1 current
+``rd_req_col``       out  9      tile column, ``x >> 4``
+``rd_req_pair``      out  12     line pair, ``y >> 1``
+``rd_ret_valid``     in   1      a beat for this stripe; no ready, sent
+                                 against credit
+``rd_ret_frame``     in   1      cache of the beat
+``rd_ret_data``      in   256    beat, shared by the four stripes
+``rd_ret_credit``    out  2      one pulse per beat that leaves a landing
+                                 buffer, bit = cache
+``vec_valid``        in   1
+``vec_ready``        out  1
+``vec_fwd``          in   31     forward entry of one neighbour
+``vec_bwd``          in   31     backward entry of the same neighbour
+``pix_valid``        out  1
+``pix_ready``        in   1
+``pix_data``         out  30
+===================  ===  =====  ============================================
 
 ``cfg_*`` inputs are held constant by the top for the whole frame.
 

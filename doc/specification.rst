@@ -325,9 +325,9 @@ Pipeline
 Every pixel has one fixed latency, counted from the cycle in which the
 sequencer issues its position (E0):
 
-=========  =====================================================================
+=========  ======================================================================
 stage      work
-=========  =====================================================================
+=========  ======================================================================
 E0         position issued
 E1         sample positions, region, bank and word selects; candidate costs start
 E2         bank addresses at the macro pins: first fetch of both caches
@@ -346,7 +346,7 @@ E16, E17   blend select and blend
 E18        output FIFO write
 E19        ``pix_valid`` with the pixel, when the FIFO is empty and
            ``pix_ready`` is high
-=========  =====================================================================
+=========  ======================================================================
 
 The refetch of an occluded pixel reaches the macro pins 8 cycles after its
 first fetch (the bound is 10). The first fetch of a position issued in the
@@ -516,14 +516,14 @@ Configuration ring
 The ring carries 8-bit flits on ``ring_clk``. A packet is six flits, each
 marked by ``ring_in_valid``, with gaps allowed between them:
 
-=====  ==============================================================
-flit   content
-=====  ==============================================================
-0      bits 7:6 operation (1 write, 2 read, 0 and 3 pass untouched),
-       bits 5:0 hop count
-1      register address (byte address, a multiple of 4)
-2 to 5 data, least significant byte first
-=====  ==============================================================
+======  ==============================================================
+flit    content
+======  ==============================================================
+0       bits 7:6 operation (1 write, 2 read, 0 and 3 pass untouched),
+        bits 5:0 hop count
+1       register address (byte address, a multiple of 4)
+2 to 5  data, least significant byte first
+======  ==============================================================
 
 Every flit is passed on to ``ring_out_`` one ``ring_clk`` cycle after it
 arrives. A node that receives flit 0 with hop count 0 and operation 1 or 2
@@ -641,9 +641,9 @@ about 11,500 registers against the plan's 7,600, so the plan's 100 x 210 um
 stripe could not hold 52% utilisation (Frame interpolator budgets, Floorplan
 area).
 
-=========================  ==============================  =====================
+=========================  ==============================  =======================
 item                       stripe                          top
-=========================  ==============================  =====================
+=========================  ==============================  =======================
 die                        113.2 x 240 um                  554 x 288 um (1.92:1)
 core                       1.08 um inside the die          1.08 um inside the die
 macros                     16 ``fakeram_256x64``, four     4 stripes from x = 62
@@ -657,7 +657,7 @@ supply                     M1 and M2 rails, M5 and M6      M7 straps every 5.4 u
                            straps                          M8 and M9 pairs every
                                                            5.5 um, fed at the
                                                            chip's bumps
-=========================  ==============================  =====================
+=========================  ==============================  =======================
 
 In the stripe the previous-frame cache takes the two west columns and the
 current-frame cache the two east ones. Within a cache the columns of the two

@@ -12,14 +12,14 @@ by our estimate, so the stripe cannot start below 100%. We made the stripe both
 taller and wider. At 240 um the top, with its 40 um north strip, stays near
 2:1 with the stripes in a row; the width then follows from the utilisation:
 
-==============  ============  ==========  =====================  ===================
-run             RTL           outline     cells and taps (um2)   starting utilisation
-==============  ============  ==========  =====================  ===================
-stripe-place-1  fc84bfb       120 x 240   7,194                  0.505
-stripe-place-2  fc84bfb       118.2 x 240 7,196                  0.521
-stripe-place-4  5a47aea       118.2 x 240 6,561                  0.475 (check failed)
-stripe-place-5  5a47aea       113.2 x 240 6,556                  0.519
-==============  ============  ==========  =====================  ===================
+==============  ============  ===========  =====================  ====================
+run             RTL           outline      cells and taps (um2)   starting utilisation
+==============  ============  ===========  =====================  ====================
+stripe-place-1  fc84bfb       120 x 240    7,194                  0.505
+stripe-place-2  fc84bfb       118.2 x 240  7,196                  0.521
+stripe-place-4  5a47aea       118.2 x 240  6,561                  0.475 (check failed)
+stripe-place-5  5a47aea       113.2 x 240  6,556                  0.519
+==============  ============  ===========  =====================  ====================
 
 The RTL then dropped constant and duplicate registers (11,544 remain), and the
 floorplan check failed stripe-place-4 on its 0.50 to 0.54 window:

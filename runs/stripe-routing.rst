@@ -47,13 +47,13 @@ A routed stage now repairs hold on extracted wires: it lists the ends under
 about 10 ps each, places them, routes the changed nets and extracts again, for
 up to three rounds. 6 ps is the flat-timing margin.
 
-==============  ================  ================  ==========
+==============  ================  ================  ================
 run             hold before (ps)  hold after (ps)   buffers
-==============  ================  ================  ==========
+==============  ================  ================  ================
 stripe-eco-1    -15.2             -0.4              2,793 (1 round)
 stripe-route-2  -15.0             +5.9              1,512 (3 rounds)
 stripe-route-3  -19.2             +6.0              2,560 (3 rounds)
-==============  ================  ================  ==========
+==============  ================  ================  ================
 
 Setup did not move in any round (+62.8 ps on stripe-route-3). The repair adds
 about 150 um2 and brings utilisation to 71.2%.
@@ -61,16 +61,16 @@ about 150 um2 and brings utilisation to 71.2%.
 Routing figures
 ---------------
 
-==========================  ==============
-figure                      stripe-route-3
-==========================  ==============
-global route usage          29.0%
-global route overflow       1 track (M5)
-router markers              0
-wire length (global)        486,211 um
-setup WNS (slow, extracted) +62.8 ps
-hold WNS (fast, extracted)  +6.0 ps
-==========================  ==============
+===========================  ==============
+figure                       stripe-route-3
+===========================  ==============
+global route usage           29.0%
+global route overflow        1 track (M5)
+router markers               0
+wire length (global)         486,211 um
+setup WNS (slow, extracted)  +62.8 ps
+hold WNS (fast, extracted)   +6.0 ps
+===========================  ==============
 
 The one track of overflow is on M5 at (30.2, 79.2) um, in the channel of the
 previous-frame cache at the pin edge of its inner column, where 21 nets of the

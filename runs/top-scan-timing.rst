@@ -27,13 +27,13 @@ We changed the top's functional constraints:
 * The ring-to-core and core-to-ring bounds now end at the synchronisers' first
   stages and at the shadow and status view registers only.
 
-==========  ========  ===========  =========
-run         WNS (ps)  TNS (ps)     hold (ps)
-==========  ========  ===========  =========
-top-place-1 -426.2    -241,567.2   -0.1
-top-place-2 +69.3     0.0          +0.7
-top-place-4 +12.1     0.0          +6.6
-==========  ========  ===========  =========
+===========  ========  ===========  =========
+run          WNS (ps)  TNS (ps)     hold (ps)
+===========  ========  ===========  =========
+top-place-1  -426.2    -241,567.2   -0.1
+top-place-2  +69.3     0.0          +0.7
+top-place-4  +12.1     0.0          +6.6
+===========  ========  ===========  =========
 
 The worst path of top-place-4 is ``scan_out[14]``, from stripe 3's last chain
 flop to the west edge. Before the top's own setup repair, these functional

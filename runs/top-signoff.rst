@@ -22,17 +22,17 @@ stand in the pending list.
    ERROR bench        0 of 1 items passed, 228 s
            error run: make exited with 2: ... error: declaration of ... core_take_TOP ... outside of class is not definition
 
-==========================  ===============
-figure                      signoff-top-2
-==========================  ===============
-setup slack (SS)            +27.2 ps
-hold slack (FF, both modes) +12.6 ps
-clock latency (SS)          367 ps
-clock skew                  45 ps
-port skew                   30.5 ps
-cells, both levels          148,726
-utilisation                 76.3%
-==========================  ===============
+===========================  ===============
+figure                       signoff-top-2
+===========================  ===============
+setup slack (SS)             +27.2 ps
+hold slack (FF, both modes)  +12.6 ps
+clock latency (SS)           367 ps
+clock skew                   45 ps
+port skew                    30.5 ps
+cells, both levels           148,726
+utilisation                  76.3%
+===========================  ===============
 
 The bench of the top does not compile in the simulator, so the workload, gate
 simulation, mutants, coverage, power and drop analysis did not run; the levels
@@ -70,16 +70,16 @@ show 3.0 pixels per cycle on one read port. Each item stands in the pending
 list with its cause; the first two runs' rows that no longer fail were taken
 out.
 
-=======================  ===============  ===============
+=======================  ===============  ==================
 figure                   signoff-top-2    signoff-top-3
-=======================  ===============  ===============
+=======================  ===============  ==================
 setup slack (SS)         +27.2 ps         +27.2 ps
 hold slack (FF)          +12.6 ps         +12.6 ps
 power                    not run          374 mW
 IR drop (VDD, VSS)       not run          4.60%, 4.67%
 pixels per kilocycle     not run          1651
 mutants caught           not run          24 of 30, 17 of 20
-=======================  ===============  ===============
+=======================  ===============  ==================
 
 This revision
 -------------
