@@ -161,8 +161,8 @@ port                 dir  width  description
                                  against credit
 ``rd_ret_frame``     in   1      cache of the beat
 ``rd_ret_data``      in   256    beat, shared by the four stripes
-``rd_ret_credit``    out  2      one pulse per beat that leaves a landing
-                                 buffer, bit = cache
+``rd_ret_credit``    out  2      four consecutive pulses per tile once its
+                                 last word is written, bit = cache
 ``vec_valid``        in   1
 ``vec_ready``        out  1
 ``vec_fwd``          in   31     forward entry of one neighbour

@@ -271,7 +271,11 @@ added to the block's count. If that would exceed 14, the candidate is
 the block. Exclusion depends only on the block's own keys, so it happens only
 when even an empty cache could not hold the block. Each exclusion adds one to
 the stripe's ``cfg_excluded`` count, which is cleared at frame start and
-reported at the top in the ``EXCLUDED_COUNT`` register.
+reported at the top in the ``EXCLUDED_COUNT`` register. A footprint brings at
+most two keys, so a block needs at most 2 + 2 x ``BG_CANDIDATES`` regions in
+its refetch cache, which is 12 at the built value of 5 and 14 at 6. Exclusion,
+and with it ``EXCLUDED_COUNT``, therefore takes effect only for
+``BG_CANDIDATES`` of 7 or more.
 
 When a key needs a new region and none is free, the prefetcher waits until a
 block retires. The block being issued never waits for a younger block, so
@@ -303,7 +307,9 @@ a credit count for each stripe and cache, starting at 8 after reset. It sends
 a beat (``rd_ret_valid`` with ``rd_ret_frame``) only against a credit and
 takes one credit per beat. The stripe returns a tile's four credits, as four
 pulses of ``rd_ret_credit[frame]`` in consecutive cycles, once the tile's last
-word has been written into the banks. Returning them a tile at a time keeps
+word has been written into the banks. The first pulse comes two cycles after
+the cycle in which that word is written, or in the cycle after the previous
+tile's last pulse if that is later. Returning them a tile at a time keeps
 the landing buffer's places whole: a beat is never sent into a place whose
 tile still has words waiting. The first line of a tile waits in the buffer
 for the second, and since the buffer holds two whole tiles, the second line
@@ -315,8 +321,9 @@ written in any cycle in which that cache reads neither bank of that parity: a
 first fetch whose footprint columns lie in one word (``xi & 3`` other than 3)
 reads one word parity, a cycle with no read reads none. A tile takes four
 half fills; a beat leaves the landing buffer when both its words are written.
-When both parities are free, the older waiting word goes first. A cache
-writes at most one half fill per cycle. Frame start does not change the
+A cache writes at most one half fill per cycle. When more than one waiting
+word could be written, the older tile's words go first, and within a tile the
+word with the lower index ``(x >> 2) & 3``. Frame start does not change the
 credit counts; only ``rst_n`` returns them to 8.
 
 Pipeline
@@ -596,7 +603,11 @@ is used as the minimum for either reset in every bench. From the first edge of i
 is asserted and for the synchroniser's release delay after it, a domain's
 ports accept no transfer: ``axi_arvalid``, ``axi_rready``, ``pixN_valid``
 and ``ring_out_valid`` are low and ``ring_in_`` flits are ignored. A transfer
-presented before that edge may still complete at it.
+presented before that edge may still complete at it. After ``rst_n`` rises,
+the core's ports reopen no earlier than the synchroniser's release and no
+later than the fifth ``clk`` edge, by which ``axi_rready`` is high again. The
+valid outputs stay low until the ports reopen, and the exact cycle within that
+window is not part of the contract.
 
 Clocks, modes and test
 ----------------------
