@@ -271,6 +271,12 @@ signoff:
 	bash scripts/scan_shift.sh stripe top
 	bash scripts/xcheck.sh
 
+# READ PATH STUDY
+# The top's workload on the design and on two models of its read path, outside CI (about a minute and a half).
+.PHONY: throughput-study
+throughput-study:
+	bash scripts/throughput_study.sh $(BUILD)/throughput
+
 # FLAT TIMING
 # The top with its four stripes as netlists, with the top's extracted wires and each stripe copy's own, in one session
 # for each mode and corner, then each level's clock tree alone and the two added up. The figures stand in

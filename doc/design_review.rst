@@ -134,8 +134,11 @@ Bench runs are named by bench and run: the stripe bench has ``workload``,
        workload on a full-width 7680 x 32 frame fetches 80 beats per block
        and reaches 2400 pixels per kilocycle against 3000; the return channel
        carries 0.726 beats per cycle and its head beat waits for a credit in
-       26% of cycles, so head-of-line blocking on the shared return, not this
-       budget, now limits it, and the item stays open
+       26% of cycles. A study of the read path (read path study of the
+       top's workload, throughput-1) shows that a return in which beats pass
+       one another reaches 2947 with 32 beats of storage and 2987 unbounded,
+       at 80 beats per block, so the goal needs that storage and a few
+       percent fewer fetched beats per block; the item stays open
    * - S2
      - With 48-pixel regions released whole, block b+2 could request its
        new column only after block b retired, leaving about 50 cycles of a
