@@ -76,32 +76,21 @@ pulse can still be crossing when the next frame begins (the model's variant
 that reloads them overflows the count). Only ``rst_n``, which resets both
 sides, returns them to 8.
 
-.. list-table:: Credit round trip, one beat, banks idle
-   :header-rows: 1
-
-   * - cycle
-     - event
-   * - 0
-     - top sends the beat and takes a credit
-   * - 1
-     - beat in the top's output register
-   * - 2
-     - beat in the stripe's input register, written to the landing buffer
-   * - 3
-     - half fill chosen, once the tile's other line is in
-   * - 4
-     - half fill written, beat leaves, ``rd_ret_credit`` registered
-   * - 5
-     - credit in the top's input register
-   * - 6
-     - credit count updated and usable
+A tile's credits come back together. The top sends its four beats, taking a
+credit for each, and they cross two registered boundaries into the landing
+buffer. As both lines of a word arrive, the tile's four half fills go into
+idle banks, and two cycles after the last of them the stripe sends four credit
+pulses in consecutive cycles, which the top registers before it counts them.
+Eight credits thus keep two tiles of one cache in this loop at a time.
 
 A cache needs about 0.13 beats per cycle at full rate (36 beats of its main
 column and a quarter of a candidate column per block time). Eight credits
-over a loop of 6 cycles plus the wait for idle banks carry that rate as long
-as the wait stays under 55 cycles. The port schedule model bounds the wait
-from a tile's landing to its last half fill at 20 cycles, and at 26 with
-output credit stalls, so credits never limit the rate.
+carry that rate as long as the loop, with the wait for idle banks, stays
+under about 60 cycles. The port schedule model bounds the wait from a tile's
+landing to its last half fill at 20 cycles, and at 26 with output credit
+stalls, so credits never limit the average rate. They do limit a burst of
+returns to one cache, which then holds the shared R channel behind it (read
+path study of the top's workload).
 
 AXI bandwidth
 -------------
