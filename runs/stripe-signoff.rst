@@ -66,3 +66,23 @@ and it includes the scan-order and input-buffer steps named above. Setup
 +26.7 ps, hold +8.0 ps at FF, insertion 211 ps, skew 29 ps, 87.2 mW. The
 earlier run on stripe-route-5 (signoff-stripe-4) failed only on mutants, at
 23 of 30 with the bench written for nine candidates.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff TOOL_THREADS=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone
+of 1927b14 with an empty build folder. It rebuilt both levels from the RTL to
+GDS and ran both whole sign-off runs and the project's own checks. The stripe's
+run (signoff-stripe-6) repeated signoff-stripe-5 to the last digit (setup
++26.652 ps, hold +7.981 ps, 87.194 mW, 30,898 cells), with the bench that now
+replays the half fill rule::
+
+   PASS  bench        15 of 15 items passed, 172 s
+   PASS  mutants      2 of 2 items passed, 707 s   (27 of 30, control 20 of 20)
+   SIGNOFF PASS interp_stripe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Three mutants survive in the full draw. One is at the exclusion test, which
+cannot act at five candidates. The other two, a retire flag that loses its
+clear and the prefetcher's allocation pointer kept across a frame start, left
+every port trace of the twelve runs unchanged in a separate replay, so they are
+taken as equivalent at the ports, without proof.

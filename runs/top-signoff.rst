@@ -111,3 +111,29 @@ that the stripe's assertions wait for its first reset. The workload and the
 mutants stay open (23 of 30 here with the bench of that hour, 25 of 30 in a
 trial run of the bench at 9d47802); record failed only on the workload figure, which changed
 with the bench.
+
+Rebuild from a clean checkout
+-----------------------------
+
+The same clean rebuild (``make signoff`` in a fresh clone of 1927b14) gave
+signoff-top-6, recorded in ``runs/signoff.csv``. It repeats signoff-top-5's
+layout figures to the last digit (setup +33.9 ps, hold +12.5 ps, 374.1 mW)
+and is open on the workload goal alone::
+
+   PASS  bench        12 of 12 items passed, 406 s
+           note: the runs took 40 s in all; over 40 s makes gatesim and mutants slow
+   PASS  ir           2 of 2 items passed, 1236 s
+   PASS  mutants      2 of 2 items passed, 2635 s   (26 of 30, control 17 of 20)
+   PASS  drc          3 of 3 items passed, 2934 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_pixels_per_kilocycle: 2400 (at least 3000) [open: ...]
+   SIGNOFF OPEN interp_top (not signed off): 28 passed; open: goals
+
+The four mutants that survive are equivalent at the ports by reasoning,
+not by proof: a comparison node that five candidates never reach, two changes
+to which free region is taken, which the specification leaves open, and the
+core reset synchroniser's first stage, which moves the ports' reopening by one
+cycle inside the window that the specification allows. With no caught mutant
+to spare, the bar holds only while the draw stays the same. The bench's eight
+runs took 40 s here, with the machine also running the landing checks; alone
+they took 26.5 s. Flat timing in the same rebuild (flat-4) repeated flat-3.
