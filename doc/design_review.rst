@@ -137,8 +137,9 @@ Bench runs are named by bench and run: the stripe bench has ``workload``,
        26% of cycles. A study of the read path (read path study of the
        top's workload, throughput-1) shows that a return in which beats pass
        one another reaches 2947 with 32 beats of storage and 2987 unbounded,
-       at 80 beats per block, so the goal needs that storage and a few
-       percent fewer fetched beats per block; the item stays open
+       at 80 beats per block, 10 of them candidate tiles, so the goal needs
+       that storage and candidate tiles cut to about 7 beats per block; the
+       item stays open
    * - S2
      - With 48-pixel regions released whole, block b+2 could request its
        new column only after block b retired, leaving about 50 cycles of a

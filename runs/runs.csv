@@ -49,7 +49,7 @@ flat-2,both,a97e712,flat timing,554 x 288,,18.2,0.0,10.7,,,,"top-route-10 with s
 top-route-11,interp_top,a97e712,final,554 x 288,0.105,28.7,0.0,13.1,1,0,,"M8 and M9 pairs every 5.5 um; drop 1.66% and 1.59%"
 signoff-stripe-5,interp_stripe,a97e712,sign-off,113.2 x 240,0.514,26.7,,8.0,0,0,,"stripe-route-6 with the reworked bench: SIGNOFF PASS, 28 passed; mutants 26 of 30, latency 211 ps, skew 29 ps, drop 0.76%, 87.2 mW"
 flat-3,both,a97e712,flat timing,554 x 288,,18.2,0.0,11.0,,,,"top-route-11 with stripe-route-6, the final layouts: insertion 330 to 444 ps, skew 56.8 ps at SS; both modes pass"
-throughput-1,interp_top,a97e712,read path study,,,,,,,,,"workload 2418 px/kcycle on the design; 2947 with a 32-beat return buffer that beats pass, 2987 unbounded; issue windows at most 2513"
+throughput-1,interp_top,a97e712,read path study,,,,,,,,,"workload 2418 px/kcycle on the design; 2947 with a 32-beat return buffer that beats pass, 2987 unbounded; issue windows at most 2513; candidates 10 of 80 beats per block"
 signoff-stripe-6,interp_stripe,a97e712,sign-off,113.2 x 240,0.514,26.7,,8.0,0,0,,"clean checkout of 1927b14, make signoff: SIGNOFF PASS, repeats signoff-stripe-5; mutants 27 of 30 and 20 of 20"
 signoff-top-5,interp_top,a97e712,sign-off,554 x 288,0.105,33.9,,12.5,0,0,,"top-route-11 against signoff-stripe-5: 27 passed; open on mutants (23 of 30, bench of that hour) and the workload goal, record failed on the workload figure; drop 1.66%"
 signoff-top-6,interp_top,a97e712,sign-off,554 x 288,0.105,33.9,,12.5,0,0,,"clean checkout of 1927b14, make signoff: SIGNOFF OPEN on the workload goal (2400 of 3000) alone; mutants 26 of 30; drop 1.66%"

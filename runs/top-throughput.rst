@@ -34,20 +34,27 @@ Study of the design at ``a97e712``, compiled two-state by the simulator of
 the project's tools. Its design figure differs from sign-off's bench run (2400)
 by the simulators' order of events.
 
-==============  ========  =====  ==========  ================  =====
-model           setting   value  pixels per  R channel busy    bench
-                                 kilocycle   (per mille)
-==============  ========  =====  ==========  ================  =====
-design          none             2418        736               pass
-issue_window    window    16     1876        559               pass
-issue_window    window    24     2397        726               pass
-issue_window    window    32     2489        748               pass
-issue_window    window    48     2513        761               pass
-return_buffer   capacity  8      2487        762               pass
-return_buffer   capacity  16     2768        842               pass
-return_buffer   capacity  32     2947        896               pass
-return_buffer   capacity  none   2987        905               pass
-==============  ========  =====  ==========  ================  =====
+==============  ========  =====  ================  ==========  ==============  =====  =====
+model           setting   value  mix               pixels per  R channel busy  beats  bench
+                                                   kilocycle   (per mille)     per
+                                                                               block
+==============  ========  =====  ================  ==========  ==============  =====  =====
+design          none             bench's           2418        736             80     pass
+issue_window    window    16     bench's           1876        559             80     pass
+issue_window    window    24     bench's           2397        726             80     pass
+issue_window    window    32     bench's           2489        748             80     pass
+issue_window    window    48     bench's           2513        761             80     pass
+return_buffer   capacity  8      bench's           2487        762             80     pass
+return_buffer   capacity  16     bench's           2768        842             80     pass
+return_buffer   capacity  32     bench's           2947        896             80     pass
+return_buffer   capacity  none   bench's           2987        905             80     pass
+design          none             no inconsistent   2744        740             70     pass
+return_buffer   capacity  32     no inconsistent   3648        984             70     pass
+==============  ========  =====  ================  ==========  ==============  =====  =====
+
+The last two rows take the inconsistent blocks out of the workload
+(``+inconsistent=0``), and with them every candidate tile and every occluded
+pixel. They are no test of the goal, only a measure of the candidates' share.
 
 Findings
 --------
@@ -63,9 +70,15 @@ pixels per output pixel and cache, where the plan's port budget counted 1.14
 for main footprints alone). In the unbounded run, one destination's queue held
 up to 89 beats.
 
+Main footprints cost 70 beats per block, close to the plan's 1.14 fetched
+pixels per output pixel, and the candidate tiles of the bench's mix (9 blocks
+in 32 inconsistent, a third of them far from their background) add 10. With a
+32-beat return and no candidates the four stripes run at 3648.
+
 The goal therefore needs two changes to the plan, not one to the top: about
 32 beats of return storage that beats can pass (1 KB, about 8,200 flops, half
 again the top's cells, or a memory that the plan's macro count does not
-have), and a few percent fewer fetched beats per block, such as candidate
-columns shared with the main regions. Until then the goal stays open with
-this study as its cause.
+have), and candidate tiles cut from 10 to about 7 beats per block, so that
+the R channel stays under about 900 cycles in 1000 at 3000 pixels per
+kilocycle, for instance by sharing candidate columns with the main regions.
+Until then the goal stays open with this study as its cause.

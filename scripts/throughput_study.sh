@@ -40,38 +40,45 @@ for build in "${builds[@]}"; do
 done
 
 # RUNS
-# model, plusarg and its value; a value of 0 leaves the return buffer unbounded
+# model, plusarg and its value, and the workload's mix: "-" for the bench's own, or a plusarg that changes it.
+# A value of 0 leaves the return buffer unbounded; inconsistent=0 takes the candidate tiles out, to show their share.
 runs=(
-    "design - -"
-    "issue_window window 16"
-    "issue_window window 24"
-    "issue_window window 32"
-    "issue_window window 48"
-    "return_buffer capacity 8"
-    "return_buffer capacity 16"
-    "return_buffer capacity 32"
-    "return_buffer capacity 0"
+    "design - - -"
+    "issue_window window 16 -"
+    "issue_window window 24 -"
+    "issue_window window 32 -"
+    "issue_window window 48 -"
+    "return_buffer capacity 8 -"
+    "return_buffer capacity 16 -"
+    "return_buffer capacity 32 -"
+    "return_buffer capacity 0 -"
+    "design - - inconsistent=0"
+    "return_buffer capacity 32 inconsistent=0"
 )
 for run in "${runs[@]}"; do
-    read -r model name value <<< "$run"
-    plusarg=+none
-    [ "$name" = - ] || plusarg=+$name=$value
-    echo "$model $name $value $plusarg"
+    read -r model name value mix <<< "$run"
+    setting=+none
+    [ "$name" = - ] || setting=+$name=$value
+    workload=+none
+    [ "$mix" = - ] || workload=+$mix
+    echo "$model $name $value $mix $setting $workload"
 done | xargs -P "${STUDY_JOBS:-4}" -L 1 bash -c \
-    '"$0/$1/obj/bench" +test=workload +seed=1 +period_ns=1 $4 > "$0/$1.$2.$3.log" 2>&1 || true' "$out"
+    '"$0/$1/obj/bench" +test=workload +seed=1 +period_ns=1 $5 $6 > "$0/$1.$2.$3.$4.log" 2>&1 || true' "$out"
 
 # SUMMARY
 status=0
 {
-    printf "%-14s %-9s %6s %8s %10s  %s\n" model setting value px/kcyc busy/mille bench
+    printf "%-14s %-9s %6s %-16s %8s %10s %6s  %s\n" model setting value mix px/kcyc busy/mille beats bench
     for run in "${runs[@]}"; do
-        read -r model name value <<< "$run"
-        log=$out/$model.$name.$value.log
+        read -r model name value mix <<< "$run"
+        log=$out/$model.$name.$value.$mix.log
         rate=$(sed -n 's/^FIGURE pixels_per_kilocycle //p' "$log")
         busy=$(sed -n 's/.*port busy \([0-9]*\) per mille.*/\1/p' "$log")
+        beats=$(sed -n 's/.* \([0-9]*\) beats per block.*/\1/p' "$log")
         verdict=$(grep -o '^BENCH [A-Z]*' "$log" || echo "BENCH NONE")
-        printf "%-14s %-9s %6s %8s %10s  %s\n" $model $name $value "${rate:-none}" "${busy:-none}" "${verdict#BENCH }"
-        if [ -z "$rate" ] || [ -z "$busy" ] || [ "$verdict" != "BENCH PASS" ]; then status=1; fi
+        printf "%-14s %-9s %6s %-16s %8s %10s %6s  %s\n" $model $name $value $mix "${rate:-none}" "${busy:-none}" \
+            "${beats:-none}" "${verdict#BENCH }"
+        if [ -z "$rate" ] || [ -z "$busy" ] || [ -z "$beats" ] || [ "$verdict" != "BENCH PASS" ]; then status=1; fi
     done
 } > "$out/summary.txt"
 cat "$out/summary.txt"
