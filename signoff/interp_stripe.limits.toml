@@ -1,7 +1,7 @@
 # Stripe partition (four copies): the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 52000                     # twice the 26,000-cell estimate
+cells = 52000                     # twice the 26,000-cell estimate; the corrected 31,000 lies well inside
 
 [limits]
 ir_drop_pct = 1.0                 # the stripe's share of the 3% per rail
@@ -42,3 +42,8 @@ max = 10
 [[goal]]
 figure = "bench_latency_cycles_max"
 max = 22
+
+# Outline frozen at RTL freeze: 113.2 x 240 um at the 52% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 27168

@@ -1,7 +1,7 @@
 # Interpolator top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 24000                     # twice the 12,000-cell estimate of the top's own logic
+cells = 60000                     # twice the corrected 30,000-cell estimate: 18,000 as built and 12,000 for the return store
 
 [limits]
 ir_drop_pct = 2.0                 # the top's share of the 3% per rail
@@ -65,3 +65,8 @@ min = 3000
 [[goal]]
 figure = "bench_occluded_per_mille"
 min = 250
+
+# Outline frozen at RTL freeze: 554 x 288 um, four stripes in a row with 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 159552
