@@ -137,6 +137,85 @@ neighbour, or several distinct background vectors in one block, costs two
 columns each, and a workload made mostly of those would hold the stripes
 under 0.75.
 
+Read port after the revision
+----------------------------
+
+The first pass fetched 80 beats per block in the top workload (70 for main
+footprints and 10 for candidate tiles) and reached 2400 pixels per kilocycle
+with the R channel busy 726 cycles in 1000 (signoff-top-6). Those figures
+imply 726 / 9.375 = 77.4 beats per block, not 80, because the two were
+counted over different spans. From this revision both are counted as R
+handshakes over the same blocks, and ``B`` below counts every handshake,
+vector rows included (0.25 beats per block: 120 beats per block row of 480
+blocks).
+
+At 3000 pixels per kilocycle the four stripes retire 3000 / 256 = 11.7
+blocks per 1000 cycles, so the R channel carries 11.7 x ``B`` beats per 1000
+cycles.
+
+==========================================  =====  ======================
+case                                        ``B``  R busy per 1000 cycles
+==========================================  =====  ======================
+first pass, as counted                      80     938
+first pass, implied by its busy figure      77.4   907
+limit of the revision                       75     879
+aim of the revision                         70     820
+expected, main 66 and candidates 5          71.3   836
+==========================================  =====  ======================
+
+We hold the port at most 88% busy at 3000 in the top workload, whose mix is
+not eased, so ``B`` must stay at 75 or below, and we aim at about 70. A
+return that beats can pass reached only 2987 in the read path study at 905
+cycles in 1000 (run throughput-1), because the four stripes start each frame
+together and fetch in step, and the 12% left is what absorbs those bursts.
+
+Return store
+------------
+
+The store must absorb the burst of returns that one cache takes while that
+cache drains slowly. A new main tile column is 36 beats for one cache. With
+``TILE_CREDITS`` of 4 the cache holds one tile in its credit loop: a beat
+needs about 3 cycles to land, its tile at least 4 half fills, then 2 cycles
+to the first credit pulse, 4 pulses and 1 cycle to count them, about 16
+cycles for 4 beats (estimate). The cache then drains about 0.25 beats per
+cycle while R brings up to one, so a column's 36 beats leave about 27 in the
+store, and other destinations' beats must still find room. Hence the planned
+32 entries.
+
+===========================================  =======
+use of the 32 entries                        beats
+===========================================  =======
+forward and backward vector queues, capped   8
+shared by the eight tile queues              24 to 32
+===========================================  =======
+
+The vector queues take their places only while their bursts are in flight,
+so the tile queues can use all 32 entries between vector fetches. In the
+read path study (run throughput-1, 80 beats per block) a 32-beat store
+reached 2947 pixels per kilocycle and an unbounded one 2987, with one queue
+holding up to 89 beats. The size and the landing depth are confirmed by the
+same study on the revised fetch rules, as the smallest that hold 3000 with 3%
+in hand. ``STORE_BEATS`` and ``TILE_CREDITS`` are parameters so that it can
+build 4 and 8.
+
+The store costs its flops and its read select, since its entries are written
+under clock gates (estimate):
+
+=========================================  ======
+part                                       cells
+=========================================  ======
+entries, 32 x 248 flops                    7,936
+read select, 248 bits of 32 to 1           2,700
+queues, free places, credits, control      1,200
+total                                      about 12,000
+=========================================  ======
+
+The vector cap costs the vector fetch its speed, not the port's. A row of 60
+beats goes as 15 bursts of 4, one burst per read latency, about 1,900 cycles
+at 120 and 4,100 at 265, against a block row time of 41,000 cycles for a
+stripe. At frame start rows 0 and 1 arrive about 3,900 cycles after the
+first request at 120 cycles.
+
 Prefetch lead and read latency
 ------------------------------
 
@@ -161,21 +240,24 @@ return them.
      - L
    * - one block time of returns for all four stripes
      - 327.4
-   * - R input register, skid buffer, broadcast to the stripe
-     - 3
+   * - R input register, return store, broadcast to the stripe
+     - 4
    * - last tile beat to ready
      - 8
    * - total, at most 682.7
-     - 405.4 + L
+     - 406.4 + L
 
-The design therefore tolerates a read latency L of about 277 cycles, and
+The design therefore tolerates a read latency L of about 276 cycles, and
 about 265 if the ready allowance after the last tile beat grows to 20
-cycles (see Latency). The AR channel is not on the path: four stripes
+cycles (see Latency). The table keeps the first pass's port load of 327.4
+beats per block time. At the revision's limit of 75 beats per block it is
+300, which would allow about 290 cycles, so 265 is the figure that the
+specification states, with that in hand. The AR channel is not on the path: four stripes
 request at most 108 tiles, 216 bursts, per block time, which leave the port
 before the returns of the first ones have ended. The 32 tiles that a cache
 may keep outstanding cover 18 tiles per block for 265 cycles with room to
-spare. We use 200 cycles in the top bench's memory model, which leaves 65
-cycles for variation in the fabric.
+spare. The top's workload goal is measured at a read latency of 120 cycles, and a
+second workload run is made at 265.
 
 Stripe throughput
 -----------------

@@ -61,8 +61,8 @@ applies them before the frame sync that should use them.
 At 3.0 Gpixel/s the port reads about 30.7 GB/s, 0.96 beats per cycle, and at
 the 2.0 Gpixel/s of 60 frames per second about 20.5 GB/s. The prefetch lead
 tolerates a read latency of about 265 cycles from the AR handshake to the
-first beat with all four stripes in step, and the top bench runs its memory
-model at 200 cycles.
+first beat with all four stripes in step. The workload goal is measured at
+120 cycles.
 
 AXI read port
 -------------
@@ -76,9 +76,9 @@ ARID                     requester
 9                        backward vector field
 =======================  ================================================
 
-Every burst is INCR with 32-byte beats. A tile is two bursts of two beats,
-one for each of its lines. A vector row is read in bursts of up to 16
-beats. The fabric must return the beats of one ARID in order and may
+Every burst is INCR with 32-byte beats. A tile is one or two bursts of two
+beats, one for each line that the stripe asked for. A vector row is read in
+bursts of up to 4 beats. The fabric must return the beats of one ARID in order and may
 interleave ARIDs in any way. Each tile requester can have 32 tiles (64
 bursts) outstanding. The fabric may limit this at any time with
 ``axi_arready``.
@@ -89,21 +89,18 @@ An error response is counted in ``AXI_ERR_COUNT`` and sets the sticky
 Read return and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The top forwards a beat to a stripe only against a credit for that stripe
-and cache. While the beat at the head of its skid buffer has no credit,
-``axi_rready`` stays low and beats of every other ARID wait behind it. The
-fabric must therefore:
-
-* accept ``axi_rready`` low for many cycles at a time, with no time-out,
-  while ``axi_rvalid`` and the beat stay as AXI requires.
-* expect a held beat to stop the beats of every other ARID behind it, since
-  the port has one R channel and the top takes beats in arrival order.
+The top takes every R beat into a shared return store of 32 beats, with a
+queue for each ARID, and forwards a beat to a stripe only against a credit
+for that stripe and cache. A beat without a credit waits in its own queue
+and holds no other ARID. ``axi_rready`` goes low only while the store has no
+free place, so the fabric must accept ``axi_rready`` low for some cycles at
+a time, with no time-out, while ``axi_rvalid`` and the beat stay as AXI
+requires.
 
 The landing buffers drain into idle cache banks without waiting for any
-AXI transfer, so a held R channel always resumes, and the fabric may hold
-``axi_arready`` low while its own response buffers are full. A landed tile
-is written within 26 cycles (the port schedule model's bound with output
-stalls), so ``axi_rready`` rarely stays low for longer than that.
+AXI transfer, and the vector queues are never more than 4 beats each, so a
+full store always frees a place again. The fabric may hold ``axi_arready``
+low while its own response buffers are full.
 
 Reset
 ~~~~~

@@ -41,7 +41,8 @@ port                dir  width  description
 ``axi_arready``     in   1
 ``axi_araddr``      out  32     byte address
 ``axi_arid``        out  4      requester, 0 to 9
-``axi_arlen``       out  8      beats minus one
+``axi_arlen``       out  8      beats minus one: 1 for a tile line, at
+                                most 3 for a vector row
 ``axi_arsize``      out  3      always 5 (32 bytes)
 ``axi_arburst``     out  2      always 1 (INCR)
 ``axi_rvalid``      in   1
@@ -157,12 +158,16 @@ port                 dir  width  description
 ``rd_req_frame``     out  1      0 previous, 1 current
 ``rd_req_col``       out  9      tile column, ``x >> 4``
 ``rd_req_pair``      out  12     line pair, ``y >> 1``
+``rd_req_lines``     out  2      lines of the pair to read: bit 0 line
+                                 ``2*pair``, bit 1 line ``2*pair+1``;
+                                 never 0
 ``rd_ret_valid``     in   1      a beat for this stripe; no ready, sent
                                  against credit
 ``rd_ret_frame``     in   1      cache of the beat
 ``rd_ret_data``      in   256    beat, shared by the four stripes
-``rd_ret_credit``    out  2      four consecutive pulses per tile once its
-                                 last word is written, bit = cache
+``rd_ret_credit``    out  2      one pulse per beat of a tile (2 or 4), in
+                                 consecutive cycles once its last word is
+                                 written, a tile at a time; bit = cache
 ``vec_valid``        in   1
 ``vec_ready``        out  1
 ``vec_fwd``          in   31     forward entry of one neighbour
@@ -194,9 +199,17 @@ region tags                   a key matching a tag shares the region; keys
                               of one block are taken in the stated order
 AXI arbiter                   round robin over requesters with a request,
                               starting after the last served; a tile's two
-                              bursts go back to back
-read return                   beats leave the skid buffer in arrival order;
-                              a beat without credit holds the port
+                              bursts go back to back, line ``2*pair`` first
+return store                  one beat enters and one leaves per cycle; the
+                              beat that leaves is the head of a queue whose
+                              destination has a credit, round robin after
+                              the last queue served; beats of one ARID leave
+                              in arrival order, and a beat without credit
+                              holds no other
+return store places           ``axi_rready`` is high only while a place is
+                              free for every beat that may still arrive;
+                              each vector queue holds at most 4 beats,
+                              reserved by its requester before the burst
 vector row buffer macro       write of a returned beat first, then the four
                               feeds in round robin
 ring registers                a ring write and an apply copy never meet,

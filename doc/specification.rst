@@ -447,8 +447,9 @@ unit                         job
 ``axi_read_master``          round-robin arbiter over 8 tile requesters (stripe x
                              frame) and 2 vector-row requesters; address
                              generation; ``axi_ar*``
-``read_return``              input register and skid buffer for ``axi_r*``;
-                             broadcast of the data, valid by RID; credits
+``read_return``              input register for ``axi_r*``; shared return store
+                             with a queue per destination; credits; broadcast
+                             of the data with a valid per destination
 ``vector_row_buffer`` (x2)   one ``sram_2048x39`` per field, four block rows as a
                              ring
 ``vector_feed`` (x4)         nine beats per block into each stripe's ``vec_``
@@ -464,25 +465,112 @@ Every read is an INCR burst of 32-byte beats (ARSIZE 5). ARID is the
 requester: ``2*stripe + frame`` (0 to 7) for tiles, 8 for the forward field
 and 9 for the backward field.
 
-* A tile request ``(frame, col, pair)`` becomes two bursts of two beats
-  (ARLEN 1), at ``base + L*frame_stride + 64*col`` for ``L = 2*pair`` and then
-  ``2*pair + 1``. Both are issued back to back before the arbiter moves on.
-* A vector row ``r`` is read as bursts of up to 16 beats (ARLEN 15) from
-  ``vec_base + r*vec_stride``. One row is ``width/128`` beats.
+* A tile request ``(frame, col, pair, lines)`` reads each line whose bit is
+  set in ``lines`` (bit 0 line ``2*pair``, bit 1 line ``2*pair + 1``) as one
+  burst of two beats (ARLEN 1) at ``base + L*frame_stride + 64*col``. With
+  both bits set, line ``2*pair`` goes first and the two bursts are issued
+  back to back before the arbiter moves on. ``lines`` is never 0.
+* A vector row ``r`` is read from ``vec_base + r*vec_stride`` as bursts of
+  up to 4 beats (ARLEN 3). One row is ``width/128`` beats.
 * Bases and strides of frames must be multiples of 64 bytes, those of vector
   fields multiples of 512 bytes, so that no burst crosses a 4 KB boundary.
 
 The arbiter is round robin over requesters with a request pending, starting
-after the last one served. Responses are in order per ID and may interleave
-across IDs; the design makes no other assumption. An error response (RRESP
-2 or 3) is counted in ``AXI_ERROR_COUNT``, sets the sticky ``axi_error``
-status bit, and its data is used as if it were good.
+after the last one served. A vector requester has a request pending only
+while its queue in the return store can take the whole burst (see Return
+store). Responses are in order per ID and may interleave across IDs; the
+design makes no other assumption. An error response (RRESP 2 or 3) is
+counted in ``AXI_ERROR_COUNT``, sets the sticky ``axi_error`` status bit,
+and its data is used as if it were good.
 
-``axi_rready`` is high when the beat at the head of the skid buffer has a
-credit for its destination, or the buffer has room. A beat whose stripe and
-cache has no credit waits at the head and holds the port, which is why
-credits are sized so that a landing buffer always drains (see above). Each
-vector row buffer has a beat buffer of 4 beats with the same credit rule.
+Return store
+~~~~~~~~~~~~
+
+Every R beat goes through one shared store of ``STORE_BEATS`` entries in
+``read_return``. The built value is 32. Each entry is 248 bits and holds bits
+30:0 of each of the beat's eight 32-bit words, which is a whole beat of
+eight vector entries. A pixel beat uses 240 of them. Bit 31 of every word is
+zero in both formats, so it is not stored, and the store sends it as 0.
+
+The store keeps one FIFO queue per destination over its one array:
+
+==============  ===========================  =================================
+queue (ARID)    destination                  limit
+==============  ===========================  =================================
+0 to 7          cache ``frame`` of stripe    the free places of the store
+                ``s``, ARID ``2*s + frame``
+8               forward vector row buffer    4 beats
+9               backward vector row buffer   4 beats
+==============  ===========================  =================================
+
+Normal operation works as follows:
+
+* A beat taken from R is registered and written in the next cycle to the
+  tail of its ARID's queue. At most one beat enters per cycle.
+* In each cycle at most one beat leaves. It is the head beat of a queue
+  whose destination has a credit, chosen round robin among those queues,
+  starting after the last queue served. A beat never waits for the credit
+  of another destination.
+* A beat that leaves takes one credit from its destination and reaches it
+  as ``rd_ret_valid`` with ``rd_ret_frame`` and ``rd_ret_data`` (or the
+  vector row buffer's beat input) three cycles after the R handshake at the
+  least.
+* ``axi_rready`` is registered. It is high in a cycle only if the store will
+  have a free place for the beat that it takes, after counting the beat in
+  the input register and the beat taken in the cycle before, and no entry
+  that is still to be freed. No beat is ever lost or overwritten.
+
+Since AXI keeps the order of one ID and each destination has its own ID,
+each queue holds its destination's beats in request order, whatever the
+interleaving across IDs. A destination therefore receives its beats in the
+order that it requested them.
+
+Each vector row buffer takes one beat in 8 cycles and must not fill the
+store, so its queue holds at most 4 beats. AXI has no ready per ID, so the
+cap comes from the requests. A vector requester counts the beats that it has
+requested and that have not yet left the store. It requests a burst only
+when that count plus the burst's length is at most 4, so every beat in
+flight has a place reserved in its queue. The count rises by the burst
+length at the grant and falls by one for each beat that leaves the store to
+that row buffer. The tile queues share the other places, so a cache's
+queue can take the whole store less the beats of the vector queues.
+
+No queue's drain depends on a beat behind it in R. A cache writes its
+landing buffer into idle banks whether or not its stripe issues positions,
+and a vector row buffer always writes its memory, so every credit comes
+back.
+
+Credits
+~~~~~~~
+
+The top holds a credit count for each stripe and cache, which starts at
+``TILE_CREDITS`` after ``rst_n``. ``TILE_CREDITS`` is a parameter of the top
+and must equal the stripe's ``LANDING_DEPTH`` (4 in the built design, one
+whole tile). A credit pulse of ``rd_ret_credit`` is registered at the top
+before it is counted. The stripe returns the credits of a tile a tile at a
+time, one pulse for each beat that the tile brought, 2 or 4 (see Tile
+requests, returns and credits). Each vector row buffer has a beat buffer of
+4 beats, and the store holds a credit count of 4 for it, taking one per beat
+sent and getting one back as the buffer frees a beat.
+
+Errors, resets and frame start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An error response is counted and sets the sticky bit as the beat leaves
+  the input register. The beat is stored and sent like any other, so its
+  destination never misses a beat.
+* While ``rst_n`` is asserted the store takes no beat (``axi_rready`` low)
+  and sends none. The synchronous reset empties every queue, returns every
+  entry to the free places and sets the credit counts to ``TILE_CREDITS``
+  and 4. Beats in the store are dropped, which is safe because ``rst_n``
+  also resets frame memory's side of the port and every stripe, so no
+  request, beat or credit pulse of the old traffic is left. Stored data is
+  not cleared.
+* A frame start changes neither the store nor the credits. A frame starts
+  only when every stripe is idle and the vector fetches have ended, and by
+  then every requested beat has left the store, so the store is empty.
+* A beat with an ARID above 9 was never requested. It is taken from R and
+  dropped.
 
 Vector row buffers
 ~~~~~~~~~~~~~~~~~~
@@ -585,7 +673,8 @@ reset.
 reset            effect
 ===============  ======================================================================
 ``rst_n`` alone  stops the frame; every stripe returns to idle and empties its
-                 pipeline, caches and FIFOs; credits return to 8; the AXI port is idle
+                 pipeline, caches and FIFOs; the return store is emptied and the
+                 credits return to ``TILE_CREDITS``; the AXI port is idle
                  (``axi_arvalid`` and ``axi_rready`` low) and no stale beat can arrive,
                  because ``rst_n`` is the AXI reset of both sides. Core shadows return
                  to their defaults (disabled). Ring registers are unchanged. An apply
@@ -686,3 +775,16 @@ read return and one set of feed registers above each stripe. ``axi_*`` pins
 are at the centre of the north edge, each ``pixN_*`` group on the south edge
 under its stripe, and ``clk``, the resets, the ring, ``frame_sync``,
 ``test_mode`` and scan on the west edge.
+
+Change history
+--------------
+
+=========================  ====================================================
+change                     reason
+=========================  ====================================================
+read path revision: the    the top's workload goal was missed in its sign-off
+shared return store, the   run (signoff-top-6, goals: 2400 pixels per
+vector queue cap, tile     kilocycle against 3000), and the read path study
+requests by line and       (run throughput-1) traced the miss to head-of-line
+credits a tile at a time   blocking in the return and to 80 beats per block
+=========================  ====================================================
