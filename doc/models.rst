@@ -6,6 +6,8 @@ hard to see in a bench: the exchange of tile requests, AXI returns and
 credits that fills the regions, and the cycle-by-cycle use of the cache
 banks by first fetches, refetches and half fills. Each has a small Murphi
 model in ``model/``, checked with Rumur before the cache RTL is written.
+The top's shared return store has a third model of its own, written before
+the store's RTL.
 ``make model`` (or ``make -C model``) generates, compiles and runs both, and
 then runs each deliberately broken variant, which must fail on the check
 that guards it. A model that runs past 300 seconds fails.
@@ -21,11 +23,12 @@ ARID, and the top's return path between them and frame memory.
   caches. A key that matches a tag shares the region, and any other key
   takes a free region or waits.
 * A region's tiles are requested in order. Frame memory returns the two
-  lines of each tile in order per ARID and interleaves ARIDs freely, into a
-  skid buffer that the two caches share.
-* The top sends the head beat only against a credit for its cache. The
-  stripe matches it to its oldest request, keeps the first line of a tile
-  until the second lands, writes the tile, and returns one credit per line.
+  lines of each tile in order per ARID and interleaves ARIDs freely, into the
+  return store that the two caches share.
+* The top keeps the beats in a queue per cache and sends the oldest beat of
+  any cache that has a credit. The stripe matches it to its oldest request,
+  keeps the first line of a tile until the second lands, writes the tile,
+  and then returns the tile's credits together.
 * Regions move through free, requested, filling, valid, in use and
   released, and tiles through free, requested, filling and valid. A block
   issues when all its tiles are valid, drains, and retires in order. When
@@ -40,9 +43,9 @@ reports any deadlock.
 
 The size is the smallest at which requests collide on every resource:
 2 caches, 2 regions per cache, 1 tile per region, 3 keys, 4 blocks per
-frame, 2 outstanding tiles per cache, a skid buffer of 2 beats, and a
-landing buffer and credit of 4 beats. A tile is two one-beat lines here, so
-4 beats hold two tiles, as the design's 8 beats hold two tiles of four.
+frame, 2 outstanding tiles per cache, a return store of 2 beats, and a
+landing buffer and credit of 2 beats. A tile is two one-beat lines here, so
+2 beats hold one whole tile, as the design's 4 beats do.
 
 The model leaves out the vector requesters (ARID 8 and 9), candidate keys
 and the exclusion rule, the cache banks (a complete tile is written at
@@ -50,6 +53,50 @@ once, and the port schedule model covers the banks) and all timing. It has
 no reset, since ``rst_n`` clears both ends of every channel together. It has
 no liveness property either: every rule uses up a finite amount of work
 within a frame, so a run that does not deadlock reaches the next frame.
+
+Return store model
+------------------
+
+``model/return_store.m`` holds the top's return path from the requests to
+the destinations: two caches (each on its own ARID) and one vector row,
+frame memory in order per ARID, the input register with the beat behind it,
+and the store as the RTL builds it, one array of entries with a linked list
+for each destination's queue and a free flag per entry.
+
+* A cache requests tiles of one or both lines (``rd_req_lines`` of 1, 2 or
+  3), each line one beat here. Its landing buffer and credit are 2 beats,
+  one whole tile, and it returns one credit per beat that a tile brought,
+  once the whole tile is written.
+* The vector requester asks for a burst only when its reserved places allow
+  it. Its row buffer has one slot and always drains.
+* A beat is taken from R only while the store has a free place for it and
+  for every beat already taken. Any queue whose head has a credit may send,
+  in any order, which includes the design's round robin.
+* ``rst_n`` may be asserted once, in any state. It clears frame memory's
+  side, the stripes and the requesters, empties the store and returns the
+  credits. No rule but the release fires while it is asserted.
+
+A beat that its destination does not expect (no request, another frame,
+out of order) is an error, and so are a beat that finds the store full, an
+overflow of a landing buffer or a vector slot, and a credit beyond the
+buffer. The invariants check ownership (every used entry is in exactly one
+queue, its own destination's, and each list ends at its queue's tail), the
+vector queue's cap, the credit count of each destination, and deadlock.
+Rumur's own deadlock check cannot see past the reset rule, which is enabled
+in every state, so the model states deadlock as an invariant over the
+guards of the other rules. Cover properties fail the run unless the store
+is seen full of one cache's beats, the vector queue at its cap, a one-line
+tile written, and ``rst_n`` asserted with the store full.
+
+The size is 3 entries, 2 caches of 2 tiles per frame with 2 outstanding,
+2 vector beats per frame with a cap of 1, and one reset. Three entries are
+the fewest that one cache can fill while the other two destinations have
+beats in flight.
+
+It leaves out timing (the registered ``axi_rready``, the round robin's
+fairness and the pipeline of the read select), beats of two per line, more
+than two caches, error responses, since an error beat is stored and sent
+like any other, and the regions, which the message model covers.
 
 Port schedule model
 -------------------
@@ -85,20 +132,26 @@ make the model too large for five minutes, so they run on their own
 Results
 -------
 
-=================================  ==================================  ===========  ======
-run                                outcome                             states       time
-=================================  ==================================  ===========  ======
-``messages``                       no error                            1,917,470    43 s
-``messages_one_line``              deadlock (expected)                 1,245        0 s
-``messages_first_holder``          ownership fails (expected)          146          0 s
-``messages_keep_tags``             ownership fails (expected)          176,230      4 s
-``messages_reload_credits``        credits fail (expected)             153,221      3 s
-``port_schedule``                  no error, ``FILL_BOUND`` 20         4,211,447    106 s
-``port_schedule_no_empty_slot``    fetches meet (expected)             3,283        0 s
-``port_schedule_early_release``    early release (expected)            38,009       1 s
-``port_schedule_idle_fills``       half fill starved (expected)        246,700      4 s
-``port_schedule_stalls``           no error, ``FILL_BOUND`` 26         15,810,539   438 s
-=================================  ==================================  ===========  ======
+====================================  ===============================  ==========  =====
+run                                   outcome                          states      time
+====================================  ===============================  ==========  =====
+``messages``                          no error                         505,086     11 s
+``messages_one_line``                 deadlock (expected)              1,243       0 s
+``messages_first_holder``             ownership fails (expected)       7,434       1 s
+``messages_keep_tags``                ownership fails (expected)       105,475     3 s
+``messages_reload_credits``           credits fail (expected)          99,760      2 s
+``return_store``                      no error, every cover reached    4,455,578   93 s
+``return_store_uncounted_input``      beat lost (expected)             10,159      0 s
+``return_store_no_reservation``       vector cap fails (expected)      2,339       0 s
+``return_store_credits_per_tile``     credits fail (expected)          315         0 s
+``return_store_reset_keeps_beats``    beat with no request (expected)  702         0 s
+``return_store_reset_keeps_credits``  credits fail (expected)          367         0 s
+``port_schedule``                     no error, ``FILL_BOUND`` 20      4,211,447   106 s
+``port_schedule_no_empty_slot``       fetches meet (expected)          3,283       0 s
+``port_schedule_early_release``       early release (expected)         38,009      1 s
+``port_schedule_idle_fills``          half fill starved (expected)     246,700     4 s
+``port_schedule_stalls``              no error, ``FILL_BOUND`` 26      15,810,539  438 s
+====================================  ===============================  ==========  =====
 
 ``FILL_BOUND`` is tight: the schedule model fails with 19, and with 25 when
 stalls are on. Times are with two threads. A variant stops at its first
@@ -132,6 +185,26 @@ What the models found
   parities of the same cache. A block's last tile can therefore be written
   well after the 8 cycles that the ready allowance gives it.
 
+* The store model found no fault in the store's rules as specified. Each
+  of its variants breaks one rule and fails on the check that guards it,
+  which shows what the rules rest on.
+* ``axi_rready`` must count the beats between R and the store. A ready that
+  looks only at free places lets two beats in behind the last place, and
+  the second is lost.
+* The vector cap needs its places reserved at the request and held until
+  the beat leaves the store. Without that, two bursts of one field returned
+  back to back overfill the vector queue while its row buffer is full.
+* With tiles of one line, a tile must return one credit per beat that it
+  brought. A fixed count per tile leaves the top with more credits than
+  the landing buffer has places.
+* ``rst_n`` must empty the store and return the credits. A beat kept over
+  a reset reaches a stripe that has no request for it, and credits kept
+  over a reset no longer match the emptied landing buffers.
+* With a queue per cache in the message model, a landing buffer of one
+  whole tile (2 beats there, 4 in the design) keeps every check. One line
+  still deadlocks, since the store then fills with the waiting cache's
+  beats.
+
 What had to be decided
 ----------------------
 
@@ -150,3 +223,10 @@ What had to be decided
   them one after the other, as the prefetcher does, cannot deadlock either,
   since every region that a waiting block needs is held by an older block,
   and older blocks always retire.
+* The store sends beats of one destination in arrival order, which is
+  request order because AXI keeps the order of one ID, so the stripe needs
+  no reordering.
+* Bit 31 of every word is zero in both formats and is not stored. Bit 30
+  is stored, since vector entries use it.
+* A frame start leaves the store and the credits alone. The frame start
+  rule asserts that nothing is left in the store or in flight.

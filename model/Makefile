@@ -10,6 +10,12 @@ RUNS = messages \
        messages_first_holder \
        messages_keep_tags \
        messages_reload_credits \
+       return_store \
+       return_store_uncounted_input \
+       return_store_no_reservation \
+       return_store_credits_per_tile \
+       return_store_reset_keeps_beats \
+       return_store_reset_keeps_credits \
        port_schedule \
        port_schedule_no_empty_slot \
        port_schedule_early_release \
@@ -34,6 +40,24 @@ messages_keep_tags:
 
 messages_reload_credits:
 	$(CHECK) $@ messages.m $(LIMIT) 'invariant "credits" failed' CREDITS_AT_FRAME=true
+
+return_store:
+	$(CHECK) $@ return_store.m $(LIMIT) pass
+
+return_store_uncounted_input:
+	$(CHECK) $@ return_store.m $(LIMIT) 'beat lost: the store is full' COUNT_INPUT=false
+
+return_store_no_reservation:
+	$(CHECK) $@ return_store.m $(LIMIT) 'invariant "vector cap" failed' VECTOR_RESERVE=false
+
+return_store_credits_per_tile:
+	$(CHECK) $@ return_store.m $(LIMIT) 'invariant "credits" failed' CREDITS_PER_BEAT=false
+
+return_store_reset_keeps_beats:
+	$(CHECK) $@ return_store.m $(LIMIT) 'tile beat with no request' RESET_EMPTIES=false
+
+return_store_reset_keeps_credits:
+	$(CHECK) $@ return_store.m $(LIMIT) 'invariant "credits" failed' RESET_CREDITS=false
 
 port_schedule:
 	$(CHECK) $@ port_schedule.m $(LIMIT) pass

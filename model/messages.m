@@ -7,9 +7,9 @@ const
   KEYS: 3;                    -- region keys that blocks ask for
   BLOCKS: 4;                  -- blocks per frame
   AHEAD: 2;                   -- blocks the prefetcher runs ahead of the issuing block
-  LANDING_BEATS: 4;           -- landing buffer and starting credit per cache
+  LANDING_BEATS: 2;           -- landing buffer and starting credit per cache, one tile
   OUTSTANDING: 2;             -- requested tiles per cache not yet landed
-  SKID_BEATS: 2;              -- read return skid buffer at the top
+  SKID_BEATS: 2;              -- places of the return store at the top
   FREE_ON_YOUNGEST: true;     -- a region is freed when its youngest holder retires
   CLEAR_AT_FRAME: true;       -- frame start clears tags and valid bits
   CREDITS_AT_FRAME: false;    -- frame start reloads the credit counts
@@ -286,30 +286,35 @@ ruleset c: cache_t do
   endrule;
 endruleset;
 
--- The beat at the head of the skid buffer goes to its stripe only against
--- a credit. Without one it holds the read port for every stripe. The
--- stripe matches it to the oldest request of its cache.
+-- The return store keeps a queue per cache over one array. The oldest beat
+-- of a cache goes to its stripe against a credit, and a beat without one
+-- holds no other cache's beats. The stripe matches it to the oldest request
+-- of its cache.
+ruleset c: cache_t do
 rule "send beat"
-  skid_count > 0 & credit[skid[0].cache] > 0
+  credit[c] > 0 & exists i: 0..SKID_BEATS-1 do i < skid_count & skid[i].cache = c endexists
 ==>
 var
-  c: cache_t;
   b: beat_t;
   q: request_rec;
   r: region_t;
   t: tile_t;
   n: credit_t;
+  found: boolean;
 begin
-  c := skid[0].cache;
-  b := skid[0].beat;
-  credit[c] := credit[c] - 1;
+  found := false;
   for i: 0..SKID_BEATS-1 do
-    if i < SKID_BEATS-1 then
+    if !found & i < skid_count & skid[i].cache = c then
+      found := true;
+      b := skid[i].beat;
+    endif;
+    if found & i < SKID_BEATS-1 then
       skid[i] := skid[i+1];
     endif;
   endfor;
   undefine skid[SKID_BEATS-1];
   skid_count := skid_count - 1;
+  credit[c] := credit[c] - 1;
 
   if pending_count[c] = 0 then
     error "beat with no request";
@@ -357,6 +362,7 @@ begin
     next_line[c] := 0;
   endif;
 end;
+endruleset;
 
 ruleset c: cache_t do
   rule "credit arrives"
