@@ -14,10 +14,11 @@ module axi_read_master (
   input  logic [3:0]   tile_frame,
   input  logic [8:0]   tile_col [4],
   input  logic [11:0]  tile_pair [4],
+  input  logic [1:0]   tile_lines [4],
 
   // VECTOR ROW REQUESTS
   input  logic [1:0]   vector_valid,        // forward, backward
-  input  logic [22:0]  vector_address [2],  // address bits 31:9
+  input  logic [24:0]  vector_address [2],  // address bits 31:7
   input  logic [3:0]   vector_length [2],   // ARLEN
   output logic [1:0]   vector_grant,
 
@@ -38,6 +39,7 @@ module axi_read_master (
   logic [1:0]  head_valid [4];
   logic [8:0]  head_col [4][2];
   logic [11:0] head_pair [4][2];
+  logic [1:0]  head_lines [4][2];
   logic [1:0]  queue_pop [4];
 
   for (genvar s = 0; s < 4; s++) begin : g_queue
@@ -49,9 +51,11 @@ module axi_read_master (
       .req_frame  (tile_frame[s]),
       .req_col    (tile_col[s]),
       .req_pair   (tile_pair[s]),
+      .req_lines  (tile_lines[s]),
       .head_valid (head_valid[s]),
       .head_col   (head_col[s]),
       .head_pair  (head_pair[s]),
+      .head_lines (head_lines[s]),
       .pop        (queue_pop[s])
     );
   end
@@ -122,6 +126,7 @@ module axi_read_master (
   logic [25:0] grant_base;
   logic [8:0]  grant_col;
   logic [11:0] grant_pair;
+  logic [1:0]  grant_lines;
   logic [3:0]  grant_length;
 
   always_ff @(posedge clk) begin
@@ -136,15 +141,17 @@ module axi_read_master (
     grant_id <= winner;
     if (winner[3]) begin
       grant_tile   <= 1'b0;
-      grant_base   <= {vector_address[winner[0]], 3'd0};
+      grant_base   <= {vector_address[winner[0]], 1'd0};
       grant_col    <= 9'd0;
       grant_pair   <= 12'd0;
+      grant_lines  <= 2'b01;
       grant_length <= vector_length[winner[0]];
     end else begin
       grant_tile   <= 1'b1;
       grant_base   <= winner[0] ? cur_base : prev_base;
       grant_col    <= head_col[winner[2:1]][winner[0]];
       grant_pair   <= head_pair[winner[2:1]][winner[0]];
+      grant_lines  <= head_lines[winner[2:1]][winner[0]];
       grant_length <= 4'd1;
     end
   end
@@ -157,6 +164,7 @@ module axi_read_master (
   logic        product_valid;
   logic [3:0]  product_id;
   logic        product_tile;
+  logic [1:0]  product_lines;
   logic [3:0]  product_length;
   logic [25:0] product_base;
   logic [24:0] product_low;
@@ -189,6 +197,7 @@ module axi_read_master (
   always_ff @(posedge clk) begin
     product_id     <= grant_id;
     product_tile   <= grant_tile;
+    product_lines  <= grant_lines;
     product_length <= grant_length;
     product_base   <= grant_base + 26'(grant_col);
     product_low    <= slice_product[0] + {slice_product[1][22:0], 2'd0};
@@ -200,6 +209,7 @@ module axi_read_master (
   logic        offset_valid;
   logic [3:0]  offset_id;
   logic        offset_tile;
+  logic        offset_both;
   logic [3:0]  offset_length;
   logic [25:0] offset_base;
   logic [24:0] line_offset;
@@ -215,15 +225,20 @@ module axi_read_master (
   always_ff @(posedge clk) begin
     offset_id     <= product_id;
     offset_tile   <= product_tile;
+    offset_both   <= product_lines == 2'b11;
     offset_length <= product_length;
-    offset_base   <= product_base;
+    if (product_lines == 2'b10) begin
+      offset_base <= product_base + frame_stride;
+    end else begin
+      offset_base <= product_base;
+    end
     line_offset   <= product_low + {product_mid, 4'd0} + {product_high, 8'd0};
   end
 
   // ADDRESS STAGE
   logic        address_valid;
   logic [3:0]  address_id;
-  logic        address_tile;
+  logic        address_pair;            // both lines of a tile
   logic [3:0]  address_length;
   logic [25:0] address_sum;
 
@@ -237,7 +252,7 @@ module axi_read_master (
 
   always_ff @(posedge clk) begin
     address_id     <= offset_id;
-    address_tile   <= offset_tile;
+    address_pair   <= offset_tile && offset_both;
     address_length <= offset_length;
     address_sum    <= offset_base + {line_offset, 1'b0};
   end
@@ -247,7 +262,7 @@ module axi_read_master (
   logic [1:0]  read_slot;
   logic [2:0]  queued;
   logic [3:0]  command_id [COMMANDS];
-  logic        command_tile [COMMANDS];
+  logic        command_pair [COMMANDS];
   logic [3:0]  command_length [COMMANDS];
   logic [25:0] command_address [COMMANDS];
   logic        command_pop;
@@ -267,7 +282,7 @@ module axi_read_master (
   always_ff @(posedge clk) begin
     if (address_valid) begin
       command_id[write_slot]      <= address_id;
-      command_tile[write_slot]    <= address_tile;
+      command_pair[write_slot]    <= address_pair;
       command_length[write_slot]  <= address_length;
       command_address[write_slot] <= address_sum;
     end
@@ -276,7 +291,8 @@ module axi_read_master (
   assign slot_release = command_pop;
 
   // AR CHANNEL
-  // A tile's second line follows its first burst directly, one frame stride on
+  // A tile's second line follows its first burst directly, one frame stride on.
+  // A tile of one line is one burst, with line 2*pair+1 offset at the offset stage.
   logic        advance;
   logic        second_line;
   logic [25:0] address_q;
@@ -295,7 +311,7 @@ module axi_read_master (
         second_line <= 1'b0;
       end else begin
         axi_arvalid <= queued != 3'd0;
-        second_line <= queued != 3'd0 && command_tile[read_slot];
+        second_line <= queued != 3'd0 && command_pair[read_slot];
       end
     end
   end

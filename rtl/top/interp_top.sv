@@ -1,6 +1,10 @@
 // Top level of the frame interpolator with its four stripes.
 module interp_top
   import interp_top_pkg::*;
+#(
+  parameter int STORE_BEATS  = 32,        // return store entries
+  parameter int TILE_CREDITS = 4          // must equal the stripe's LANDING_DEPTH
+)
 (
   // CLOCKS, RESETS AND TEST
   input  logic         clk,
@@ -169,8 +173,9 @@ module interp_top
   logic [3:0]  tile_frame;
   logic [8:0]  tile_col [4];
   logic [11:0] tile_pair [4];
+  logic [1:0]  tile_lines [4];
   logic [1:0]  vector_request;
-  logic [22:0] vector_address [2];
+  logic [24:0] vector_address [2];
   logic [3:0]  vector_length [2];
   logic [1:0]  vector_grant;
   logic        arvalid;
@@ -186,6 +191,7 @@ module interp_top
     .tile_frame     (tile_frame),
     .tile_col       (tile_col),
     .tile_pair      (tile_pair),
+    .tile_lines     (tile_lines),
     .vector_valid   (vector_request),
     .vector_address (vector_address),
     .vector_length  (vector_length),
@@ -212,7 +218,10 @@ module interp_top
   logic         axi_error;
   logic [31:0]  axi_error_count;
 
-  read_return u_read_return (
+  read_return #(
+    .STORE_BEATS  (STORE_BEATS),
+    .TILE_CREDITS (TILE_CREDITS)
+  ) u_read_return (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .port_enable     (core_reset_n),
@@ -411,6 +420,9 @@ module interp_top
       .pix_ready       (pix_ready[s]),
       .pix_data        (pix_data[s])
     );
+
+    // Both lines of every tile until the stripe drives rd_req_lines
+    assign tile_lines[s] = 2'b11;
   end
 
   // Top chains are stitched after synthesis

@@ -50,7 +50,7 @@ package interp_top_pkg;
 
   // GEOMETRY
   localparam int ROW_ENTRIES    = 480;   // vector entries per ring slot
-  localparam int TILE_CREDITS   = 8;
-  localparam int VECTOR_CREDITS = 4;
+  localparam int VECTOR_CREDITS = 4;     // places of a vector row buffer's beat buffer
+  localparam int VECTOR_QUEUE   = 4;     // return store places that a vector requester may reserve
 
 endpackage

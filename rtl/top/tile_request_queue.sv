@@ -9,11 +9,13 @@ module tile_request_queue (
   input  logic        req_frame,
   input  logic [8:0]  req_col,
   input  logic [11:0] req_pair,
+  input  logic [1:0]  req_lines,        // bit 0 line 2*pair, bit 1 line 2*pair+1
 
   // ARBITER
   output logic [1:0]  head_valid,       // one queue per frame
   output logic [8:0]  head_col [2],
   output logic [11:0] head_pair [2],
+  output logic [1:0]  head_lines [2],
   input  logic [1:0]  pop
 );
 
@@ -23,6 +25,7 @@ module tile_request_queue (
   logic [1:0]  push;
   logic [8:0]  second_col [2];
   logic [11:0] second_pair [2];
+  logic [1:0]  second_lines [2];
 
   always_comb begin
     for (int f = 0; f < 2; f++) begin
@@ -49,15 +52,18 @@ module tile_request_queue (
   always_ff @(posedge clk) begin
     for (int f = 0; f < 2; f++) begin
       if (pop[f] && count[f] == 2'd2) begin
-        head_col[f]  <= second_col[f];
-        head_pair[f] <= second_pair[f];
+        head_col[f]   <= second_col[f];
+        head_pair[f]  <= second_pair[f];
+        head_lines[f] <= second_lines[f];
       end else if (push[f] && count_after_pop[f] == 2'd0) begin
-        head_col[f]  <= req_col;
-        head_pair[f] <= req_pair;
+        head_col[f]   <= req_col;
+        head_pair[f]  <= req_pair;
+        head_lines[f] <= req_lines;
       end
       if (push[f] && count_after_pop[f] == 2'd1) begin
-        second_col[f]  <= req_col;
-        second_pair[f] <= req_pair;
+        second_col[f]   <= req_col;
+        second_pair[f]  <= req_pair;
+        second_lines[f] <= req_lines;
       end
     end
   end

@@ -14,7 +14,7 @@ module vector_row_buffer (
 
   // AXI REQUESTS
   output logic         request,
-  output logic [22:0]  request_address,     // address bits 31:9
+  output logic [24:0]  request_address,     // address bits 31:7
   output logic [3:0]   request_length,      // ARLEN
   input  logic         grant,
 
@@ -43,16 +43,33 @@ module vector_row_buffer (
   logic [5:0]  row_beats;
   logic [3:0]  bursts_open;               // bursts granted whose last beat has not arrived
 
-  assign row_beats       = 6'((row_entries + 9'd7) >> 3);
-  assign request_length  = beats_left > 6'd16 ? 4'd15 : 4'(beats_left - 6'd1);
+  localparam int BURST = interp_top_pkg::VECTOR_QUEUE;
 
-  // Registered, and low in the cycle after a grant while the counts move on
+  logic [5:0] burst_beats;
+  logic [2:0] reserved;                   // beats requested that have not left the return store
+
+  assign row_beats       = 6'((row_entries + 9'd7) >> 3);
+  assign burst_beats     = beats_left > 6'(BURST) ? 6'(BURST) : beats_left;
+  assign request_length  = 4'(burst_beats - 6'd1);
+
+  // Registered, and low in the cycle after a grant while the counts move on.
+  // A burst is requested only when the return store's queue has a place reserved
+  // for each of its beats, so vector beats never take more than their share of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;
     end else begin
       request <= fetching && !frame_begin && !grant && fetch_row < frame_rows
-                 && 10'(fetch_row) < 10'(rows_released) + 10'd3;
+                 && 10'(fetch_row) < 10'(rows_released) + 10'd3
+                 && 6'(reserved) + burst_beats <= 6'(BURST);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= 3'd0;
+    end else begin
+      reserved <= reserved + (grant ? 3'(burst_beats) : 3'd0) - 3'(beat_valid);
     end
   end
 
@@ -61,7 +78,7 @@ module vector_row_buffer (
       fetch_row <= 9'd0;
     end else if (frame_begin) begin
       fetch_row <= 9'd0;
-    end else if (grant && beats_left <= 6'd16) begin
+    end else if (grant && beats_left <= 6'(BURST)) begin
       fetch_row <= fetch_row + 9'd1;
     end
   end
@@ -69,15 +86,15 @@ module vector_row_buffer (
   always_ff @(posedge clk) begin
     if (frame_begin) begin
       row_address     <= base;
-      request_address <= base;
+      request_address <= {base, 2'd0};
       beats_left      <= row_beats;
     end else if (grant) begin
-      if (beats_left > 6'd16) begin
-        request_address <= request_address + 23'd1;
-        beats_left      <= beats_left - 6'd16;
+      if (beats_left > 6'(BURST)) begin
+        request_address <= request_address + 25'd1;
+        beats_left      <= beats_left - 6'(BURST);
       end else begin
         row_address     <= row_address + stride;
-        request_address <= row_address + stride;
+        request_address <= {row_address + stride, 2'd0};
         beats_left      <= row_beats;
       end
     end
