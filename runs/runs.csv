@@ -54,3 +54,5 @@ signoff-stripe-6,interp_stripe,a97e712,sign-off,113.2 x 240,0.514,26.7,,8.0,0,0,
 signoff-top-5,interp_top,a97e712,sign-off,554 x 288,0.105,33.9,,12.5,0,0,,"top-route-11 against signoff-stripe-5: 27 passed; open on mutants (23 of 30, bench of that hour) and the workload goal, record failed on the workload figure; drop 1.66%"
 signoff-top-6,interp_top,a97e712,sign-off,554 x 288,0.105,33.9,,12.5,0,0,,"clean checkout of 1927b14, make signoff: SIGNOFF OPEN on the workload goal (2400 of 3000) alone; mutants 26 of 30; drop 1.66%"
 flat-4,both,a97e712,flat timing,554 x 288,,18.2,0.0,11.0,,,,"clean checkout of 1927b14: repeats flat-3, insertion 330 to 444 ps, skew 56.8 ps"
+store-bench-1,interp_top,68fda2d,bench,,,,,,,,,"top bench 8 runs pass; workload 2168 with TILE_CREDITS 4 on the 8-beat landing buffers, 2942 with 8 (2860 at 265 cycles)"
+top-synth-store-1,interp_top,68fda2d,synthesis,,,2,,,,,,"32101 cells and 14419 registers; read_return 16247 cells; slack by the synthesis estimate"
