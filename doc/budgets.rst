@@ -196,7 +196,10 @@ reached 2947 pixels per kilocycle and an unbounded one 2987, with one queue
 holding up to 89 beats. The size and the landing depth are confirmed by the
 same study on the revised fetch rules, as the smallest that hold 3000 with 3%
 in hand. ``STORE_BEATS`` and ``TILE_CREDITS`` are parameters so that it can
-build 4 and 8.
+build 4 and 8. On the stripe as it was before those rules, the built store
+gave 2942 pixels per kilocycle with 8 credits and 2168 with 4 (run
+store-bench-1), so the credit loop estimate above is optimistic and one tile
+of landing depth is not yet shown to hold.
 
 The store costs its flops and its read select, since its entries are written
 under clock gates (estimate):
