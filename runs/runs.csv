@@ -56,3 +56,4 @@ signoff-top-6,interp_top,a97e712,sign-off,554 x 288,0.105,33.9,,12.5,0,0,,"clean
 flat-4,both,a97e712,flat timing,554 x 288,,18.2,0.0,11.0,,,,"clean checkout of 1927b14: repeats flat-3, insertion 330 to 444 ps, skew 56.8 ps"
 store-bench-1,interp_top,68fda2d,bench,,,,,,,,,"top bench 8 runs pass; workload 2168 with TILE_CREDITS 4 on the 8-beat landing buffers, 2942 with 8 (2860 at 265 cycles)"
 top-synth-store-1,interp_top,68fda2d,synthesis,,,2,,,,,,"32101 cells and 14419 registers; read_return 16247 cells; slack by the synthesis estimate"
+store-bench-2,interp_top,5e40a6a,bench,,,,,,,,,"sign-off's bench check: 11 of 12, overrun fails on STATUS.busy read 120 ns after a frame start (status snapshot race in the bench); workload 2157"

@@ -41,6 +41,27 @@ with the revised fetch rules is for the sizing study to show, and until then
 ``TILE_CREDITS`` must stay equal to the stripe's ``LANDING_DEPTH``, since
 more credits than landing places would lose beats.
 
+Run store-bench-2
+-----------------
+
+Sign-off's own bench check (``signoff run signoff/interp_top.toml --only
+lock,design,bench``) on commit 5e40a6a passes 11 of 12 items. The workload
+gives 2157 pixels per kilocycle with 4 credits. The ``overrun`` run fails::
+
+   ERROR 3349.3 ns: overrun: STATUS.busy reads 0 during a frame
+
+The run reads ``STATUS`` about 120 ns after the sync that starts the frame,
+and a ring read returns the last status snapshot, which the crossing renews
+about every 60 to 70 ns. In this build the earlier frame ends 10 ns later
+than on the design before the store (2938 against 2928 ns for the next ring
+write), the sync falls one ring cycle later, and the snapshot that the read
+returns was taken just before the frame start. The same check on the design
+before the store passes the run. The specification allows this outcome, so
+the miss is the bench's margin, not the store. It stays listed until the
+bench waits for a snapshot taken after the frame start. The eight runs took
+47 s in all against 40 s (44 s for the design before the store, on the same
+loaded machine).
+
 Run top-synth-store-1
 ---------------------
 
@@ -64,4 +85,6 @@ queues, and none was removed. The rest is the read select and the free and
 queue logic, about 7,300 cells, which is some 3,000 above the estimate. The
 top stays well under its ceiling of 60,000.
 
-Not run: the mutants, coverage and any layout of the new top.
+Not run: the mutants, coverage and any layout of the new top. The per-line
+tile requests were checked only by a short simulation of the read master
+alone, since the stripe does not yet drive them.
