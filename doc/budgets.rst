@@ -71,6 +71,10 @@ beats is the least that cannot deadlock, and 4 holds a whole tile. The
 specification's 8 beats hold two tiles, so one tile lands while the one
 before it drains.
 
+With per-line requests and the shared return store at the top, the landing
+buffer is ``LANDING_DEPTH`` = 4 beats per cache, one two-line tile or two
+one-line tiles, which saves 2 x 4 x 240 = 1,920 flops per stripe.
+
 Credits start at 8 and are never reloaded at frame start, because a credit
 pulse can still be crossing when the next frame begins (the model's variant
 that reloads them overflows the count). Only ``rst_n``, which resets both

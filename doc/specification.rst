@@ -189,9 +189,11 @@ unit                         job
                              bank and word selects
 ``tile_prefetcher``          per-block footprints, region allocation, tile
                              requests on ``rd_req_``, exclusion, block ready
+``candidate_winners``        winning candidates of a block and their lines,
+                             one line per cycle, inside the prefetcher
 ``position_sequencer``       issues positions, leaves slots empty for refetches,
                              holds output credit, retires blocks
-``reference_cache`` (x2)     region tags and tile valid bits, landing buffer and
+``reference_cache`` (x2)     region tags and line valid bits, landing buffer and
                              credits, eight ``sram_256x64``, footprint select
 ``bilinear_filter`` (x2)     horizontal then vertical interpolation
 ``candidate_cost`` (x N)     per-pixel cost of one background candidate
@@ -227,53 +229,105 @@ at word address::
 
 and in pixel slot ``x & 3`` of that word.
 
-A *tile* is one line pair of a region (16 x 2 pixels, four AXI beats). Each
-region has nine tile valid bits. All tags and valid bits are cleared at frame
-start, so no tile survives a change of source frame.
+A *tile* is one line pair of a region, fetched by one of its lines or by
+both (16 x 1 or 16 x 2 pixels, two or four AXI beats). Each region has 18
+line valid bits and 18 line requested bits. All tags, valid bits and
+requested bits are cleared at frame start, so no line survives a change of
+source frame.
 
 Footprints
 ~~~~~~~~~~
 
-A block's footprint in one frame for one vector is the set of source pixels
-that its 256 bilinear samples read. With ``X`` and ``Y`` the clamped sample
-positions of the block's pixels ``(0, 0)`` and ``(15, 15)``, it spans columns
-``X(0,0) >> 4`` to ``(X(15,15) >> 4) + 1`` and lines ``Y(0,0) >> 4`` to
-``(Y(15,15) >> 4) + 1``: at most 17 columns, so one or two tile columns, and
-at most 17 lines, so nine line pairs from ``pair0 = (Y(0,0) >> 4) >> 1``.
-The footprint needs the regions ``(col, pair0)`` for its one or two tile
-columns. Tiles below the last line pair of the frame are never fetched and
-count as valid.
+A footprint is the set of source pixels that a vector's bilinear samples
+read in one cache over lines ``ja`` to ``jb`` of the block. The main
+footprint covers lines 0 to 15. A winning candidate covers the lines from
+the first to the last at which it wins (see Candidate winners), even if it
+does not win at every line between them. With ``X`` and ``Y`` the clamped
+sample positions of pixel ``(i, j)``, the footprint spans tile columns
+``X(0, j) >> 8`` to ``((X(15, j) >> 4) + 1) >> 4``, which do not depend on
+``j``, and source lines::
 
-Each block needs, in each cache, the region keys of its main footprint
-(vector ``v`` with ``off_prev`` in the previous cache, ``off_cur`` in the
-current cache). An inconsistent block also needs, in its refetch cache only
-(previous if covered, current if uncovered), the keys of the footprints of
-its candidates that pass the ``fg_dist`` test, with the refetch cache's
-offsets. Consistent blocks and the other cache fetch no candidate tiles.
+   ya = Y(ja) >> 4
+   yb = (Y(jb) >> 4) + 1
+
+``Y`` does not depend on ``i``. A footprint is at most 17 columns wide, so
+one or two tile columns, and at most 17 lines tall. In each of its tile
+columns it has the key ``(col, pair0)`` with ``pair0 = ya >> 1`` and it
+*needs* lines ``ya`` to ``yb`` of that column. These lie inside the region's
+18 lines ``2*pair0`` to ``2*pair0 + 17``. A 17-line main footprint therefore
+needs exactly one line of either its first or its last line pair, never
+both, and only that line is fetched. Lines below the frame count as valid
+and are never requested.
+
+Each block needs, in each cache, the keys of its main footprint (vector
+``v`` with ``off_prev`` in the previous cache, ``off_cur`` in the current
+cache). An inconsistent block also needs, in its refetch cache only
+(previous if covered, current if uncovered), the keys of its winning
+candidates with the refetch cache's offsets. Consistent blocks, candidates
+that win nowhere and the other cache fetch no candidate lines.
+
+Candidate winners
+~~~~~~~~~~~~~~~~~
+
+For an inconsistent block the eligible candidates are those of Background
+candidates. Candidate ``k`` *wins* at line ``j`` if it is the background
+vector ``vb`` of pixel ``(i, j)`` for some ``i`` in 0 to 15. The block's
+winners are the candidates that win at one line or more, and for each of
+them ``ja`` and ``jb`` are the first and last lines at which it wins.
+
+The prefetcher finds them line by line. Along line ``j`` the cost of
+candidate ``k`` is a constant plus ``|i - cx|`` with ``cx = 16*dx + 8``, one
+of -8, 8 and 24. On each half line (``i`` from 0 to 8 and from 8 to 15)
+every cost therefore rises or falls by one per pixel. Within one slope
+group the candidate with the least constant, ties to the lowest ``k``, is
+the cheapest at every pixel of the half. On each half at most two
+candidates win, the cheapest of the rising group at the left end and the
+cheapest of the falling group at the right end, each where it is cheaper
+than the other or equal with a lower ``k``. The test takes one line per
+cycle, so 16 cycles per block and a few more to drain.
+
+Pixel values are exactly those of Pixel computation, since every pixel's
+background vector is a winner and its lines are valid before the block is
+issued. The reference model computes each pixel as before, without the
+winner test, and gives the winner set with ``ja`` and ``jb`` of every
+candidate as an extra output per block. The stripe bench compares the
+stripe's winner set with it for every block of every run.
 
 Region allocation and exclusion rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The prefetcher handles blocks in order, at most two blocks ahead of the block
 that is being issued, so at most four blocks hold regions: the block that is
-draining its last refetches, the block being issued and two blocks ahead. For each block
-and cache it takes the keys in this order: main footprint, then candidates
-0 to ``BG_CANDIDATES-1``. A key that matches a region's tag is shared; no
-tile is fetched again. A key that matches none takes a free region and
-requests its tiles, in order of line pair from ``pair0`` down. A region is free when no
-block that holds it is still in flight. Which free region is taken is not
-specified; it changes the order of tile requests, never a pixel.
+draining its last refetches, the block being issued and two blocks ahead.
+For each block and cache it takes the keys in this order: main footprint,
+then the winners in candidate order. A key that matches a region's tag
+shares that region, and the lines it needs that the region has not yet
+requested are requested now. A key that matches none takes a free region
+and requests the lines it needs. A region is free when no block that holds
+it is still in flight. Which free region is taken is not specified. It
+changes the order of tile requests, never a pixel.
 
 A block is never given more than 14 regions in one cache. Before a
-candidate's keys are taken, the number of new distinct keys it brings is
-added to the block's count. If that would exceed 14, the candidate is
-*excluded*: its keys are not taken and it is not eligible for any pixel of
-the block. Exclusion depends only on the block's own keys, so it happens only
-when even an empty cache could not hold the block. Each exclusion adds one to
-the stripe's ``cfg_excluded`` count, which is cleared at frame start and
-reported at the top in the ``EXCLUDED_COUNT`` register. A footprint brings at
-most two keys, so a block needs at most 2 + 2 x ``BG_CANDIDATES`` regions in
-its refetch cache, which is 12 at the built value of 5 and 14 at 6. Exclusion,
+winner's keys are taken, the number of new distinct keys it brings (keys
+that the block does not hold yet) is added to the block's count. If that
+would exceed 14, the candidate is *excluded*. Its keys are not taken and it
+is not eligible for any pixel of the block. Each exclusion adds one to the
+stripe's ``cfg_excluded`` count, which is cleared at frame start and
+reported at the top in the ``EXCLUDED_COUNT`` register.
+
+After an exclusion the winners are found again over the remaining eligible
+candidates, and taking starts again from the first winner. A candidate that
+did not win before can now win where the excluded one did. Keys that the
+block already holds bring no new key, and any further lines they need are
+requested. A candidate that no longer wins keeps the keys it took, and their
+lines stay requested and counted. This repeats until one pass takes every
+winner, so no pixel takes a candidate whose lines were not requested. The
+block's keys are all the keys it took in every pass.
+
+Exclusion depends only on the block's own keys, so it happens only when
+even an empty cache could not hold the block. A footprint brings at most
+two keys, so a block needs at most 2 + 2 x ``BG_CANDIDATES`` regions in its
+refetch cache, which is 12 at the built value of 5 and 14 at 6. Exclusion,
 and with it ``EXCLUDED_COUNT``, therefore takes effect only for
 ``BG_CANDIDATES`` of 7 or more.
 
@@ -282,49 +336,60 @@ block retires. The block being issued never waits for a younger block, so
 this cannot deadlock.
 
 Each region records the youngest block that holds it and is free once that
-block has retired. A free region keeps its tag and valid bits, so a later
-matching key shares it without a fetch until the region is taken for another
-key or frame start clears it. A block retires, and its regions become free
-unless a younger block holds them, in the cycle after the last possible refetch of its last position
-(E10 of that position, see the pipeline below). A region held by a block in
-flight is never refilled.
+block has retired. A free region keeps its tag, valid bits and requested
+bits, so a later matching key shares it without a fetch of the lines it
+already has, until the region is taken for another key or frame start
+clears it. A block retires, and its regions become free unless a younger
+block holds them, in the cycle after the last possible refetch of its last
+position (E10 of that position, see the pipeline below). A line that a block
+in flight may read is never refilled.
 
-A block is *ready* when all tiles of all its regions in both caches are
-valid.
+A block is *ready* when every line that its keys need is valid in both
+caches. The stripe waits until every line requested in a cache up to the
+block's last key is valid, which includes lines of older blocks. Those
+lines are valid before any older block is issued, so the ready cycle bound
+of Issue, entry and latency holds.
 
 Tile requests, returns and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A tile is requested on ``rd_req_`` by frame, tile column and line pair. The
-top reads it as two AXI bursts of two beats, line ``2*pair`` first and line
-``2*pair+1`` second, and returns the four beats in that order, since AXI
-keeps order within one ID and each stripe and frame has its own ID. A stripe
-therefore matches returned beats to its requests in order, per cache; it
-keeps at most 32 requested tiles outstanding per cache.
+A tile is requested on ``rd_req_`` by frame, tile column, line pair and
+``rd_req_lines``. Bit 0 of ``rd_req_lines`` asks for line ``2*pair``, bit 1
+for line ``2*pair+1``, and it is never 0. The requests of one key go out in
+order of line pair from ``pair0`` down, one for each pair that holds a line
+to request. The top reads each line as a burst of two beats, line
+``2*pair`` first, and returns the beats in that order, since AXI keeps order
+within one ID and each stripe and frame has its own ID. A stripe therefore
+matches returned beats to its requests in order, per cache. It keeps at
+most 32 requested tiles outstanding per cache.
 
-Each cache has a landing buffer of ``LANDING_DEPTH = 8`` beats. The top holds
-a credit count for each stripe and cache, starting at 8 after reset. It sends
+Each cache has a landing buffer of ``LANDING_DEPTH`` beat places (a stripe
+parameter, 4 as built and at least 4), used in order as a ring. The top holds a credit
+count for each stripe and cache, starting at ``LANDING_DEPTH`` after reset,
+and its tile credit count must equal the stripe's ``LANDING_DEPTH``. It sends
 a beat (``rd_ret_valid`` with ``rd_ret_frame``) only against a credit and
-takes one credit per beat. The stripe returns a tile's four credits, as four
-pulses of ``rd_ret_credit[frame]`` in consecutive cycles, once the tile's last
-word has been written into the banks. The first pulse comes two cycles after
-the cycle in which that word is written, or in the cycle after the previous
-tile's last pulse if that is later. Returning them a tile at a time keeps
-the landing buffer's places whole: a beat is never sent into a place whose
-tile still has words waiting. The first line of a tile waits in the buffer
-for the second, and since the buffer holds two whole tiles, the second line
-always has room. No beat is in flight without a place to land.
+takes one credit per beat. A tile's places are freed once its last word
+has been written into the banks, and its credits, one per beat, return as
+two or four pulses of ``rd_ret_credit[frame]`` in consecutive cycles. The
+first pulse comes two cycles after the cycle in which that word is written,
+or in the cycle after the previous tile's last pulse if that is later.
+Returning them a tile at a time keeps the places of a tile whole, so a beat
+is never sent into a place whose tile still has words waiting. The first
+line of a two-line tile waits in the buffer for the second, and 4 places
+hold one whole tile, so the second line always has room. No beat is in
+flight without a place to land.
 
 Fills use banks that a read leaves idle. A *half fill* writes one 4-pixel
-word of both lines of a tile, into the two banks of one word parity. It is
-written in any cycle in which that cache reads neither bank of that parity: a
-first fetch whose footprint columns lie in one word (``xi & 3`` other than 3)
-reads one word parity, a cycle with no read reads none. A tile takes four
-half fills; a beat leaves the landing buffer when both its words are written.
-A cache writes at most one half fill per cycle. When more than one waiting
-word could be written, the older tile's words go first, and within a tile the
-word with the lower index ``(x >> 2) & 3``. Frame start does not change the
-credit counts; only ``rst_n`` returns them to 8.
+word of a tile's lines (both lines, or its one line) into the banks of one
+word parity. It is written in any cycle in which that cache reads neither
+bank of that parity: a first fetch whose footprint columns lie in one word
+(``xi & 3`` other than 3) reads one word parity, a cycle with no read reads
+none. A tile takes four half fills. A cache writes at most one half fill per
+cycle. When more than one waiting word could be written, the older tile's
+words go first, and within a tile the word with the lower index
+``(x >> 2) & 3``. A tile's lines become valid a fixed delay after its last
+beat or once its last half fill is written, whichever is later. Frame start does not change the credit counts. Only ``rst_n``
+returns them to ``LANDING_DEPTH``.
 
 Pipeline
 ~~~~~~~~
@@ -373,8 +438,8 @@ credits). When the block's last position is issued the next block's position
 Entry is defined in port terms so that a testbench can rebuild it:
 
 * The *prerequisites* of block ``b`` are the ninth ``vec_`` beat of the block
-  and, for every tile of its regions, the ``rd_ret_`` beat that completed the
-  tile's most recent fill.
+  and, for every line that its keys need, the ``rd_ret_`` beat that completed
+  the most recent fill of that line.
 * The block's ready cycle is
   ``R(b) = max(vec9 + 64, last tile beat + 8)``, with both terms in cycles of
   ``clk`` at the stripe's ports. These are the largest delays the stripe may
@@ -409,8 +474,8 @@ last's, and ``occluded_per_mille`` as 1000 times the occluded pixels over
 
 At the top the four stripes share one read port. With line-pair tiles and
 one new tile column per block, main footprints cost about 0.86 beats per
-cycle at 3.0 pixels per cycle. Candidate tiles come on top only for
-inconsistent blocks, in one frame and for eligible candidates, so the port
+cycle at 3.0 pixels per cycle. Candidate lines come on top only for
+inconsistent blocks, in one frame and for winning candidates, so the port
 holds 3.0 Gpixel/s while a quarter of the blocks are inconsistent and each
 brings on average at most 1.4 new candidate tile columns (Frame interpolator
 budgets, AXI bandwidth).
