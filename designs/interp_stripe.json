@@ -8,6 +8,7 @@
     "rtl/stripe/reference_cache.sv",
     "rtl/stripe/address_generator.sv",
     "rtl/stripe/vector_window.sv",
+    "rtl/stripe/candidate_winners.sv",
     "rtl/stripe/tile_prefetcher.sv",
     "rtl/stripe/position_sequencer.sv",
     "rtl/stripe/occlusion_classifier.sv",

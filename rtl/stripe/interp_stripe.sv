@@ -1,6 +1,7 @@
 // Stripe partition of the frame interpolator.
 module interp_stripe #(
-  parameter int BG_CANDIDATES = 5
+  parameter int BG_CANDIDATES = 5,
+  parameter int LANDING_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -31,6 +32,7 @@ module interp_stripe #(
   output logic         rd_req_frame,
   output logic [8:0]   rd_req_col,
   output logic [11:0]  rd_req_pair,
+  output logic [1:0]   rd_req_lines,
 
   // TILE RETURNS
   input  logic         rd_ret_valid,
@@ -147,16 +149,19 @@ module interp_stripe #(
   logic [8:0]   lookup_column [2];
   logic [11:0]  lookup_pair;
   logic [13:0]  lookup_match [2][2];
-  logic [1:0]   allocate;
-  logic [3:0]   allocate_region;
-  logic [20:0]  allocate_key;
-  logic [8:0]   allocate_valid;
-  logic [13:0]  region_full [2];
-  logic [1:0]   region_issue;
-  logic [3:0]   region_issue_index;
-  logic [3:0]   region_issue_tiles;
+  logic [17:0]  lookup_requested [2][2];
+  logic [1:0]   update;
+  logic         update_new;
+  logic [3:0]   update_region;
+  logic [20:0]  update_key;
+  logic [17:0]  update_valid;
+  logic [17:0]  update_lines;
   logic [1:0]   tile_request;
+  logic [3:0]   request_region;
+  logic [3:0]   request_index;
+  logic [1:0]   request_lines;
   logic [1:0]   request_room;
+  logic [1:0]   tile_done;
 
   logic         read_valid [2];
   logic [3:0]   read_enable [2];
@@ -251,6 +256,7 @@ module interp_stripe #(
     .last_pair          (last_pair),
     .inconsistent       (inconsistent),
     .covered            (covered),
+    .candidate_error    (candidate_error),
     .candidate_far      (candidate_far),
     .info_ready         (info_ready),
     .vector_ready       (vector_ready),
@@ -266,21 +272,25 @@ module interp_stripe #(
     .lookup_column      (lookup_column),
     .lookup_pair        (lookup_pair),
     .lookup_match       (lookup_match),
-    .allocate           (allocate),
-    .allocate_region    (allocate_region),
-    .allocate_key       (allocate_key),
-    .allocate_valid     (allocate_valid),
-    .region_full        (region_full),
-    .region_issue       (region_issue),
-    .region_issue_index (region_issue_index),
-    .region_issue_tiles (region_issue_tiles),
+    .lookup_requested   (lookup_requested),
+    .update             (update),
+    .update_new         (update_new),
+    .update_region      (update_region),
+    .update_key         (update_key),
+    .update_valid       (update_valid),
+    .update_lines       (update_lines),
     .tile_request       (tile_request),
+    .request_region     (request_region),
+    .request_index      (request_index),
+    .request_lines      (request_lines),
     .request_room       (request_room),
+    .tile_done          (tile_done),
     .rd_req_valid       (rd_req_valid),
     .rd_req_ready       (rd_req_ready),
     .rd_req_frame       (rd_req_frame),
     .rd_req_col         (rd_req_col),
     .rd_req_pair        (rd_req_pair),
+    .rd_req_lines       (rd_req_lines),
     .retire             (retire),
     .block_ready        (block_ready),
     .excluded           (excluded),
@@ -339,7 +349,7 @@ module interp_stripe #(
     assign rd_ret_credit[c] = credit;
 
     if (c == 0) begin : g_prev
-      reference_cache u_cache_prev (
+      reference_cache #(.LANDING_DEPTH(LANDING_DEPTH)) u_cache_prev (
         .clk                (clk),
         .rst_n              (rst_n),
         .scan_en            (scan_en),
@@ -355,24 +365,27 @@ module interp_stripe #(
         .footprint          (footprint[c]),
         .footprint_fraction (footprint_fraction[c]),
         .lookup_column      (lookup_column),
-    .lookup_pair        (lookup_pair),
+        .lookup_pair        (lookup_pair),
         .lookup_match       (lookup_match[c]),
-        .allocate           (allocate[c]),
-        .allocate_region    (allocate_region),
-        .allocate_key       (allocate_key),
-        .allocate_valid     (allocate_valid),
-        .region_full        (region_full[c]),
-        .region_issue       (region_issue[c]),
-        .region_issue_index (region_issue_index),
-        .region_issue_tiles (region_issue_tiles),
+        .lookup_requested   (lookup_requested[c]),
+        .update             (update[c]),
+        .update_new         (update_new),
+        .update_region      (update_region),
+        .update_key         (update_key),
+        .update_valid       (update_valid),
+        .update_lines       (update_lines),
         .tile_request       (tile_request[c]),
+        .request_region     (request_region),
+        .request_index      (request_index),
+        .request_lines      (request_lines),
         .request_room       (request_room[c]),
         .beat_valid         (beat_valid),
         .beat_data          (rd_ret_data),
-        .credit             (credit)
+        .credit             (credit),
+        .tile_done          (tile_done[c])
       );
     end else begin : g_cur
-      reference_cache u_cache_cur (
+      reference_cache #(.LANDING_DEPTH(LANDING_DEPTH)) u_cache_cur (
         .clk                (clk),
         .rst_n              (rst_n),
         .scan_en            (scan_en),
@@ -388,21 +401,24 @@ module interp_stripe #(
         .footprint          (footprint[c]),
         .footprint_fraction (footprint_fraction[c]),
         .lookup_column      (lookup_column),
-    .lookup_pair        (lookup_pair),
+        .lookup_pair        (lookup_pair),
         .lookup_match       (lookup_match[c]),
-        .allocate           (allocate[c]),
-        .allocate_region    (allocate_region),
-        .allocate_key       (allocate_key),
-        .allocate_valid     (allocate_valid),
-        .region_full        (region_full[c]),
-        .region_issue       (region_issue[c]),
-        .region_issue_index (region_issue_index),
-        .region_issue_tiles (region_issue_tiles),
+        .lookup_requested   (lookup_requested[c]),
+        .update             (update[c]),
+        .update_new         (update_new),
+        .update_region      (update_region),
+        .update_key         (update_key),
+        .update_valid       (update_valid),
+        .update_lines       (update_lines),
         .tile_request       (tile_request[c]),
+        .request_region     (request_region),
+        .request_index      (request_index),
+        .request_lines      (request_lines),
         .request_room       (request_room[c]),
         .beat_valid         (beat_valid),
         .beat_data          (rd_ret_data),
-        .credit             (credit)
+        .credit             (credit),
+        .tile_done          (tile_done[c])
       );
     end
 

@@ -1,4 +1,4 @@
-// Block footprints, region allocation with the exclusion rule, tile requests and block readiness.
+// Block footprints over winning lines, region allocation with the exclusion rule, line requests and block readiness.
 module tile_prefetcher #(
   parameter int BG_CANDIDATES = 5
 ) (
@@ -18,6 +18,7 @@ module tile_prefetcher #(
   // VECTOR WINDOW
   input  logic [3:0]   inconsistent,
   input  logic [3:0]   covered,
+  input  logic [9:0]   candidate_error [4][9],
   input  logic [8:0]   candidate_far [4],
   input  logic [9:0]   info_ready [4],
   input  logic [3:0]   vector_ready,
@@ -37,16 +38,19 @@ module tile_prefetcher #(
   output logic [8:0]   lookup_column [2],
   output logic [11:0]  lookup_pair,
   input  logic [13:0]  lookup_match [2][2],
-  output logic [1:0]   allocate,
-  output logic [3:0]   allocate_region,
-  output logic [20:0]  allocate_key,
-  output logic [8:0]   allocate_valid,
-  input  logic [13:0]  region_full [2],
-  output logic [1:0]   region_issue,
-  output logic [3:0]   region_issue_index,
-  output logic [3:0]   region_issue_tiles,
+  input  logic [17:0]  lookup_requested [2][2],
+  output logic [1:0]   update,
+  output logic         update_new,
+  output logic [3:0]   update_region,
+  output logic [20:0]  update_key,
+  output logic [17:0]  update_valid,           // lines below the frame
+  output logic [17:0]  update_lines,           // lines requested now
   output logic [1:0]   tile_request,
+  output logic [3:0]   request_region,
+  output logic [3:0]   request_index,
+  output logic [1:0]   request_lines,
   input  logic [1:0]   request_room,
+  input  logic [1:0]   tile_done,
 
   // TILE REQUEST PORT
   output logic         rd_req_valid,
@@ -54,6 +58,7 @@ module tile_prefetcher #(
   output logic         rd_req_frame,
   output logic [8:0]   rd_req_col,
   output logic [11:0]  rd_req_pair,
+  output logic [1:0]   rd_req_lines,
 
   // BLOCKS
   input  logic         retire,
@@ -64,7 +69,6 @@ module tile_prefetcher #(
 
   localparam int REGIONS = 14;
 
-  logic [3:0] allocate_tiles;
 
   logic k2_take;
   logic k3_take;
@@ -137,6 +141,46 @@ module tile_prefetcher #(
     assign origin_y[s] = row;
   end
 
+
+  // WINNER TEST
+  // Runs when a block starts and again after each exclusion, over the candidates still eligible.
+  logic       test_pending;
+  logic       test_start;
+  logic       winners_done;
+  logic       winners_ready;
+  logic [8:0] winners;
+  logic [3:0] first_line [9];
+  logic [3:0] last_line [9];
+  logic       restart;
+
+  assign test_start    = test_pending & (&info_ready[block_slot][8:0]);
+  assign winners_ready = winners_done & ~test_pending;
+
+  candidate_winners #(.BG_CANDIDATES(BG_CANDIDATES)) u_winners (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .frame_clear (frame_clear),
+    .start       (test_start),
+    .eligible    (candidate_far[block_slot] & ~excluded[block_slot]),
+    .error       (candidate_error[block_slot]),
+    .done        (winners_done),
+    .winners     (winners),
+    .first_line  (first_line),
+    .last_line   (last_line)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_clear)
+      test_pending <= 1'b0;
+    else if (block_start)
+      test_pending <= inconsistent[block_slot];
+    else if (restart)
+      test_pending <= 1'b1;
+    else if (test_start)
+      test_pending <= 1'b0;
+  end
+
   // FRONT: VECTOR SELECTION
   // Steps 0 and 1 are the block's own footprints, steps 2 to 10 its candidates in the refetch cache.
   logic       front_busy;
@@ -147,17 +191,23 @@ module tile_prefetcher #(
   logic       k1_valid;
   logic       k1_take;
   logic [3:0] k1_step;
+  logic [3:0] k1_first_line;
+  logic [3:0] k1_last_line;
   logic signed [8:0] k1_x;               // integer offsets in pixels
   logic signed [7:0] k1_y;
   logic [3:0] candidate;
 
-  logic [15:0] candidate_ready;
-  logic [15:0] candidate_wanted;
+  logic [15:0] candidate_wins;
+  logic [3:0]  candidate_first [16];
+  logic [3:0]  candidate_last [16];
 
   always_comb begin
-    candidate        = front_step - 4'd2;
-    candidate_ready  = 16'(info_ready[block_slot][8:0]);
-    candidate_wanted = 16'(candidate_far[block_slot]);
+    candidate      = front_step - 4'd2;
+    candidate_wins = 16'(winners);
+    for (int k = 0; k < 16; k++) begin
+      candidate_first[k] = (k < 9) ? first_line[k % 9] : '0;
+      candidate_last[k]  = (k < 9) ? last_line[k % 9] : '0;
+    end
     front_emit = 1'b0;
     front_skip = 1'b0;
     front_end  = 1'b0;
@@ -166,8 +216,8 @@ module tile_prefetcher #(
         front_emit = 1'b1;
       else if (front_step > 4'd10 || int'(candidate) >= BG_CANDIDATES || !inconsistent[block_slot])
         front_end = 1'b1;
-      else if (candidate_ready[candidate])
-        if (candidate_wanted[candidate])
+      else if (winners_ready)
+        if (candidate_wins[candidate])
           front_emit = 1'b1;
         else
           front_skip = 1'b1;
@@ -176,8 +226,9 @@ module tile_prefetcher #(
 
   assign offset_slot   = block_slot;
   assign offset_vector = front_step;
-  assign k1_take       = front_emit & (~k1_valid | k2_take);
+  assign k1_take       = front_emit & (~k1_valid | k2_take) & ~restart;
 
+  // An exclusion empties the front and starts it again at the first candidate.
   always_ff @(posedge clk) begin
     if (!rst_n || frame_clear) begin
       front_busy <= 1'b0;
@@ -187,12 +238,17 @@ module tile_prefetcher #(
       if (block_start) begin
         front_busy <= 1'b1;
         front_step <= '0;
+      end else if (restart) begin
+        front_busy <= 1'b1;
+        front_step <= 4'd2;
       end else if (front_end) begin
         front_busy <= 1'b0;
       end else if (k1_take || front_skip) begin
         front_step <= front_step + 4'd1;
       end
-      if (k1_take)
+      if (restart)
+        k1_valid <= 1'b0;
+      else if (k1_take)
         k1_valid <= 1'b1;
       else if (k2_take)
         k1_valid <= 1'b0;
@@ -204,9 +260,11 @@ module tile_prefetcher #(
   clock_gate u_k1_gate (.clk(clk), .enable(k1_take), .scan_en(scan_en), .gated_clk(k1_clock));
 
   always_ff @(posedge k1_clock) begin
-    k1_step <= front_step;
-    k1_x    <= offset[12:4];
-    k1_y    <= offset[24:17];
+    k1_step       <= front_step;
+    k1_x          <= offset[12:4];
+    k1_y          <= offset[24:17];
+    k1_first_line <= (front_step < 4'd2) ? 4'd0 : candidate_first[candidate];
+    k1_last_line  <= (front_step < 4'd2) ? 4'd15 : candidate_last[candidate];
   end
 
   // FRONT: CLAMPED FOOTPRINT CORNERS
@@ -214,16 +272,18 @@ module tile_prefetcher #(
   logic [3:0]         k2_step;
   logic [8:0]         k2_first_column;
   logic [12:0]        k2_last_x;
-  logic [11:0]        k2_first_pair;
+  logic [12:0]        k2_first_y;
+  logic [12:0]        k2_last_y;
   logic signed [13:0] corner_x [2];
-  logic signed [13:0] corner_y;
+  logic signed [13:0] corner_y [2];
   logic [12:0]        clamped_x [2];
-  logic [12:0]        clamped_y;
+  logic [12:0]        clamped_y [2];
 
   always_comb begin
     corner_x[0] = $signed({1'b0, origin_x[block_slot], 4'd0}) + 14'(k1_x);
     corner_x[1] = $signed({1'b0, origin_x[block_slot], 4'd15}) + 14'(k1_x);
-    corner_y    = $signed({1'b0, origin_y[block_slot], 4'd0}) + 14'(k1_y);
+    corner_y[0] = $signed({1'b0, origin_y[block_slot], k1_first_line}) + 14'(k1_y);
+    corner_y[1] = $signed({1'b0, origin_y[block_slot], k1_last_line}) + 14'(k1_y);
     for (int n = 0; n < 2; n++) begin
       if (corner_x[n] < 0)
         clamped_x[n] = '0;
@@ -231,19 +291,19 @@ module tile_prefetcher #(
         clamped_x[n] = x_limit;
       else
         clamped_x[n] = corner_x[n][12:0];
+      if (corner_y[n] < 0)
+        clamped_y[n] = '0;
+      else if (corner_y[n] > $signed({1'b0, y_limit}))
+        clamped_y[n] = y_limit;
+      else
+        clamped_y[n] = corner_y[n][12:0];
     end
-    if (corner_y < 0)
-      clamped_y = '0;
-    else if (corner_y > $signed({1'b0, y_limit}))
-      clamped_y = y_limit;
-    else
-      clamped_y = corner_y[12:0];
   end
 
-  assign k2_take = k1_valid & (~k2_valid | k3_take);
+  assign k2_take = k1_valid & (~k2_valid | k3_take) & ~restart;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_clear)
+    if (!rst_n || frame_clear || restart)
       k2_valid <= 1'b0;
     else if (k2_take)
       k2_valid <= 1'b1;
@@ -256,32 +316,41 @@ module tile_prefetcher #(
   clock_gate u_k2_gate (.clk(clk), .enable(k2_take), .scan_en(scan_en), .gated_clk(k2_clock));
 
   always_ff @(posedge k2_clock) begin
-    k2_step    <= k1_step;
+    k2_step         <= k1_step;
     k2_first_column <= clamped_x[0][12:4];
     k2_last_x       <= clamped_x[1];
-    k2_first_pair   <= clamped_y[12:1];
+    k2_first_y      <= clamped_y[0];
+    k2_last_y       <= clamped_y[1];
   end
 
-  // FRONT: REGION KEYS
+  // FRONT: REGION KEYS AND NEEDED LINES
   logic        k3_valid;
   logic [3:0]  k3_step;
   logic [8:0]  k3_column [2];
   logic [11:0] k3_pair;
   logic        k3_two;
   logic [3:0]  k3_tiles;
+  logic [17:0] k3_needed;
   logic [8:0]  last_column;
+  logic [11:0] first_pair;
   logic [12:0] pairs_left;
+  logic [4:0]  needed_last;
+  logic [18:0] needed_lines;
 
-  // The footprint's last column is xi + 1 of its last pixel
+  // The footprint's last column is xi + 1 of its last pixel, and its last line yi + 1 of its last line.
+  // Both lines and the region's first line lie within 17 lines, so five bits give the line's place.
   always_comb begin
-    last_column = 9'((k2_last_x + 13'd1) >> 4);
-    pairs_left  = {1'b0, last_pair} - {1'b0, k2_first_pair};
+    last_column  = 9'((k2_last_x + 13'd1) >> 4);
+    first_pair   = k2_first_y[12:1];
+    pairs_left   = {1'b0, last_pair} - {1'b0, first_pair};
+    needed_last  = k2_last_y[4:0] + 5'd1 - {k2_first_y[4:1], 1'b0};
+    needed_lines = ((19'd2 << needed_last) - 19'd1) & ~19'(k2_first_y[0]);
   end
 
-  assign k3_take = k2_valid & (~k3_valid | look);
+  assign k3_take = k2_valid & (~k3_valid | look) & ~restart;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_clear)
+    if (!rst_n || frame_clear || restart)
       k3_valid <= 1'b0;
     else if (k3_take)
       k3_valid <= 1'b1;
@@ -298,8 +367,9 @@ module tile_prefetcher #(
     k3_column[0] <= k2_first_column;
     k3_column[1] <= last_column;
     k3_two       <= last_column != k2_first_column;
-    k3_pair      <= k2_first_pair;
+    k3_pair      <= first_pair;
     k3_tiles     <= (pairs_left > 13'd8) ? 4'd9 : 4'(pairs_left) + 4'd1;
+    k3_needed    <= needed_lines[17:0];
   end
 
   // BACK: LOOKUP, EXCLUSION AND REGION TAKING
@@ -311,7 +381,9 @@ module tile_prefetcher #(
   logic [20:0] back_key [2];
   logic        back_two;
   logic [3:0]  back_tiles;
+  logic [17:0] back_needed;
   logic [13:0] back_match [2];
+  logic [17:0] back_requested [2];
   logic [3:0]  first_region;
   logic [3:0]  key_count [2];
   logic [3:0]  holders [2][REGIONS];
@@ -321,7 +393,7 @@ module tile_prefetcher #(
   logic        key_cache;
 
   assign key_cache = (k3_step == 4'd0) ? 1'b0 : (k3_step == 4'd1) ? 1'b1 : ~covered[block_slot];
-  assign look      = (back_state == LOOK) & k3_valid & (allocate == '0);
+  assign look      = (back_state == LOOK) & k3_valid & (update == '0);
 
   assign lookup_column = k3_column;
   assign lookup_pair   = k3_pair;
@@ -331,28 +403,33 @@ module tile_prefetcher #(
   clock_gate u_back_gate (.clk(clk), .enable(look), .scan_en(scan_en), .gated_clk(back_clock));
 
   always_ff @(posedge back_clock) begin
-    back_cache    <= key_cache;
-    back_step     <= k3_step;
-    back_key[0]   <= {k3_column[0], k3_pair};
-    back_key[1]   <= {k3_column[1], k3_pair};
-    back_two      <= k3_two;
-    back_tiles    <= k3_tiles;
-    back_match[0] <= lookup_match[key_cache][0];
-    back_match[1] <= lookup_match[key_cache][1] & {14{k3_two}};
+    back_cache        <= key_cache;
+    back_step         <= k3_step;
+    back_key[0]       <= {k3_column[0], k3_pair};
+    back_key[1]       <= {k3_column[1], k3_pair};
+    back_two          <= k3_two;
+    back_tiles        <= k3_tiles;
+    back_needed       <= k3_needed;
+    back_match[0]     <= lookup_match[key_cache][0];
+    back_match[1]     <= lookup_match[key_cache][1] & {14{k3_two}};
+    back_requested[0] <= lookup_requested[key_cache][0];
+    back_requested[1] <= lookup_requested[key_cache][1];
   end
 
   // Exclusion counts only keys that the block does not hold yet.
-  logic       fresh [2];
-  logic [4:0] count_with_candidate;
-  logic       exclude;
-  logic       key_index;
+  logic        fresh [2];
+  logic [4:0]  count_with_candidate;
+  logic        exclude;
+  logic        key_index;
   logic [13:0] key_match;
-  logic       need_region;
-  logic [3:0] free_region;
-  logic       free_found;
-  logic       take;
-  logic [3:0] taken_region;
-  logic       key_is_fresh;
+  logic        need_region;
+  logic [3:0]  free_region;
+  logic        free_found;
+  logic        take;
+  logic [3:0]  taken_region;
+  logic        key_is_fresh;
+  logic [17:0] new_lines;
+  logic        push_needed;
 
   always_comb begin
     free_regions = '0;
@@ -369,6 +446,10 @@ module tile_prefetcher #(
     key_match    = back_match[key_index];
     key_is_fresh = (key_match & block_regions) == '0;
     need_region  = key_match == '0;
+
+    // A new region has requested nothing, and a shared one requests only the lines it lacks.
+    new_lines   = back_needed & ~back_requested[key_index];
+    push_needed = need_region | (new_lines != '0);
 
     // Round robin from the last allocation
     free_found  = 1'b0;
@@ -392,8 +473,10 @@ module tile_prefetcher #(
       taken_region = free_region;
 
     take = ((back_state == TAKE_FIRST) | (back_state == TAKE_SECOND)) & ~exclude
-           & (~need_region | (free_found & ~queue_full));
+           & (~need_region | free_found) & (~push_needed | ~queue_full);
   end
+
+  assign restart = exclude;
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_clear) begin
@@ -442,24 +525,25 @@ module tile_prefetcher #(
     end
   end
 
-  // New regions: tag, valid bits of line pairs below the frame, and a request queue entry.
-  // The caches write the tag one cycle later, and the next lookup waits for it.
+  // Region updates: a new tag with the lines below the frame, or more lines of a held tag, and a
+  // request queue entry. The caches write them one cycle later, and the next lookup waits for it.
   always_ff @(posedge clk) begin
     if (!rst_n || frame_clear)
-      allocate <= '0;
+      update <= '0;
     else
-      allocate <= {back_cache, ~back_cache} & {2{take & need_region}};
+      update <= {back_cache, ~back_cache} & {2{take & push_needed}};
   end
 
-  logic allocate_clock;
+  logic update_clock;
 
-  clock_gate u_allocate_gate (.clk(clk), .enable(take && need_region), .scan_en(scan_en), .gated_clk(allocate_clock));
+  clock_gate u_update_gate (.clk(clk), .enable(take && push_needed), .scan_en(scan_en), .gated_clk(update_clock));
 
-  always_ff @(posedge allocate_clock) begin
-    allocate_region <= free_region;
-    allocate_key    <= back_key[key_index];
-    allocate_valid  <= ~((9'd1 << back_tiles) - 9'd1);
-    allocate_tiles  <= back_tiles;
+  always_ff @(posedge update_clock) begin
+    update_new    <= need_region;
+    update_region <= taken_region;
+    update_key    <= back_key[key_index];
+    update_valid  <= ~((18'd1 << {back_tiles, 1'b0}) - 18'd1);
+    update_lines  <= new_lines;
   end
 
   // Region bases of the vector, written one cycle after its last key is taken.
@@ -514,26 +598,25 @@ module tile_prefetcher #(
 
   // The block is complete once the front has ended and the back has taken its last vector.
   assign block_finish = block_busy & ~front_busy & ~front_emit & ~k1_valid & ~k2_valid & ~k3_valid
-                        & (back_state == LOOK) & (allocate == '0);
+                        & (back_state == LOOK) & (update == '0);
 
   // REQUEST QUEUE
   localparam int QUEUE_DEPTH = 4;
 
-  logic [29:0] queue [QUEUE_DEPTH];              // {cache, region, column, first pair, tiles}
+  logic [43:0] queue [QUEUE_DEPTH];              // {cache, region, column, first pair, lines}
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
   logic [2:0]  queue_count;
   logic        queue_push;
   logic        queue_pop;
 
-
-  // A take that allocates counts against the queue before its entry lands there
-  assign queue_full = (queue_count + 3'(allocate != '0)) >= 3'(QUEUE_DEPTH);
-  assign queue_push = allocate != '0;
+  // A take that pushes counts against the queue before its entry lands there
+  assign queue_full = (queue_count + 3'(update != '0)) >= 3'(QUEUE_DEPTH);
+  assign queue_push = update != '0;
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
     logic        entry_clock;
-    logic [29:0] entry;
+    logic [43:0] entry;
 
     clock_gate u_gate (
       .clk       (clk),
@@ -543,7 +626,7 @@ module tile_prefetcher #(
     );
 
     always_ff @(posedge entry_clock) begin
-      entry <= {allocate[1], allocate_region, allocate_key, allocate_tiles};
+      entry <= {update[1], update_region, update_key, update_lines};
     end
 
     assign queue[e] = entry;
@@ -564,45 +647,55 @@ module tile_prefetcher #(
   end
 
   // TILE REQUESTS
+  // One request per line pair that holds a line to fetch, from the first pair down.
   logic        current_cache;
+  logic [3:0]  current_region;
   logic [8:0]  current_column;
   logic [11:0] current_pair;
-  logic [3:0]  current_left;
+  logic [17:0] current_lines;
   logic        request_load;
-
-  assign queue_pop    = (current_left == '0) & (queue_count != '0);
-  // A request loads only while the port register is empty, so rd_req_ready reaches no other logic.
-  assign request_load = (current_left != '0) & request_room[current_cache] & ~rd_req_valid;
+  logic [3:0]  next_index;
+  logic [1:0]  next_lines;
 
   always_comb begin
-    region_issue                            = '0;
-    region_issue[queue[queue_read][29]]     = queue_pop;
-    region_issue_index                      = queue[queue_read][28:25];
-    region_issue_tiles                      = queue[queue_read][3:0];
-    tile_request                            = '0;
-    tile_request[current_cache]             = request_load;
+    next_index = '0;
+    for (int p = 8; p >= 0; p--)
+      if (current_lines[2*p +: 2] != '0)
+        next_index = 4'(p);
+    next_lines = current_lines[2*next_index +: 2];
+  end
+
+  assign queue_pop    = (current_lines == '0) & (queue_count != '0);
+  // A request loads only while the port register is empty, so rd_req_ready reaches no other logic.
+  assign request_load = (current_lines != '0) & request_room[current_cache] & ~rd_req_valid;
+
+  always_comb begin
+    tile_request                = '0;
+    tile_request[current_cache] = request_load;
+    request_region              = current_region;
+    request_index               = next_index;
+    request_lines               = next_lines;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_clear) begin
-      current_left <= '0;
-      rd_req_valid <= 1'b0;
+      current_lines <= '0;
+      rd_req_valid  <= 1'b0;
     end else begin
       if (queue_pop)
-        current_left <= queue[queue_read][3:0];
+        current_lines <= queue[queue_read][17:0];
       else if (request_load)
-        current_left <= current_left - 4'd1;
+        current_lines[2*next_index +: 2] <= '0;
       rd_req_valid <= request_load | (rd_req_valid & ~rd_req_ready);
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      current_cache  <= queue[queue_read][29];
-      current_column <= queue[queue_read][24:16];
-      current_pair   <= queue[queue_read][15:4];
-    end else if (request_load) begin
-      current_pair <= current_pair + 12'd1;
+      current_cache  <= queue[queue_read][43];
+      current_region <= queue[queue_read][42:39];
+      current_column <= queue[queue_read][38:30];
+      current_pair   <= queue[queue_read][29:18];
     end
   end
 
@@ -613,36 +706,71 @@ module tile_prefetcher #(
   always_ff @(posedge request_clock) begin
     rd_req_frame <= current_cache;
     rd_req_col   <= current_column;
-    rd_req_pair  <= current_pair;
+    rd_req_pair  <= current_pair + 12'(next_index);
+    rd_req_lines <= next_lines;
   end
 
   // BLOCK READINESS
-  logic [3:0] tiles_ready;
+  // Tiles become valid in request order in each cache, so a block is ready in a cache once as many
+  // tiles are valid as had been requested when its last key was taken. The count includes older
+  // blocks' tiles, which are valid before those blocks are issued.
+  logic [7:0] tiles_requested [2];
+  logic [7:0] tiles_valid [2];
+  logic [7:0] tiles_needed [4][2];
+  logic [1:0] tiles_ok [4];
   logic [3:0] block_done;
+  logic [3:0] entry_tiles;
 
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      tiles_ready[s] = block_done[s];
-      for (int c = 0; c < 2; c++)
-        for (int r = 0; r < REGIONS; r++)
-          if (holders[c][r][s] && !region_full[c][r])
-            tiles_ready[s] = 1'b0;
+    entry_tiles = '0;
+    for (int p = 0; p < 9; p++)
+      entry_tiles = entry_tiles + 4'(update_lines[2*p +: 2] != '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_clear) begin
+      for (int c = 0; c < 2; c++) begin
+        tiles_requested[c] <= '0;
+        tiles_valid[c]     <= '0;
+      end
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (update[c])
+          tiles_requested[c] <= tiles_requested[c] + 8'(entry_tiles);
+        if (tile_done[c])
+          tiles_valid[c] <= tiles_valid[c] + 8'd1;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++)
+      if (block_finish && block_slot == 2'(s))
+        tiles_needed[s] <= tiles_requested;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_clear) begin
       block_done  <= '0;
       block_ready <= '0;
+      for (int s = 0; s < 4; s++)
+        tiles_ok[s] <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (retire && retire_slot == 2'(s)) begin
           block_done[s]  <= 1'b0;
           block_ready[s] <= 1'b0;
+          tiles_ok[s]    <= '0;
         end else begin
           if (block_finish && block_slot == 2'(s))
             block_done[s] <= 1'b1;
-          if (tiles_ready[s] && vector_ready[s])
+          for (int c = 0; c < 2; c++) begin
+            if (block_finish && block_slot == 2'(s) && tiles_valid[c] == tiles_requested[c])
+              tiles_ok[s][c] <= 1'b1;
+            if (block_done[s] && tiles_valid[c] == tiles_needed[s][c])
+              tiles_ok[s][c] <= 1'b1;
+          end
+          if (tiles_ok[s] == 2'b11 && vector_ready[s])
             block_ready[s] <= 1'b1;
         end
       end
