@@ -59,6 +59,7 @@ module interp_stripe_tb;
   logic         rd_req_frame;
   logic [8:0]   rd_req_col;
   logic [11:0]  rd_req_pair;
+  logic [1:0]   rd_req_lines;
   logic         rd_ret_valid;
   logic         rd_ret_frame;
   logic [255:0] rd_ret_data;
