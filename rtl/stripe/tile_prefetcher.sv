@@ -669,14 +669,6 @@ module tile_prefetcher #(
   // A request loads only while the port register is empty, so rd_req_ready reaches no other logic.
   assign request_load = (current_lines != '0) & request_room[current_cache] & ~rd_req_valid;
 
-  always_comb begin
-    tile_request                = '0;
-    tile_request[current_cache] = request_load;
-    request_region              = current_region;
-    request_index               = next_index;
-    request_lines               = next_lines;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n || frame_clear) begin
       current_lines <= '0;
@@ -703,11 +695,23 @@ module tile_prefetcher #(
 
   clock_gate u_request_gate (.clk(clk), .enable(request_load), .scan_en(scan_en), .gated_clk(request_clock));
 
+  // The cache lists the tile one cycle after the request leaves, from registers, since its list of
+  // outstanding tiles loads the request's fields into every entry.
   always_ff @(posedge request_clock) begin
-    rd_req_frame <= current_cache;
-    rd_req_col   <= current_column;
-    rd_req_pair  <= current_pair + 12'(next_index);
-    rd_req_lines <= next_lines;
+    rd_req_frame   <= current_cache;
+    rd_req_col     <= current_column;
+    rd_req_pair    <= current_pair + 12'(next_index);
+    rd_req_lines   <= next_lines;
+    request_region <= current_region;
+    request_index  <= next_index;
+    request_lines  <= next_lines;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_clear)
+      tile_request <= '0;
+    else
+      tile_request <= {current_cache, ~current_cache} & {2{request_load}};
   end
 
   // BLOCK READINESS
