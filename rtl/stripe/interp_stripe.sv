@@ -1,7 +1,7 @@
 // Stripe partition of the frame interpolator.
 module interp_stripe #(
   parameter int BG_CANDIDATES = 5,
-  parameter int LANDING_DEPTH = 4
+  parameter int LANDING_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

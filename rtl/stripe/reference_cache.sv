@@ -1,6 +1,6 @@
 // Reference cache of one source frame: region tags, landing buffer and four split banks.
 module reference_cache #(
-  parameter int LANDING_DEPTH = 4
+  parameter int LANDING_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

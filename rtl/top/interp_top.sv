@@ -3,7 +3,7 @@ module interp_top
   import interp_top_pkg::*;
 #(
   parameter int STORE_BEATS  = 32,        // return store entries
-  parameter int TILE_CREDITS = 4          // must equal the stripe's LANDING_DEPTH
+  parameter int TILE_CREDITS = 8          // must equal the stripe's LANDING_DEPTH
 )
 (
   // CLOCKS, RESETS AND TEST
@@ -408,6 +408,7 @@ module interp_top
       .rd_req_frame    (tile_frame[s]),
       .rd_req_col      (tile_col[s]),
       .rd_req_pair     (tile_pair[s]),
+      .rd_req_lines    (tile_lines[s]),
       .rd_ret_valid    (return_valid[s]),
       .rd_ret_frame    (return_frame),
       .rd_ret_data     (return_data),
@@ -420,9 +421,6 @@ module interp_top
       .pix_ready       (pix_ready[s]),
       .pix_data        (pix_data[s])
     );
-
-    // Both lines of every tile until the stripe drives rd_req_lines
-    assign tile_lines[s] = 2'b11;
   end
 
   // Top chains are stitched after synthesis

@@ -3,7 +3,7 @@ module read_return
   import interp_top_pkg::*;
 #(
   parameter int STORE_BEATS  = 32,
-  parameter int TILE_CREDITS = 4            // the stripe's landing depth
+  parameter int TILE_CREDITS = 8            // the stripe's landing depth
 )
 (
   input  logic         clk,
