@@ -60,5 +60,32 @@ insertion 330 to 444 ps and skew 56.8 ps at SS (114.1 ps with the derates),
 227 to 310 ps at FF; each level alone, the stripe's tree 177 to 240 ps with
 28.4 ps of skew and the top's trunk 161 to 210 ps to the stripe pins.
 
+Labelled figures (flat-5)
+-------------------------
+
+The insertion and skew limits are read at the slow corner without derates,
+so the script now takes each sink's arrival twice: with the constraints' 5%
+derates, and again with every derate removed. The limits are judged on the
+second set, and the spread from the earliest derated arrival to the latest
+is reported beside it. On the same layouts as flat-4 (top-route-11 with
+stripe-route-6):
+
+=================================  ================  =================
+figure, func at SS                 without derates   with 5% derates
+=================================  ================  =================
+insertion, both levels             348 to 423 ps     330 to 444 ps
+skew (sink means) and spread       56.7 ps           114.1 ps
+stripe tree alone                  186 to 228 ps     177 to 240 ps
+top's trunk to the stripe pins     170 to 200 ps     up to 210 ps
+trunk plus stripe tree, latest     428 ps            449 ps
+=================================  ================  =================
+
+Without derates a few sinks still differ by up to 17 ps between early and
+late arrival (the timer's minimum and maximum slews), so skew stays on each
+sink's mean. The run still fails on a lowered cap, now against the
+underated figure::
+
+   FAIL clock insertion 423.2 ps over the 400 ps cap in func
+
 Flat timing runs on the memories' typical-only Liberty with the stripe's
 10% derate, so paths through them are estimates.

@@ -162,32 +162,37 @@ if {$level eq "flat"} {
 
 # CLOCK TREE
 # Every flop and memory on the rising edge of clk. Alone, the top also counts the stripes' clock pins, which are kept
-# apart as its trunk. A sink's latency for the skew is the mean of its early and late arrival, so that the derates do
-# not count as skew.
+# apart as its trunk. The insertion and skew limits are read at the slow corner without derates, so the arrivals are
+# taken twice: first with the constraints' 5% derates, whose spread from earliest to latest is reported beside the
+# limits, then with every derate removed. A sink's latency for the skew is the mean of its early and late arrival.
 set sinks [all_registers -rise_clock clk -edge_triggered -clock_pins]
 if {![llength $sinks]} { stop "no register on the rising edge of clk" }
-set untimed {}
-set groups {}
-foreach pin $sinks {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] || $late > 1e6} {
-        lappend untimed [get_full_name $pin]
-        continue
+
+proc arrivals {sinks} {
+    set untimed {}
+    set groups {}
+    foreach pin $sinks {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] || $late > 1e6} {
+            lappend untimed [get_full_name $pin]
+            continue
+        }
+        set instance [$pin instance]
+        set name [get_full_name $pin]
+        set group [expr {$::level eq "interp_stripe" ? "stripe" : "top"}]
+        foreach copy $::copies { if {[string first $copy/ $name] == 0} { set group $copy } }
+        if {[get_property $instance ref_name] eq "interp_stripe"} {
+            set group trunk
+        } elseif {[get_property $instance is_memory]} {
+            append group " memories"
+        }
+        dict lappend groups $group [list $early $late]
     }
-    set instance [$pin instance]
-    set name [get_full_name $pin]
-    set group [expr {$level eq "interp_stripe" ? "stripe" : "top"}]
-    foreach copy $copies { if {[string first $copy/ $name] == 0} { set group $copy } }
-    if {[get_property $instance ref_name] eq "interp_stripe"} {
-        set group trunk
-    } elseif {[get_property $instance is_memory]} {
-        append group " memories"
-    }
-    dict lappend groups $group [list $early $late]
+    if {[llength $untimed]} { fail "[llength $untimed] clock sinks with no arrival of clk, such as [join [lrange $untimed 0 2] {, }]" }
+    if {![dict size $groups]} { stop "no clock sink has an arrival" }
+    return $groups
 }
-if {[llength $untimed]} { fail "[llength $untimed] clock sinks with no arrival of clk, such as [join [lrange $untimed 0 2] {, }]" }
-if {![dict size $groups]} { stop "no clock sink has an arrival" }
 
 proc spread {times} {
     set early [lmap time $times { lindex $time 0 }]
@@ -197,25 +202,39 @@ proc spread {times} {
         [expr {[tcl::mathfunc::max {*}$middle] - [tcl::mathfunc::min {*}$middle]}] \
         [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]
 }
-set own {}
-dict for {group times} $groups {
-    if {$group ne "trunk"} { lappend own {*}$times }
-}
-lassign [spread $own] latency_min latency_max skew
-record ${prefix}_clock_latency_min_ps $latency_min
-record ${prefix}_clock_latency_max_ps $latency_max
-record ${prefix}_clock_skew_ps $skew
-record ${prefix}_clock_skew_ocv_ps [expr {$latency_max - $latency_min}]
-lappend summary "${prefix}_clock_sinks_${mode}_$corner [llength $own]"
-if {$level eq "interp_top"} {
-    if {![dict exists $groups trunk]} { stop "no stripe clock pin among the top's clock sinks" }
-    lassign [spread [dict get $groups trunk]] trunk_min trunk_max trunk_skew
-    record top_trunk_latency_min_ps $trunk_min
-    record top_trunk_latency_max_ps $trunk_max
-    record top_trunk_skew_ps $trunk_skew
+
+proc own_sinks {groups} {
+    set own {}
+    dict for {group times} $groups {
+        if {$group ne "trunk"} { lappend own {*}$times }
+    }
+    return $own
 }
 
-# Skew between registers that a path joins, with uncertainty and common path credit, as the timer reports it.
+proc latency_table {handle title groups} {
+    puts $handle $title
+    puts $handle [format "%-32s %7s %9s %9s %9s %9s" sinks count early_min late_max skew mean]
+    dict for {group times} $groups {
+        puts $handle [format "%-32s %7d %9.1f %9.1f %9.1f %9.1f" $group [llength $times] {*}[spread $times]]
+    }
+    puts $handle ""
+}
+
+# With the 5% derates
+set derated [arrivals $sinks]
+set own [own_sinks $derated]
+lassign [spread $own] derated_min derated_max
+record ${prefix}_clock_latency_min_ocv_ps $derated_min
+record ${prefix}_clock_latency_max_ocv_ps $derated_max
+record ${prefix}_clock_skew_ocv_ps [expr {$derated_max - $derated_min}]
+lappend summary "${prefix}_clock_sinks_${mode}_$corner [llength $own]"
+if {$level eq "interp_top"} {
+    if {![dict exists $derated trunk]} { stop "no stripe clock pin among the top's clock sinks" }
+    lassign [spread [dict get $derated trunk]] trunk_min_ocv trunk_max_ocv
+    record top_trunk_latency_max_ocv_ps $trunk_max_ocv
+}
+
+# Skew between registers that a path joins, with derates, uncertainty and common path credit, as the timer reports it.
 set local_report ""
 foreach side {setup hold} {
     with_output_to_variable text { report_clock_skew -$side -clock clk -digits 2 }
@@ -223,16 +242,28 @@ foreach side {setup hold} {
     record ${prefix}_clock_local_skew_${side}_ps $local
     append local_report $text
 }
+with_output_to_variable derated_latency { report_clock_latency -clock clk -digits 1 }
+
+# Without derates
+unset_timing_derate
+set nominal [arrivals $sinks]
+lassign [spread [own_sinks $nominal]] latency_min latency_max skew
+record ${prefix}_clock_latency_min_ps $latency_min
+record ${prefix}_clock_latency_max_ps $latency_max
+record ${prefix}_clock_skew_ps $skew
+if {$level eq "interp_top"} {
+    lassign [spread [dict get $nominal trunk]] trunk_min trunk_max trunk_skew
+    record top_trunk_latency_min_ps $trunk_min
+    record top_trunk_latency_max_ps $trunk_max
+    record top_trunk_skew_ps $trunk_skew
+}
 
 set handle [open $out/$tag.latency w]
-puts $handle [format "%-32s %7s %9s %9s %9s %9s" sinks count early_min late_max skew mean]
-dict for {group times} $groups {
-    puts $handle [format "%-32s %7d %9.1f %9.1f %9.1f %9.1f" $group [llength $times] {*}[spread $times]]
-}
-puts $handle ""
+latency_table $handle "without derates" $nominal
+latency_table $handle "with the 5% derates" $derated
 puts $handle $local_report
+puts $handle $derated_latency
 close $handle
-report_clock_latency -clock clk -digits 1 >> $out/$tag.latency
 
 if {$level eq "flat" && $corner eq "slow"} {
     if {$latency_max > $latency_cap} { fail [format "clock insertion %.1f ps over the %s ps cap in %s" $latency_max $latency_cap $mode] }
@@ -247,9 +278,11 @@ if {$level eq "interp_top"} {
     set handle [open $stripe_summary]
     set stripe_figures [string map {\n " "} [read $handle]]
     close $handle
-    set key stripe_clock_latency_max_ps_${mode}_$corner
-    if {![dict exists $stripe_figures $key]} { stop "$stripe_summary has no $key" }
-    record levels_clock_latency_max_ps [expr {$trunk_max + [dict get $stripe_figures $key]}]
+    foreach {figure trunk} [list clock_latency_max_ps $trunk_max clock_latency_max_ocv_ps $trunk_max_ocv] {
+        set key stripe_${figure}_${mode}_$corner
+        if {![dict exists $stripe_figures $key]} { stop "$stripe_summary has no $key" }
+        record levels_$figure [expr {$trunk + [dict get $stripe_figures $key]}]
+    }
 }
 
 # SUMMARY
