@@ -64,11 +64,13 @@ names = ["test_mode"]
 reason = "the stripe's clock gates take their test enable from scan_en; test_mode stays in the port list for the interface"
 
 # RTL ALIASES
-# Pipeline stages here hand a register on by an assign or an output port (delay_valid[0] = e8_valid,
-# level_valid[0] = e1_valid, the sequencer's issue_slot), and the comparison pairs the RTL's alias name with
-# nothing in the netlist, which keeps the register's own name; every register behind one then reads as
-# different. The stripe's equivalence proof covers these units.
+# These pipeline registers are handed on under other names: by an assign (delay_valid[0] = e8_valid, level_valid[0] =
+# e1_valid, and delay_occluded[0] and delay_covered[0] from the classifier's e8 output ports) or as an output port (the
+# sequencer's issue_slot). The netlist keeps each register's own name, so the RTL's name finds no partner. The blend's
+# output_valid, declared [15:18], is one vector in the RTL and four registers in the netlist. Each entry names the
+# whole signal, because a single element such as delay_valid[0] is not taken for the register behind it. What these
+# registers feed rests on the random runs, and every other register is matched by name.
 [[retimed]]
-registers = ["u_output.*", "u_classifier.*", "u_blend.*", "u_address.*", "u_sequencer.*", "g_frame*.u_filter.*",
-             "issue_slot"]
-reason = "the RTL names assigns and output ports of pipeline registers that the netlist names after the registers"
+registers = ["u_blend.delay_valid*", "u_blend.delay_occluded*", "u_blend.delay_covered*", "u_blend.output_valid*",
+             "u_classifier.level_valid*", "issue_slot*"]
+reason = "assigns and output ports of pipeline registers, which the netlist names after the registers, and an array with an offset range that the RTL reads as one vector"
