@@ -344,6 +344,48 @@ stripe-ir-sources:
 top-ir-sources:
 	$(PYTHON) scripts/top_ir_sources.py $(TOP)/final.def 50 16 signoff/interp_top.sources.toml
 
+# TOP DROP WITH THE STRIPES AT THEIR FEED POINTS
+# The top's sign-off run draws each stripe's current at its own pins, so part of the stripe's M6 drop is counted at
+# both levels. This run loads each stripe copy at the via stacks that feed its own drop run, with that run's cell and
+# memory power, and adds both levels' drops. IR_STRIPE_LOAD = centre repeats the sign-off run's loading instead.
+# It reads both levels' sign-off runs and fails on a stripe without load or a drop over its share.
+IR_DROP        := $(BUILD)/ir_drop
+IR_STRIPE_LOAD ?= feed
+SUPPLY_TT_V    := 0.7
+SIGNOFF_STRIPE := $(BUILD)/signoff/interp_stripe
+SIGNOFF_TOP    := $(BUILD)/signoff/interp_top
+# $(call top_ir_run,NET,DATABASE,REPORT)
+define top_ir_run
+IR_NET=$(1) IR_TOP_DB=$(abspath $(2)) IR_TOP_POWER=$(abspath $(SIGNOFF_TOP))/power/instances.tsv \
+  IR_TOP_SOURCES=$(CURDIR)/signoff/interp_top.sources.toml IR_STRIPE_LOADS=$(abspath $(IR_DROP))/stripe_loads.tsv \
+  IR_STRIPE_REPORT=$(abspath $(SIGNOFF_STRIPE))/report.json IR_SUPPLY_V=$(SUPPLY_TT_V) IR_STRIPE_LOAD=$(IR_STRIPE_LOAD) \
+  IR_REPORT=$(abspath $(3)) $(PIN) openroad -no_splash -no_init -threads 1 -exit $(CURDIR)/scripts/top_ir_drop.tcl
+endef
+
+.PHONY: top-ir-drop
+top-ir-drop:
+	@rm -rf $(IR_DROP) && mkdir -p $(IR_DROP)
+	$(PYTHON) scripts/stripe_ir_loads.py $(STRIPE)/final.def signoff/interp_stripe.sources.toml \
+	  $(SIGNOFF_STRIPE)/power/instances.tsv signoff/interp_stripe.limits.toml $(SIGNOFF_STRIPE)/report.json \
+	  $(dir $(MEMORY_LEF_fakeram_256x64)) $(IR_DROP)/stripe_loads.tsv
+	@failed=0; for net in VDD VSS; do \
+	  $(call top_ir_run,$$net,$(SIGNOFF_TOP)/layout/final.odb,$(IR_DROP)) > $(IR_DROP)/$${net}.log 2>&1 || failed=1; \
+	  grep -h -E '^(FAIL|PASS|g_stripe|VDD:|VSS:|worst)' $(IR_DROP)/$${net}.log; \
+	done; exit $$failed
+
+# The drop run must fail on a stripe copy that no via stack reaches.
+IR_CASES = $(CASES)/ir_drop
+.PHONY: check-ir-cases
+check-ir-cases: top-ir-drop
+	@rm -rf $(IR_CASES) && mkdir -p $(IR_CASES)
+	@IR_CASE_IN=$(SIGNOFF_TOP)/layout/final.odb IR_CASE_OUT=$(IR_CASES)/no_vias.odb IR_CASE_INSTANCE='g_stripe\[2\].u_stripe' \
+	  openroad -no_splash -no_init -threads 1 -exit tests/cases/ir_drop/drop_vias.tcl > $(IR_CASES)/no_vias_case.log 2>&1 \
+	  || { cat $(IR_CASES)/no_vias_case.log; exit 1; }
+	@if $(call top_ir_run,VDD,$(IR_CASES)/no_vias.odb,$(IR_CASES)) > $(IR_CASES)/no_vias.log 2>&1; then \
+	  echo "the drop run passed a stripe without via stacks"; exit 1; fi; \
+	  grep -F 'g_stripe[2].u_stripe has no load on VDD' $(IR_CASES)/no_vias.log || { echo "the drop run failed for another reason"; exit 1; }
+	@echo "the drop run failed on a stripe without load"
+
 # CHECKS
 check-withdrawn:
 	$(PYTHON) scripts/withdrawn_macro_check.py $(wildcard $(STRIPE)/synth.v $(STRIPE)/place.def $(STRIPE)/*.gds \

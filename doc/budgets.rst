@@ -265,6 +265,28 @@ vias (estimate). The top's run carries the stripes' current through M8 and
 M9: at least 32 mW of macros per stripe (16 at 2.0 mW) and the stripe's
 cells, plus 8 mW for its own two vector SRAMs.
 
+For the top's share each stripe copy must be loaded at the same via stacks,
+not at its own pins. The sign-off analysis draws a hardened block's current
+where its supply pins meet the block's centre line, which adds the drop
+along the stripe's M6 between the via stacks and that line to the top's
+figure. The project's own run (``make top-ir-drop``) therefore loads each
+copy at its via stacks with the power of the stripe's own run, each cell at
+the nearest stack and each memory spread over the stacks above it, and
+adds the two levels. On the final layouts (run ir-1, from the sign-off runs
+signoff-stripe-6 and signoff-top-6):
+
+=====  ==============  ================  ===============  ===========
+rail   stripe (1.0%)   top, sign-off     top, own run     sum (3%)
+=====  ==============  ================  ===============  ===========
+VDD    0.746%          1.665%            0.534%           1.28%
+VSS    0.763%          1.588%            0.706%           1.47%
+=====  ==============  ================  ===============  ===========
+
+The own run gives the sign-off analysis's figure when it loads the stripes
+at their pins as that does (1.664% for VDD, 1.587% for VSS), so the difference comes from
+the loading alone. M8 and M9 take M7's sheet resistance, since the
+platform gives them none.
+
 Floorplan area
 --------------
 

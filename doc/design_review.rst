@@ -112,7 +112,9 @@ Bench runs are named by bench and run: the stripe bench has ``workload``,
        top's strap pitch over the stripes is set from that run (33 um to
        start, 16.2 um in the first routed top, now 5.4 um, the stripe's own
        M6 pitch).
-     - stripe sign-off ``ir`` with those sources, top sign-off ``ir``
+     - stripe sign-off ``ir`` with those sources, top sign-off ``ir``, and
+       ``make top-ir-drop`` with each stripe loaded at the same via stacks
+       (run ir-1)
    * - S1
      - The port budget counted main footprints only. With a quarter of the
        blocks fully occluded and background vectors far from the main ones,

@@ -639,10 +639,12 @@ stripe's constraints each such port has half the period (500 ps) outside
 the stripe, counted from the mean clock arrival.
 
 Static IR drop is shared between the levels, 1.0% to the stripe and 2.0%
-to the top. The top's run loads each stripe at its supply pins with that
-stripe's own power from its own run, macros at 2.0 mW each and cells from
-the stripe's workload, so the drop in the top's straps from the stripes'
-current is counted at the top.
+to the top, and the two drops add. The stripe's run is fed at the points
+where the top's via stacks land on its M6 straps. The top's drop is taken
+with each stripe copy loaded at those same points, with the power of the
+stripe's own run (macros at 2.0 mW each on top of their Liberty figure, and
+cells from the stripe's workload), so the drop along the stripe's own
+straps is counted once, in the stripe's share.
 
 Floorplan
 ---------

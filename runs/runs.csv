@@ -55,3 +55,4 @@ signoff-top-5,interp_top,a97e712,sign-off,554 x 288,0.105,33.9,,12.5,0,0,,"top-r
 signoff-top-6,interp_top,a97e712,sign-off,554 x 288,0.105,33.9,,12.5,0,0,,"clean checkout of 1927b14, make signoff: SIGNOFF OPEN on the workload goal (2400 of 3000) alone; mutants 26 of 30; drop 1.66%"
 flat-4,both,a97e712,flat timing,554 x 288,,18.2,0.0,11.0,,,,"clean checkout of 1927b14: repeats flat-3, insertion 330 to 444 ps, skew 56.8 ps"
 flat-5,both,a97e712,flat timing,554 x 288,,18.2,0.0,11.0,,,,"top-route-11 with stripe-route-6: without derates insertion 348 to 423 ps, skew 56.7 ps at SS; spread with the 5% derates 114.1 ps"
+ir-1,interp_top,a97e712,drop,554 x 288,,,,,,,,"top-route-11 with signoff-stripe-6's loads at each copy's via stacks: top 0.534% and 0.706%, both levels 1.28% and 1.47% of 3%; loads at the pins repeat signoff-top-6 (1.664%, 1.587%)"

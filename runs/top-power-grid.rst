@@ -46,7 +46,46 @@ the same layout). The stripe's own drop, fed at the 1,804 points, is 0.75%
 and 0.76% (signoff-stripe-5), so the two levels add to 2.4% against the 3%
 of the specification.
 
-The analysis still draws each stripe's whole current at its centre line, not
-over its cells, so the top's figure includes part of the drop along the
-stripe's M6 straps that the stripe's own run already counts (design review
-R8). We count the top's figure as it stands.
+Stripes loaded at their feed points (ir-1)
+------------------------------------------
+
+The sign-off analysis draws each stripe's whole current where the stripe's
+supply pins meet its centre line, so the top's 1.66% includes part of the
+drop along the stripe's M6 straps, which the stripe's own run already
+counts (design review R8). The sign-off command has no setting that places
+a hardened block's current, so the project's own run stands in for this
+part: ``make top-ir-drop`` repeats the top's analysis on the sign-off
+layout, with the same feed points, cell powers and resistances, and loads
+each stripe copy at the via stacks that land on its M6. The loads are the
+stripe's own run (signoff-stripe-6, 87.19 mW): each cell's power at the
+nearest stack, and each memory's power with its 2.0 mW spread over the
+stacks above it. Because the copies stand at 125.2 um and the M7 straps at
+5.4 um, each copy has its own stacks (880 to 924 of each net), and a load
+goes to the nearest stack of its copy. The run fails when a copy draws no
+load or not its run's power, or when a drop passes its share or the sum.
+
+With the stripes loaded at their pins, as the sign-off analysis does, the
+own run gives 1.664% for VDD (11.65 mV at the centre of stripe 1) and
+1.587% for VSS, equal to signoff-top-6 (1.665% and 1.588%). At the feed
+points::
+
+   g_stripe[0].u_stripe: 87.19 mW at 924 via stacks
+   VDD: stripe 0.746% of 1.0%, top 0.534% of 2.0%, sum 1.280% of 3.0%
+   VSS: stripe 0.763% of 1.0%, top 0.706% of 2.0%, sum 1.470% of 3.0%
+
+=====  ====================  ===================  ==============
+rail   top, loads at pins    top, feed points     both levels
+=====  ====================  ===================  ==============
+VDD    1.66% (11.7 mV)       0.53% (3.74 mV)      1.28% of 3%
+VSS    1.59% (11.1 mV)       0.71% (4.94 mV)      1.47% of 3%
+=====  ====================  ===================  ==============
+
+The worst VDD point is now at the east edge of stripe 3 and the worst VSS
+point under a clock buffer in the north strip. Loading at the feed points
+takes 7.9 mV off the top's VDD figure and 6.2 mV off VSS, the drop that
+lay on the stripes' M6 between their via stacks and their centre lines. The sign-off analysis's figure still stands
+in the sign-off run, which passes at 1.66%.
+
+A stripe copy with its via stacks removed fails the run
+(``make check-ir-cases``). M8 and M9 have no sheet resistance in the
+platform and take M7's in this run. Current density is not checked.
