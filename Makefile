@@ -256,8 +256,9 @@ images:
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the stripe's drop feed points from the top's grid, then every check of each
-# level, the stripe first, since the top reads its run, and the project's own checks: flat timing, floorplan and
-# scan targets, withdrawn macros, scan shift and the four-state run. The stripe's views come from the routed stripe.
+# level, the stripe first, since the top reads its run, and the project's own checks: flat timing, the top's drop
+# with the stripes at their feed points, floorplan and scan targets, withdrawn macros, scan shift and the four-state
+# run. The stripe's views come from the routed stripe.
 STRIPE_INSTANCE := g_stripe\[0\].u_stripe
 # SIGNOFF_FLAGS = --record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -267,7 +268,7 @@ signoff:
 	$(MAKE) --no-print-directory stripe-ir-sources top-ir-sources
 	$(PIN) signoff run signoff/interp_stripe.toml -j 8 $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/interp_stripe
 	$(PIN) signoff run signoff/interp_top.toml -j 8 $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/interp_top
-	$(MAKE) --no-print-directory flat-timing check-floorplan-stripe check-floorplan-top check-withdrawn
+	$(MAKE) --no-print-directory flat-timing top-ir-drop check-floorplan-stripe check-floorplan-top check-withdrawn
 	bash scripts/scan_shift.sh stripe top
 	bash scripts/xcheck.sh
 
