@@ -57,3 +57,5 @@ flat-4,both,a97e712,flat timing,554 x 288,,18.2,0.0,11.0,,,,"clean checkout of 1
 store-bench-1,interp_top,68fda2d,bench,,,,,,,,,"top bench 8 runs pass; workload 2168 with TILE_CREDITS 4 on the 8-beat landing buffers, 2942 with 8 (2860 at 265 cycles)"
 top-synth-store-1,interp_top,68fda2d,synthesis,,,2,,,,,,"32101 cells and 14419 registers; read_return 16247 cells; slack by the synthesis estimate"
 store-bench-2,interp_top,5e40a6a,bench,,,,,,,,,"sign-off's bench check: 11 of 12, overrun fails on STATUS.busy read 120 ns after a frame start (status snapshot race in the bench); workload 2157"
+flat-5,both,a97e712,flat timing,554 x 288,,18.2,0.0,11.0,,,,"top-route-11 with stripe-route-6: without derates insertion 348 to 423 ps, skew 56.7 ps at SS; spread with the 5% derates 114.1 ps"
+ir-1,interp_top,a97e712,drop,554 x 288,,,,,,,,"top-route-11 with signoff-stripe-6's loads at each copy's via stacks: top 0.534% and 0.706%, both levels 1.28% and 1.47% of 3%; loads at the pins repeat signoff-top-6 (1.664%, 1.587%)"
