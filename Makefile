@@ -380,7 +380,7 @@ ci-layout: place-stripe
 	$(MAKE) --no-print-directory equivalence early-stripe early-top check-floorplan-stripe
 	$(MAKE) --no-print-directory check-withdrawn
 
-# Each check must fail on its bad input: a netlist, DEF and GDS with the withdrawn macro, and the placed stripe
+# Each check must fail on its bad input: a netlist, DEF, LEF and GDS with the withdrawn macro, and the placed stripe
 # with one cache column turned round, and its constraints without the pixel port delays and with a name that
 # matches nothing.
 CASES := $(BUILD)/flow/cases
@@ -389,7 +389,7 @@ check-cases: place-stripe
 	@$(PYTHON) -c "import klayout.db as db; layout = db.Layout(); top = layout.create_cell('bank'); \
 	  macro = layout.create_cell('fakeram_256x128'); macro.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000, 1000)); \
 	  top.insert(db.CellInstArray(macro.cell_index(), db.Trans())); layout.write('$(CASES)/bank.gds')"
-	@for case in tests/cases/withdrawn_macro/bank.v tests/cases/withdrawn_macro/bank.def $(CASES)/bank.gds; do \
+	@for case in tests/cases/withdrawn_macro/bank.v tests/cases/withdrawn_macro/bank.def tests/cases/withdrawn_macro/bank.lef $(CASES)/bank.gds; do \
 	  if $(PYTHON) scripts/withdrawn_macro_check.py $$case; then echo "withdrawn macro check passed $$case"; exit 1; fi; done
 	@sed -E '/u_cache_prev[.]u_bank_l0_w0_(lo|hi)[.]u_macro fakeram_256x64/s/ FN ;$$/ N ;/' $(STRIPE)/place.def > $(CASES)/turned_column.def
 	@if $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_case \

@@ -1,4 +1,4 @@
-"""Fail on any instance of a withdrawn memory in netlists, DEF files and GDS files."""
+"""Fail on any instance of a withdrawn memory in netlists, DEF files and GDS files, and on its macro in a LEF file."""
 
 import gzip
 import re
@@ -37,6 +37,13 @@ def def_instances(path):
     return found
 
 
+def lef_macros(path):
+    macros = re.findall(r"^\s*MACRO\s+(\S+)", text_of(path), flags=re.M)
+    if not macros:
+        raise ValueError("no MACRO in the file")
+    return [(name, "a MACRO of the LEF") for name in macros if name in WITHDRAWN]
+
+
 def gds_instances(path):
     import klayout.db
 
@@ -66,10 +73,12 @@ def main(paths):
                 found = netlist_instances(path)
             elif name.endswith(".def"):
                 found = def_instances(path)
+            elif name.endswith(".lef"):
+                found = lef_macros(path)
             elif name.endswith((".gds", ".gds2", ".oas")):
                 found = gds_instances(path)
             else:
-                raise ValueError("not a netlist, DEF or GDS file")
+                raise ValueError("not a netlist, DEF, LEF or GDS file")
         except Exception as error:
             print(f"withdrawn macro check: {path}: cannot be read: {error}", file=sys.stderr)
             failed = True
