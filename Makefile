@@ -214,17 +214,60 @@ views_db    = 3_place.odb
 views_args  = VIEWS_TREE=0 PARASITICS=placement
 endif
 
+# $(call write_views,LEVEL,RESULTS,VIEWS_DIR,DATABASE,ARGUMENTS): each corner's Liberty in a session of its own, the
+# abstract with the slow corner, and the extracted wires of each corner once the level is routed
+write_views = mkdir -p $(3) && grep -v set_driving_cell constraints/$(1)/func.sdc > $(2)/views.sdc && \
+  for corner in slow fast typ; do $(PIN) $(call ORFS,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DB=$(4) $(5) VIEWS_SDC=views.sdc \
+    VIEWS_DIR=$(CURDIR)/$(3)) > /dev/null || exit 1; done && \
+  $(PYTHON) flow/common/abstract_pins.py $(3)/$(1).lef 0.5
+
 .PHONY: views-stripe
 views-stripe: $(views_stage)
 	@$(STAGE) $(STRIPE)/views.key $(STRIPE_RESULTS)/$(views_db) flow/common/views.tcl flow/common/parasitics.tcl flow/common/abstract_pins.py \
 	  constraints/interp_stripe/func.sdc \
 	  VIEWS="$(views_db) $(views_args)" out:$(STRIPE_VIEWS)/interp_stripe.lef out:$(STRIPE_VIEWS)/interp_stripe_typ.lib -- \
-	  bash -c 'mkdir -p $(STRIPE_VIEWS) && grep -v set_driving_cell constraints/interp_stripe/func.sdc > $(STRIPE_RESULTS)/views.sdc && \
-	    for corner in slow fast typ; do $(PIN) $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
-	      RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DB=$(views_db) $(views_args) VIEWS_SDC=views.sdc \
-	      VIEWS_DIR=$(CURDIR)/$(STRIPE_VIEWS)) > /dev/null || exit 1; done && \
-	    $(PYTHON) flow/common/abstract_pins.py $(STRIPE_VIEWS)/interp_stripe.lef 0.5'
+	  bash -c '$(call write_views,interp_stripe,$(STRIPE_RESULTS),$(STRIPE_VIEWS),$(views_db),$(views_args))'
 	@echo "stripe views from the $(STRIPE_VIEW_SOURCE) stripe"
+
+# The top's views for the chip, from the routed top in the same way
+TOP_VIEWS := $(TOP)/views
+.PHONY: views-top
+views-top: final-top
+	@$(STAGE) $(TOP)/views.key $(TOP_RESULTS)/6_final.odb flow/common/views.tcl flow/common/parasitics.tcl flow/common/abstract_pins.py \
+	  constraints/interp_top/func.sdc $(STRIPE_VIEWS) \
+	  out:$(TOP_VIEWS)/interp_top.lef out:$(TOP_VIEWS)/interp_top_typ.lib -- \
+	  bash -c '$(call write_views,interp_top,$(TOP_RESULTS),$(TOP_VIEWS),6_final.odb,VIEWS_TREE=1 PARASITICS=extract)'
+
+# HAND-OFF
+# Both routed levels for chip integration: GDS, abstracts, timing models and extracted wires of each corner, the
+# final netlists with and without supply pins, and each mode's constraints as the timer writes them on the layout.
+HANDOFF := $(BUILD)/handoff
+
+# $(call handoff_level,DESIGN,RESULTS,MODES): each mode's constraints without the port drivers and loads, which the
+# chip's own cells replace, and the netlists with the first mode
+define handoff_level
+for mode in $(3); do grep -v -E 'set_driving_cell|set_load' constraints/$(1)/$$mode.sdc > $(2)/handoff_$$mode.sdc && \
+  $(PIN) $(call ORFS,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
+    HANDOFF_DB=6_final.odb HANDOFF_SDC=handoff_$$mode.sdc HANDOFF_MODE=$$mode HANDOFF_NETLISTS=$$([ $$mode = func ] && echo 1 || echo 0) \
+    PARASITICS=extract HANDOFF_DIR=$(CURDIR)/$(HANDOFF)) > /dev/null || exit 1; done
+endef
+
+.PHONY: handoff handoff-files
+handoff:
+	$(MAKE) --no-print-directory final-stripe
+	$(MAKE) --no-print-directory handoff-files STRIPE_VIEW_SOURCE=routed
+
+handoff-files: views-stripe views-top
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@cp $(STRIPE)/final.gds $(HANDOFF)/interp_stripe.gds
+	@cp $(TOP)/final.gds $(HANDOFF)/interp_top.gds
+	@cp $(STRIPE_VIEWS)/interp_stripe.lef $(STRIPE_VIEWS)/interp_stripe_{slow,fast,typ}.{lib,spef} $(HANDOFF)/
+	@cp $(TOP_VIEWS)/interp_top.lef $(TOP_VIEWS)/interp_top_{slow,fast,typ}.{lib,spef} $(HANDOFF)/
+	@$(call handoff_level,interp_stripe,$(STRIPE_RESULTS),func shift)
+	@$(call handoff_level,interp_top,$(TOP_RESULTS),func shift)
+	@$(PYTHON) scripts/withdrawn_macro_check.py $(HANDOFF)/*.v $(HANDOFF)/*.lef $(HANDOFF)/*.gds
+	@ls $(HANDOFF)
 
 # EQUIVALENCE
 # The placed stripe, with its scan chains and repairs, against the RTL.

@@ -8,6 +8,9 @@ source [file join [file dirname [info script]] parasitics.tcl]
 set_clock_latency -source 0 [all_clocks]
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$parasitics eq "extract"} {
+    write_spef $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.spef
+}
 # Busy layers are closed over the block but kept as drawn, unmerged, within 0.5 um of its edge, so that the top's router
 # can reach the pins past the block's own wires without routing along the edge inside it.
 if {$corner eq "slow"} {

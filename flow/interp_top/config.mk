@@ -22,6 +22,7 @@ export CORNER           = WC
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MEMORY_LIB_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MEMORY_LIB_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe_fast.lib
+export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(MEMORY_LIB_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe_typ.lib
 export ADDITIONAL_LEFS  = $(MEMORY_LEF_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe.lef
 export ADDITIONAL_LIBS  = $(MEMORY_LIB_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe_slow.lib
 
