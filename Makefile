@@ -243,6 +243,22 @@ views-top: final-top
 # Both routed levels for chip integration: GDS, abstracts, timing models and extracted wires of each corner, the
 # final netlists with and without supply pins, and each mode's constraints as the timer writes them on the layout.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CHECKS := $(HANDOFF)/checks
+STRIPE_PORTS := clk:rd_* clk:vec_* clk:frame_* clk:cfg_* clk:pix_*
+TOP_PORTS    := clk:axi_* clk:pix* clk:frame_sync ring_clk:ring_in_* ring_clk:ring_out_*
+corner_cells = $(call flat_cells,$(if $(filter slow,$(1)),WC,$(if $(filter fast,$(1)),BC,TC))_NLDM_LIB_FILES)
+
+# $(call liberty_check,DESIGN,CORNER,NETLIST,SPEF,SDC,LIBRARIES,MODEL,PORTS,REPORT): each port's timing in the routed
+# level and in its model, and the table of the two
+define liberty_check
+export LIBERTY_DESIGN=$(strip $(1)) LIBERTY_NETLIST=$(strip $(3)) LIBERTY_LIBS="$(strip $(6))" LIBERTY_PORTS="$(strip $(8))"; \
+LIBERTY_SIDE=layout LIBERTY_SPEF=$(strip $(4)) LIBERTY_SDC=$(strip $(5)) LIBERTY_REPORT=$(strip $(9))_layout.tsv \
+  $(call pnr_script,scripts/liberty_timing.tcl) > $(strip $(9))_layout.log 2>&1 || { tail -3 $(strip $(9))_layout.log; exit 1; }; \
+LIBERTY_SIDE=model LIBERTY_MODEL=$(strip $(7)) LIBERTY_LAYOUT_REPORT=$(strip $(9))_layout.tsv LIBERTY_REPORT=$(strip $(9))_model.tsv \
+  $(call pnr_script,scripts/liberty_timing.tcl) > $(strip $(9))_model.log 2>&1 || { tail -3 $(strip $(9))_model.log; exit 1; }; \
+$(PYTHON) scripts/liberty_check.py $(strip $(9))_layout.tsv $(strip $(9))_model.tsv $(strip $(7)) "$(strip $(1)) at the $(strip $(2)) corner" > $(strip $(9)).txt; \
+status=$$?; grep -h '^FAIL' $(strip $(9)).txt | head -5; tail -1 $(strip $(9)).txt; [ $$status = 0 ]
+endef
 
 # $(call handoff_level,DESIGN,RESULTS,MODES): each mode's constraints without the port drivers and loads, which the
 # chip's own cells replace, and the netlists with the first mode
@@ -253,13 +269,13 @@ for mode in $(3); do grep -v -E 'set_driving_cell|set_load' constraints/$(1)/$$m
     PARASITICS=extract HANDOFF_DIR=$(CURDIR)/$(HANDOFF)) > /dev/null || exit 1; done
 endef
 
-.PHONY: handoff handoff-files
+.PHONY: handoff handoff-files check-liberty
 handoff:
 	$(MAKE) --no-print-directory final-stripe
 	$(MAKE) --no-print-directory handoff-files STRIPE_VIEW_SOURCE=routed
 
 handoff-files: views-stripe views-top
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_CHECKS)
 	@cp $(STRIPE)/final.gds $(HANDOFF)/interp_stripe.gds
 	@cp $(TOP)/final.gds $(HANDOFF)/interp_top.gds
 	@cp $(STRIPE_VIEWS)/interp_stripe.lef $(STRIPE_VIEWS)/interp_stripe_{slow,fast,typ}.{lib,spef} $(HANDOFF)/
@@ -267,7 +283,22 @@ handoff-files: views-stripe views-top
 	@$(call handoff_level,interp_stripe,$(STRIPE_RESULTS),func shift)
 	@$(call handoff_level,interp_top,$(TOP_RESULTS),func shift)
 	@$(PYTHON) scripts/withdrawn_macro_check.py $(HANDOFF)/*.v $(HANDOFF)/*.lef $(HANDOFF)/*.gds
+	@$(MAKE) --no-print-directory check-liberty
 	@ls $(HANDOFF)
+
+# The check of both levels' models against their layouts, at every corner, from the hand-off files
+check-liberty:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@failed=0; for corner in slow fast typ; do \
+	  cells="$(call corner_cells,slow)"; [ $${corner} = fast ] && cells="$(call corner_cells,fast)"; \
+	  [ $${corner} = typ ] && cells="$(call corner_cells,typ)"; \
+	  ( $(call liberty_check,interp_stripe,$${corner},$(HANDOFF)/interp_stripe.v,$(HANDOFF)/interp_stripe_$${corner}.spef,\
+	    $(STRIPE_RESULTS)/views.sdc,$$cells $(call memory_lib,fakeram_256x64),$(HANDOFF)/interp_stripe_$${corner}.lib,\
+	    $(STRIPE_PORTS),$(HANDOFF_CHECKS)/interp_stripe_$${corner}) ) || failed=1; \
+	  ( $(call liberty_check,interp_top,$${corner},$(HANDOFF)/interp_top.v,$(HANDOFF)/interp_top_$${corner}.spef,\
+	    $(TOP_RESULTS)/views.sdc,$$cells $(call memory_lib,fakeram7_2048x39) $(HANDOFF)/interp_stripe_$${corner}.lib,\
+	    $(HANDOFF)/interp_top_$${corner}.lib,$(TOP_PORTS),$(HANDOFF_CHECKS)/interp_top_$${corner}) ) || failed=1; \
+	done; exit $$failed
 
 # EQUIVALENCE
 # The placed stripe, with its scan chains and repairs, against the RTL.
@@ -423,9 +454,9 @@ ci-layout: place-stripe
 	$(MAKE) --no-print-directory equivalence early-stripe early-top check-floorplan-stripe
 	$(MAKE) --no-print-directory check-withdrawn
 
-# Each check must fail on its bad input: a netlist, DEF, LEF and GDS with the withdrawn macro, and the placed stripe
-# with one cache column turned round, and its constraints without the pixel port delays and with a name that
-# matches nothing.
+# Each check must fail on its bad input: a netlist, DEF, LEF and GDS with the withdrawn macro, the placed stripe
+# with one cache column turned round, its constraints without the pixel port delays and with a name that matches
+# nothing, and a small block's timing model written with an ideal clock.
 CASES := $(BUILD)/flow/cases
 check-cases: place-stripe
 	@mkdir -p $(CASES)
@@ -441,4 +472,25 @@ check-cases: place-stripe
 	@{ grep -v pix_ constraints/interp_stripe/func.sdc; echo 'set_false_path -to [get_pins no_such_register/D]'; } \
 	  > $(STRIPE_RESULTS)/case.sdc
 	@if $(call place_checks,interp_stripe,$(STRIPE),case.sdc,3_checks_case); then echo "placement checks passed"; exit 1; fi
+	@$(MAKE) --no-print-directory check-liberty-cases
 	@echo "every check failed on its bad input"
+
+# The model check must pass on a small block's own model and fail on one written with an ideal clock, as a block's
+# model would be if written before its clock tree stood.
+LIBERTY_CASE := tests/cases/liberty_model
+LIBERTY_CASE_OUT := $(CASES)/liberty_model
+.PHONY: check-liberty-cases
+check-liberty-cases:
+	@rm -rf $(LIBERTY_CASE_OUT) && mkdir -p $(LIBERTY_CASE_OUT)
+	@echo 'unset_propagated_clock [get_clocks clk]' > $(LIBERTY_CASE_OUT)/ideal.sdc
+	@for variant in good ideal; do \
+	  extra=$$([ $$variant = ideal ] && echo $(LIBERTY_CASE_OUT)/ideal.sdc); \
+	  CASE_LIBS="$(call corner_cells,slow)" CASE_MODEL=$(LIBERTY_CASE_OUT)/$$variant.lib CASE_EXTRA_SDC=$$extra \
+	    $(call pnr_script,$(LIBERTY_CASE)/write_model.tcl) > $(LIBERTY_CASE_OUT)/$$variant.log 2>&1 || \
+	    { tail -3 $(LIBERTY_CASE_OUT)/$$variant.log; exit 1; }; \
+	done
+	@( $(call liberty_check,liberty_case,slow,$(LIBERTY_CASE)/liberty_case.v,$(LIBERTY_CASE)/liberty_case.spef,\
+	  $(LIBERTY_CASE)/liberty_case.sdc,$(call corner_cells,slow),$(LIBERTY_CASE_OUT)/good.lib,clk:data_*,$(LIBERTY_CASE_OUT)/good) )
+	@if ( $(call liberty_check,liberty_case,slow,$(LIBERTY_CASE)/liberty_case.v,$(LIBERTY_CASE)/liberty_case.spef,\
+	  $(LIBERTY_CASE)/liberty_case.sdc,$(call corner_cells,slow),$(LIBERTY_CASE_OUT)/ideal.lib,clk:data_*,$(LIBERTY_CASE_OUT)/ideal) ); \
+	  then echo "liberty check passed a model written with an ideal clock"; exit 1; fi
