@@ -1,218 +1,378 @@
 Frame interpolator integration notes
 ====================================
 
-The interpolator (``interp_top``) builds one 7680x4320 frame per frame sync
-from two source frames and two vector fields in frame memory, which it reads
-over one AXI4 port with 256-bit data. It drives four pixel streams, one for
-each stripe of 1,920 columns, and is configured over the chip's register
-ring. These notes list what the chip around it must provide. Ports and
-registers are in the Frame interpolator interface, the behaviour behind
-them in the Frame interpolator specification, and the derivations of the
-figures below in Frame interpolator budgets.
+The interpolator is handed to the chip as one hardened block, ``interp_top``
+(554 x 288 um), which holds four placed copies of the hardened stripe
+``interp_stripe`` (113.2 x 240 um) and the two vector memories. It reads frame
+memory over one AXI4 read port with 256-bit data, drives four 30-bit pixel
+streams to the panel timing block and is configured over the chip's register
+ring. Ports, registers and formats are specified in the Frame interpolator
+interface, the behaviour behind them in the Frame interpolator specification,
+and the derivation of the budgets below in Frame interpolator budgets.
 
-Pixel streams and the line store
---------------------------------
+Every figure below names the run that made it. The layouts are those of RTL
+a97e712, signed off at the stripe in signoff-stripe-6 and open at the top on
+the workload goal in signoff-top-6 (see the README). Figures from the hand-off
+files and their model check come from run handoff-1 (``make handoff`` on those
+layouts). They will be refreshed from the release run.
 
-Each stream ``pixN_`` carries the pixels of stripe N in block order: block
-rows from top to bottom, the 120 blocks of a row from left to right, and
-the 256 pixels of a block (16 x 16) in raster order. The panel timing block
-turns this into lines, so it holds a line store.
+Hand-off files
+--------------
 
-* It needs the whole block row of a stripe before the first line of that
-  row can be sent, 16 lines x 1,920 pixels x 30 bits per stripe.
-* To receive the next block row while it sends the current one, the store
-  holds two block rows across the four stripes, 2 x 16 x 7,680 x 30 bits
-  (7.4 Mbit).
-* The streams are valid/ready. A stripe sustains 0.75 pixels per cycle
-  with a quarter of its pixels occluded (3.0 Gpixel/s for the four), and
-  sends up to one pixel per cycle in bursts. 60 interpolated frames per
-  second need 2.0 Gpixel/s, so the panel can hold ``pixN_ready`` low for a
-  third of the time without losing a frame.
-* ``pixN_ready`` may be low for any length of time. The stripe stops
-  issuing when its 32-entry output FIFO has no credit and loses nothing.
+``make handoff`` builds both routed levels to their final databases and writes
+these files into ``build/handoff/``. None of them is committed.
 
-The four streams are independent. A stripe that is held back does not stop
-the others until the vector row buffers, which run at most two block rows
-ahead of the slowest stripe, stop feeding them.
+===============================  ======  ===========  ===========  =================
+file                             level   corner       mode         make target
+===============================  ======  ===========  ===========  =================
+``interp_top.gds``               top     --           --           ``handoff``
+``interp_stripe.gds``            stripe  --           --           ``handoff``
+``interp_top.lef``               top     --           --           ``views-top``
+``interp_stripe.lef``            stripe  --           --           ``views-stripe``
+``interp_top_CORNER.lib``        top     slow, fast,  func         ``views-top``
+                                         typ
+``interp_stripe_CORNER.lib``     stripe  slow, fast,  func         ``views-stripe``
+                                         typ
+``interp_top_CORNER.spef``       top     slow, fast,  --           ``views-top``
+                                         typ
+``interp_stripe_CORNER.spef``    stripe  slow, fast,  --           ``views-stripe``
+                                         typ
+``interp_top.v``                 top     --           --           ``handoff``
+``interp_top_power.v``           top     --           --           ``handoff``
+``interp_stripe.v``              stripe  --           --           ``handoff``
+``interp_stripe_power.v``        stripe  --           --           ``handoff``
+``interp_top_MODE.sdc``          top     --           func, shift  ``handoff``
+``interp_stripe_MODE.sdc``       stripe  --           func, shift  ``handoff``
+``checks/*``                     both    slow, fast,  func         ``check-liberty``
+                                         typ
+===============================  ======  ===========  ===========  =================
 
-Frame memory
-------------
+* The top's GDS contains the four stripes merged. The stripe's GDS is the
+  same cell on its own.
+* Each Liberty model is written in a session with only its corner loaded,
+  from the level's functional constraints without ``set_driving_cell``, so
+  no driver delay is counted into its arcs. The models carry setup, hold and
+  clock-to-output against ``clk`` or ``ring_clk`` and each clock pin's
+  insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``).
+  Clock-to-output and insertion leave the on-chip variation derates out, so
+  the chip applies its own. The setup and hold figures already hold the
+  block's 5% derates.
+* The process kit has one set of extraction rules, so the three SPEF files
+  of a level have the same resistance and capacitance.
+* ``*.v`` has no supply pins and leaves out taps, fill and decaps.
+  ``*_power.v`` has every cell with ``VDD`` and ``VSS``, for LVS and
+  power-aware simulation.
+* ``*_MODE.sdc`` holds the block's constraints of that mode as the timer
+  reads them on the extracted layout. The port budgets are given against a
+  register clock pin near the mean arrival (``-reference_pin``), and the
+  block's own port drivers and loads are left out, since the chip's cells
+  take their place.
+* The withdrawn memory check passes on every hand-off netlist, LEF and GDS
+  (handoff-1).
 
-========================  ==============================================
-item                      layout
-========================  ==============================================
-pixel                     one 32-bit word, component 0 in bits 9:0, bits
-                          31:30 zero
-source line               consecutive words, 8 pixels per 256-bit beat
-source frame              lines ``FRAME_STRIDE`` bytes apart (default
-                          30,720, one 7,680-pixel line)
-vector entry              one 32-bit word per 16x16 block, bit 31 zero
-vector row                ``width/16`` consecutive words, rows
-                          ``VEC_STRIDE`` bytes apart (default 2,048)
-frame bases and stride    multiples of 64 bytes
-vector bases and stride   multiples of 512 bytes
-========================  ==============================================
+Model check
+~~~~~~~~~~~
 
-With these alignments no burst crosses a 4 KB boundary. A full source frame
-takes 132.7 MB at the default stride and a vector field 553 KB. The block
-only reads: the host writes the frames and fields, programs their bases and
-applies them before the frame sync that should use them.
+The sign-off command times the top by the stripe's model but does not judge a
+model against its layout, so the project checks this itself
+(``make check-liberty``, part of ``make handoff``). Each port's worst setup,
+hold and clock-to-output, and each clock pin's insertion, is timed in the
+routed level with its extracted wires and in the model alone, with the same
+clocks, derates and 4 fF load, no port delay and ideal input edges. A model
+fails on a miss of more than 5 ps or 2% of the layout's figure, whichever is
+larger. In handoff-1 every port of both levels at all three corners is within
+1 ps (worst miss 0.9 ps, top at the slow corner). The check fails as it should
+on a model written with an ideal clock (``make check-cases``).
 
-At 3.0 Gpixel/s the port reads about 30.7 GB/s, 0.96 beats per cycle, and at
-the 2.0 Gpixel/s of 60 frames per second about 20.5 GB/s. The prefetch lead
-tolerates a read latency of about 265 cycles from the AR handshake to the
-first beat with all four stripes in step, and the top bench runs its memory
-model at 200 cycles.
+Note that the models leave out exceptions that end inside the block (the
+``set_max_delay`` bounds of the clock crossings), which the timer warns about.
+No interface port path is affected, since the crossings start and end at
+internal registers.
 
-AXI read port
--------------
+Outline, pins and layers
+------------------------
 
-=======================  ================================================
-ARID                     requester
-=======================  ================================================
-0 to 7                   tiles, ``2*stripe + frame`` (frame 0 previous, 1
-                         current)
-8                        forward vector field
-9                        backward vector field
-=======================  ================================================
+===========================  ==============================================
+item                         top (``interp_top``)
+===========================  ==============================================
+outline                      554 x 288 um, origin at the south-west corner
+class                        ``BLOCK``
+signal layers owned          M1 to M7 over the whole outline
+supply layers                M8 (horizontal) and M9 (vertical) straps,
+                             ``VDD`` and ``VSS`` pins on M9
+blockages                    M1 to M9 are obstructed over the whole outline
+                             outside the pins; the chip routes nothing
+                             over the block
+===========================  ==============================================
 
-Every burst is INCR with 32-byte beats. A tile is two bursts of two beats,
-one for each of its lines. A vector row is read in bursts of up to 16
-beats. The fabric must return the beats of one ARID in order and may
-interleave ARIDs in any way. Each tile requester can have 32 tiles (64
-bursts) outstanding. The fabric may limit this at any time with
-``axi_arready``.
+The pins of each interface lie together on one edge, with bits in ascending
+order in the direction given. All positions are pin centres in um from the
+block's origin (handoff-1, from the final DEF).
 
-An error response is counted in ``AXI_ERR_COUNT`` and sets the sticky
-``STATUS.axi_error``. Its data is used as it comes.
+==============================================  ====  =====  =======================================
+pins                                            edge  layer  position and order
+==============================================  ====  =====  =======================================
+``axi_arvalid``, ``axi_arready``,               N     M5     x = 220.1 to 224.9, in this order
+``axi_araddr[0:31]``, ``axi_arid[0:3]``,                     from west to east
+``axi_arlen[0:7]``, ``axi_arsize[0:2]``,
+``axi_arburst[0:1]``
+``axi_rvalid``, ``axi_rready``,                 N     M5     x = 227.1 to 252.4, in this order
+``axi_rid[0:3]``, ``axi_rresp[0:1]``,                        from west to east
+``axi_rlast``, ``axi_rdata[0:255]``
+``pixN_valid``, ``pixN_ready``,                 S     M5     under stripe N, from west to east:
+``pixN_data[0:29]``                                          x = 118.7, 241.3, 368.4 and 491.5 to
+                                                             2.9 um further east
+``rst_n``, ``ring_clk``, ``ring_rst_n``,        W     M4     y = 264.8 to 265.1, from south to
+``frame_sync``                                               north
+``clk``                                         W     M4     y = 268.0
+``ring_in_data[0:7]``, ``ring_in_valid``,       W     M4     y = 270.1 to 271.7, from south to
+``ring_out_data[0:7]``, ``ring_out_valid``                   north
+``test_mode``, ``scan_en``, ``scan_in[0:18]``,  W     M4     y = 72.2 to 76.0, from south to north
+``scan_out[0:18]``
+==============================================  ====  =====  =======================================
 
-Read return and credits
-~~~~~~~~~~~~~~~~~~~~~~~
+The stripe is placed by the top and needs nothing from the chip. Its LEF is
+handed over for a flat view of the hierarchy. Its pins are on M5, ``pix_`` at the south
+edge and the rest at the north edge, from west to east: reset and scan,
+``vec_``, ``rd_ret_`` with ``clk`` among them at x = 56.6 um, ``rd_req_``,
+``frame_`` and ``cfg_``. It obstructs M1 to M6.
 
-The top forwards a beat to a stripe only against a credit for that stripe
-and cache. While the beat at the head of its skid buffer has no credit,
-``axi_rready`` stays low and beats of every other ARID wait behind it. The
-fabric must therefore:
+Supply and drop
+---------------
 
-* accept ``axi_rready`` low for many cycles at a time, with no time-out,
-  while ``axi_rvalid`` and the beat stay as AXI requires.
-* expect a held beat to stop the beats of every other ARID behind it, since
-  the port has one R channel and the top takes beats in arrival order.
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
+corner. The chip feeds the M9 straps from its bumps above the block. The drop
+figures hold only for bumps on a 50 um grid over the block in each rail:
+``VDD`` at (25 + 50i, 25 + 50j) um and ``VSS`` half a pitch further in x and y,
+each with a 16 um pad. A sparser array raises the drop, since M9 is thin.
 
-The landing buffers drain into idle cache banks without waiting for any
-AXI transfer, so a held R channel always resumes, and the fabric may hold
-``axi_arready`` low while its own response buffers are full. A landed tile
-is written within 26 cycles (the port schedule model's bound with output
-stalls), so ``axi_rready`` rarely stays low for longer than that.
+==========================  ===========  ============  ==========  ================
+level                       share        drop          figure      run
+==========================  ===========  ============  ==========  ================
+stripe, fed by the top      1.0%         0.76%         5.34 mV     signoff-stripe-6
+top, fed at the bumps       2.0%         1.66%         11.65 mV    signoff-top-6
+sum of the levels           3.0%         2.43%         16.99 mV    both
+==========================  ===========  ============  ==========  ================
 
-Reset
-~~~~~
-
-``rst_n`` is the AXI reset of the port on both sides, so the fabric's
-read channels must be reset by the same signal. A read that is outstanding
-when ``rst_n`` falls is abandoned on both sides, and no beat of it may
-arrive after the reset. While ``rst_n`` is low, and for the synchroniser's
-release delay after it, ``axi_arvalid`` and ``axi_rready`` are low.
-
-Clocks
-------
-
-=============  =========  ============================================
-clock          period     notes
-=============  =========  ============================================
-``clk``        1.0 ns     core and AXI port, 10 ns in scan shift
-``ring_clk``   10 ns      register ring, asynchronous to ``clk``
-=============  =========  ============================================
-
-Insertion delay from the ``clk`` pin of ``interp_top`` to every flop and
-macro inside, through both levels, is at most 600 ps at the slow corner,
-with at most 100 ps of skew. The budget is 250 ps for the top's trunk to
-each stripe, 300 ps for the stripe's tree and 50 ps of margin. The memory
-fabric and the panel timing block must balance the flops at their end of
-the AXI port and the pixel streams to the same 600 ps. The port budgets
-(AXI 450 ps, pixel streams 400 ps, frame sync 350 ps, ring 4 ns of input
-and output delay) assume that balance, and a difference in insertion moves
-them by as much.
-
-``frame_sync`` is synchronous to ``clk``. A rising edge is a sync event.
-
-Register ring
--------------
-
-The interpolator is one node of the chip's daisy-chained ring on
-``ring_clk``. It takes a flit in every cycle that ``ring_in_valid`` is high
-and passes every flit on to ``ring_out_`` one cycle later, so the ring has
-no back-pressure. A packet is six flits: operation and hop count, register
-address, then four data bytes, least significant first. The node executes
-the packet whose hop count reaches it as 0.
-
-A configuration is written to the ring registers and then applied.
-
-1. Write the bases, strides, frame size, phase sequence, ``SEQ_LEN``,
-   ``THRESH`` and ``FG_DIST``.
-2. Write ``CONTROL`` with ``enable`` and ``apply`` set, and ``restart`` if
-   the phase sequence should start again from its first phase.
-3. The core takes the configuration at the next frame start.
-   ``STATUS.apply_pending`` stays set until it has.
-
-An apply written while one is pending is not lost: the last apply always
-takes effect. Status registers show a snapshot that the core refreshes
-continuously, so two reads of one counter can differ by the frames between
-them.
-
-Resets
-------
-
-==================  ============================================  ========
-reset               minimum length                                at least
-==================  ============================================  ========
-``rst_n``           64 ``clk`` cycles and 4 ``ring_clk`` cycles   64 ns
-``ring_rst_n``      4 ``ring_clk`` cycles and 4 ``clk`` cycles    40 ns
-==================  ============================================  ========
-
-The times are for the nominal clocks, 1 GHz and 100 MHz, and both clocks
-must run during either reset. We drive both resets for 100 ns in every
-bench, which meets either minimum. Each reset may be asserted alone:
-
-* ``rst_n`` alone stops the frame, empties the stripes and returns the AXI
-  port to idle. Ring registers keep their values, and an apply that was
-  pending is taken at the next frame start.
-* ``ring_rst_n`` alone returns the ring registers to their defaults and
-  drops a packet in flight. The core keeps the configuration it has.
-
-Both resets are asserted asynchronously and released through synchronisers
-inside the block.
-
-Scan
-----
-
-The block has 19 scan chains on ``scan_in[18:0]`` and ``scan_out[18:0]``.
-
-==========  ====================================
-bits        chains
-==========  ====================================
-4s to 4s+3  the four chains of stripe s (0 to 3)
-16, 17      the top's core chains
-18          the top's ring chain
-==========  ====================================
-
-Scan shift runs with ``scan_en`` = 1 and ``test_mode`` = 1, both clocks at
-100 MHz. The scan flops have only an inverted output, so every flop in a
-chain inverts, and the pattern generator must take the chain's length into
-account. The stripe chains are the longest, about 3,000 flops each by
-estimate, so one load takes about 30 us. ``test_mode`` and ``scan_en`` are 0
-in functional operation.
+The analysis takes the bumps as ideal sources, so the chip's grid and package
+have no share of the 3% per rail and their drop comes on top. The two levels
+leave 0.57% of the supply (3.6 mV) of the 3% unused. Note that the top's run draws each stripe's current at
+the stripe's centre line, so part of the stripe's own drop is counted twice
+and the sum is high by that much.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, on straps of M8
-(horizontal) and M9 (vertical), 1.6 um wide in pairs every 5.5 um. The chip
-must feed them from above at its supply bumps. Our drop analysis assumes
-each rail's bumps on a 50 um grid over the block, ``VDD`` at
-(25 + 50i, 25 + 50j) um and ``VSS`` half a pitch further in x and y, with
-16 um pads, and feeds the top's grid on the M9 straps under each pad. A
-sparser array raises the drop, since M9 is thin. The static drop is shared
-out as 2.0% of the supply to the top and 1.0% to each stripe, fed where the
-top's M7 straps land on the stripe's M6 straps. Each stripe draws about
-88 mW and the top's own logic and memories add the rest.
+Power is the sign-off figure on the final netlist with extracted wires, at the
+typical corner, on the activity of each level's workload run at 1 GHz. The
+memories are counted at the specification's figures, 2.0 mW for each
+``fakeram_256x64`` and 4.0 mW for each ``fakeram7_2048x39``.
+
+==========================  ==========  =========  =================
+level                       mode        power      run
+==========================  ==========  =========  =================
+one stripe                  func        87.2 mW    signoff-stripe-6
+top, four stripes included  func        374.1 mW   signoff-top-6
+top's own logic and vector  func        25.3 mW    signoff-top-6,
+memories                                           less four stripes
+either level                shift       not run    --
+==========================  ==========  =========  =================
+
+Scan shift power was not measured. Shift runs at a tenth of the functional
+clock, but every flop toggles.
+
+Clocks and insertion delay
+--------------------------
+
+=============  =========  ================================================
+clock          period     notes
+=============  =========  ================================================
+``clk``        1.0 ns     core and AXI port; 10 ns in scan shift
+``ring_clk``   10 ns      register ring, asynchronous to ``clk``
+=============  =========  ================================================
+
+The memory fabric and the panel timing block balance their interface flops to
+the arrival at the block's port registers. The figures below are the arrival
+at those registers from the block's clock pin, without derates (handoff-1).
+Skew is the spread of each register's mean of early and late arrival.
+
+=====================================  ============  =================  ==========  =================  ==========
+port registers                         clock         slow, ps           slow skew   fast, ps           fast skew
+=====================================  ============  =================  ==========  =================  ==========
+AXI (309 registers)                    ``clk``       374.5 to 395.4     4.5         264.3 to 279.8     4.8
+pixel streams (132)                    ``clk``       351.6 to 374.0     10.8        250.8 to 269.5     10.8
+frame sync (1)                         ``clk``       373.5 to 389.2     --          263.9 to 274.2     --
+ring inputs (360)                      ``ring_clk``  169.3 to 186.6     10.2        121.1 to 133.0     6.9
+ring outputs (10)                      ``ring_clk``  159.8 to 177.1     11.6        119.6 to 127.0     3.3
+every sink, through both levels        ``clk``       339.7 to 413.9     --          235.4 to 290.9     --
+every sink                             ``ring_clk``  159.8 to 187.8     --          119.6 to 133.0     --
+=====================================  ============  =================  ==========  =================  ==========
+
+The last two rows are the models' clock tree paths, which count the stripes'
+own trees. Through both levels the insertion at the slow corner is 330 to
+444 ps with 56.8 ps of skew, and the derates add 57 ps of spread to that
+(flat-4). Both lie within the specification's 600 ps and 100 ps.
+
+Port budgets
+------------
+
+The block was closed to these budgets in the functional mode at both corners
+(signoff-top-6). Each budget counts from the mean clock arrival at the block's
+registers, so the chip's balanced flops see it as a plain input or
+output delay. The inputs were driven by ``BUFx4_ASAP7_75t_R`` and every output
+loaded with 4 fF.
+
+=================================  ===============  ============  ================
+ports                              delay outside    clock         mode
+=================================  ===============  ============  ================
+``axi_*``, inputs and outputs      450 ps           ``clk``       func
+``pixN_*``, inputs and outputs     400 ps           ``clk``       func
+``frame_sync``                     350 ps           ``clk``       func
+``ring_in_*``, ``ring_out_*``      4 ns             ``ring_clk``  func and shift
+every port in scan shift           5 ns             own clock     shift
+``scan_*``, ``test_mode`` in func  100 ps           own clock     func
+``rst_n``, ``ring_rst_n``          1 ns bound,      --            both
+                                   no hold check
+=================================  ===============  ============  ================
+
+The worst port figures of the top's model against its clock pin (handoff-1)
+show what the chip's side must meet. An input's setup and hold figure is the
+time before and after the clock edge at the block's pin. A negative setup
+figure means that the data may arrive after the edge.
+
+=====================  ==================  ==================  ==================  ==================
+ports                  slow, setup / hold  slow, clock to out  fast, setup / hold  fast, clock to out
+=====================  ==================  ==================  ==================  ==================
+AXI inputs             19.4 / 297.4        --                  -53.7 / 231.8       --
+AXI outputs            --                  510.9 to 697.4      --                  329.4 to 423.6
+``pixN_ready``         83.6 / 277.1        --                  -29.1 / 220.2       --
+pixel outputs          --                  576.4 to 848.2      --                  354.9 to 515.8
+``frame_sync``         -188.3 / 305.0      --                  -164.6 / 229.7      --
+ring inputs            924.3 / -86.2       --                  425.1 / -15.3       --
+ring outputs           --                  500.9 to 713.2      --                  283.2 to 390.4
+=====================  ==================  ==================  ==================  ==================
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+two-flop synchronisers inside the block. Both clocks must run during either
+reset. They may be asserted in any order, alone or together.
+
+==================  =============================================  ===========
+reset               minimum length                                 at 1 GHz
+                                                                   and 100 MHz
+==================  =============================================  ===========
+``rst_n``           64 ``clk`` cycles and 4 ``ring_clk`` cycles    64 ns
+``ring_rst_n``      4 ``ring_clk`` cycles and 4 ``clk`` cycles     40 ns
+==================  =============================================  ===========
+
+* ``rst_n`` alone stops the frame, empties the stripes and returns the AXI
+  port to idle. It is the AXI reset on both sides, so the fabric's read
+  channels must be reset by the same signal, and no beat of a read that was
+  outstanding may arrive after it. Ring registers keep their values, and an
+  apply that was pending is taken at the next frame start.
+* ``ring_rst_n`` alone returns the ring registers to their defaults and drops
+  a packet in flight and a pending apply. The core keeps the configuration it
+  has applied.
+* From the first clock edge after a reset is asserted, and for the
+  synchroniser's release after it, the domain's ports accept no transfer:
+  ``axi_arvalid``, ``axi_rready``, ``pixN_valid`` and ``ring_out_valid`` are
+  low, and ring flits are ignored.
+* After ``rst_n`` rises the core's ports reopen no later than the fifth
+  ``clk`` edge, by which ``axi_rready`` is high again. The exact cycle is not
+  part of the contract.
+
+Scan
+----
+
+The block has 19 muxed-D scan chains. Shift runs with ``scan_en`` = 1 and
+``test_mode`` = 1 and both clocks at 100 MHz. Both are 0 in functional
+operation. The scan flops have an inverted output only, so the data
+is inverted at every flop. The last column gives the chain's polarity from
+``scan_in`` to ``scan_out`` as traced in the final netlists (handoff-1).
+
+==========  ==================  ============  =========  ================
+chain       where               clock         flops      in to out
+==========  ==================  ============  =========  ================
+0 to 3      stripe 0            ``clk``       2,820 to   chain 0 true,
+                                              2,821      1 to 3 inverted
+4 to 7      stripe 1            ``clk``       as above   as above
+8 to 11     stripe 2            ``clk``       as above   as above
+12 to 15    stripe 3            ``clk``       as above   as above
+16          top core            ``clk``       2,895      inverted
+17          top core            ``clk``       2,896      true
+18          top ring            ``ring_clk``  761        inverted
+==========  ==================  ============  =========  ================
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. A load of the
+longest chain takes 2,896 cycles, 29 us at 100 MHz. The synchroniser flops are on
+no chain. The shift of every chain is simulated on the
+placed netlists by ``scripts/scan_shift.sh``.
+
+Frame memory and vector fields
+------------------------------
+
+=========================  ===============================================
+item                       layout
+=========================  ===============================================
+pixel                      one 32-bit word, component 0 in bits 9:0,
+                           bits 31:30 zero
+source line                consecutive words, 8 pixels per 256-bit beat
+source frame               lines ``FRAME_STRIDE`` bytes apart
+vector entry               one 32-bit word per 16x16 block: bits 10:0 and
+                           20:11 the displacements in signed quarter
+                           pixels, bits 30:21 the match error, bit 31 zero
+vector row                 ``width/16`` consecutive words, rows
+                           ``VEC_STRIDE`` bytes apart
+frame bases and stride     multiples of 64 bytes
+vector bases and stride    multiples of 512 bytes
+=========================  ===============================================
+
+With these alignments no burst crosses a 4 KB boundary. The block only reads.
+The host writes the frames and fields, programs their bases over the ring and
+applies them before the frame sync that should use them. The formats are
+specified in Frame interpolator specification, Data formats.
+
+AXI read port
+-------------
+
+Every burst is INCR with 32-byte beats. ARID 0 to 7 are the tiles
+(``2*stripe + frame``, frame 0 previous), 8 and 9 the forward and backward
+vector fields. The fabric must return the beats of one ARID in order and may
+interleave ARIDs. An error response is counted in ``AXI_ERR_COUNT``, sets
+``STATUS.axi_error`` and its data is used. ``axi_rready`` may stay low for
+many cycles, and the fabric must accept that without a time-out. The top
+workload is measured with a read latency of 120 cycles, and the prefetch
+tolerates about 265 cycles (Frame interpolator budgets, Prefetch lead and
+read latency).
+
+The read path is being revised: a return store at the top takes the place of
+the skid buffer, so a beat no longer waits for another destination's credit,
+and the stripe port gains ``rd_req_lines[1:0]``. The rows for the store's
+depth, the per-destination queues, the ``axi_rready`` rule and the new stripe
+port will be taken from Frame interpolator interface once that revision lands.
+
+Register ring
+-------------
+
+The block is one node of the chip's daisy-chained ring on ``ring_clk``, with
+no back-pressure. A packet is six 8-bit flits (operation and hop count,
+address, four data bytes). The packet format and the register map are given in
+Frame interpolator specification, Configuration ring, and Frame interpolator
+interface, Registers. A configuration is written to the ring registers and
+then applied with ``CONTROL.apply``. The core takes it at the next frame start,
+and ``STATUS.apply_pending`` stays set until it has.
+
+Estimates
+---------
+
+The memories (``fakeram_256x64`` in the stripes and ``fakeram7_2048x39`` at
+the top) have a typical Liberty view only, which sign-off uses at every corner
+with a 10% derate. These figures rest on that view and are estimates:
+
+* setup and hold slack at the slow and fast corners on paths that start or
+  end at a memory, at both levels and in flat timing;
+* the clock insertion and skew figures above, where the memories are sinks;
+* the models' arcs, at every corner, wherever a port path passes a memory;
+* power and drop, which count each memory at its fixed figure.

@@ -2,7 +2,7 @@ Checks on bad inputs
 ====================
 
 Each of the project's layout checks was seen to fail on a bad input.
-``make check-cases`` repeats the first seven and fails if any check passes;
+``make check-cases`` repeats the first seven and the last three and fails if any check passes;
 ``make check-flat-cases`` repeats the flat timing cases on the routed levels
 (tests/cases/flat_timing). The flat timing figures are from the routed
 levels of the previous revision.
@@ -21,6 +21,9 @@ flat timing, wires     stripe SPEF less one inner net                  ``4 loade
 flat timing, copies    parasitics for ``g_stripe[4].u_stripe``          ``no stripe g_stripe[4].u_stripe ...``, exit 1
 flat timing, cap       insertion cap lowered to 400 ps                 ``clock insertion 469.7 ps over the 400 ps cap``
 flat timing, inputs    a top folder with no netlist                    ``no final.v for interp_top``, exit 1
+withdrawn macro        a LEF that defines the macro                    ``fakeram_256x128 in a MACRO of the LEF``
+liberty model          a small block's model with an ideal clock       six misses of 32 to 44 ps, exit 1
+liberty model          the same block's own model (good input)         ``PASS liberty check``, all within 0.1 ps
 =====================  ==============================================  ============================================
 
 The supply check found a real fault: the buffers that the scan stitching puts

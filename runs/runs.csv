@@ -54,3 +54,4 @@ signoff-stripe-6,interp_stripe,a97e712,sign-off,113.2 x 240,0.514,26.7,,8.0,0,0,
 signoff-top-5,interp_top,a97e712,sign-off,554 x 288,0.105,33.9,,12.5,0,0,,"top-route-11 against signoff-stripe-5: 27 passed; open on mutants (23 of 30, bench of that hour) and the workload goal, record failed on the workload figure; drop 1.66%"
 signoff-top-6,interp_top,a97e712,sign-off,554 x 288,0.105,33.9,,12.5,0,0,,"clean checkout of 1927b14, make signoff: SIGNOFF OPEN on the workload goal (2400 of 3000) alone; mutants 26 of 30; drop 1.66%"
 flat-4,both,a97e712,flat timing,554 x 288,,18.2,0.0,11.0,,,,"clean checkout of 1927b14: repeats flat-3, insertion 330 to 444 ps, skew 56.8 ps"
+handoff-1,both,a97e712,hand-off,554 x 288,,,,,,,,"make handoff on the layouts of signoff-stripe-6 and signoff-top-6: every hand-off file written, withdrawn macro check clean, both models within 0.9 ps of their layouts at slow, fast and typical"
