@@ -494,3 +494,4 @@ check-liberty-cases:
 	@if ( $(call liberty_check,liberty_case,slow,$(LIBERTY_CASE)/liberty_case.v,$(LIBERTY_CASE)/liberty_case.spef,\
 	  $(LIBERTY_CASE)/liberty_case.sdc,$(call corner_cells,slow),$(LIBERTY_CASE_OUT)/ideal.lib,clk:data_*,$(LIBERTY_CASE_OUT)/ideal) ); \
 	  then echo "liberty check passed a model written with an ideal clock"; exit 1; fi
+	@echo "liberty check failed on the model written with an ideal clock"

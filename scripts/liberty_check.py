@@ -170,9 +170,9 @@ def main(layout_path, model_path, model_lib, title):
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
-        print(f"FAIL liberty check: {len(failures)} misses")
+        print(f"FAIL liberty check, {title}: {len(failures)} misses")
         return 1
-    print(f"PASS liberty check: {len(layout)} port bits and {len(insertion)} clock pins within the tolerance")
+    print(f"PASS liberty check, {title}: {len(layout)} port bits and {len(insertion)} clock pins within the tolerance")
     return 0
 
 
