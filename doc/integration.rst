@@ -58,7 +58,10 @@ file                             level   corner       mode         make target
   the chip applies its own. The setup and hold figures already hold the
   block's 5% derates.
 * The process kit has one set of extraction rules, so the three SPEF files
-  of a level have the same resistance and capacitance.
+  of a level come from the same rules. Each corner's session extracts on its
+  own, and the files differ only in rounding and node numbers (in handoff-1,
+  14 of 2.1 million lines between two of the top's files and 1,289 of 2.3
+  million between two of the stripe's).
 * ``*.v`` has no supply pins and leaves out taps, fill and decaps.
   ``*_power.v`` has every cell with ``VDD`` and ``VSS``, for LVS and
   power-aware simulation.
