@@ -12,9 +12,12 @@ and the derivation of the budgets below in Frame interpolator budgets.
 
 Every figure below names the run that made it. The layouts are those of RTL
 a97e712, signed off at the stripe in signoff-stripe-6 and open at the top on
-the workload goal in signoff-top-6 (see the README). Figures from the hand-off
-files and their model check come from run handoff-1 (``make handoff`` on those
-layouts). They will be refreshed from the release run.
+the workload goal in signoff-top-6 (see the README). The power and drop
+figures were read from the reports of signoff-stripe-5 and signoff-top-5, on
+the same layouts, which those runs repeated to the last digit. Figures from
+the hand-off files and their model check come from run handoff-1
+(``make handoff`` on those layouts). They will be refreshed from the release
+run.
 
 Hand-off files
 --------------
@@ -152,8 +155,8 @@ each with a 16 um pad. A sparser array raises the drop, since M9 is thin.
 ==========================  ===========  ============  ==========  ================
 level                       share        drop          figure      run
 ==========================  ===========  ============  ==========  ================
-stripe, fed by the top      1.0%         0.76%         5.34 mV     signoff-stripe-6
-top, fed at the bumps       2.0%         1.66%         11.65 mV    signoff-top-6
+stripe, fed by the top      1.0%         0.76%         5.34 mV     signoff-stripe-5
+top, fed at the bumps       2.0%         1.66%         11.65 mV    signoff-top-5
 sum of the levels           3.0%         2.43%         16.99 mV    both
 ==========================  ===========  ============  ==========  ================
 
@@ -167,16 +170,19 @@ Power
 -----
 
 Power is the sign-off figure on the final netlist with extracted wires, at the
-typical corner, on the activity of each level's workload run at 1 GHz. The
-memories are counted at the specification's figures, 2.0 mW for each
-``fakeram_256x64`` and 4.0 mW for each ``fakeram7_2048x39``.
+typical corner, on the activity of each level's workload run at 1 GHz. Each
+level's sign-off settings give the memories the specification's figures,
+2.0 mW for each ``fakeram_256x64`` and 4.0 mW for each ``fakeram7_2048x39``,
+and the top counts each stripe with the power of the stripe's own run. Note
+that the stripe's report puts 77.4 mW of its 87.2 mW in macros, more than its
+16 memories at 2.0 mW each, and we have not traced the difference.
 
 ==========================  ==========  =========  =================
 level                       mode        power      run
 ==========================  ==========  =========  =================
-one stripe                  func        87.2 mW    signoff-stripe-6
-top, four stripes included  func        374.1 mW   signoff-top-6
-top's own logic and vector  func        25.3 mW    signoff-top-6,
+one stripe                  func        87.2 mW    signoff-stripe-5
+top, four stripes included  func        374.1 mW   signoff-top-5
+top's own logic and vector  func        25.3 mW    signoff-top-5,
 memories                                           less four stripes
 either level                shift       not run    --
 ==========================  ==========  =========  =================
