@@ -214,17 +214,91 @@ views_db    = 3_place.odb
 views_args  = VIEWS_TREE=0 PARASITICS=placement
 endif
 
+# $(call write_views,LEVEL,RESULTS,VIEWS_DIR,DATABASE,ARGUMENTS): each corner's Liberty in a session of its own, the
+# abstract with the slow corner, and the extracted wires of each corner once the level is routed
+write_views = mkdir -p $(3) && grep -v set_driving_cell constraints/$(1)/func.sdc > $(2)/views.sdc && \
+  for corner in slow fast typ; do $(PIN) $(call ORFS,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DB=$(4) $(5) VIEWS_SDC=views.sdc \
+    VIEWS_DIR=$(CURDIR)/$(3)) > /dev/null || exit 1; done && \
+  $(PYTHON) flow/common/abstract_pins.py $(3)/$(1).lef 0.5
+
 .PHONY: views-stripe
 views-stripe: $(views_stage)
 	@$(STAGE) $(STRIPE)/views.key $(STRIPE_RESULTS)/$(views_db) flow/common/views.tcl flow/common/parasitics.tcl flow/common/abstract_pins.py \
 	  constraints/interp_stripe/func.sdc \
 	  VIEWS="$(views_db) $(views_args)" out:$(STRIPE_VIEWS)/interp_stripe.lef out:$(STRIPE_VIEWS)/interp_stripe_typ.lib -- \
-	  bash -c 'mkdir -p $(STRIPE_VIEWS) && grep -v set_driving_cell constraints/interp_stripe/func.sdc > $(STRIPE_RESULTS)/views.sdc && \
-	    for corner in slow fast typ; do $(PIN) $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
-	      RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DB=$(views_db) $(views_args) VIEWS_SDC=views.sdc \
-	      VIEWS_DIR=$(CURDIR)/$(STRIPE_VIEWS)) > /dev/null || exit 1; done && \
-	    $(PYTHON) flow/common/abstract_pins.py $(STRIPE_VIEWS)/interp_stripe.lef 0.5'
+	  bash -c '$(call write_views,interp_stripe,$(STRIPE_RESULTS),$(STRIPE_VIEWS),$(views_db),$(views_args))'
 	@echo "stripe views from the $(STRIPE_VIEW_SOURCE) stripe"
+
+# The top's views for the chip, from the routed top in the same way
+TOP_VIEWS := $(TOP)/views
+.PHONY: views-top
+views-top: final-top
+	@$(STAGE) $(TOP)/views.key $(TOP_RESULTS)/6_final.odb flow/common/views.tcl flow/common/parasitics.tcl flow/common/abstract_pins.py \
+	  constraints/interp_top/func.sdc $(STRIPE_VIEWS) \
+	  out:$(TOP_VIEWS)/interp_top.lef out:$(TOP_VIEWS)/interp_top_typ.lib -- \
+	  bash -c '$(call write_views,interp_top,$(TOP_RESULTS),$(TOP_VIEWS),6_final.odb,VIEWS_TREE=1 PARASITICS=extract)'
+
+# HAND-OFF
+# Both routed levels for chip integration: GDS, abstracts, timing models and extracted wires of each corner, the
+# final netlists with and without supply pins, and each mode's constraints as the timer writes them on the layout.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CHECKS := $(HANDOFF)/checks
+STRIPE_PORTS := clk:rd_* clk:vec_* clk:frame_* clk:cfg_* clk:pix_*
+TOP_PORTS    := clk:axi_* clk:pix* clk:frame_sync ring_clk:ring_in_* ring_clk:ring_out_*
+corner_cells = $(call flat_cells,$(if $(filter slow,$(1)),WC,$(if $(filter fast,$(1)),BC,TC))_NLDM_LIB_FILES)
+
+# $(call liberty_check,DESIGN,CORNER,NETLIST,SPEF,SDC,LIBRARIES,MODEL,PORTS,REPORT): each port's timing in the routed
+# level and in its model, and the table of the two
+define liberty_check
+export LIBERTY_DESIGN=$(strip $(1)) LIBERTY_NETLIST=$(strip $(3)) LIBERTY_LIBS="$(strip $(6))" LIBERTY_PORTS="$(strip $(8))"; \
+LIBERTY_SIDE=layout LIBERTY_SPEF=$(strip $(4)) LIBERTY_SDC=$(strip $(5)) LIBERTY_REPORT=$(strip $(9))_layout.tsv \
+  $(call pnr_script,scripts/liberty_timing.tcl) > $(strip $(9))_layout.log 2>&1 || { tail -3 $(strip $(9))_layout.log; exit 1; }; \
+LIBERTY_SIDE=model LIBERTY_MODEL=$(strip $(7)) LIBERTY_LAYOUT_REPORT=$(strip $(9))_layout.tsv LIBERTY_REPORT=$(strip $(9))_model.tsv \
+  $(call pnr_script,scripts/liberty_timing.tcl) > $(strip $(9))_model.log 2>&1 || { tail -3 $(strip $(9))_model.log; exit 1; }; \
+$(PYTHON) scripts/liberty_check.py $(strip $(9))_layout.tsv $(strip $(9))_model.tsv $(strip $(7)) "$(strip $(1)) at the $(strip $(2)) corner" > $(strip $(9)).txt; \
+status=$$?; grep -h '^FAIL' $(strip $(9)).txt | head -5; tail -1 $(strip $(9)).txt; [ $$status = 0 ]
+endef
+
+# $(call handoff_level,DESIGN,RESULTS,MODES): each mode's constraints without the port drivers and loads, which the
+# chip's own cells replace, and the netlists with the first mode
+define handoff_level
+for mode in $(3); do grep -v -E 'set_driving_cell|set_load' constraints/$(1)/$$mode.sdc > $(2)/handoff_$$mode.sdc && \
+  $(PIN) $(call ORFS,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
+    HANDOFF_DB=6_final.odb HANDOFF_SDC=handoff_$$mode.sdc HANDOFF_MODE=$$mode HANDOFF_NETLISTS=$$([ $$mode = func ] && echo 1 || echo 0) \
+    PARASITICS=extract HANDOFF_DIR=$(CURDIR)/$(HANDOFF)) > /dev/null || exit 1; done
+endef
+
+.PHONY: handoff handoff-files check-liberty
+handoff:
+	$(MAKE) --no-print-directory final-stripe
+	$(MAKE) --no-print-directory handoff-files STRIPE_VIEW_SOURCE=routed
+
+handoff-files: views-stripe views-top
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_CHECKS)
+	@cp $(STRIPE)/final.gds $(HANDOFF)/interp_stripe.gds
+	@cp $(TOP)/final.gds $(HANDOFF)/interp_top.gds
+	@cp $(STRIPE_VIEWS)/interp_stripe.lef $(STRIPE_VIEWS)/interp_stripe_{slow,fast,typ}.{lib,spef} $(HANDOFF)/
+	@cp $(TOP_VIEWS)/interp_top.lef $(TOP_VIEWS)/interp_top_{slow,fast,typ}.{lib,spef} $(HANDOFF)/
+	@$(call handoff_level,interp_stripe,$(STRIPE_RESULTS),func shift)
+	@$(call handoff_level,interp_top,$(TOP_RESULTS),func shift)
+	@$(PYTHON) scripts/withdrawn_macro_check.py $(HANDOFF)/*.v $(HANDOFF)/*.lef $(HANDOFF)/*.gds
+	@$(MAKE) --no-print-directory check-liberty
+	@ls $(HANDOFF)
+
+# The check of both levels' models against their layouts, at every corner, from the hand-off files
+check-liberty:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@failed=0; for corner in slow fast typ; do \
+	  cells="$(call corner_cells,slow)"; [ $${corner} = fast ] && cells="$(call corner_cells,fast)"; \
+	  [ $${corner} = typ ] && cells="$(call corner_cells,typ)"; \
+	  ( $(call liberty_check,interp_stripe,$${corner},$(HANDOFF)/interp_stripe.v,$(HANDOFF)/interp_stripe_$${corner}.spef,\
+	    $(STRIPE_RESULTS)/views.sdc,$$cells $(call memory_lib,fakeram_256x64),$(HANDOFF)/interp_stripe_$${corner}.lib,\
+	    $(STRIPE_PORTS),$(HANDOFF_CHECKS)/interp_stripe_$${corner}) ) || failed=1; \
+	  ( $(call liberty_check,interp_top,$${corner},$(HANDOFF)/interp_top.v,$(HANDOFF)/interp_top_$${corner}.spef,\
+	    $(TOP_RESULTS)/views.sdc,$$cells $(call memory_lib,fakeram7_2048x39) $(HANDOFF)/interp_stripe_$${corner}.lib,\
+	    $(HANDOFF)/interp_top_$${corner}.lib,$(TOP_PORTS),$(HANDOFF_CHECKS)/interp_top_$${corner}) ) || failed=1; \
+	done; exit $$failed
 
 # EQUIVALENCE
 # The placed stripe, with its scan chains and repairs, against the RTL.
@@ -423,16 +497,16 @@ ci-layout: place-stripe
 	$(MAKE) --no-print-directory equivalence early-stripe early-top check-floorplan-stripe
 	$(MAKE) --no-print-directory check-withdrawn
 
-# Each check must fail on its bad input: a netlist, DEF and GDS with the withdrawn macro, and the placed stripe
-# with one cache column turned round, and its constraints without the pixel port delays and with a name that
-# matches nothing.
+# Each check must fail on its bad input: a netlist, DEF, LEF and GDS with the withdrawn macro, the placed stripe
+# with one cache column turned round, its constraints without the pixel port delays and with a name that matches
+# nothing, and a small block's timing model written with an ideal clock.
 CASES := $(BUILD)/flow/cases
 check-cases: place-stripe
 	@mkdir -p $(CASES)
 	@$(PYTHON) -c "import klayout.db as db; layout = db.Layout(); top = layout.create_cell('bank'); \
 	  macro = layout.create_cell('fakeram_256x128'); macro.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000, 1000)); \
 	  top.insert(db.CellInstArray(macro.cell_index(), db.Trans())); layout.write('$(CASES)/bank.gds')"
-	@for case in tests/cases/withdrawn_macro/bank.v tests/cases/withdrawn_macro/bank.def $(CASES)/bank.gds; do \
+	@for case in tests/cases/withdrawn_macro/bank.v tests/cases/withdrawn_macro/bank.def tests/cases/withdrawn_macro/bank.lef $(CASES)/bank.gds; do \
 	  if $(PYTHON) scripts/withdrawn_macro_check.py $$case; then echo "withdrawn macro check passed $$case"; exit 1; fi; done
 	@sed -E '/u_cache_prev[.]u_bank_l0_w0_(lo|hi)[.]u_macro fakeram_256x64/s/ FN ;$$/ N ;/' $(STRIPE)/place.def > $(CASES)/turned_column.def
 	@if $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_case \
@@ -441,4 +515,26 @@ check-cases: place-stripe
 	@{ grep -v pix_ constraints/interp_stripe/func.sdc; echo 'set_false_path -to [get_pins no_such_register/D]'; } \
 	  > $(STRIPE_RESULTS)/case.sdc
 	@if $(call place_checks,interp_stripe,$(STRIPE),case.sdc,3_checks_case); then echo "placement checks passed"; exit 1; fi
+	@$(MAKE) --no-print-directory check-liberty-cases
 	@echo "every check failed on its bad input"
+
+# The model check must pass on a small block's own model and fail on one written with an ideal clock, as a block's
+# model would be if written before its clock tree stood.
+LIBERTY_CASE := tests/cases/liberty_model
+LIBERTY_CASE_OUT := $(CASES)/liberty_model
+.PHONY: check-liberty-cases
+check-liberty-cases:
+	@rm -rf $(LIBERTY_CASE_OUT) && mkdir -p $(LIBERTY_CASE_OUT)
+	@echo 'unset_propagated_clock [get_clocks clk]' > $(LIBERTY_CASE_OUT)/ideal.sdc
+	@for variant in good ideal; do \
+	  extra=$$([ $$variant = ideal ] && echo $(LIBERTY_CASE_OUT)/ideal.sdc); \
+	  CASE_LIBS="$(call corner_cells,slow)" CASE_MODEL=$(LIBERTY_CASE_OUT)/$$variant.lib CASE_EXTRA_SDC=$$extra \
+	    $(call pnr_script,$(LIBERTY_CASE)/write_model.tcl) > $(LIBERTY_CASE_OUT)/$$variant.log 2>&1 || \
+	    { tail -3 $(LIBERTY_CASE_OUT)/$$variant.log; exit 1; }; \
+	done
+	@( $(call liberty_check,liberty_case,slow,$(LIBERTY_CASE)/liberty_case.v,$(LIBERTY_CASE)/liberty_case.spef,\
+	  $(LIBERTY_CASE)/liberty_case.sdc,$(call corner_cells,slow),$(LIBERTY_CASE_OUT)/good.lib,clk:data_*,$(LIBERTY_CASE_OUT)/good) )
+	@if ( $(call liberty_check,liberty_case,slow,$(LIBERTY_CASE)/liberty_case.v,$(LIBERTY_CASE)/liberty_case.spef,\
+	  $(LIBERTY_CASE)/liberty_case.sdc,$(call corner_cells,slow),$(LIBERTY_CASE_OUT)/ideal.lib,clk:data_*,$(LIBERTY_CASE_OUT)/ideal) ); \
+	  then echo "liberty check passed a model written with an ideal clock"; exit 1; fi
+	@echo "liberty check failed on the model written with an ideal clock"
