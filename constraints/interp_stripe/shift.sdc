@@ -39,8 +39,8 @@ set_output_delay {*}$outside -min 0 [get_ports {frame_busy cfg_excluded*}]
 # tile requests and returns
 set_input_delay {*}$outside -max $budget [get_ports {rd_req_ready rd_ret_valid rd_ret_frame rd_ret_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {rd_req_ready rd_ret_valid rd_ret_frame rd_ret_data*}]
-set_output_delay {*}$outside -max $budget [get_ports {rd_req_valid rd_req_frame rd_req_col* rd_req_pair* rd_ret_credit*}]
-set_output_delay {*}$outside -min 0 [get_ports {rd_req_valid rd_req_frame rd_req_col* rd_req_pair* rd_ret_credit*}]
+set_output_delay {*}$outside -max $budget [get_ports {rd_req_valid rd_req_frame rd_req_col* rd_req_pair* rd_req_lines* rd_ret_credit*}]
+set_output_delay {*}$outside -min 0 [get_ports {rd_req_valid rd_req_frame rd_req_col* rd_req_pair* rd_req_lines* rd_ret_credit*}]
 
 # vectors
 set_input_delay {*}$outside -max $budget [get_ports {vec_valid vec_fwd* vec_bwd*}]
