@@ -5,7 +5,7 @@ package interp_ref_pkg;
   localparam int STRIPE_CANDIDATES = 5;   // BG_CANDIDATES of the stripe
   localparam int CACHE_REGIONS     = 14;
   localparam int REGION_PAIRS      = 9;
-  localparam int LANDING_DEPTH     = 8;
+  localparam int LANDING_DEPTH     = 8;   // LANDING_DEPTH of the stripe
   localparam int TILES_OUTSTANDING = 32;
   localparam int PIPELINE_LATENCY  = 19;
   localparam int REFETCH_DISTANCE  = 8;
@@ -480,20 +480,43 @@ package interp_ref_pkg;
     return (last > last_pair(cfg)) ? last_pair(cfg) : last;
   endfunction
 
-  // Keys of the footprint of block (bx, by) in one cache for vector v: one or two
-  function automatic void footprint_keys(frame_config_t cfg, int cache, int bx, int by, vector_t v,
-                                         output int first_key, output int second_key);
-    int ox, oy, x_first, x_last, y_first, col_first, col_last, pair0;
+  // FOOTPRINTS: KEYS AND THE LINES THEY NEED
+  typedef bit [17:0] line_mask_t;   // bit n is line 2*pair0 + n of a region
+
+  typedef struct {
+    int key;
+    line_mask_t lines;
+  } key_lines_t;
+
+  typedef struct {
+    int cache;
+    int col;
+    int pair;
+    bit [1:0] lines;                 // rd_req_lines
+  } line_request_t;
+
+  // Footprint of block (bx, by) in one cache for vector v over lines ja to jb: one or two keys, one line mask
+  function automatic void footprint_lines(frame_config_t cfg, int cache, int bx, int by, vector_t v, int ja, int jb,
+                                          output int first_key, output int second_key, output line_mask_t lines);
+    int ox, oy, col_first, col_last, ya, yb, pair0;
     ox = cache_offset(cache, cfg.phase, v.x);
     oy = cache_offset(cache, cfg.phase, v.y);
-    x_first = sample_x(cfg, 16 * bx, ox) >> 4;
-    x_last = (sample_x(cfg, 16 * bx + 15, ox) >> 4) + 1;
-    y_first = sample_y(cfg, 16 * by, oy) >> 4;
-    col_first = x_first >> 4;
-    col_last = x_last >> 4;
-    pair0 = y_first >> 1;
+    col_first = (sample_x(cfg, 16 * bx, ox) >> 4) >> 4;
+    col_last = ((sample_x(cfg, 16 * bx + 15, ox) >> 4) + 1) >> 4;
+    ya = sample_y(cfg, 16 * by + ja, oy) >> 4;
+    yb = (sample_y(cfg, 16 * by + jb, oy) >> 4) + 1;
+    pair0 = ya >> 1;
     first_key = region_key(col_first, pair0);
     second_key = (col_last != col_first) ? region_key(col_last, pair0) : -1;
+    lines = '0;
+    for (int y = ya; y <= yb; y++) lines[y - 2 * pair0] = 1'b1;
+  endfunction
+
+  // Keys of a whole-block footprint
+  function automatic void footprint_keys(frame_config_t cfg, int cache, int bx, int by, vector_t v,
+                                         output int first_key, output int second_key);
+    line_mask_t lines;
+    footprint_lines(cfg, cache, bx, by, v, 0, 15, first_key, second_key, lines);
   endfunction
 
   // Footprint rectangle in source pixels, inclusive (for placing patches)
@@ -508,7 +531,54 @@ package interp_ref_pkg;
     y_last = (sample_y(cfg, 16 * by + 15, oy) >> 4) + 1;
   endfunction
 
-  // BLOCK PLAN: decision, candidates, region keys and exclusions of one block
+  // WINNER TEST, PER-LINE FORM
+  // On a half line (i from 0 to 8 or from 8 to 15) a cost is a constant plus or minus i. Within a slope group
+  // the least constant, ties to the lowest k, is cheapest over the whole half, so only the cheapest rising
+  // candidate (at the left end) and the cheapest falling one (at the right end) can win there.
+  function automatic void half_line_winners(int err [CANDIDATES], bit eligible [CANDIDATES], int j, int half,
+                                            ref bit wins [CANDIDATES]);
+    int low, high, rising, falling, rising_constant, falling_constant;
+    low = (half == 0) ? 0 : 8;
+    high = (half == 0) ? 8 : 15;
+    rising = -1;
+    falling = -1;
+    rising_constant = 0;
+    falling_constant = 0;
+    for (int k = 0; k < CANDIDATES; k++) begin
+      int cx, base;
+      if (!eligible[k]) continue;
+      cx = 16 * CANDIDATE_DX[k] + 8;
+      base = err[k] + abs_int(j - (16 * CANDIDATE_DY[k] + 8));
+      if (cx <= low) begin
+        if (rising < 0 || base - cx < rising_constant) begin
+          rising = k;
+          rising_constant = base - cx;
+        end
+      end else begin
+        if (falling < 0 || base + cx < falling_constant) begin
+          falling = k;
+          falling_constant = base + cx;
+        end
+      end
+    end
+    if (rising >= 0 && falling < 0) wins[rising] = 1;
+    if (falling >= 0 && rising < 0) wins[falling] = 1;
+    if (rising >= 0 && falling >= 0) begin
+      int rise_low, fall_low, rise_high, fall_high;
+      rise_low = rising_constant + low;
+      fall_low = falling_constant - low;
+      rise_high = rising_constant + high;
+      fall_high = falling_constant - high;
+      if (rise_low < fall_low || (rise_low == fall_low && rising < falling)) wins[rising] = 1;
+      if (fall_high < rise_high || (fall_high == rise_high && falling < rising)) wins[falling] = 1;
+    end
+  endfunction
+
+  // BLOCK PLAN: decision, candidates, winners, keys, lines and exclusions of one block
+  // Pixel values are computed from the background choice alone (model_pixel), exactly as before the winner
+  // rule. plan_error() checks that the rule changes none of them: the per-line winners equal the per-pixel
+  // choice, every pixel's footprints lie in lines that the block's keys need, and where no exclusion
+  // happens the choice equals that of the full plan, which fetched every eligible candidate.
   class interp_block;
     int bx, by;                          // frame block coordinates
     vector_t fwd, bwd;
@@ -516,15 +586,35 @@ package interp_ref_pkg;
     bit near [CANDIDATES];               // within fg_dist of fwd
     bit excluded [CANDIDATES];
     bit eligible [CANDIDATES];
+    bit first_eligible [CANDIDATES];     // before any exclusion
     int field_consistency;
     bit inconsistent;
     bit covered;
     int refetch_cache;
-    int prev_keys[$];                    // keys in the order taken
-    int cur_keys[$];
     int excluded_count;
+    int excluded_order [$];
+
+    // Winners of the last pass and of the first, with their lines ja to jb
+    bit winner [CANDIDATES];
+    bit first_winner [CANDIDATES];
+    int win_first [CANDIDATES];
+    int win_last [CANDIDATES];
+    int passes;
+
+    // Keys in the order taken, the lines each needs, and every take that added lines
+    int keys [2][$];
+    line_mask_t lines [2][$];
+    key_lines_t taken [2][$];
+
+    // Full plan: every eligible candidate over the whole block
+    bit full_excluded [CANDIDATES];
+    bit full_eligible [CANDIDATES];
+    int full_excluded_count;
+    int full_keys [2][$];
 
     function new(interp_scene scene, frame_config_t cfg, int block_x, int block_y);
+      int first_key, second_key;
+      line_mask_t footprint;
       bx = block_x;
       by = block_y;
       fwd = scene.fwd(bx, by);
@@ -536,64 +626,166 @@ package interp_ref_pkg;
       covered = fwd.err > bwd.err;
       refetch_cache = covered ? CACHE_PREV : CACHE_CUR;
       excluded_count = 0;
+      passes = 0;
       for (int k = 0; k < CANDIDATES; k++) begin
         near[k] = (abs_int(candidate[k].x - fwd.x) + abs_int(candidate[k].y - fwd.y)) < cfg.fg_dist;
         excluded[k] = 0;
+        eligible[k] = (k < cfg.bg_candidates) && !near[k];
+        first_eligible[k] = eligible[k];
+        winner[k] = 0;
+        first_winner[k] = 0;
+        win_first[k] = -1;
+        win_last[k] = -1;
       end
+
+      // Main footprints, then the winners in the refetch cache
       for (int cache = 0; cache < 2; cache++) begin
-        int keys[$];
+        footprint_lines(cfg, cache, bx, by, fwd, 0, 15, first_key, second_key, footprint);
+        take_key(cache, first_key, footprint);
+        take_key(cache, second_key, footprint);
+      end
+      if (inconsistent) take_winners(cfg);
+      plan_full(cfg);
+    endfunction
+
+    function int find_key(int cache, int key);
+      foreach (keys[cache][n]) if (keys[cache][n] == key) return n;
+      return -1;
+    endfunction
+
+    function void take_key(int cache, int key, line_mask_t needed);
+      int n;
+      key_lines_t take;
+      if (key < 0) return;
+      n = find_key(cache, key);
+      take.key = key;
+      if (n < 0) begin
+        keys[cache].push_back(key);
+        lines[cache].push_back(needed);
+        take.lines = needed;
+      end else begin
+        take.lines = needed & ~lines[cache][n];
+        lines[cache][n] |= needed;
+      end
+      if (take.lines != 0) taken[cache].push_back(take);
+    endfunction
+
+    // Winners over the eligible candidates, per line
+    function void find_winners();
+      int err [CANDIDATES];
+      for (int k = 0; k < CANDIDATES; k++) begin
+        err[k] = candidate[k].err;
+        winner[k] = 0;
+        win_first[k] = -1;
+        win_last[k] = -1;
+      end
+      for (int j = 0; j < 16; j++) begin
+        bit wins [CANDIDATES];
+        for (int k = 0; k < CANDIDATES; k++) wins[k] = 0;
+        half_line_winners(err, eligible, j, 0, wins);
+        half_line_winners(err, eligible, j, 1, wins);
+        for (int k = 0; k < CANDIDATES; k++)
+          if (wins[k]) begin
+            if (!winner[k]) win_first[k] = j;
+            winner[k] = 1;
+            win_last[k] = j;
+          end
+      end
+    endfunction
+
+    // Exclusion over winners: after an exclusion the winners are found again and taking starts again
+    function void take_winners(frame_config_t cfg);
+      bit done;
+      done = 0;
+      while (!done) begin
+        find_winners();
+        passes++;
+        if (passes == 1) first_winner = winner;
+        done = 1;
+        for (int k = 0; k < CANDIDATES && done; k++) begin
+          int first_key, second_key, fresh;
+          line_mask_t footprint;
+          if (!winner[k]) continue;
+          footprint_lines(cfg, refetch_cache, bx, by, candidate[k], win_first[k], win_last[k], first_key,
+                          second_key, footprint);
+          fresh = 0;
+          if (find_key(refetch_cache, first_key) < 0) fresh++;
+          if (second_key >= 0 && find_key(refetch_cache, second_key) < 0) fresh++;
+          if (keys[refetch_cache].size() + fresh > CACHE_REGIONS) begin
+            excluded[k] = 1;
+            eligible[k] = 0;
+            excluded_count++;
+            excluded_order.push_back(k);
+            done = 0;
+          end else begin
+            take_key(refetch_cache, first_key, footprint);
+            take_key(refetch_cache, second_key, footprint);
+          end
+        end
+      end
+    endfunction
+
+    // The plan before the winner rule, kept to compare choices with
+    function void plan_full(frame_config_t cfg);
+      full_excluded_count = 0;
+      for (int cache = 0; cache < 2; cache++) begin
         int first_key, second_key;
         footprint_keys(cfg, cache, bx, by, fwd, first_key, second_key);
-        add_key(keys, first_key);
-        add_key(keys, second_key);
+        add_key(full_keys[cache], first_key);
+        add_key(full_keys[cache], second_key);
         if (inconsistent && cache == refetch_cache)
           for (int k = 0; k < cfg.bg_candidates && k < CANDIDATES; k++) begin
             int fresh;
+            full_excluded[k] = 0;
             if (near[k]) continue;
             footprint_keys(cfg, cache, bx, by, candidate[k], first_key, second_key);
             fresh = 0;
-            if (!has_key(keys, first_key)) fresh++;
-            if (second_key >= 0 && !has_key(keys, second_key)) fresh++;
-            if (keys.size() + fresh > CACHE_REGIONS) begin
-              excluded[k] = 1;
-              excluded_count++;
+            if (!has_key(full_keys[cache], first_key)) fresh++;
+            if (second_key >= 0 && !has_key(full_keys[cache], second_key)) fresh++;
+            if (full_keys[cache].size() + fresh > CACHE_REGIONS) begin
+              full_excluded[k] = 1;
+              full_excluded_count++;
             end else begin
-              add_key(keys, first_key);
-              add_key(keys, second_key);
+              add_key(full_keys[cache], first_key);
+              add_key(full_keys[cache], second_key);
             end
           end
-        if (cache == CACHE_PREV) prev_keys = keys;
-        else cur_keys = keys;
       end
-      for (int k = 0; k < CANDIDATES; k++)
-        eligible[k] = (k < cfg.bg_candidates) && !near[k] && !excluded[k];
+      for (int k = 0; k < CANDIDATES; k++) begin
+        if (!(inconsistent && k < cfg.bg_candidates)) full_excluded[k] = 0;
+        full_eligible[k] = (k < cfg.bg_candidates) && !near[k] && !full_excluded[k];
+      end
     endfunction
 
-    static function bit has_key(int keys[$], int key);
-      foreach (keys[n]) if (keys[n] == key) return 1;
+    static function bit has_key(int list [$], int key);
+      foreach (list[n]) if (list[n] == key) return 1;
       return 0;
     endfunction
 
-    static function void add_key(ref int keys[$], input int key);
-      if (key >= 0 && !has_key(keys, key)) keys.push_back(key);
+    static function void add_key(ref int list [$], input int key);
+      if (key >= 0 && !has_key(list, key)) list.push_back(key);
     endfunction
 
     function int key_count(int cache);
-      return (cache == CACHE_PREV) ? prev_keys.size() : cur_keys.size();
+      return keys[cache].size();
     endfunction
 
     function int key_at(int cache, int n);
-      return (cache == CACHE_PREV) ? prev_keys[n] : cur_keys[n];
+      return keys[cache][n];
     endfunction
 
-    // Background candidate of pixel (i, j), -1 when none is eligible
-    function int background_choice(int i, int j);
+    function line_mask_t lines_at(int cache, int n);
+      return lines[cache][n];
+    endfunction
+
+    // Least-cost candidate of pixel (i, j) among a set, ties to the lowest k; -1 when the set is empty
+    function int choice_among(bit allowed [CANDIDATES], int i, int j);
       int best, best_cost;
       best = -1;
       best_cost = 0;
       for (int k = 0; k < CANDIDATES; k++) begin
         int cost;
-        if (!eligible[k]) continue;
+        if (!allowed[k]) continue;
         cost = candidate_cost(candidate[k].err, k, i, j);
         if (best < 0 || cost < best_cost) begin
           best = k;
@@ -601,6 +793,115 @@ package interp_ref_pkg;
         end
       end
       return best;
+    endfunction
+
+    // Background candidate of pixel (i, j), -1 when none is eligible
+    function int background_choice(int i, int j);
+      return choice_among(eligible, i, j);
+    endfunction
+
+    // Lines of one footprint sample that no key of the block needs
+    function bit sample_covered(frame_config_t cfg, int cache, int px, int py, vector_t v);
+      int xi, yi;
+      xi = sample_x(cfg, px, cache_offset(cache, cfg.phase, v.x)) >> 4;
+      yi = sample_y(cfg, py, cache_offset(cache, cfg.phase, v.y)) >> 4;
+      for (int x = xi; x <= xi + 1; x++)
+        for (int y = yi; y <= yi + 1; y++) begin
+          bit found;
+          found = 0;
+          foreach (keys[cache][n]) begin
+            int line;
+            line = y - 2 * key_pair0(keys[cache][n]);
+            if (key_col(keys[cache][n]) == (x >> 4) && line >= 0 && line < 2 * REGION_PAIRS && lines[cache][n][line])
+              found = 1;
+          end
+          if (!found) return 0;
+        end
+      return 1;
+    endfunction
+
+    // Empty when the plan keeps every pixel value; else the first fault found
+    function string plan_error(frame_config_t cfg);
+      bit pixel_winner [CANDIDATES];
+      int pixel_first [CANDIDATES];
+      int pixel_last [CANDIDATES];
+      for (int k = 0; k < CANDIDATES; k++) begin
+        pixel_winner[k] = 0;
+        pixel_first[k] = -1;
+        pixel_last[k] = -1;
+      end
+      for (int j = 0; j < 16; j++)
+        for (int i = 0; i < 16; i++) begin
+          int k, full;
+          k = background_choice(i, j);
+          full = choice_among(full_eligible, i, j);
+          if (inconsistent && k >= 0) begin
+            if (!pixel_winner[k]) pixel_first[k] = j;
+            pixel_winner[k] = 1;
+            pixel_last[k] = j;
+          end
+          if (excluded_count == 0 && full_excluded_count == 0 && k != full)
+            return $sformatf("pixel (%0d, %0d) takes candidate %0d, the full plan %0d", i, j, k, full);
+          for (int cache = 0; cache < 2; cache++)
+            if (!sample_covered(cfg, cache, 16 * bx + i, 16 * by + j, fwd))
+              return $sformatf("pixel (%0d, %0d) reads a line of cache %0d that no key needs", i, j, cache);
+          if (inconsistent && k >= 0 && !sample_covered(cfg, refetch_cache, 16 * bx + i, 16 * by + j, candidate[k]))
+            return $sformatf("pixel (%0d, %0d) refetches candidate %0d from a line that no key needs", i, j, k);
+        end
+      for (int k = 0; k < CANDIDATES; k++)
+        if (pixel_winner[k] != winner[k] || pixel_first[k] != win_first[k] || pixel_last[k] != win_last[k])
+          return $sformatf("candidate %0d: per-line test gives %0d over lines %0d to %0d, the pixels %0d over %0d to %0d",
+                           k, winner[k], win_first[k], win_last[k], pixel_winner[k], pixel_first[k], pixel_last[k]);
+      for (int cache = 0; cache < 2; cache++)
+        if (keys[cache].size() > CACHE_REGIONS)
+          return $sformatf("%0d keys in cache %0d", keys[cache].size(), cache);
+      if (2 + 2 * cfg.bg_candidates <= CACHE_REGIONS && excluded_count != 0)
+        return $sformatf("%0d exclusions at %0d candidates", excluded_count, cfg.bg_candidates);
+      return "";
+    endfunction
+
+    // Pixels at which an excluded candidate won in the first pass and a candidate that won nowhere then
+    // takes over (review case C3)
+    function int late_winner_pixels();
+      int count;
+      count = 0;
+      for (int j = 0; j < 16; j++)
+        for (int i = 0; i < 16; i++) begin
+          int earlier_choice, after;
+          earlier_choice = choice_among(first_eligible, i, j);
+          after = background_choice(i, j);
+          if (earlier_choice >= 0 && excluded[earlier_choice] && after >= 0 && !first_winner[after]) count++;
+        end
+      return count;
+    endfunction
+  endclass
+
+  // LINE REQUESTS OF A FRAME
+  // Lines requested per key, as they would go out if no region were ever taken for another key while a
+  // later block needs it: for each block and cache, the lines of each take that no earlier take requested,
+  // per line pair from pair0 down.
+  class line_requests;
+    line_mask_t requested [2][int];
+
+    function void take(interp_block block, ref line_request_t requests [$]);
+      for (int cache = 0; cache < 2; cache++)
+        foreach (block.taken[cache][n]) begin
+          int key;
+          line_mask_t added;
+          key = block.taken[cache][n].key;
+          if (!requested[cache].exists(key)) requested[cache][key] = '0;
+          added = block.taken[cache][n].lines & ~requested[cache][key];
+          requested[cache][key] |= added;
+          for (int pair = 0; pair < REGION_PAIRS; pair++)
+            if (added[2 * pair +: 2] != 2'b00) begin
+              line_request_t request;
+              request.cache = cache;
+              request.col = key_col(key);
+              request.pair = key_pair0(key) + pair;
+              request.lines = added[2 * pair +: 2];
+              requests.push_back(request);
+            end
+        end
     endfunction
   endclass
 

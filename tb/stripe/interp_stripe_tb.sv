@@ -203,13 +203,13 @@ module interp_stripe_tb;
           scene.set_block(first + i + k, 0, make_vector(vx, -512, 300), make_vector(40 - vx, 511, 100));
         end
         vx = pressure_vector(draw);
-        scene.set_block(first + i, 1, make_vector(vx, -512, 100), make_vector(-vx, 511, 200));
+        scene.set_block(first + i, 1, make_vector(vx, -512, 300), make_vector(-vx, 511, 200));
         block = new(scene, cfg, first + i, 0);
         if (block.key_count(CACHE_PREV) != 8) continue;
         shared = 0;
         if (i > 0)
           for (int n = 0; n < 8; n++)
-            if (interp_block::has_key(earlier.prev_keys, block.key_at(CACHE_PREV, n))) shared++;
+            if (interp_block::has_key(earlier.keys[CACHE_PREV], block.key_at(CACHE_PREV, n))) shared++;
         found = (i == 0) || (shared == 2);
       end
       if (!found) fail($sformatf("no pressure vectors for block %0d after %0d draws", i, tries));
@@ -506,6 +506,7 @@ module interp_stripe_tb;
 
   function automatic void begin_frame();
     frame_config_t cfg;
+    string plan_fault;
     cfg = frame_cfg[frame_index];
     blocks.delete();
     leave.delete();
@@ -525,11 +526,13 @@ module interp_stripe_tb;
       block = new(frame_scene[frame_index], cfg, cfg.x0 / 16 + b % cfg.cols, b / cfg.cols);
       blocks.push_back(block);
       model_excluded += block.excluded_count;
+      plan_fault = block.plan_error(cfg);
+      if (plan_fault != "") fail($sformatf("model plan of block (%0d, %0d): %s", block.bx, block.by, plan_fault));
       vector_done.push_back(-1);
       for (int cache = 0; cache < 2; cache++)
-        for (int n = 0; n < block.key_count(cache); n++) begin
+        foreach (block.full_keys[cache][n]) begin
           int key;
-          key = block.key_at(cache, n);
+          key = block.full_keys[cache][n];
           for (int pair = key_pair0(key); pair <= region_last_pair(cfg, key); pair++)
             tile_needed[tile_key(cache, key_col(key), pair)] = 1;
         end
@@ -606,9 +609,9 @@ module interp_stripe_tb;
       ready = vector_done[b] + longint'(READY_VECTOR_DELAY);
       cutoff = leave[256 * b] - longint'(PIPELINE_LATENCY + READY_TILE_DELAY + 1);
       for (int cache = 0; cache < 2; cache++)
-        for (int n = 0; n < blocks[b].key_count(cache); n++) begin
+        foreach (blocks[b].full_keys[cache][n]) begin
           int key;
-          key = blocks[b].key_at(cache, n);
+          key = blocks[b].full_keys[cache][n];
           for (int pair = key_pair0(key); pair <= region_last_pair(cfg, key); pair++) begin
             longint fill;
             int id;
