@@ -45,13 +45,13 @@
       "+test=latency +seed=3",
       "+test=stalls +seed=4",
       "+test=foreground +seed=5",
-      "+test=rowturn +seed=6",
       "+test=twoframes +seed=7",
       "+test=edges +seed=8",
       "+test=pressure +seed=9",
       "+test=reset +seed=10",
       "+test=slowmemory +seed=11",
-      "+test=random +seed=12"
+      "+test=random +seed=12",
+      "+test=readiness +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,6 +77,7 @@ module interp_stripe_tb;
   // RUN SETTINGS
   string  test_name;
   int     bg_candidates;
+  int     landing_depth;        // LANDING_DEPTH of the stripe under test
   int     latency_min;          // frame memory, request to first beat
   int     latency_max;
   int     beat_gap_percent;
@@ -87,6 +88,10 @@ module interp_stripe_tb;
   bit     check_throughput;
   bit     print_workload;
   bit     measure_latency;
+  bit     measure_readiness;    // fail where a block is ready later than specified
+  bit     require_exclusion;    // the run fails unless the model excludes a candidate and the stripe counts it
+  int     run_latency_min;
+  int     run_latency_max;
   int     reset_after;          // mid-traffic reset this many cycles into the first frame, 0 for none
   longint max_cycles;
 
@@ -96,6 +101,9 @@ module interp_stripe_tb;
   int            frame_vector_lead [$];    // a block's beats wait for the first pixel of the block this many before it
   int            frame_centre_pause [$];   // cycles between a block's centre beat and its other eight
   int            frame_rate_percent [$];   // least share of 1/(1+f) positions per cycle, 0 for no check
+  int            frame_latency_min [$];    // the frame's memory latency, -1 for the run's
+  int            frame_latency_max [$];
+  bit            frame_exact_requests [$]; // every request as the model gives it
 
   // BENCH RANDOM NUMBERS
   int unsigned random_state;
@@ -168,6 +176,9 @@ module interp_stripe_tb;
     frame_vector_lead.push_back(0);
     frame_centre_pause.push_back(0);
     frame_rate_percent.push_back(0);
+    frame_latency_min.push_back(-1);
+    frame_latency_max.push_back(-1);
+    frame_exact_requests.push_back(0);
   endfunction
 
   // Region pressure in the previous frame. At phase 255 a vector of -512 quarter pixels takes
@@ -219,6 +230,69 @@ module interp_stripe_tb;
     return scene;
   endfunction
 
+  // Blocks alternate between two vertical offsets, so that in the current frame a key shared with the block
+  // before needs the other line of the boundary pair that the block before fetched by one line
+  function automatic interp_scene boundary_scene(frame_config_t cfg, int unsigned seed);
+    table_scene scene;
+    scene = new(cfg.width, cfg.height, seed);
+    scene.set_content_motion(1, 1);
+    for (int by = 0; by < cfg.rows; by++)
+      for (int bx = cfg.x0 / 16 - 1; bx <= cfg.x0 / 16 + cfg.cols; bx++) begin
+        vector_t forward;
+        forward = make_vector(0, (bx % 2 == 0) ? 0 : 8, 100);
+        scene.set_block(bx, by, forward, make_vector(-forward.x, -forward.y, 100));
+      end
+    return scene;
+  endfunction
+
+  // Review case C3 at 8 candidates. The block (17, 1) is covered and every pixel is occluded. Its first seven
+  // candidates win, each footprint in two tile columns of its own, so that the south-east one would bring
+  // keys 15 and 16 and is excluded. The south candidate, whose vector equals the south-west one's, wins
+  // nowhere at first and then takes the south-east one's last lines, sharing the south-west one's keys with
+  // one more line; the east candidate's lines grow too.
+  localparam int EXCLUSION_BX = 17;
+  localparam int EXCLUSION_BY = 1;
+  localparam int EXCLUSION_X [8] = '{-528, -396, -264, 264, 660, 132, 264, 396};
+  localparam int EXCLUSION_ERR [8] = '{98, 93, 95, 104, 84, 92, 94, 81};
+
+  function automatic interp_scene exclusion_scene(frame_config_t cfg, int unsigned seed);
+    table_scene scene;
+    int x_first, y_first, x_last, y_last;
+    scene = new(cfg.width, cfg.height, seed);
+    scene.set_content_motion(1, 0);
+    scene.set_background_field(0, 0, 0, 0, 100);
+    for (int k = 0; k < 8; k++) begin
+      vector_t forward;
+      forward = make_vector(EXCLUSION_X[k], 0, EXCLUSION_ERR[k]);
+      scene.set_block(EXCLUSION_BX + CANDIDATE_DX[k], EXCLUSION_BY + CANDIDATE_DY[k], forward,
+                      make_vector(-forward.x, 0, 100));
+    end
+    scene.set_block(EXCLUSION_BX, EXCLUSION_BY, make_vector(0, 0, 300), make_vector(24, 0, 100));
+    footprint_rect(cfg, CACHE_CUR, EXCLUSION_BX, EXCLUSION_BY, make_vector(0, 0, 0), x_first, y_first, x_last, y_last);
+    scene.add_patch(CACHE_CUR, x_first, y_first, x_last, y_last, 500);
+    return scene;
+  endfunction
+
+  // The model shows case C3 at 8 candidates in every build
+  function automatic void check_exclusion_model();
+    frame_config_t cfg;
+    interp_scene scene;
+    interp_block block;
+    int grown;
+    cfg = stripe_config(12, 3, 1, 255);
+    cfg.bg_candidates = 8;
+    scene = exclusion_scene(cfg, 1401);
+    block = new(scene, cfg, EXCLUSION_BX, EXCLUSION_BY);
+    grown = block.taken[CACHE_PREV].size() - block.key_count(CACHE_PREV);
+    $display("exclusion case in the model: %0d passes, %0d excluded (first %0d), %0d pixels taken over by a late winner, %0d keys, %0d takes of more lines for held keys",
+             block.passes, block.excluded_count, (block.excluded_count > 0) ? block.excluded_order[0] : -1,
+             block.late_winner_pixels(), block.key_count(CACHE_PREV), grown);
+    if (block.plan_error(cfg) != "") fail($sformatf("exclusion case: %s", block.plan_error(cfg)));
+    if (block.excluded_count != 1 || block.excluded_order[0] != 7 || block.first_winner[3] || !block.winner[3] ||
+        block.late_winner_pixels() == 0 || grown == 0)
+      fail("the model does not show case C3 in the exclusion scene");
+  endfunction
+
   // RUNS
   function automatic void setup_run();
     interp_scene   scene;
@@ -233,6 +307,8 @@ module interp_stripe_tb;
     check_throughput = 0;
     print_workload = 0;
     measure_latency = 0;
+    measure_readiness = 0;
+    require_exclusion = 0;
     reset_after = 0;
     max_cycles = 400000;
     case (test_name)
@@ -304,16 +380,9 @@ module interp_stripe_tb;
         scene.add_vector_rect(10, 0, 10, 1, 512, 0, 512, 0, 400, 50);
         scene.add_vector_rect(6, 0, 6, 1, 512, 0, 512, 0, 50, 400);
         add_frame(scene, cfg, "foreground +128 pixels, static background");
-      end
-      "rowturn": begin
-        cfg = stripe_config(8, 3, 3, 80);
-        scene = new(cfg.width, cfg.height, 606);
-        scene.set_content_motion(-9, 5);
-        scene.set_background_field(-37, 22, 0, 0, 200);
-        add_frame(scene, cfg, "uniform motion across block-row turns");
-        latency_min = 60;
-        latency_max = 60;
-        check_throughput = 1;
+        cfg = stripe_config(6, 2, 1, 128);
+        add_frame(boundary_scene(cfg, 506), cfg, "boundary line pairs fetched by one line, then by the other");
+        frame_exact_requests[$] = 1;
       end
       "twoframes": begin
         cfg = stripe_config(6, 2, 1, 64);
@@ -328,6 +397,13 @@ module interp_stripe_tb;
         scene.set_background_field(-4, 0, 2, 3, 200);
         add_object(scene, cfg, 8, 0, 2, 2, 24, 0, 7081);
         add_frame(scene, cfg, "second source pair, same geometry");
+        cfg = stripe_config(8, 3, 3, 80);
+        scene = new(cfg.width, cfg.height, 606);
+        scene.set_content_motion(-9, 5);
+        scene.set_background_field(-37, 22, 0, 0, 200);
+        add_frame(scene, cfg, "uniform motion across block-row turns, 60-cycle memory");
+        frame_latency_min[$] = 60;
+        frame_latency_max[$] = 60;
         check_throughput = 1;
       end
       "edges": begin
@@ -349,6 +425,7 @@ module interp_stripe_tb;
         add_frame(scene, cfg, "phase 128, full-range vectors, saturating negation");
       end
       "pressure": begin
+        check_exclusion_model();
         // First two blocks in flight fill the 14 regions of the previous frame, so that a region
         // that is never released costs every block a wait, which the 100-cycle memory makes
         // plain in the frame's rate. Then scattered candidates, so that younger blocks wait for
@@ -425,8 +502,36 @@ module interp_stripe_tb;
         ready_mode = 1;
         ready_percent = pick(60, 100);
       end
+      "readiness": begin
+        // Every pixel is covered and refetched with a neighbour's vector, and each block's vectors wait for
+        // the first pixel of the block before it. The memory latencies place a block's last lines in the last
+        // cycles of that block's positions, so that their half fills wait behind its refetches.
+        for (int f = 0; f < 7; f++) begin
+          cfg = stripe_config(3, 1, 1, 200);
+          scene = new(cfg.width, cfg.height, 1300 + f);
+          scene.set_content_motion(2, 0);
+          scene.set_background_field(8, 0, 0, 0, 200);
+          for (int bx = cfg.x0 / 16; bx < cfg.x0 / 16 + cfg.cols; bx++)
+            add_band(scene, cfg, bx, (bx % 2 == 0) ? 40 : -36, 0, 1);
+          add_frame(scene, cfg, $sformatf("every pixel refetched, memory latency %0d", 386 + 2 * f));
+          frame_vector_lead[$] = 1;
+          frame_latency_min[$] = 386 + 2 * f;
+          frame_latency_max[$] = 386 + 2 * f;
+        end
+        measure_latency = 1;
+        measure_readiness = 1;
+      end
+      "exclusion": begin
+        // Review case C3, in a bench build with BG_CANDIDATES of 8
+        cfg = stripe_config(12, 3, 1, 255);
+        add_frame(exclusion_scene(cfg, 1401), cfg, "winners that do not fit, and a late winner");
+        require_exclusion = 1;
+        if (bg_candidates < 8) fail($sformatf("the exclusion run needs 8 candidates or more, not %0d", bg_candidates));
+      end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
+    run_latency_min = latency_min;
+    run_latency_max = latency_max;
   endfunction
 
   // FRAME STATE
@@ -445,16 +550,27 @@ module interp_stripe_tb;
   longint leave [$];
   bit     occluded_at [$];
   longint vector_done [$];
-  longint tile_done [int][$];
-  bit     tile_needed [int];
+  longint line_done [int][$];     // cycles in which a tile holding the line got its last beat
+  int     ready_delay_max;        // worst readiness after a block's last line, where readiness decided entry
+
+  // Requests seen, and those that the model gives
+  longint line_requested [int][$];
+  bit [1:0] pair_requested [int];
+  int     split_pairs;            // line pairs fetched by one line and later by the other
+  int     request_block [2];      // block to which the last request of each cache belongs
+  int     segment_count [int];    // requests of each line within that block's requests
+  line_request_t predicted [2][$];
+  int     predicted_next [2];
 
   // Per-cache beats and credit pulses, and the banks that each pixel's reads take, for the fill check
   longint beat_at [2][$];
   longint credit_at [2][$];
+  int     tile_beats [2][$];      // beats of each tile of the frame, in return order
   bit [6:0] read_use [$];         // {refetch cache, refetch parities, current parities, previous parities}
   bit     check_fills;
   int     fill_credit_delay;
   int     tiles_checked;
+  int     fill_wait_max;          // cycles from a tile's last beat to its last half fill
 
   // Run totals
   longint run_pixels;
@@ -464,11 +580,15 @@ module interp_stripe_tb;
   int     latency_max_seen;
   int     refetch_max_seen;
   int     refetch_measured;
+  int     ready_max_seen;
+  longint run_excluded;
+  int     split_pairs_seen;
 
   // Memory side
   typedef struct {
     int     col;
     int     pair;
+    bit [1:0] lines;
     longint ready_cycle;
     int     beats;
   } tile_request_t;
@@ -477,12 +597,16 @@ module interp_stripe_tb;
   int     credit [2];
   int     outstanding [2];
   longint beats_sent [2];
-  longint tiles_landed [2];         // tiles whose four beats reached the stripe
   longint credits_back [2];
-  int     credit_run [2];           // consecutive cycles of credit pulses
+  longint beats_landed [2];
+  int     landed_tiles [2][$];      // beats of each landed tile whose credits have not started
+  int     credit_left [2];          // credits still to come of the tile being returned
   int     return_turn;
   bit     beat_last;                // the beat on rd_ret_ now completes a tile
-  int     beat_key;
+  int     beat_cache;
+  int     beat_col;
+  int     beat_pair;
+  bit [1:0] beat_lines;
 
   // Vector side
   int     vector_block;
@@ -505,10 +629,41 @@ module interp_stripe_tb;
     return cache * (1 << 24) + col * 4096 + pair;
   endfunction
 
+  function automatic int line_id(int cache, int col, int line);
+    return cache * (1 << 24) + col * 8192 + line;
+  endfunction
+
+  function automatic int line_count(bit [1:0] lines);
+    return int'(lines[0]) + int'(lines[1]);
+  endfunction
+
+  // Keys of block b in one cache that need a line of a column
+  function automatic int keys_needing(int b, int cache, int col, int line);
+    int count;
+    count = 0;
+    for (int n = 0; n < blocks[b].key_count(cache); n++) begin
+      int key, offset;
+      key = blocks[b].key_at(cache, n);
+      offset = line - 2 * key_pair0(key);
+      if (key_col(key) == col && offset >= 0 && offset < 2 * REGION_PAIRS && blocks[b].lines_at(cache, n)[offset])
+        count++;
+    end
+    return count;
+  endfunction
+
   function automatic void begin_frame();
     frame_config_t cfg;
     string plan_fault;
+    line_requests requests;
+    line_request_t order [$];
     cfg = frame_cfg[frame_index];
+    if (frame_latency_min[frame_index] >= 0) begin
+      latency_min = frame_latency_min[frame_index];
+      latency_max = frame_latency_max[frame_index];
+    end else begin
+      latency_min = run_latency_min;
+      latency_max = run_latency_max;
+    end
     blocks.delete();
     leave.delete();
     occluded_at.delete();
@@ -516,12 +671,21 @@ module interp_stripe_tb;
     for (int cache = 0; cache < 2; cache++) begin
       beat_at[cache].delete();
       credit_at[cache].delete();
+      tile_beats[cache].delete();
+      predicted[cache].delete();
+      predicted_next[cache] = 0;
+      request_block[cache] = 0;
     end
     vector_done.delete();
-    tile_done.delete();
-    tile_needed.delete();
+    line_done.delete();
+    line_requested.delete();
+    pair_requested.delete();
+    segment_count.delete();
+    split_pairs = 0;
+    ready_delay_max = -1;
     model_excluded = 0;
     frame_occluded = 0;
+    requests = new();
     for (int b = 0; b < cfg.cols * cfg.rows; b++) begin
       interp_block block;
       block = new(frame_scene[frame_index], cfg, cfg.x0 / 16 + b % cfg.cols, b / cfg.cols);
@@ -530,14 +694,9 @@ module interp_stripe_tb;
       plan_fault = block.plan_error(cfg);
       if (plan_fault != "") fail($sformatf("model plan of block (%0d, %0d): %s", block.bx, block.by, plan_fault));
       vector_done.push_back(-1);
-      for (int cache = 0; cache < 2; cache++)
-        foreach (block.full_keys[cache][n]) begin
-          int key;
-          key = block.full_keys[cache][n];
-          for (int pair = key_pair0(key); pair <= region_last_pair(cfg, key); pair++)
-            tile_needed[tile_key(cache, key_col(key), pair)] = 1;
-        end
+      requests.take(block, order);
     end
+    foreach (order[n]) predicted[order[n].cache].push_back(order[n]);
     frame_pixels = 256 * cfg.cols * cfg.rows;
     pixels_received = 0;
     vector_block = 0;
@@ -578,12 +737,13 @@ module interp_stripe_tb;
   function automatic void clear_memory_side();
     for (int cache = 0; cache < 2; cache++) begin
       pending[cache].delete();
-      credit[cache] = LANDING_DEPTH;
+      landed_tiles[cache].delete();
+      credit[cache] = landing_depth;
       outstanding[cache] = 0;
       beats_sent[cache] = 0;
-      tiles_landed[cache] = 0;
+      beats_landed[cache] = 0;
       credits_back[cache] = 0;
-      credit_run[cache] = 0;
+      credit_left[cache] = 0;
     end
     beat_last = 0;
     rd_ret_valid <= 1'b0;
@@ -591,8 +751,10 @@ module interp_stripe_tb;
 
   // LATENCY REBUILD
   // Entry cycles are rebuilt from the ports as the specification defines them. The fill that
-  // readies a tile is taken as its last fill that left 8 cycles before the block's first
+  // readies a line is taken as its last fill that left 8 cycles before the block's first
   // pixel could have entered; a later one can only belong to a younger block's region.
+  // Where a block's first position waited for readiness, its ready cycle is seen at the port and
+  // is measured against its last line's beat.
   function automatic void rebuild_latency();
     frame_config_t cfg;
     longint entry [$];
@@ -606,29 +768,44 @@ module interp_stripe_tb;
     previous = -1;
     latency_max_frame = -1000000;
     for (int b = 0; b < blocks.size(); b++) begin
-      longint ready, cutoff, chain, t;
+      longint ready, cutoff, chain, t, last_line;
       ready = vector_done[b] + longint'(READY_VECTOR_DELAY);
       cutoff = leave[256 * b] - longint'(PIPELINE_LATENCY + READY_TILE_DELAY + 1);
+      last_line = -1;
       for (int cache = 0; cache < 2; cache++)
-        foreach (blocks[b].full_keys[cache][n]) begin
+        for (int n = 0; n < blocks[b].key_count(cache); n++) begin
           int key;
-          key = blocks[b].full_keys[cache][n];
-          for (int pair = key_pair0(key); pair <= region_last_pair(cfg, key); pair++) begin
+          key = blocks[b].key_at(cache, n);
+          for (int offset = 0; offset < 2 * REGION_PAIRS; offset++) begin
             longint fill;
             int id;
-            id = tile_key(cache, key_col(key), pair);
+            if (!blocks[b].lines_at(cache, n)[offset]) continue;
+            id = line_id(cache, key_col(key), 2 * key_pair0(key) + offset);
             fill = -1;
-            if (tile_done.exists(id)) begin
+            if (line_done.exists(id)) begin
               longint fills [$];
-              fills = tile_done[id];
+              fills = line_done[id];
               foreach (fills[m]) if (fills[m] <= cutoff) fill = fills[m];
               if (fill < 0 && fills[0] < leave[256 * b]) fill = fills[0];
             end
-            if (fill < 0) fail($sformatf("block %0d left before tile (%0d, %0d, %0d) of its region arrived",
-                                         b, cache, key_col(key), pair));
-            else if (fill + longint'(READY_TILE_DELAY) > ready) ready = fill + longint'(READY_TILE_DELAY);
+            if (fill < 0) fail($sformatf("block %0d left before line (%0d, %0d, %0d) of its keys arrived",
+                                         b, cache, key_col(key), 2 * key_pair0(key) + offset));
+            else if (fill > last_line) last_line = fill;
           end
         end
+      if (last_line + longint'(READY_TILE_DELAY) > ready) ready = last_line + longint'(READY_TILE_DELAY);
+      chain = previous + 1;
+      while (empty_slot.exists(chain)) chain++;
+      if (leave[256 * b] - longint'(PIPELINE_LATENCY) > chain) begin
+        longint seen;
+        seen = leave[256 * b] - longint'(PIPELINE_LATENCY) - 1;
+        if (last_line >= 0 && last_line + longint'(READY_TILE_DELAY) >= vector_done[b] + longint'(READY_VECTOR_DELAY) &&
+            int'(seen - last_line) > ready_delay_max)
+          ready_delay_max = int'(seen - last_line);
+        if (measure_readiness && seen > ready)
+          fail($sformatf("block %0d ready %0d cycles after its last line's beat, %0d after the specified ready cycle",
+                         b, seen - last_line, seen - ready));
+      end
       for (int k = 0; k < 256; k++) begin
         chain = previous + 1;
         t = (k == 0 && ready + 1 > chain) ? ready + 1 : chain;
@@ -650,6 +827,7 @@ module interp_stripe_tb;
                        k, k / 256, k % 256, latency, LATENCY_BOUND));
     end
     if (latency_max_frame > latency_max_seen) latency_max_seen = latency_max_frame;
+    if (ready_delay_max > ready_max_seen) ready_max_seen = ready_delay_max;
 
     // Gaps in the output stream, outside intervals in which a block waited for readiness
     for (int k = 1; k < frame_pixels; k++)
@@ -677,16 +855,17 @@ module interp_stripe_tb;
         fail($sformatf("occluded pixel %0d: its refetch slot came %0d cycles after it (bound %0d)",
                        refetchers[n], distance, REFETCH_BOUND));
     end
-    $display("latency rebuild: %0d pixels, latency max %0d, %0d refetch gaps matched", frame_pixels,
-             latency_max_frame, refetchers.size());
+    $display("latency rebuild: %0d pixels, latency max %0d, %0d refetch gaps matched, readiness %0d cycles after the last line at most",
+             frame_pixels, latency_max_frame, refetchers.size(), ready_delay_max);
   endfunction
 
   // HALF FILL CHECK
   // With pix_ready high each position enters 19 cycles before it leaves, so the word parities that
   // reads take are known in every cycle: first fetches at E2 in both caches, refetches at E10 in one.
-  // A beat is in the landing buffer from the cycle after it is on rd_ret_. In each cycle the oldest
-  // waiting word whose parity no read takes is written, and of two words that became waiting together
-  // the left one. A tile's credits follow its last word after one fixed delay, behind the tile before.
+  // A beat is in the landing buffer from the cycle after it is on rd_ret_. A word of a tile waits from
+  // the cycle after its beat of the tile's last line. In each cycle the oldest waiting word whose parity
+  // no read takes is written, and of two words that became waiting together the left one. A tile's
+  // credits, one per beat, follow its last word after one fixed delay, behind the tile before.
   localparam int FIRST_READ_STAGE = 2;
   localparam int REFETCH_READ_STAGE = 10;
 
@@ -724,16 +903,24 @@ module interp_stripe_tb;
     end
 
     for (int cache = 0; cache < 2; cache++) begin
-      int tiles, front;
+      int tiles, front, beats;
+      int word_beat [$];              // per tile and word, the beat after which the word waits
       bit [3:0] written [$];
       longint done [$];
+      int first_beat [$];
       longint t;
-      if (beat_at[cache].size() % 4 != 0 || credit_at[cache].size() != beat_at[cache].size()) begin
-        fail($sformatf("cache %0d took %0d beats and returned %0d credits in the frame", cache,
-                       beat_at[cache].size(), credit_at[cache].size()));
+      beats = 0;
+      foreach (tile_beats[cache][n]) begin
+        first_beat.push_back(beats);
+        for (int w = 0; w < 4; w++) word_beat.push_back(beats + tile_beats[cache][n] - 2 + w / 2);
+        beats += tile_beats[cache][n];
+      end
+      if (beats != beat_at[cache].size() || credit_at[cache].size() != beat_at[cache].size()) begin
+        fail($sformatf("cache %0d took %0d beats in tiles of %0d and returned %0d credits in the frame", cache,
+                       beat_at[cache].size(), beats, credit_at[cache].size()));
         continue;
       end
-      tiles = beat_at[cache].size() / 4;
+      tiles = tile_beats[cache].size();
       if (tiles == 0) continue;
       for (int n = 0; n < tiles; n++) begin
         written.push_back('0);
@@ -742,16 +929,16 @@ module interp_stripe_tb;
 
       // Half fills, one per cycle
       front = 0;
-      t = beat_at[cache][2] + 1;
+      t = beat_at[cache][word_beat[0]] + 1;
       while (front < tiles && t - start_cycle < span) begin
         bit [1:0] idle;
         bit found;
         idle = ~busy[cache][t - start_cycle];
         found = 0;
         for (int n = front; n < tiles && !found; n++) begin
-          if (beat_at[cache][4 * n + 2] >= t) break;
+          if (beat_at[cache][word_beat[4 * n]] >= t) break;
           for (int w = 0; w < 4 && !found; w++)
-            if (!written[n][w] && beat_at[cache][4 * n + ((w < 2) ? 2 : 3)] < t && idle[w % 2]) begin
+            if (!written[n][w] && beat_at[cache][word_beat[4 * n + w]] < t && idle[w % 2]) begin
               written[n][w] = 1'b1;
               found = 1;
               if (written[n] == 4'hf) done[n] = t;
@@ -768,18 +955,21 @@ module interp_stripe_tb;
       // Credits
       for (int n = 0; n < tiles; n++) begin
         longint start, expected;
-        start = credit_at[cache][4 * n];
+        start = credit_at[cache][first_beat[n]];
         if (fill_credit_delay < 0) begin
           fill_credit_delay = int'(start - done[n]);
           $display("credits follow a tile's last half fill by %0d cycles", fill_credit_delay);
           if (fill_credit_delay < 1) fail("credits returned before the tile's last half fill");
         end
         expected = done[n] + longint'(fill_credit_delay);
-        if (n > 0 && credit_at[cache][4 * n - 1] + 1 > expected) expected = credit_at[cache][4 * n - 1] + 1;
+        if (n > 0 && credit_at[cache][first_beat[n] - 1] + 1 > expected) expected = credit_at[cache][first_beat[n] - 1] + 1;
         if (start != expected)
-          fail($sformatf("cache %0d tile %0d (last beat at cycle %0d): credits at cycle %0d, the fill rule gives %0d",
-                         cache, n, beat_at[cache][4 * n + 3], start, expected));
+          fail($sformatf("cache %0d tile %0d of %0d beats (last beat at cycle %0d): credits at cycle %0d, the fill rule gives %0d",
+                         cache, n, tile_beats[cache][n], beat_at[cache][first_beat[n] + tile_beats[cache][n] - 1],
+                         start, expected));
         tiles_checked++;
+        if (int'(done[n] - beat_at[cache][first_beat[n] + tile_beats[cache][n] - 1]) > fill_wait_max)
+          fill_wait_max = int'(done[n] - beat_at[cache][first_beat[n] + tile_beats[cache][n] - 1]);
       end
     end
   endfunction
@@ -791,17 +981,24 @@ module interp_stripe_tb;
     if (cfg_excluded !== 16'(expected_excluded))
       fail($sformatf("cfg_excluded %0d, the model counts %0d exclusions", cfg_excluded, expected_excluded));
     for (int cache = 0; cache < 2; cache++) begin
-      if (credit[cache] != LANDING_DEPTH)
+      if (credit[cache] != landing_depth)
         fail($sformatf("cache %0d holds %0d credits at the end of the frame, not %0d", cache, credit[cache],
-                       LANDING_DEPTH));
+                       landing_depth));
       if (pending[cache].size() != 0)
         fail($sformatf("cache %0d has %0d requested tiles not yet returned at the end of the frame", cache,
                        pending[cache].size()));
+      if (frame_exact_requests[frame_index] && predicted_next[cache] != predicted[cache].size())
+        fail($sformatf("cache %0d sent %0d of the %0d line requests that the model gives", cache,
+                       predicted_next[cache], predicted[cache].size()));
     end
+    if (frame_exact_requests[frame_index] && split_pairs == 0)
+      fail("no line pair was fetched by one line and later by the other");
+    split_pairs_seen += split_pairs;
+    run_excluded += cfg_excluded;
     if (measure_latency) rebuild_latency();
     if (check_fills) check_fill_order();
-    $display("frame %0d done at cycle %0d: %0d pixels, %0d occluded, cfg_excluded %0d", frame_index, cycle,
-             pixels_received, frame_occluded, cfg_excluded);
+    $display("frame %0d done at cycle %0d: %0d pixels, %0d occluded, cfg_excluded %0d, %0d line pairs fetched by one line and later by the other",
+             frame_index, cycle, pixels_received, frame_occluded, cfg_excluded, split_pairs);
     // With every block ready in time a stripe issues 1/(1+f) positions per cycle
     if (frame_rate_percent[frame_index] > 0) begin
       int rate, ideal;
@@ -815,58 +1012,154 @@ module interp_stripe_tb;
   endfunction
 
   // MONITORS
-  // A tile's four credits come back in four consecutive cycles, after its last beat
+  // A tile's credits, one per beat, come back in consecutive cycles after its last beat, a tile at a time
   function automatic void watch_credits();
     for (int cache = 0; cache < 2; cache++)
       if (rd_ret_credit[cache] === 1'b1) begin
         credit_at[cache].push_back(cycle);
         credit[cache]++;
         credits_back[cache]++;
-        credit_run[cache]++;
-        if (credits_back[cache] > 4 * tiles_landed[cache] || credit[cache] > LANDING_DEPTH)
-          fail($sformatf("cache %0d returned credit %0d with %0d tiles landed", cache, credits_back[cache],
-                         tiles_landed[cache]));
-      end else begin
-        if (credit_run[cache] % 4 != 0)
-          fail($sformatf("cache %0d returned %0d credits in a row, not whole tiles", cache, credit_run[cache]));
-        credit_run[cache] = 0;
+        if (credit_left[cache] == 0) begin
+          if (landed_tiles[cache].size() == 0) fail($sformatf("cache %0d returned a credit with no tile landed", cache));
+          else credit_left[cache] = landed_tiles[cache].pop_front();
+        end
+        if (credit_left[cache] > 0) credit_left[cache]--;
+        if (credits_back[cache] > beats_landed[cache] || credit[cache] > landing_depth)
+          fail($sformatf("cache %0d returned credit %0d with %0d beats landed", cache, credits_back[cache],
+                         beats_landed[cache]));
+      end else if (credit_left[cache] != 0) begin
+        fail($sformatf("cache %0d broke off a tile's credits with %0d to come", cache, credit_left[cache]));
+        credit_left[cache] = 0;
       end
   endfunction
 
   function automatic void watch_return();
     if (rd_ret_valid) beat_at[int'(rd_ret_frame)].push_back(cycle);
     if (rd_ret_valid && beat_last) begin
-      tiles_landed[beat_key / (1 << 24)]++;
-      tile_done[beat_key].push_back(cycle);
-      outstanding[beat_key / (1 << 24)]--;
+      for (int n = 0; n < 2; n++)
+        if (beat_lines[n]) line_done[line_id(beat_cache, beat_col, 2 * beat_pair + n)].push_back(cycle);
+      landed_tiles[beat_cache].push_back(2 * line_count(beat_lines));
+      tile_beats[beat_cache].push_back(2 * line_count(beat_lines));
+      beats_landed[beat_cache] += 2 * line_count(beat_lines);
+      outstanding[beat_cache]--;
     end
   endfunction
 
+  // A request's lines must be needed by a key of a block in flight or ahead of it. Requests of one cache
+  // belong to blocks in order, and within one block a line is asked for at most once for each key that needs it.
   function automatic void watch_requests();
     frame_config_t cfg;
     tile_request_t request;
-    int cache;
+    int cache, oldest, newest, owner;
     if (!(rd_req_valid === 1'b1 && rd_req_ready)) return;
     cfg = frame_cfg[frame_index];
     cache = int'(rd_req_frame);
     request.col = int'(rd_req_col);
     request.pair = int'(rd_req_pair);
+    request.lines = rd_req_lines;
     request.ready_cycle = cycle + longint'(pick(latency_min, latency_max));
     request.beats = 0;
     if (!frame_active) begin
       fail("tile request outside a frame");
       return;
     end
-    if (request.col > (cfg.width - 1) / 16 || request.pair > last_pair(cfg))
-      fail($sformatf("tile request (%0d, %0d, %0d) outside the frame", cache, request.col, request.pair));
-    else if (!tile_needed.exists(tile_key(cache, request.col, request.pair)))
-      fail($sformatf("tile request (%0d, %0d, %0d) in no region of any block", cache, request.col, request.pair));
+    if (request.lines === 2'b00 || $isunknown(request.lines)) begin
+      fail($sformatf("tile request (%0d, %0d, %0d) with rd_req_lines %b", cache, request.col, request.pair,
+                     request.lines));
+      request.lines = 2'b11;
+    end
+    if (request.col > (cfg.width - 1) / 16 || 2 * request.pair + (request.lines[1] ? 1 : 0) > cfg.height - 1)
+      fail($sformatf("tile request (%0d, %0d, %0d, lines %b) outside the frame", cache, request.col, request.pair,
+                     request.lines));
+
+    // The block it belongs to
+    oldest = pixels_received / 256;
+    newest = (vector_beat > 0) ? vector_block : vector_block - 1;
+    owner = -1;
+    for (int b = (request_block[cache] > oldest) ? request_block[cache] : oldest; b <= newest && b < blocks.size() && owner < 0; b++) begin
+      bit fits;
+      fits = 1;
+      for (int n = 0; n < 2; n++)
+        if (request.lines[n]) begin
+          int id, allowed, used;
+          id = line_id(cache, request.col, 2 * request.pair + n);
+          allowed = keys_needing(b, cache, request.col, 2 * request.pair + n);
+          used = (b == request_block[cache] && segment_count.exists(id)) ? segment_count[id] : 0;
+          if (used >= allowed) fits = 0;
+        end
+      if (fits) owner = b;
+    end
+    if (owner < 0)
+      fail($sformatf("tile request (%0d, %0d, %0d, lines %b) needed by no key of blocks %0d to %0d (or asked again)",
+                     cache, request.col, request.pair, request.lines, (request_block[cache] > oldest) ? request_block[cache] : oldest, newest));
+    else begin
+      if (owner != request_block[cache]) segment_count.delete();
+      request_block[cache] = owner;
+      for (int n = 0; n < 2; n++)
+        if (request.lines[n]) begin
+          int id;
+          id = line_id(cache, request.col, 2 * request.pair + n);
+          if (segment_count.exists(id)) segment_count[id]++;
+          else segment_count[id] = 1;
+        end
+    end
+    for (int n = 0; n < 2; n++)
+      if (request.lines[n]) line_requested[line_id(cache, request.col, 2 * request.pair + n)].push_back(cycle);
+
+    // A pair fetched by one line and later by the other
+    begin
+      int id;
+      id = tile_key(cache, request.col, request.pair);
+      if (pair_requested.exists(id) && ((pair_requested[id] == 2'b01 && request.lines == 2'b10) ||
+                                        (pair_requested[id] == 2'b10 && request.lines == 2'b01)))
+        split_pairs++;
+      if (pair_requested.exists(id)) pair_requested[id] |= request.lines;
+      else pair_requested[id] = request.lines;
+    end
+
+    // The model's requests, where a frame gives them exactly
+    if (frame_exact_requests[frame_index]) begin
+      if (predicted_next[cache] >= predicted[cache].size())
+        fail($sformatf("tile request (%0d, %0d, %0d, lines %b) beyond the %0d that the model gives", cache,
+                       request.col, request.pair, request.lines, predicted[cache].size()));
+      else begin
+        line_request_t expected;
+        expected = predicted[cache][predicted_next[cache]];
+        if (expected.col != request.col || expected.pair != request.pair || expected.lines != request.lines)
+          fail($sformatf("cache %0d request %0d is (%0d, %0d, lines %b), the model gives (%0d, %0d, lines %b)", cache,
+                         predicted_next[cache], request.col, request.pair, request.lines, expected.col, expected.pair,
+                         expected.lines));
+        predicted_next[cache]++;
+      end
+    end
+
     if (pending[cache].size() > 0 && pending[cache][$].ready_cycle > request.ready_cycle)
       request.ready_cycle = pending[cache][$].ready_cycle;
     pending[cache].push_back(request);
     outstanding[cache]++;
     if (outstanding[cache] > TILES_OUTSTANDING)
       fail($sformatf("cache %0d has %0d tiles outstanding", cache, outstanding[cache]));
+  endfunction
+
+  // Every line that a block's keys need is requested and has arrived before the block's first pixel leaves
+  function automatic void check_block_lines(int b);
+    for (int cache = 0; cache < 2; cache++)
+      for (int n = 0; n < blocks[b].key_count(cache); n++) begin
+        int key;
+        key = blocks[b].key_at(cache, n);
+        for (int offset = 0; offset < 2 * REGION_PAIRS; offset++) begin
+          int id, line;
+          if (!blocks[b].lines_at(cache, n)[offset]) continue;
+          line = 2 * key_pair0(key) + offset;
+          id = line_id(cache, key_col(key), line);
+          if (!line_requested.exists(id))
+            fail($sformatf("block %0d left with line (%0d, %0d, %0d) of its keys never requested", b, cache,
+                           key_col(key), line));
+          else if (!line_done.exists(id))
+            fail($sformatf("block %0d left before line (%0d, %0d, %0d) of its keys arrived", b, cache,
+                           key_col(key), line));
+        end
+      end
   endfunction
 
   function automatic void watch_vectors();
@@ -904,6 +1197,7 @@ module interp_stripe_tb;
                      result.match_error, result.chosen));
     if (pixels_received == frame_pixels - 1 && frame_busy !== 1'b1)
       fail("frame_busy low at the handshake of the last pixel");
+    if (position == 0) check_block_lines(b);
     if (pixels_received == 0) frame_first_leave = cycle;
     leave.push_back(cycle);
     occluded_at.push_back(result.occluded);
@@ -952,7 +1246,7 @@ module interp_stripe_tb;
       if (pending[cache].size() > 0 && pending[cache][0].ready_cycle <= cycle && credit[cache] > 0) begin
         int n, line, x;
         n = pending[cache][0].beats;
-        line = 2 * pending[cache][0].pair + n / 2;
+        line = 2 * pending[cache][0].pair + ((pending[cache][0].lines == 2'b10) ? 1 : n / 2);
         x = 16 * pending[cache][0].col + 8 * (n % 2);
         rd_ret_valid <= 1'b1;
         rd_ret_frame <= 1'(cache);
@@ -960,9 +1254,12 @@ module interp_stripe_tb;
         credit[cache]--;
         beats_sent[cache]++;
         pending[cache][0].beats++;
-        if (pending[cache][0].beats == 4) begin
+        if (pending[cache][0].beats == 2 * line_count(pending[cache][0].lines)) begin
           beat_last = 1;
-          beat_key = tile_key(cache, pending[cache][0].col, pending[cache][0].pair);
+          beat_cache = cache;
+          beat_col = pending[cache][0].col;
+          beat_pair = pending[cache][0].pair;
+          beat_lines = pending[cache][0].lines;
           void'(pending[cache].pop_front());
         end
         return_turn = 1 - cache;
@@ -1046,8 +1343,16 @@ module interp_stripe_tb;
       $display("FIGURE refetch_cycles_max %0d", refetch_max_seen);
       if (refetch_measured == 0) fail("no refetch was measured");
     end
+    $display("exclusions counted by the stripe: %0d; line pairs fetched by one line and later by the other: %0d",
+             run_excluded, split_pairs_seen);
+    if (require_exclusion && run_excluded == 0) fail("no exclusion in a run that needs one");
+    if (measure_readiness) begin
+      $display("FIGURE ready_cycles_max %0d", ready_max_seen);
+      if (ready_max_seen < 0) fail("no block waited for its lines, so readiness was not measured");
+    end
     if (check_fills) begin
-      $display("half fill check: %0d tiles", tiles_checked);
+      $display("half fill check: %0d tiles, last half fill up to %0d cycles after a tile's last beat", tiles_checked,
+               fill_wait_max);
       if (tiles_checked == 0) fail("the half fill check saw no tile");
     end
     if (errors == 0) $display("BENCH PASS");
@@ -1064,6 +1369,7 @@ module interp_stripe_tb;
     if (!$value$plusargs("seed=%d", random_state)) random_state = 1;
     random_state = random_state * 32'h9e3779b9 + 32'h7f4a7c15;
     if (!$value$plusargs("bg_candidates=%d", bg_candidates)) bg_candidates = STRIPE_CANDIDATES;
+    if (!$value$plusargs("landing_depth=%d", landing_depth)) landing_depth = LANDING_DEPTH;
     errors = 0;
     cycle = 0;
     frame_index = 0;
@@ -1071,6 +1377,7 @@ module interp_stripe_tb;
     check_fills = (ready_mode == 0);
     fill_credit_delay = -1;
     tiles_checked = 0;
+    fill_wait_max = 0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 4'b0;
@@ -1107,15 +1414,10 @@ module interp_stripe_tb;
     refetch_max_seen = 0;
     refetch_measured = 0;
     last_progress = 0;
-    for (int cache = 0; cache < 2; cache++) begin
-      credit[cache] = LANDING_DEPTH;
-      outstanding[cache] = 0;
-      beats_sent[cache] = 0;
-      tiles_landed[cache] = 0;
-      credits_back[cache] = 0;
-      credit_run[cache] = 0;
-    end
-    beat_last = 0;
+    ready_max_seen = -1;
+    run_excluded = 0;
+    split_pairs_seen = 0;
+    clear_memory_side();
     if (errors != 0) finish_run();
   end
 
