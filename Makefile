@@ -271,6 +271,12 @@ signoff:
 	bash scripts/scan_shift.sh stripe top
 	bash scripts/xcheck.sh
 
+# EIGHT CANDIDATES
+# The stripe bench on a copy of the RTL with BG_CANDIDATES of 8, where the exclusion rule acts (a few seconds).
+.PHONY: stripe-candidates
+stripe-candidates:
+	bash scripts/stripe_candidates.sh $(BUILD)/stripe_candidates
+
 # READ PATH STUDY
 # The top's workload on the design and on two models of its read path, outside CI (about a minute and a half).
 .PHONY: throughput-study

@@ -29,6 +29,7 @@ step stripe-function signoff run signoff/interp_stripe.toml --only lock,design,b
 step top-function signoff run signoff/interp_top.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/top-function -j 8
 step xcheck bash scripts/xcheck.sh
+step stripe-candidates bash scripts/stripe_candidates.sh build/ci/stripe-candidates
 
 # LAYOUT THROUGH PLACEMENT
 step layout make --no-print-directory -j 4 ci-layout

@@ -526,6 +526,7 @@ module interp_stripe_tb;
         cfg = stripe_config(12, 3, 1, 255);
         add_frame(exclusion_scene(cfg, 1401), cfg, "winners that do not fit, and a late winner");
         require_exclusion = 1;
+        check_exclusion_model();
         if (bg_candidates < 8) fail($sformatf("the exclusion run needs 8 candidates or more, not %0d", bg_candidates));
       end
       default: fail($sformatf("unknown test '%s'", test_name));
