@@ -5,7 +5,7 @@ package interp_ref_pkg;
   localparam int STRIPE_CANDIDATES = 5;   // BG_CANDIDATES of the stripe
   localparam int CACHE_REGIONS     = 14;
   localparam int REGION_PAIRS      = 9;
-  localparam int LANDING_DEPTH     = 4;   // LANDING_DEPTH of the stripe
+  localparam int LANDING_DEPTH     = 8;   // LANDING_DEPTH of the stripe
   localparam int TILES_OUTSTANDING = 32;
   localparam int PIPELINE_LATENCY  = 19;
   localparam int REFETCH_DISTANCE  = 8;
