@@ -72,6 +72,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=longlatency +seed=1",
+      "+test=store +seed=9",
       "+test=axierror +seed=2",
       "+test=frames +seed=8",
       "+test=overrun +seed=3",

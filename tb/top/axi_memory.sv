@@ -41,11 +41,14 @@ module axi_memory (
   logic [3:0]  held_id;
   logic [7:0]  held_len;
 
-  // A tile's second burst must follow its first
-  bit pair_open = 0;
-  int pair_id;
-  longint pair_line;
-  longint pair_column;
+  // The last AR, to tell two-line tiles from one-line ones
+  bit even_line_open = 0;
+  int even_line_id;
+  longint even_line;
+  longint even_line_column;
+
+  // Vector beats requested and not yet returned, by field
+  int vector_outstanding [2];
 
   // Vector rows requested this frame, one bit per beat
   logic [63:0] row_mask [2][MAX_ROWS];
@@ -61,8 +64,9 @@ module axi_memory (
     for (int f = 0; f < 2; f++) begin
       highest_row[f] = -1;
       for (int r = 0; r < MAX_ROWS; r++) row_mask[f][r] = '0;
+      vector_outstanding[f] = 0;
     end
-    pair_open = 0;
+    even_line_open = 0;
   endfunction
 
   function automatic int outstanding_beats();
@@ -90,7 +94,6 @@ module axi_memory (
                            row_mask[field][r], full));
     end
     if (outstanding_beats() != 0) fail($sformatf("AXI: %0d beats still outstanding at frame end", outstanding_beats()));
-    if (pair_open) fail("AXI: tile left without its second burst at frame end");
     clear_frame_tracking();
     axi_frame = null;
     axi_frame_open = 0;
@@ -167,32 +170,31 @@ module axi_memory (
       if (offset < 0 || in_line % 64 != 0 || column >= f.width() / 16 || line >= f.height())
         fail($sformatf("AXI: tile read ID %0d at %h is not a tile of frame %0d (base %h, stride %h, line %0d, byte %0d)",
                        id, address, frame, base, f.frame_stride(), line, in_line));
-      if (pair_open) begin
-        if (id != pair_id || line != pair_line || column != pair_column)
-          fail($sformatf("AXI: tile second burst expected (ID %0d line %0d column %0d), got ID %0d line %0d column %0d",
-                         pair_id, pair_line, pair_column, id, line, column));
-        pair_open = 0;
+
+      // A tile reads one line or both, line 2*pair first and back to back
+      if (even_line_open && id == even_line_id && line == even_line + 1 && column == even_line_column) begin
+        axi_two_line_tiles++;
+        axi_one_line_tiles--;
+        even_line_open = 0;
       end else begin
-        if (line % 2 != 0) fail($sformatf("AXI: tile first burst on odd line %0d (ID %0d)", line, id));
-        pair_open = 1;
-        pair_id = id;
-        pair_line = line + 1;
-        pair_column = column;
+        axi_one_line_tiles++;
+        even_line_open = (line % 2 == 0);
+        even_line_id = id;
+        even_line = line;
+        even_line_column = column;
       end
     end else begin
       int field;
       longint base, offset, row, in_line, first_beat;
       field = id - 8;
-      if (pair_open) begin
-        fail($sformatf("AXI: vector read between the two bursts of a tile (ID %0d)", pair_id));
-        pair_open = 0;
-      end
+      even_line_open = 0;
       base = field ? f.bwd_base() : f.fwd_base();
       offset = address - base;
       row = (offset >= 0) ? offset / f.vec_stride() : -1;
       in_line = (offset >= 0) ? offset % f.vec_stride() : -1;
       first_beat = in_line / 32;
-      if (len > 15) fail($sformatf("AXI: vector burst of %0d beats, at most 16", len + 1));
+      if (len + 1 > VECTOR_QUEUE_BEATS)
+        fail($sformatf("AXI: vector burst of %0d beats, at most %0d", len + 1, VECTOR_QUEUE_BEATS));
       if (offset < 0 || row >= f.height() / 16 || first_beat + len + 1 > row_beats(f)) begin
         fail($sformatf("AXI: vector read ID %0d at %h of %0d beats is outside the field (base %h, stride %h)",
                        id, address, len + 1, base, f.vec_stride()));
@@ -245,18 +247,55 @@ module axi_memory (
   endfunction
 
   // BEAT SELECTION
+  // The favoured ID's beats are held until enough of them are ready, or the oldest has waited long enough,
+  // and then go back to back ahead of every other ID.
+  bit favour_releasing = 0;
+
+  function automatic bit beat_ready(int n);
+    return bursts[n].ready_cycle + bursts[n].sent <= cycle;
+  endfunction
+
+  function automatic bit favour_due();
+    int ready_beats;
+    longint oldest;
+    ready_beats = 0;
+    oldest = -1;
+    foreach (bursts[n])
+      if (bursts[n].id == axi_favour_id && bursts[n].ready_cycle <= cycle) begin
+        ready_beats += bursts[n].beats - bursts[n].sent;
+        if (oldest < 0) oldest = bursts[n].ready_cycle + bursts[n].sent;
+      end
+    return ready_beats > 0 && (ready_beats >= axi_favour_hold_beats || cycle - oldest >= axi_favour_hold_cycles);
+  endfunction
+
   // Index of the burst whose beat goes next, -1 for none; each ID's oldest burst only
   function automatic int pick_burst();
     int ready [$];
+    int vectors [$];
     bit seen [IDS];
+    if (axi_favour_id >= 0) begin
+      if (!favour_releasing && favour_due()) favour_releasing = 1;
+      if (favour_releasing) begin
+        foreach (bursts[n])
+          if (bursts[n].id == axi_favour_id) begin
+            if (beat_ready(n)) return n;
+            break;
+          end
+        favour_releasing = 0;
+      end
+    end
     for (int id = 0; id < IDS; id++) seen[id] = 0;
     foreach (bursts[n]) begin
       int id;
       id = bursts[n].id;
-      if (!seen[id] && bursts[n].ready_cycle + bursts[n].sent <= cycle) ready.push_back(n);
+      if (!seen[id] && id != axi_favour_id && beat_ready(n)) begin
+        ready.push_back(n);
+        if (id >= 8) vectors.push_back(n);
+      end
       seen[id] = 1;
       if (!axi_interleave) break;
     end
+    if (axi_vectors_first && vectors.size() != 0) return vectors[random_below(vectors.size())];
     if (ready.size() == 0) return -1;
     return ready[random_below(ready.size())];
   endfunction
@@ -282,6 +321,7 @@ module axi_memory (
       for (int id = 0; id < IDS; id++) last_ready[id] = 0;
       bursts.delete();
       presenting = 0;
+      favour_releasing = 0;
       ar_held = 0;
       clear_frame_tracking();
       axi_rvalid <= 1'b0;
@@ -296,6 +336,12 @@ module axi_memory (
         if (axi_trace && axi_arid >= 8) $display("TRACE %0t: AR ID %0d at %h", $realtime, axi_arid, axi_araddr);
         check_request(int'(axi_arid), longint'(axi_araddr), int'(axi_arlen), int'(axi_arsize), int'(axi_arburst));
         axi_bursts++;
+        if (axi_arid == 8 || axi_arid == 9) begin
+          vector_outstanding[axi_arid - 8] += int'(axi_arlen) + 1;
+          if (vector_outstanding[axi_arid - 8] > VECTOR_QUEUE_BEATS)
+            fail($sformatf("AXI: %0d beats of vector field %0d requested and not returned, more than its queue's %0d",
+                           vector_outstanding[axi_arid - 8], axi_arid - 8, VECTOR_QUEUE_BEATS));
+        end
         if (axi_first_request_cycle < 0) axi_first_request_cycle = cycle;
         if (int'(axi_arid) < IDS) begin
           b.id = int'(axi_arid);
@@ -319,20 +365,36 @@ module axi_memory (
         axi_beats++;
         axi_last_beat_cycle = cycle;
         if (present_error) axi_error_beats++;
-        head = bursts[present_index];
-        if (head.id >= 8) axi_vector_beats++;
-        head.sent++;
-        bursts[present_index] = head;
-        if (head.sent == head.beats) bursts.delete(present_index);
+        if (present_index < 0) begin
+          axi_stray_beats++;
+        end else begin
+          head = bursts[present_index];
+          if (head.id >= 8) begin
+            axi_vector_beats++;
+            vector_outstanding[head.id - 8]--;
+          end
+          head.sent++;
+          bursts[present_index] = head;
+          if (head.sent == head.beats) bursts.delete(present_index);
+        end
         presenting = 0;
       end
       if (!presenting) begin
         int index;
         index = pick_burst();
-        if (index >= 0) begin
-          
+        if (axi_stray_per_mille > 0 && random_chance(axi_stray_per_mille)) begin
+          // A beat with an ARID that no requester has, which the top must take and drop
+          presenting = 1;
+          present_index = -1;
+          present_error = 0;
+          axi_rvalid <= 1'b1;
+          axi_rid <= 4'(random_range(IDS, 15));
+          axi_rdata <= {8{random32()}};
+          axi_rresp <= 2'd0;
+          axi_rlast <= 1'b1;
+        end else if (index >= 0) begin
           head = bursts[index];
-          error = random_chance(axi_error_per_mille);
+          error = random_chance((head.id == axi_favour_id) ? axi_favour_error_per_mille : axi_error_per_mille);
           presenting = 1;
           present_index = index;
           present_error = error;

@@ -9,46 +9,188 @@
   localparam int WORKLOAD_HEIGHT = 32;
   localparam int WORKLOAD_INCONSISTENT_32NDS = 9;
 
-  task automatic run_workload();
+  // The same mix on a quarter of the width at the longest read latency that two blocks of lookahead tolerate
+  localparam int LONG_LATENCY_WIDTH = 1920;
+  localparam int LONG_READ_LATENCY = 265;
+
+  // One frame of the workload's mix; the figures are printed with the suffix after their names
+  task automatic workload_frame(input int width, input int height, input string suffix);
     interp_scene scene;
     int phases [$];
-    int sum, width, height, blocks, inconsistent;
-    longint span, port_cycles, tile_beats;
-    if (!$value$plusargs("width=%d", width)) width = WORKLOAD_WIDTH;
-    if (!$value$plusargs("height=%d", height)) height = WORKLOAD_HEIGHT;
+    int sum, blocks, inconsistent;
+    longint window, first_pixel, last_pixel, tile_beats;
     blocks = (width / 16) * (height / 16);
     if (!$value$plusargs("inconsistent=%d", inconsistent)) inconsistent = blocks * WORKLOAD_INCONSISTENT_32NDS / 32;
     scene = occluded_scene(width, height, inconsistent);
     phases.push_back(96);
     set_up(scene, phases);
     axi_statistics_clear();
+    port_statistics_clear();
     frame_sync_event();
     wait_frame_done();
 
     sum = 0;
-    span = 0;
+    first_pixel = stream_first[0];
+    last_pixel = stream_last[0];
     for (int s = 0; s < 4; s++) begin
       int rate;
       rate = pixels_per_kilocycle(stream_count[s], stream_first[s], stream_last[s]);
       $display("stream %0d: %0d pixels from cycle %0d to %0d, %0d per kilocycle", s, stream_count[s],
                stream_first[s], stream_last[s], rate);
       sum += rate;
-      if (stream_last[s] - stream_first[s] > span) span = stream_last[s] - stream_first[s];
+      if (stream_first[s] < first_pixel) first_pixel = stream_first[s];
+      if (stream_last[s] > last_pixel) last_pixel = stream_last[s];
     end
-
-    // Port occupancy: R beats over the cycles from the first AR handshake to the last R beat
-    port_cycles = axi_last_beat_cycle - axi_first_request_cycle + 1;
-    tile_beats = axi_beats - axi_vector_beats;
     $display("frame %0d x %0d, %0d inconsistent blocks of %0d, read latency %0d cycles", width, height,
              inconsistent, blocks, axi_read_latency);
-    $display("AXI: %0d beats (%0d tile, %0d vector) for %0d pixels, %0d beats per block, port busy %0d per mille",
-             axi_beats, tile_beats, axi_vector_beats, frame_pixels, (256 * axi_beats) / frame_pixels,
-             (1000 * axi_beats) / port_cycles);
+
+    // Beats and busy cycles are both R handshakes, counted over the frame's blocks and one window from the
+    // frame's first AR handshake to its last pixel, which holds every beat and every pixel of the frame.
+    window = last_pixel - port_first_request + 1;
+    tile_beats = port_beats - axi_vector_beats;
+    $display("port window: %0d cycles from the first AR handshake to the last pixel, %0d R handshakes (%0d tile, %0d vector), %0d blocks",
+             window, port_beats, tile_beats, axi_vector_beats, frame_pixels / 256);
+    $display("port window: %0d.%02d beats per block, %0d.%01d busy cycles in 1000, %0d pixels per kilocycle over the window",
+             port_beats / (frame_pixels / 256), ((100 * port_beats) / (frame_pixels / 256)) % 100,
+             (1000 * port_beats) / window, ((10000 * port_beats) / window) % 10, (1000 * frame_pixels) / window);
+    $display("streams: first pixel at cycle %0d, last at %0d, the last stream ends %0d cycles after the first",
+             first_pixel, last_pixel, last_pixel - min_stream_last());
     $display("AXI: %0d.%02d fetched pixels per output pixel and cache, %0d tile bursts",
              (4 * tile_beats) / frame_pixels, ((400 * tile_beats) / frame_pixels) % 100, axi_tile_requests);
-    $display("FIGURE pixels_per_kilocycle %0d", sum);
-    $display("FIGURE occluded_per_mille %0d", (1000 * frame_occluded) / frame_pixels);
+    if (port_beats != axi_beats) fail($sformatf("bench: %0d R handshakes at the port, %0d in the memory model", port_beats, axi_beats));
+    $display("FIGURE pixels_per_kilocycle%s %0d", suffix, sum);
+    if (suffix == "") begin
+      $display("FIGURE beats_per_block %0d", (port_beats + frame_pixels / 512) / (frame_pixels / 256));
+      $display("FIGURE port_busy_per_mille %0d", (1000 * port_beats + window / 2) / window);
+      $display("FIGURE occluded_per_mille %0d", (1000 * frame_occluded) / frame_pixels);
+    end
     check_status("workload");
+  endtask
+
+  function automatic longint min_stream_last();
+    longint earliest;
+    earliest = stream_last[0];
+    for (int s = 1; s < 4; s++) if (stream_last[s] < earliest) earliest = stream_last[s];
+    return earliest;
+  endfunction
+
+  task automatic run_workload();
+    int width, height;
+    if (!$value$plusargs("width=%d", width)) width = WORKLOAD_WIDTH;
+    if (!$value$plusargs("height=%d", height)) height = WORKLOAD_HEIGHT;
+    workload_frame(width, height, "");
+  endtask
+
+  task automatic run_long_latency();
+    int width;
+    if (!$value$plusargs("width=%d", width)) width = LONG_LATENCY_WIDTH;
+    if (!$value$plusargs("latency=%d", axi_read_latency)) axi_read_latency = LONG_READ_LATENCY;
+    workload_frame(width, WORKLOAD_HEIGHT, "_long_latency");
+  endtask
+
+  // ============================================================================================
+  // STORE: THE SHARED RETURN STORE UNDER RETURNS THAT FAVOUR ONE DESTINATION
+  // ============================================================================================
+
+  // Pixels of a frame whose value changes when bit 9 of every match error is dropped, and blocks with a
+  // forward error, a backward error, or both at 512 or above
+  task automatic count_error_bit(input frame_setup f, output longint pixels, output int blocks_fwd,
+                                 output int blocks_bwd, output int blocks_both);
+    error_bit_dropped dropped;
+    dropped = new(f.scene);
+    pixels = 0;
+    blocks_fwd = 0;
+    blocks_bwd = 0;
+    blocks_both = 0;
+    for (int s = 0; s < 4; s++) begin
+      frame_config_t cfg;
+      cfg = f.stripe_config(s, f.phase);
+      for (int by = 0; by < cfg.rows; by++)
+        for (int bx = cfg.x0 / 16; bx < cfg.x0 / 16 + cfg.cols; bx++) begin
+          interp_block block, block_dropped;
+          block = new(f.scene, cfg, bx, by);
+          block_dropped = new(dropped, cfg, bx, by);
+          if (block.fwd.err >= 512) blocks_fwd++;
+          if (block.bwd.err >= 512) blocks_bwd++;
+          if (block.fwd.err >= 512 && block.bwd.err >= 512) blocks_both++;
+          for (int j = 0; j < 16; j++)
+            for (int i = 0; i < 16; i++) begin
+              pixel_result_t result, result_dropped;
+              result = model_pixel(f.scene, cfg, block, i, j);
+              result_dropped = model_pixel(dropped, cfg, block_dropped, i, j);
+              if (result.value != result_dropped.value) pixels++;
+            end
+        end
+    end
+  endtask
+
+  // The frame must show a lost bit 30 of a vector entry in its pixels
+  task automatic check_error_bit(input frame_setup f);
+    longint pixels;
+    int blocks_fwd, blocks_bwd, blocks_both;
+    count_error_bit(f, pixels, blocks_fwd, blocks_bwd, blocks_both);
+    $display("match errors: %0d blocks at 512 or above in the forward field, %0d in the backward field, %0d in both; %0d pixels depend on bit 9",
+             blocks_fwd, blocks_bwd, blocks_both, pixels);
+    if (blocks_both == 0 || pixels == 0) fail("bench: the frame does not show bit 9 of the match errors");
+  endtask
+
+  // Favoured beats wait in the store behind their one cache's credits, so some error responses land on stored
+  // beats, and the store fills with that cache's beats while the others' wait in frame memory.
+  localparam int STORE_FAVOURED_ID = 2;
+
+  task automatic favour_one_cache();
+    axi_favour_id = STORE_FAVOURED_ID;
+    axi_favour_hold_beats = STORE_BEATS + 8;
+    axi_favour_hold_cycles = 300;
+    axi_favour_error_per_mille = 60;
+  endtask
+
+  task automatic run_store();
+    interp_scene scene_a, scene_b;
+    placement_t place_a, place_b;
+    longint limit;
+
+    // One cache's beats fill the store, out of order across IDs, with stray IDs and errors on stored beats
+    axi_interleave = 1;
+    axi_latency_jitter = 60;
+    axi_stray_per_mille = 4;
+    favour_one_cache();
+    scene_a = plain_scene(512, 32);
+    scene_b = plain_scene(512, 32);
+    place_a = place_scene(scene_a);
+    place_b = same_geometry(place_scene(scene_b), place_a);
+    write_placement(place_a);
+    write_sequence('{80});
+    apply(1);
+    axi_statistics_clear();
+    port_statistics_clear();
+    run_frame("one cache fills the store");
+    $display("store: %0d cycles with axi_rready low under a beat, %0d error beats, %0d stray beats, tiles of one line %0d and of two %0d",
+             port_full_cycles, axi_error_beats, axi_stray_beats, axi_one_line_tiles, axi_two_line_tiles);
+    if (port_full_cycles == 0) fail("bench: the store never filled");
+    if (axi_error_beats == 0) fail("bench: no error response on a favoured beat");
+    if (axi_stray_beats == 0) fail("bench: no beat with a stray ARID");
+    if (axi_one_line_tiles == 0 || axi_two_line_tiles == 0) fail("bench: tiles of one line and of two were not both read");
+    check_status("after the store filled");
+
+    // rst_n with the store full: no stale beat or credit may reach the next frame, on new buffers
+    frame_label = "cut with the store full";
+    frame_sync_event();
+    limit = cycle + 20000;
+    while (cycle < limit && port_full_run < 2) @(posedge clk);
+    if (port_full_run < 2) fail("bench: the store was not full before the reset");
+    release_access = 1;
+    reset_core();
+    repeat (4) @(posedge clk);
+    release_access = 0;
+    settle();
+    write_bases(place_b);
+    apply(1);
+    run_frame("after a reset with the store full");
+    check_status("after a reset with the store full");
+
+    axi_favour_id = -1;
+    axi_stray_per_mille = 0;
   endtask
 
   // ============================================================================================
@@ -79,14 +221,18 @@
     run_frame("new source buffers");
     check_status("after new source buffers");
 
-    // Candidates everywhere and long stalls on the pixel streams
+    // Candidates everywhere and long stalls on the pixel streams. Both fields' vector bursts go back to back
+    // ahead of the tiles, and the match errors span the whole range in both fields.
     ready_mode = 2;
     axi_error_per_mille = 0;
+    axi_vectors_first = 1;
     scene = random_scene(256, 48);
     phases[0] = 150;
     set_up(scene, phases, 0);
     run_frame("random field");
+    axi_vectors_first = 0;
     $display("random field: %0d candidates excluded", excluded_last);
+    check_error_bit(last_frame);
     check_status("after random field");
 
     // The sticky bit and the counter clear on rst_n alone
@@ -216,6 +362,8 @@
     // The next pair is applied while the frame runs, and its sync comes while still busy
     repeat (20) @(posedge clk);
     frame_sync_event();                              // ignored, the index still advances
+    // The status snapshot crosses to the ring a few ring cycles after it is taken.
+    repeat (8) @(posedge ring_clk);
     ring_read(REG_STATUS, status);
     if (status[1] !== 1'b1) fail($sformatf("overrun: STATUS.busy reads %b during a frame", status[1]));
     apply(0);

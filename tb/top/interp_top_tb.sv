@@ -563,6 +563,42 @@ module interp_top_tb;
     end
   end
 
+  // PORT HANDSHAKES AND THE STORE'S READY
+  longint port_first_request = -1;
+  longint port_beats = 0;
+  longint port_beats_since_empty = 0;    // R handshakes since the return store was last known empty
+  longint port_full_cycles = 0;          // axi_rvalid high and axi_rready low
+  int     port_full_run = 0;             // such cycles in a row
+
+  // axi_rready may be low only while the store has no free place, which takes STORE_BEATS beats since it was
+  // last empty, less the two that its ready counts ahead (the input register and the beat taken before).
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_beats_since_empty = 0;
+      port_full_run = 0;
+    end else begin
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1 && port_first_request < 0) port_first_request = cycle;
+      if (core_high_edges > 4 && axi_rready === 1'b0 && port_beats_since_empty < STORE_BEATS - 2)
+        fail($sformatf("return store: axi_rready low after %0d beats since the store was empty", port_beats_since_empty));
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b0) begin
+        port_full_cycles++;
+        port_full_run++;
+      end else begin
+        port_full_run = 0;
+      end
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+        port_beats++;
+        port_beats_since_empty++;
+      end
+    end
+  end
+
+  function automatic void port_statistics_clear();
+    port_first_request = -1;
+    port_beats = 0;
+    port_full_cycles = 0;
+  endfunction
+
   function automatic bit streams_empty();
     for (int s = 0; s < 4; s++) if (expected_pixels[s].size() != 0) return 0;
     return 1;
@@ -655,6 +691,7 @@ module interp_top_tb;
   function automatic void frame_starts(frame_setup candidates [$]);
     if (frame_expected) fail("bench: a frame is started while the previous one is still expected");
     clear_streams();
+    port_beats_since_empty = 0;
     axi_candidates = candidates;
     axi_candidates_left = candidates.size();
     axi_frame = null;
@@ -1012,14 +1049,16 @@ module interp_top_tb;
     end
     power_on();
     case (test_name)
-      "workload":  run_workload();
-      "axierror":  run_axierror();
-      "frames":    run_frames();
-      "overrun":   run_overrun();
-      "ring":      run_ring();
-      "resets":    run_resets();
-      "transfer":  run_transfer();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "workload":    run_workload();
+      "longlatency": run_long_latency();
+      "store":       run_store();
+      "axierror":    run_axierror();
+      "frames":      run_frames();
+      "overrun":     run_overrun();
+      "ring":        run_ring();
+      "resets":      run_resets();
+      "transfer":    run_transfer();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

@@ -136,6 +136,35 @@ package top_bench_pkg;
     endfunction
   endclass
 
+  // The same scene as a return that drops bit 30 of every vector entry would deliver it: bit 9 of each match
+  // error cleared
+  class error_bit_dropped extends interp_scene;
+    interp_scene original;
+
+    function new(interp_scene scene);
+      super.new(scene.width, scene.height, scene.seed);
+      original = scene;
+    endfunction
+
+    virtual function logic [29:0] pixel(int frame, int x, int y);
+      return original.pixel(frame, x, y);
+    endfunction
+
+    virtual function vector_t fwd(int bx, int by);
+      vector_t v;
+      v = original.fwd(bx, by);
+      v.err = v.err & 511;
+      return v;
+    endfunction
+
+    virtual function vector_t bwd(int bx, int by);
+      vector_t v;
+      v = original.bwd(bx, by);
+      v.err = v.err & 511;
+      return v;
+    endfunction
+  endclass
+
   // CONFIGURATION AS THE CORE TAKES IT
   class frame_setup;
     logic [31:0] registers [REGISTER_WORDS];
@@ -237,12 +266,22 @@ package top_bench_pkg;
   int axi_frame_resolutions = 0;
   int axi_candidates_left = 0;    // waiters poll this count: a poll of the handle itself is not seen to change
 
+  // RETURN STORE
+  localparam int STORE_BEATS = 32;
+  localparam int VECTOR_QUEUE_BEATS = 4;
+
   // AXI MEMORY BEHAVIOUR
   int  axi_read_latency = 120;      // cycles from the AR handshake to the first beat
   int  axi_latency_jitter = 0;      // extra cycles per burst, same ID kept in order
   bit  axi_interleave = 0;          // beats of different IDs mixed
   int  axi_arready_per_mille = 1000;
   int  axi_error_per_mille = 0;
+  int  axi_favour_id = -1;               // ID held back, then sent back to back ahead of the others
+  int  axi_favour_hold_beats = 32;       // its ready beats that end the hold
+  int  axi_favour_hold_cycles = 300;     // or the wait of its oldest ready beat
+  int  axi_favour_error_per_mille = 0;   // error responses on its beats
+  bit  axi_vectors_first = 0;            // vector beats ahead of tile beats
+  int  axi_stray_per_mille = 0;          // beats with an ARID above 9
   bit  axi_trace = 0;
 
   // AXI STATISTICS
@@ -251,6 +290,9 @@ package top_bench_pkg;
   longint axi_bursts = 0;
   longint axi_tile_requests = 0;
   longint axi_vector_beats = 0;
+  longint axi_stray_beats = 0;
+  longint axi_one_line_tiles = 0;
+  longint axi_two_line_tiles = 0;
   longint axi_first_request_cycle = -1;
   longint axi_last_beat_cycle = 0;
 
@@ -259,6 +301,9 @@ package top_bench_pkg;
     axi_bursts = 0;
     axi_tile_requests = 0;
     axi_vector_beats = 0;
+    axi_stray_beats = 0;
+    axi_one_line_tiles = 0;
+    axi_two_line_tiles = 0;
     axi_first_request_cycle = -1;
     axi_last_beat_cycle = 0;
   endfunction
