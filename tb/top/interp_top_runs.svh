@@ -345,9 +345,9 @@
     logic [31:0] status;
 
     // A host with the sequence {0, 128} and a new frame pair before every second sync
-    pair_a = plain_scene(128, 16);
-    pair_b = plain_scene(128, 16);
-    pair_c = plain_scene(128, 16);
+    pair_a = plain_scene(64, 16);
+    pair_b = plain_scene(64, 16);
+    pair_c = plain_scene(64, 16);
     place_a = place_scene(pair_a);
     place_b = same_geometry(place_scene(pair_b), place_a);
     place_c = same_geometry(place_scene(pair_c), place_a);
@@ -489,8 +489,8 @@
     for (int address = 0; address < 4 * REGISTER_WORDS; address += 4)
       if (register_writable(address) && address != REG_CONTROL) ring_write(address, register_default(address));
     ring_write(REG_CONTROL, 32'h0);
-    scene_a = plain_scene(128, 32);
-    scene_b = plain_scene(128, 16);
+    scene_a = plain_scene(64, 32);
+    scene_b = plain_scene(64, 16);
     place_b = place_scene(scene_b);
     ready_mode = 1;
     ready_per_mille = 400;
@@ -611,8 +611,8 @@
     placement_t place_a, place_b;
     int phases [$];
 
-    scene_a = plain_scene(128, 16);
-    scene_b = plain_scene(128, 16);
+    scene_a = plain_scene(64, 16);
+    scene_b = plain_scene(64, 16);
     place_a = place_scene(scene_a);
     place_b = same_geometry(place_scene(scene_b), place_a);
     phases = '{90};
@@ -896,7 +896,7 @@
     bit at_frame_start;
 
     if (!$value$plusargs("start=%d", at_frame_start)) at_frame_start = 0;
-    scene = plain_scene(128, 16);
+    scene = plain_scene(64, 16);
     transfer_place[0] = place_scene(scene);
     transfer_place[1] = transfer_place[0];
     transfer_place[1].fwd_base = transfer_place[0].bwd_base + 64'h8_0000;
