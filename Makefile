@@ -352,11 +352,11 @@ signoff:
 stripe-candidates:
 	bash scripts/stripe_candidates.sh $(BUILD)/stripe_candidates
 
-# READ PATH STUDY
-# The top's workload on the design and on two models of its read path, outside CI (about a minute and a half).
-.PHONY: throughput-study
-throughput-study:
-	bash scripts/throughput_study.sh $(BUILD)/throughput
+# STORE SIZING STUDY
+# The top's workload at several sizes of the return store and the landing buffers, outside CI (a few minutes).
+.PHONY: store-study
+store-study:
+	bash scripts/store_study.sh $(BUILD)/store_study
 
 # FLAT TIMING
 # The top with its four stripes as netlists, with the top's extracted wires and each stripe copy's own, in one session
