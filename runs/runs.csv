@@ -60,3 +60,4 @@ store-bench-2,interp_top,5e40a6a,bench,,,,,,,,,"sign-off's bench check: 11 of 12
 flat-5,both,a97e712,flat timing,554 x 288,,18.2,0.0,11.0,,,,"top-route-11 with stripe-route-6: without derates insertion 348 to 423 ps, skew 56.7 ps at SS; spread with the 5% derates 114.1 ps"
 ir-1,interp_top,a97e712,drop,554 x 288,,,,,,,,"top-route-11 with signoff-stripe-6's loads at each copy's via stacks: top 0.534% and 0.706%, both levels 1.28% and 1.47% of 3%; loads at the pins repeat signoff-top-6 (1.664%, 1.587%)"
 handoff-1,both,a97e712,hand-off,554 x 288,,,,,,,,"make handoff on the layouts of signoff-stripe-6 and signoff-top-6: every hand-off file written, withdrawn macro check clean, both models within 0.9 ps of their layouts at slow, fast and typical"
+store-study-1,interp_top,f8bccc6,bench,,,,,,,,,"make store-study: 32 beats and landing 8 give 3033 at 120 cycles (2993 at 265), 48 beats 3070, landing 4 gives 2358; 75 beats per block; design takes 32 and 8"
