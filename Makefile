@@ -352,12 +352,6 @@ signoff:
 stripe-candidates:
 	bash scripts/stripe_candidates.sh $(BUILD)/stripe_candidates
 
-# STORE SIZING STUDY
-# The top's workload at several sizes of the return store and the landing buffers, outside CI (a few minutes).
-.PHONY: store-study
-store-study:
-	bash scripts/store_study.sh $(BUILD)/store_study
-
 # FLAT TIMING
 # The top with its four stripes as netlists, with the top's extracted wires and each stripe copy's own, in one session
 # for each mode and corner, then each level's clock tree alone and the two added up. The figures stand in
