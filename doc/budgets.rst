@@ -71,9 +71,11 @@ beats is the least that cannot deadlock, and 4 holds a whole tile. The
 specification's 8 beats hold two tiles, so one tile lands while the one
 before it drains.
 
-With per-line requests and the shared return store at the top, the landing
-buffer is ``LANDING_DEPTH`` = 4 beats per cache, one two-line tile or two
-one-line tiles, which saves 2 x 4 x 240 = 1,920 flops per stripe.
+With per-line requests and the shared return store at the top, a landing
+buffer of 4 beats per cache (one two-line tile or two one-line tiles) would
+save 2 x 4 x 240 = 1,920 flops per stripe, but it holds only one tile in the
+credit loop and the top workload falls to 2358 pixels per kilocycle (run
+store-study-1). The design keeps ``LANDING_DEPTH`` = 8.
 
 Credits start at 8 and are never reloaded at frame start, because a credit
 pulse can still be crossing when the next frame begins (the model's variant
@@ -202,8 +204,12 @@ same study on the revised fetch rules, as the smallest that hold 3000 with 3%
 in hand. ``STORE_BEATS`` and ``TILE_CREDITS`` are parameters so that it can
 build 4 and 8. On the stripe as it was before those rules, the built store
 gave 2942 pixels per kilocycle with 8 credits and 2168 with 4 (run
-store-bench-1), so the credit loop estimate above is optimistic and one tile
-of landing depth is not yet shown to hold.
+store-bench-1), so the credit loop estimate above is optimistic. On the
+revised stripe the study (run store-study-1) gave 2358 at a depth of 4 and
+3033 at 8 with 32 beats, 3070 with 48 and 3074 with 64, so the design takes
+32 beats and a depth of 8. No size holds 3000 with 3% in hand, since the
+stripes' own issue rate with 280 occluded pixels per mille is about 3125
+(estimate).
 
 The store costs its flops and its read select, since its entries are written
 under clock gates (estimate):

@@ -364,7 +364,7 @@ matches returned beats to its requests in order, per cache. It keeps at
 most 32 requested tiles outstanding per cache.
 
 Each cache has a landing buffer of ``LANDING_DEPTH`` beat places (a stripe
-parameter, 4 as built and at least 4), used in order as a ring. The top holds a credit
+parameter, 8 as built and at least 4), used in order as a ring. The top holds a credit
 count for each stripe and cache, starting at ``LANDING_DEPTH`` after reset,
 and its tile credit count must equal the stripe's ``LANDING_DEPTH``. It sends
 a beat (``rd_ret_valid`` with ``rd_ret_frame``) only against a credit and
@@ -376,7 +376,7 @@ or in the cycle after the previous tile's last pulse if that is later.
 Returning them a tile at a time keeps the places of a tile whole, so a beat
 is never sent into a place whose tile still has words waiting. The first
 line of a two-line tile waits in the buffer for the second, and 4 places
-hold one whole tile, so the second line always has room. No beat is in
+or more hold one whole tile, so the second line always has room. No beat is in
 flight without a place to land.
 
 Fills use banks that a read leaves idle. A *half fill* writes one 4-pixel
@@ -610,8 +610,8 @@ Credits
 
 The top holds a credit count for each stripe and cache, which starts at
 ``TILE_CREDITS`` after ``rst_n``. ``TILE_CREDITS`` is a parameter of the top
-and must equal the stripe's ``LANDING_DEPTH`` (4 in the built design, one
-whole tile). A credit pulse of ``rd_ret_credit`` is registered at the top
+and must equal the stripe's ``LANDING_DEPTH`` (8 in the built design, two
+whole tiles). A credit pulse of ``rd_ret_credit`` is registered at the top
 before it is counted. The stripe returns the credits of a tile a tile at a
 time, one pulse for each beat that the tile brought, 2 or 4 (see Tile
 requests, returns and credits). Each vector row buffer has a beat buffer of
@@ -854,4 +854,11 @@ shared return store, the   run (signoff-top-6, goals: 2400 pixels per
 vector queue cap, tile     kilocycle against 3000), and the read path study
 requests by line and       (run throughput-1) traced the miss to head-of-line
 credits a tile at a time   blocking in the return and to 80 beats per block
+winning candidates over    the same sign-off run and study: candidate tiles
+their lines, boundary      were 10 of the 80 beats per block, and a 17-line
+pairs by the line read,    footprint fetched one line that no sample reads
+line valid bits,
+exclusion over winners
+landing depth and tile     the sizing study (run store-study-1): 2358 pixels
+credits of 8 beats         per kilocycle at 4 and 3033 at 8
 =========================  ====================================================
