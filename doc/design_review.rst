@@ -4,7 +4,9 @@ Design review
 Each row below is a fault that was shown on the plan by working a concrete
 case through it, with the fix that the specification now carries and the
 test or run that covers it. Rows R1 to R8 come from the design review of the
-plan, rows S1 to S5 from a second review of the plan. The derivations behind
+plan, rows S1 to S5 from a second review of the plan, and rows C1 to C6
+from the review of the read path revision (the shared return store and the
+fetch rules for winning candidates). The derivations behind
 the figures are in the budgets document (Frame interpolator budgets), and
 the protocol models are described in Frame interpolator protocol models.
 
@@ -191,3 +193,72 @@ Bench runs are named by bench and run: the stripe bench has ``workload``,
        effect. ``STATUS.apply_pending`` stays set until then.
      - top bench ``ring`` (two applies within one frame, the core's
        configuration and ``apply_pending`` checked)
+   * - C1
+     - Vector rows pass through the return store. With entries of 240 bits,
+       enough for a pixel beat, every 31-bit vector entry lost bit 30, the
+       top bit of its match error: an error of 700 arrived as 188, and every
+       cost, decision and winner after it was wrong.
+     - serious
+     - Fixed: an entry is 248 bits, eight 31-bit vector entries, and a
+       pixel beat uses 240 of them.
+     - top bench ``axierror`` (its random-field frame has match errors of
+       512 and above in both fields; 4,315 pixels change when bit 9 of the
+       errors is dropped, and the pixel check failed with bit 30 cleared in
+       the memory model)
+   * - C2
+     - The port budget counted occupancy only. The four stripes start a
+       frame together and fetch in step, so a block's tiles must also come
+       back inside the prefetch window, and no read latency was stated.
+     - serious
+     - Already handled by 14 one-column regions and two blocks of
+       lookahead (about 265 cycles tolerated by derivation). The
+       specification now states the workload's latency (120 cycles) and the
+       longest tolerated, and the bench runs both. Still open: at 265 cycles
+       the figure is 2917 against 3000, listed in ``signoff/pending``.
+     - top bench ``workload`` (120 cycles) and ``longlatency`` (265 cycles)
+   * - C3
+     - After an exclusion among winners, a candidate that won nowhere, and
+       so was never fetched, can become the least-cost candidate at the
+       excluded one's pixels. The refetch has no tag compare and reads
+       whatever its region holds.
+     - serious
+     - Fixed: after an exclusion the winners are found again over the
+       remaining candidates and taking restarts until every winner fits.
+       The specification and the reference model state the rule, and the
+       caches assert that every read hits valid lines. The case needs 8
+       candidates or more; at 7 all candidates must win for an exclusion.
+     - stripe bench ``exclusion`` in the build at ``BG_CANDIDATES`` 8 (a
+       candidate that won nowhere takes 8 pixels of the excluded one, all
+       256 pixels checked), the reference model in ``pressure``, the read
+       assertion in every run
+   * - C4
+     - The winner test had no cells or cycles. Evaluated per pixel it is
+       256 x N costs per block, about 2,200 cells at N = 5.
+     - serious
+     - Fixed: the per-line form, one line per cycle and 16 cycles per block
+       in ``candidate_winners``, with slopes of +1 or -1 on each half line.
+       It came to 1,105 cells in synthesis, about twice the plan's 500.
+     - stripe bench, every run: each block's winner set and line range
+       against the reference model's per-pixel choice
+   * - C5
+     - A field's 60 beats returned back to back fill a 32-beat store in
+       about 37 cycles, since a vector row buffer takes one beat in 8, and
+       hold the cache beats behind them.
+     - minor
+     - Fixed: each vector queue holds at most 4 beats, enforced by the
+       vector requester, which issues a burst only into places that it has
+       reserved.
+     - ``model/return_store.m`` (vector rows and the cap; its variant
+       without the reservation breaks the cap), top bench ``axierror``
+       (both fields' rows back to back during tile traffic, each field
+       checked against its 4 places)
+   * - C6
+     - The first pass's figures disagreed: 2400 pixels per kilocycle at 80
+       beats per block needs 750 beats per 1000 cycles, more than the 726
+       busy cycles measured.
+     - minor
+     - Fixed: the bench counts beats per block and busy cycles as R
+       handshakes over one window, and the budget is derived again from
+       them.
+     - top bench ``workload`` (``beats_per_block`` 75,
+       ``port_busy_per_mille`` 819)
