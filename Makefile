@@ -320,13 +320,16 @@ pictures: place-stripe place-top
 
 # The routed levels, small enough to commit
 .PHONY: images
-# The top's picture leaves out its M7 to M9 supply straps, which cover the whole die.
+# The top's picture leaves out its M7 to M9 supply straps, which cover the whole die. A third picture shows where
+# the return store's cells lie.
 images:
 	@mkdir -p doc/images
 	$(call picture,$(STRIPE)/final.def,$(STRIPE)/final.png,$(MEMORY_LEF_fakeram_256x64),0.4)
 	PICTURE_HIDE="M7 M8 M9 V7 V8" $(call picture,$(TOP)/final.def,$(TOP)/final.png,$(MEMORY_LEF_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe.lef,1.0)
+	PICTURE_ONLY="u_read_return*" $(call picture,$(TOP)/final.def,$(TOP)/store.png,$(MEMORY_LEF_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe.lef,0.25)
 	cp $(STRIPE)/final.png doc/images/interp_stripe_routed.png
 	cp $(TOP)/final.png doc/images/interp_top_routed.png
+	cp $(TOP)/store.png doc/images/interp_top_store.png
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the stripe's drop feed points from the top's grid, then every check of each
