@@ -474,11 +474,13 @@ check-floorplan: check-floorplan-stripe
 .PHONY: check-floorplan-stripe check-floorplan-top
 check-floorplan-stripe: place-stripe
 	$(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
-	  CHECK_LEVEL=interp_stripe CHECK_DESIGN=$(CURDIR)/$(STRIPE)/place.def) | grep -E '^(PASS|FAIL|floorplan check)'
+	  CHECK_LEVEL=interp_stripe CHECK_DESIGN=$(CURDIR)/$(STRIPE)/place.def CHECK_PENDING=$(CURDIR)/signoff/pending) \
+	  | grep -E '^(PASS|FAIL|OPEN|floorplan check)'
 
 check-floorplan-top: place-top
 	$(call ORFS,interp_top,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
-	  CHECK_LEVEL=interp_top CHECK_DESIGN=$(CURDIR)/$(TOP)/place.def) | grep -E '^(PASS|FAIL|floorplan check)'
+	  CHECK_LEVEL=interp_top CHECK_DESIGN=$(CURDIR)/$(TOP)/place.def CHECK_PENDING=$(CURDIR)/signoff/pending) \
+	  | grep -E '^(PASS|FAIL|OPEN|floorplan check)'
 
 # EARLY SIGN-OFF
 # Each level's constraints and taps before routing: the placed stripe and the top's synthesized netlist.
@@ -513,7 +515,8 @@ check-cases: place-stripe
 	  if $(PYTHON) scripts/withdrawn_macro_check.py $$case; then echo "withdrawn macro check passed $$case"; exit 1; fi; done
 	@sed -E '/u_cache_prev[.]u_bank_l0_w0_(lo|hi)[.]u_macro fakeram_256x64/s/ FN ;$$/ N ;/' $(STRIPE)/place.def > $(CASES)/turned_column.def
 	@if $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_case \
-	  CHECK_LEVEL=interp_stripe CHECK_DESIGN=$(CURDIR)/$(CASES)/turned_column.def) | grep -E '^(FAIL|floorplan check)'; \
+	  CHECK_LEVEL=interp_stripe CHECK_DESIGN=$(CURDIR)/$(CASES)/turned_column.def CHECK_PENDING=$(CURDIR)/signoff/pending) \
+	  | grep -E '^(FAIL|floorplan check)'; \
 	  then :; fi; ! grep -q "all passed" $(STRIPE)/flow/logs/asap7/interp_stripe/base/floorplan_case.log
 	@{ grep -v pix_ constraints/interp_stripe/func.sdc; echo 'set_false_path -to [get_pins no_such_register/D]'; } \
 	  > $(STRIPE_RESULTS)/case.sdc

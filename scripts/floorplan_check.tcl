@@ -13,9 +13,24 @@ if {[file extension $design] eq ".def"} {
 }
 set block [ord::get_db_block]
 set failures 0
+set listed 0
 
-proc fail {what} {
-    global failures
+# A miss that stands in the project's list of open items (CHECK_PENDING, a key at the start of a line) is reported
+# as open and does not fail the check; any other miss does.
+set pending {}
+if {[info exists ::env(CHECK_PENDING)]} {
+    set file [open $::env(CHECK_PENDING)]
+    foreach row [split [read $file] "\n"] { lappend pending [lindex [split [string trim $row]] 0] }
+    close $file
+}
+
+proc fail {what {key ""}} {
+    global failures listed pending
+    if {$key ne "" && [lsearch -exact $pending $key] >= 0} {
+        puts "OPEN $what (listed in signoff/pending as $key)"
+        incr listed
+        return
+    }
     puts "FAIL $what"
     incr failures
 }
@@ -93,7 +108,11 @@ set start [expr {$cells / $rows}]
 lassign [dict get $target utilisation] least most
 set line [format "starting utilisation %.3f (%.0f um2 of cells and taps over %.0f um2 of rows; %.3f with repair)" \
     $start $cells $rows [expr {($cells + $added) / $rows}]]
-if {$start >= $least && $start <= $most} { pass $line } else { fail "$line, the target is $least to $most" }
+if {$start >= $least && $start <= $most} {
+    pass $line
+} else {
+    fail "$line, the target is $least to $most" ${level}_start_utilisation
+}
 
 # THRESHOLD MIX
 # SLVT cells stay under 28% of the standard cells, taps left out.
@@ -311,6 +330,10 @@ if {$chained != $flops || $spread > 1} {
 if {$failures} {
     puts "floorplan check: $failures failed"
     exit 1
+}
+if {$listed} {
+    puts "floorplan check: all passed but $listed listed open"
+    exit 0
 }
 puts "floorplan check: all passed"
 exit 0

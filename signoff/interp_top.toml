@@ -105,3 +105,9 @@ reason = "every burst is of 32-byte beats (ARSIZE 5) and incrementing (ARBURST 1
 what = "unread_input"
 names = ["axi_rresp[0]"]
 reason = "responses 2 and 3 count as errors, which bit 1 alone tells"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rdata[31]", "axi_rdata[63]", "axi_rdata[95]", "axi_rdata[127]", "axi_rdata[159]", "axi_rdata[191]",
+         "axi_rdata[223]", "axi_rdata[255]"]
+reason = "bit 31 of every 32-bit word is zero in both the pixel and the vector format, so the return store keeps 248 of 256 bits and sends bit 31 as 0"
