@@ -178,7 +178,7 @@ eco-$(1): route-$(1)
 	  out:$(3)/6_1_fill.odb -- \
 	  bash -c '$$(PIN) $$(call ORFS,interp_$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) \
 	    > $(2)/eco.log 2>&1 || { tail -30 $(2)/eco.log; exit 1; }'
-	@grep -h -E 'FLW-094[01]' $(2)/eco.log; grep -h 'DRT-0199' $(2)/eco.log | tail -1 || true
+	@grep -h -E 'FLW-094[0-4]' $(2)/eco.log; grep -h 'DRT-0199' $(2)/eco.log | tail -1 || true
 
 final-$(1): eco-$(1)
 	@$$(STAGE) $(2)/final.key $(3)/6_1_fill.odb $(3)/6_1_fill.sdc $(4) $(REPORT_SCRIPTS) flow/common/gds_pins.py $(6) \
