@@ -404,6 +404,15 @@ module interp_stripe_tb;
         add_frame(scene, cfg, "uniform motion across block-row turns, 60-cycle memory");
         frame_latency_min[$] = 60;
         frame_latency_max[$] = 60;
+        // The same still blocks over two source frames. In the first, the first block's vector takes two
+        // current-frame tile columns of its own, so the current-frame keys that both frames share lie in other
+        // regions in the second frame, and a line kept from the first frame would show as a wrong pixel.
+        cfg = stripe_config(6, 1, 1, 128);
+        scene = new(cfg.width, cfg.height, 711);
+        scene.add_vector_rect(cfg.x0 / 16, 0, cfg.x0 / 16, 0, -256, 0, 0, 0, 100, 100);
+        add_frame(scene, cfg, "first block 64 pixels away from the rest");
+        scene = new(cfg.width, cfg.height, 712);
+        add_frame(scene, cfg, "still blocks over new source frames, the keys of the frame before in other regions");
         check_throughput = 1;
       end
       "edges": begin
@@ -423,6 +432,15 @@ module interp_stripe_tb;
         scene.add_vector_rect(11, 1, 11, 1, 1000, 500, -24, -12, 500, 0);
         scene.add_vector_rect(13, 1, 13, 1, 1000, 500, -24, -12, 0, 1);
         add_frame(scene, cfg, "phase 128, full-range vectors, saturating negation");
+        // Every block covered, with scattered candidates. The previous-frame cache reads in nearly every cycle, so
+        // its landing buffer backs up to three tiles and the fill order picks among the words of all three.
+        cfg = stripe_config(4, 2, 1, 97);
+        cfg.err_thresh = 144;
+        cfg.cons_thresh = 15;
+        cfg.fg_dist = 2;
+        scene = new(cfg.width, cfg.height, 117);
+        scene.set_random_field(416, 150, 500, 1023, 0, 141);
+        add_frame(scene, cfg, "covered blocks, scattered candidates, three tiles waiting in the previous-frame cache");
       end
       "pressure": begin
         check_exclusion_model();
@@ -518,6 +536,19 @@ module interp_stripe_tb;
           frame_latency_min[$] = 386 + 2 * f;
           frame_latency_max[$] = 386 + 2 * f;
         end
+        // Six blocks, so that the stripe's four block places are used again within the frame. Each block's vectors
+        // wait for the first pixel of the block before it, and its lines come 400 cycles after their requests, long
+        // after its vectors are ready. The last block's previous-frame footprint lies in two tile columns that no
+        // other block uses, so its lines come after the block before it has been issued.
+        cfg = stripe_config(6, 1, 1, 200);
+        scene = new(cfg.width, cfg.height, 1310);
+        scene.set_content_motion(2, 0);
+        scene.set_background_field(8, 0, 0, 0, 200);
+        scene.add_vector_rect(cfg.x0 / 16 + 5, 0, cfg.x0 / 16 + 5, 0, -320, 0, 0, 0, 100, 100);
+        add_frame(scene, cfg, "six blocks, each ready only when its lines come after a 400-cycle memory");
+        frame_vector_lead[$] = 1;
+        frame_latency_min[$] = 400;
+        frame_latency_max[$] = 400;
         measure_latency = 1;
         measure_readiness = 1;
       end
@@ -1142,7 +1173,8 @@ module interp_stripe_tb;
       fail($sformatf("cache %0d has %0d tiles outstanding", cache, outstanding[cache]));
   endfunction
 
-  // Every line that a block's keys need is requested and has arrived before the block's first pixel leaves
+  // Every line that a block's keys need is requested and has arrived before the block's first position entered,
+  // which is at least the pipeline latency before its first pixel leaves
   function automatic void check_block_lines(int b);
     for (int cache = 0; cache < 2; cache++)
       for (int n = 0; n < blocks[b].key_count(cache); n++) begin
@@ -1159,6 +1191,9 @@ module interp_stripe_tb;
           else if (!line_done.exists(id))
             fail($sformatf("block %0d left before line (%0d, %0d, %0d) of its keys arrived", b, cache,
                            key_col(key), line));
+          else if (line_done[id][0] >= cycle - longint'(PIPELINE_LATENCY))
+            fail($sformatf("block %0d entered by cycle %0d, before line (%0d, %0d, %0d) of its keys arrived at cycle %0d",
+                           b, cycle - longint'(PIPELINE_LATENCY), cache, key_col(key), line, line_done[id][0]));
         end
       end
   endfunction
