@@ -335,6 +335,74 @@
   endtask
 
   // ============================================================================================
+  // REGIONS: EVERY REGION OF A CACHE HELD, AND REGIONS FREED OUT OF ORDER
+  // ============================================================================================
+
+  localparam int REGION_WIDTH = 256;
+  localparam int REGION_HEIGHT = 48;
+  localparam int REGION_VECTORS = 48;
+  localparam int REGION_VECTOR_X = 256;     // quarter pixels
+  localparam int REGION_VECTOR_Y = 64;
+  localparam int REGION_PHASE = 24;
+
+  // Pairs of consecutive blocks of one stripe whose keys in one cache are more than its regions, so that the
+  // younger waits for a region with every region held
+  function automatic int crowded_pairs(frame_setup f, int s, output int most);
+    frame_config_t cfg;
+    interp_block previous;
+    int count;
+    cfg = f.stripe_config(s, f.phase);
+    previous = null;
+    count = 0;
+    most = 0;
+    for (int by = 0; by < cfg.rows; by++)
+      for (int bx = cfg.x0 / 16; bx < cfg.x0 / 16 + cfg.cols; bx++) begin
+        interp_block block;
+        block = new(f.scene, cfg, bx, by);
+        if (previous != null)
+          for (int cache = 0; cache < 2; cache++) begin
+            int keys [$];
+            foreach (previous.keys[cache][n]) interp_block::add_key(keys, previous.keys[cache][n]);
+            foreach (block.keys[cache][n]) interp_block::add_key(keys, block.keys[cache][n]);
+            if (keys.size() > most) most = keys.size();
+            if (keys.size() > CACHE_REGIONS) count++;
+          end
+        previous = block;
+      end
+    return count;
+  endfunction
+
+  task automatic run_regions();
+    crowded_scene scene;
+    int phases [$];
+    int unsigned scene_seed;
+    int vectors, width, height, phase, vector_x, vector_y;
+    if (!$value$plusargs("scene=%d", scene_seed)) scene_seed = random32();
+    if (!$value$plusargs("vectors=%d", vectors)) vectors = REGION_VECTORS;
+    if (!$value$plusargs("width=%d", width)) width = REGION_WIDTH;
+    if (!$value$plusargs("height=%d", height)) height = REGION_HEIGHT;
+    if (!$value$plusargs("phase=%d", phase)) phase = REGION_PHASE;
+    if (!$value$plusargs("vector_x=%d", vector_x)) vector_x = REGION_VECTOR_X;
+    if (!$value$plusargs("vector_y=%d", vector_y)) vector_y = REGION_VECTOR_Y;
+    ready_mode = 1;
+    ready_per_mille = 800;
+    scene = new(width, height, scene_seed, vectors, vector_x, vector_y);
+    phases.push_back(phase);
+    set_up(scene, phases);
+    run_frame("every region held");
+    for (int s = 0; s < 4; s++) begin
+      int pairs, most;
+      pairs = crowded_pairs(last_frame, s, most);
+      $display("regions: stripe %0d has %0d pairs of blocks with more keys in one cache than it has regions, at most %0d keys",
+               s, pairs, most);
+      if (pairs == 0) fail($sformatf("bench: no two blocks of stripe %0d need more regions than a cache holds", s));
+    end
+    $display("regions: scene %0d, %0d occluded pixels of %0d, %0d AXI beats", scene_seed, frame_occluded, frame_pixels,
+             axi_beats);
+    check_status("after every region held");
+  endtask
+
+  // ============================================================================================
   // OVERRUN: SYNC WHILE BUSY, THE PHASE INDEX ADVANCES
   // ============================================================================================
 

@@ -1054,6 +1054,7 @@ module interp_top_tb;
       "store":       run_store();
       "axierror":    run_axierror();
       "frames":      run_frames();
+      "regions":     run_regions();
       "overrun":     run_overrun();
       "ring":        run_ring();
       "resets":      run_resets();

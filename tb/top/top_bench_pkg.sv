@@ -136,6 +136,39 @@ package top_bench_pkg;
     endfunction
   endclass
 
+  // Blocks that crowd the caches' regions. Each block takes one of a set of random vectors, inconsistent with
+  // its backward entry. Forward match errors rise by 2 per block to the east and to the south, so that in each
+  // block the north-west neighbour is cheapest at its corner and each of the four others wins along its own
+  // edge. One block in ten is covered.
+  class crowded_scene extends cached_scene;
+    int vector_x [$];
+    int vector_y [$];
+
+    function new(int frame_width, int frame_height, int unsigned scene_seed, int vectors, int x_limit, int y_limit);
+      super.new(frame_width, frame_height, scene_seed);
+      for (int n = 0; n < vectors; n++) begin
+        vector_x.push_back(int'(hash4(seed, n, 0, 31) % (2 * x_limit)) - x_limit);
+        vector_y.push_back(int'(hash4(seed, n, 0, 32) % (2 * y_limit)) - y_limit);
+      end
+    endfunction
+
+    virtual function vector_t fwd(int bx, int by);
+      int n;
+      n = int'(hash4(seed, bx, by, 33) % vector_x.size());
+      return make_vector(vector_x[n], vector_y[n], 100 + 2 * (bx + by));
+    endfunction
+
+    virtual function vector_t bwd(int bx, int by);
+      vector_t v;
+      int dx, dy;
+      v = fwd(bx, by);
+      dx = 24 + int'(hash4(seed, bx, by, 34) % 57);
+      if (hash4(seed, bx, by, 35) & 1) dx = -dx;
+      dy = int'(hash4(seed, bx, by, 36) % 17) - 8;
+      return make_vector(-v.x + dx, -v.y + dy, (hash4(seed, bx, by, 37) % 10 == 0) ? 0 : 1000);
+    endfunction
+  endclass
+
   // The same scene as a return that drops bit 30 of every vector entry would deliver it: bit 9 of each match
   // error cleared
   class error_bit_dropped extends interp_scene;
