@@ -11,13 +11,15 @@ interface, the behaviour behind them in the Frame interpolator specification,
 and the derivation of the budgets below in Frame interpolator budgets.
 
 Every figure below names the run that made it. The layouts are those of RTL
-a97e712, signed off at the stripe in signoff-stripe-6 and open at the top on
-the workload goal in signoff-top-6 (see the README). The power and drop
-figures were read from the reports of signoff-stripe-5 and signoff-top-5, on
-the same layouts, which those runs repeated to the last digit. Figures from
-the hand-off files and their model check come from run handoff-1
-(``make handoff`` on those layouts). They will be refreshed from the release
-run.
+fbd624b built with the flow of commit 301f22d, in runs stripe-route-7 and
+top-route-12. The stripe is signed off in its whole sign-off run
+(signoff-stripe-7). The top is not signed off, since its whole run
+(signoff-top-7) fails on the mutant check alone, with 24 of 30 mutants caught
+against 85% (see the README). Power and drop are read from the reports of
+those two runs, and the clock insertion through both levels from flat timing
+of the same layouts (flat-6). Figures from the hand-off files and their model
+check come from run handoff-2 (``make handoff`` on these layouts). They will
+be refreshed from the release run.
 
 Hand-off files
 --------------
@@ -62,9 +64,9 @@ file                             level   corner       mode         make target
   block's 5% derates.
 * The process kit has one set of extraction rules, so the three SPEF files
   of a level come from the same rules. Each corner's session extracts on its
-  own, and the files differ only in rounding and node numbers (in handoff-1,
-  14 of 2.1 million lines between two of the top's files and 1,289 of 2.3
-  million between two of the stripe's).
+  own, and the files differ only in rounding and node numbers (in handoff-2,
+  at most 734 of 3.75 million lines between two of the top's files and at
+  most 747 of 2.72 million between two of the stripe's).
 * ``*.v`` has no supply pins and leaves out taps, fill and decaps.
   ``*_power.v`` has every cell with ``VDD`` and ``VSS``, for LVS and
   power-aware simulation.
@@ -74,7 +76,7 @@ file                             level   corner       mode         make target
   block's own port drivers and loads are left out, since the chip's cells
   take their place.
 * The withdrawn memory check passes on every hand-off netlist, LEF and GDS
-  (handoff-1).
+  (handoff-2).
 
 Model check
 ~~~~~~~~~~~
@@ -86,9 +88,11 @@ hold and clock-to-output, and each clock pin's insertion, is timed in the
 routed level with its extracted wires and in the model alone, with the same
 clocks, derates and 4 fF load, no port delay and ideal input edges. A model
 fails on a miss of more than 5 ps or 2% of the layout's figure, whichever is
-larger. In handoff-1 every port of both levels at all three corners is within
-1 ps (worst miss 0.9 ps, top at the slow corner). The check fails as it should
-on a model written with an ideal clock (``make check-cases``).
+larger. In handoff-2 every port of both levels at all three corners is within
+1.4 ps. The worst miss is 1.4 ps in the top's model at the slow corner
+(``axi_arvalid``, clock to output), and 0.6 ps in the stripe's. The check
+fails as it should on a model written with an ideal clock
+(``make check-cases``).
 
 Note that the models leave out exceptions that end inside the block (the
 ``set_max_delay`` bounds of the clock crossings), which the timer warns about.
@@ -113,7 +117,7 @@ blockages                    M1 to M9 are obstructed over the whole outline
 
 The pins of each interface lie together on one edge, with bits in ascending
 order in the direction given. All positions are pin centres in um from the
-block's origin (handoff-1, from the final DEF).
+block's origin (top-route-12, from the final DEF).
 
 ==============================================  ====  =====  =======================================
 pins                                            edge  layer  position and order
@@ -126,14 +130,14 @@ pins                                            edge  layer  position and order
 ``axi_rid[0:3]``, ``axi_rresp[0:1]``,                        from west to east
 ``axi_rlast``, ``axi_rdata[0:255]``
 ``pixN_valid``, ``pixN_ready``,                 S     M5     under stripe N, from west to east:
-``pixN_data[0:29]``                                          x = 118.7, 241.3, 368.4 and 491.5 to
-                                                             2.9 um further east
-``rst_n``, ``ring_clk``, ``ring_rst_n``,        W     M4     y = 264.8 to 265.1, from south to
+``pixN_data[0:29]``                                          x = 112.5, 235.7, 359.1 and 485.9 to
+                                                             3.0 um further east
+``rst_n``, ``ring_clk``, ``ring_rst_n``,        W     M4     y = 264.9 to 265.2, from south to
 ``frame_sync``                                               north
 ``clk``                                         W     M4     y = 268.0
-``ring_in_data[0:7]``, ``ring_in_valid``,       W     M4     y = 270.1 to 271.7, from south to
+``ring_in_data[0:7]``, ``ring_in_valid``,       W     M4     y = 271.6 to 273.2, from south to
 ``ring_out_data[0:7]``, ``ring_out_valid``                   north
-``test_mode``, ``scan_en``, ``scan_in[0:18]``,  W     M4     y = 72.2 to 76.0, from south to north
+``test_mode``, ``scan_en``, ``scan_in[0:18]``,  W     M4     y = 72.2 to 75.9, from south to north
 ``scan_out[0:18]``
 ==============================================  ====  =====  =======================================
 
@@ -141,7 +145,8 @@ The stripe is placed by the top and needs nothing from the chip. Its LEF is
 handed over for a flat view of the hierarchy. Its pins are on M5, ``pix_`` at the south
 edge and the rest at the north edge, from west to east: reset and scan,
 ``vec_``, ``rd_ret_`` with ``clk`` among them at x = 56.6 um, ``rd_req_``,
-``frame_`` and ``cfg_``. It obstructs M1 to M6.
+``frame_`` and ``cfg_`` (stripe-route-7, from the final DEF). It obstructs M1
+to M6.
 
 Supply and drop
 ---------------
@@ -152,19 +157,29 @@ figures hold only for bumps on a 50 um grid over the block in each rail:
 ``VDD`` at (25 + 50i, 25 + 50j) um and ``VSS`` half a pitch further in x and y,
 each with a 16 um pad. A sparser array raises the drop, since M9 is thin.
 
-==========================  ===========  ============  ==========  ================
-level                       share        drop          figure      run
-==========================  ===========  ============  ==========  ================
-stripe, fed by the top      1.0%         0.76%         5.34 mV     signoff-stripe-5
-top, fed at the bumps       2.0%         1.66%         11.65 mV    signoff-top-5
-sum of the levels           3.0%         2.43%         16.99 mV    both
-==========================  ===========  ============  ==========  ================
+The figures are the worst static drop of each rail, as a share of the 0.7 V
+that the drop analysis applies.
+
+==========================  ======  =================  =================  ================
+level                       share   ``VDD``            ``VSS``            run
+==========================  ======  =================  =================  ================
+stripe, fed by the top      1.0%    0.76% (5.35 mV)    0.82% (5.74 mV)    signoff-stripe-7
+top, fed at the bumps       2.0%    1.68% (11.78 mV)   1.61% (11.25 mV)   signoff-top-7
+sum of the levels           3.0%    2.45% (17.13 mV)   2.43% (16.99 mV)   both
+==========================  ======  =================  =================  ================
 
 The analysis takes the bumps as ideal sources, so the chip's grid and package
 have no share of the 3% per rail and their drop comes on top. The two levels
-leave 0.57% of the supply (3.6 mV) of the 3% unused. Note that the top's run draws each stripe's current at
-the stripe's centre line, so part of the stripe's own drop is counted twice
-and the sum is high by that much.
+leave 0.55% (3.9 mV) of the 3% unused in ``VDD``, the worse rail. Note that
+the top's run draws each stripe's current at the stripe's centre line, so
+part of the stripe's own drop is counted twice and the sum is high by that
+much. The top's worst point in both rails lies on that line, in stripe 1 for
+``VDD`` and stripe 0 for ``VSS``.
+
+With each stripe copy loaded at its own feed points instead
+(``make top-ir-drop``), the levels added up to 1.28% in ``VDD`` and 1.47% in
+``VSS`` in ir-1, on the layouts of RTL a97e712. That run has not been repeated
+on these layouts (ir-2), so this figure is still from ir-1.
 
 Power
 -----
@@ -174,15 +189,15 @@ typical corner, on the activity of each level's workload run at 1 GHz. Each
 level's sign-off settings give the memories the specification's figures,
 2.0 mW for each ``fakeram_256x64`` and 4.0 mW for each ``fakeram7_2048x39``,
 and the top counts each stripe with the power of the stripe's own run. Note
-that the stripe's report puts 77.4 mW of its 87.2 mW in macros, more than its
+that the stripe's report puts 77.3 mW of its 88.2 mW in macros, more than its
 16 memories at 2.0 mW each, and we have not traced the difference.
 
 ==========================  ==========  =========  =================
 level                       mode        power      run
 ==========================  ==========  =========  =================
-one stripe                  func        87.2 mW    signoff-stripe-5
-top, four stripes included  func        374.1 mW   signoff-top-5
-top's own logic and vector  func        25.3 mW    signoff-top-5,
+one stripe                  func        88.2 mW    signoff-stripe-7
+top, four stripes included  func        384.1 mW   signoff-top-7
+top's own logic and vector  func        31.3 mW    signoff-top-7,
 memories                                           less four stripes
 either level                shift       not run    --
 ==========================  ==========  =========  =================
@@ -202,31 +217,41 @@ clock          period     notes
 
 The memory fabric and the panel timing block balance their interface flops to
 the arrival at the block's port registers. The figures below are the arrival
-at those registers from the block's clock pin, without derates (handoff-1).
+at those registers from the block's clock pin, without derates (handoff-2).
 Skew is the spread of each register's mean of early and late arrival.
 
 =====================================  ============  =================  ==========  =================  ==========
 port registers                         clock         slow, ps           slow skew   fast, ps           fast skew
 =====================================  ============  =================  ==========  =================  ==========
-AXI (309 registers)                    ``clk``       374.5 to 395.4     4.5         264.3 to 279.8     4.8
-pixel streams (132)                    ``clk``       351.6 to 374.0     10.8        250.8 to 269.5     10.8
-frame sync (1)                         ``clk``       373.5 to 389.2     --          263.9 to 274.2     --
-ring inputs (360)                      ``ring_clk``  169.3 to 186.6     10.2        121.1 to 133.0     6.9
-ring outputs (10)                      ``ring_clk``  159.8 to 177.1     11.6        119.6 to 127.0     3.3
-every sink, through both levels        ``clk``       339.7 to 413.9     --          235.4 to 290.9     --
-every sink                             ``ring_clk``  159.8 to 187.8     --          119.6 to 133.0     --
+AXI (301 registers)                    ``clk``       388.4 to 418.3     13.3        269.9 to 293.6     13.4
+pixel streams (132)                    ``clk``       358.7 to 385.9     14.1        254.5 to 274.7     11.7
+frame sync (1)                         ``clk``       390.5 to 403.8     --          274.6 to 283.0     --
+ring inputs (360)                      ``ring_clk``  231.7 to 244.6     4.2         171.6 to 181.1     3.7
+ring outputs (10)                      ``ring_clk``  231.7 to 254.9     15.8        172.7 to 195.3     17.5
+every sink, through both levels        ``clk``       358.6 to 442.1     --          254.4 to 317.3     --
+every sink                             ``ring_clk``  231.7 to 258.9     --          171.6 to 195.3     --
 =====================================  ============  =================  ==========  =================  ==========
 
 The last two rows are the models' clock tree paths, which count the stripes'
-own trees. Through both levels the insertion at the slow corner is 330 to
-444 ps with 56.8 ps of skew, and the derates add 57 ps of spread to that
-(flat-4). Both lie within the specification's 600 ps and 100 ps.
+own trees. Flat timing through both levels (flat-6) gives the figures that
+the specification's 600 ps and 100 ps are read against, without derates and
+on each sink's mean of early and late arrival. The figures with the 5%
+derates counted as skew stand beside them.
+
+=======  ========================  ==========  ========================  ==========
+corner   insertion, no derates     skew        insertion, with derates   skew
+=======  ========================  ==========  ========================  ==========
+slow     366.6 to 451.3 ps         68.4 ps     348.2 to 473.9 ps         125.7 ps
+fast     258.2 to 321.5 ps         53.1 ps     245.3 to 337.6 ps         92.3 ps
+=======  ========================  ==========  ========================  ==========
+
+Both figures without derates lie within the specification's limits.
 
 Port budgets
 ------------
 
 The block was closed to these budgets in the functional mode at both corners
-(signoff-top-6). Each budget counts from the mean clock arrival at the block's
+(signoff-top-7). Each budget counts from the mean clock arrival at the block's
 registers, so the chip's balanced flops see it as a plain input or
 output delay. The inputs were driven by ``BUFx4_ASAP7_75t_R`` and every output
 loaded with 4 fF.
@@ -244,7 +269,7 @@ every port in scan shift           5 ns             own clock     shift
                                    no hold check
 =================================  ===============  ============  ================
 
-The worst port figures of the top's model against its clock pin (handoff-1)
+The worst port figures of the top's model against its clock pin (handoff-2)
 show what the chip's side must meet. An input's setup and hold figure is the
 time before and after the clock edge at the block's pin. A negative setup
 figure means that the data may arrive after the edge.
@@ -252,13 +277,13 @@ figure means that the data may arrive after the edge.
 =====================  ==================  ==================  ==================  ==================
 ports                  slow, setup / hold  slow, clock to out  fast, setup / hold  fast, clock to out
 =====================  ==================  ==================  ==================  ==================
-AXI inputs             19.4 / 297.4        --                  -53.7 / 231.8       --
-AXI outputs            --                  510.9 to 697.4      --                  329.4 to 423.6
-``pixN_ready``         83.6 / 277.1        --                  -29.1 / 220.2       --
-pixel outputs          --                  576.4 to 848.2      --                  354.9 to 515.8
-``frame_sync``         -188.3 / 305.0      --                  -164.6 / 229.7      --
-ring inputs            924.3 / -86.2       --                  425.1 / -15.3       --
-ring outputs           --                  500.9 to 713.2      --                  283.2 to 390.4
+AXI inputs             -44.9 / 331.1       --                  -76.1 / 253.2       --
+AXI outputs            --                  542.3 to 821.7      --                  351.9 to 492.3
+``pixN_ready``         -5.0 / 280.4        --                  -75.0 / 221.5       --
+pixel outputs          --                  551.3 to 718.4      --                  346.9 to 429.4
+``frame_sync``         -35.1 / 162.4       --                  -70.8 / 142.3       --
+ring inputs            1135.5 / -251.0     --                  504.7 / -84.6       --
+ring outputs           --                  767.9 to 1277.4     --                  453.0 to 740.9
 =====================  ==================  ==================  ==================  ==================
 
 Resets
@@ -299,23 +324,23 @@ The block has 19 muxed-D scan chains. Shift runs with ``scan_en`` = 1 and
 ``test_mode`` = 1 and both clocks at 100 MHz. Both are 0 in functional
 operation. The scan flops have an inverted output only, so the data
 is inverted at every flop. The last column gives the chain's polarity from
-``scan_in`` to ``scan_out`` as traced in the final netlists (handoff-1).
+``scan_in`` to ``scan_out`` as traced in the final netlists (handoff-2).
 
 ==========  ==================  ============  =========  ================
 chain       where               clock         flops      in to out
 ==========  ==================  ============  =========  ================
-0 to 3      stripe 0            ``clk``       2,820 to   chain 0 true,
-                                              2,821      1 to 3 inverted
+0 to 3      stripe 0            ``clk``       3,123 to   chain 3 true,
+                                              3,124      0 to 2 inverted
 4 to 7      stripe 1            ``clk``       as above   as above
 8 to 11     stripe 2            ``clk``       as above   as above
 12 to 15    stripe 3            ``clk``       as above   as above
-16          top core            ``clk``       2,895      inverted
-17          top core            ``clk``       2,896      true
+16          top core            ``clk``       6,823      inverted
+17          top core            ``clk``       6,823      inverted
 18          top ring            ``ring_clk``  761        inverted
 ==========  ==================  ============  =========  ================
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. A load of the
-longest chain takes 2,896 cycles, 29 us at 100 MHz. The synchroniser flops are on
+longest chain takes 6,823 cycles, 68 us at 100 MHz. The synchroniser flops are on
 no chain. The shift of every chain is simulated on the
 placed netlists by ``scripts/scan_shift.sh``.
 
@@ -368,7 +393,8 @@ and holds no other ARID. ``axi_rready`` goes low only while the store has no
 free place. The landing buffers drain into idle cache banks without waiting
 for any AXI transfer, and the vector queues never hold more than 4 beats
 each, so a full store always frees a place again. At 3.0 Gpixel/s the port
-reads about 0.88 beats per cycle (75 beats per block, 28 GB/s).
+reads about 0.88 beats per cycle (28 GB/s) at the 75 beats per block that
+the top workload fetches in signoff-top-7.
 
 Register ring
 -------------
