@@ -61,3 +61,12 @@ flat-5,both,a97e712,flat timing,554 x 288,,18.2,0.0,11.0,,,,"top-route-11 with s
 ir-1,interp_top,a97e712,drop,554 x 288,,,,,,,,"top-route-11 with signoff-stripe-6's loads at each copy's via stacks: top 0.534% and 0.706%, both levels 1.28% and 1.47% of 3%; loads at the pins repeat signoff-top-6 (1.664%, 1.587%)"
 handoff-1,both,a97e712,hand-off,554 x 288,,,,,,,,"make handoff on the layouts of signoff-stripe-6 and signoff-top-6: every hand-off file written, withdrawn macro check clean, both models within 0.9 ps of their layouts at slow, fast and typical"
 store-study-1,interp_top,f8bccc6,bench,,,,,,,,,"make store-study: 32 beats and landing 8 give 3033 at 120 cycles (2993 at 265), 48 beats 3070, landing 4 gives 2358; 75 beats per block; design takes 32 and 8"
+stripe-route-7,interp_stripe,fbd624b,final,113.2 x 240,0.600,22.7,0.0,10.3,1,0,,"new build folder, flow 301f22d: 38,511 cells in synthesis, placement +33.0 ps, global route +9.4 ps; routed ECO found nothing to mend"
+top-route-12,interp_top,fbd624b,final,554 x 288,0.207,47.1,0.0,7.9,46,0,,"against stripe-route-7's views: 32,114 cells in synthesis, global route -9.3 ps at one end; routed ECO buffered 25 scan-enable pins over the slew limit and pix3_ready"
+signoff-stripe-7,interp_stripe,fbd624b,sign-off,113.2 x 240,0.600,28.5,,10.0,0,0,,"stripe-route-7: SIGNOFF PASS, 28 passed; latency 223 ps, skew 28 ps, drop 0.82%, 88.2 mW, mutants 26 of 30 and 18 of 20, bench 799/250/19/8/8"
+signoff-top-7,interp_top,fbd624b,sign-off,554 x 288,0.207,60.4,,6.1,0,0,,"top-route-12 against signoff-stripe-7: SIGNOFF FAIL on mutants alone (24 of 30), 28 passed; workload 3040, 75 beats per block, port 819 per mille, long latency 2917; drop 1.68%, 384.1 mW"
+flat-6,both,fbd624b,flat timing,554 x 288,,22.7,0.0,10.3,,,,"top-route-12 with stripe-route-7: insertion 367 to 451 ps, skew 68.4 ps at SS without derates (348 to 474 ps, 125.7 ps with them); both modes pass"
+ir-2,interp_top,fbd624b,drop,554 x 288,,,,,,,,"top-route-12 with signoff-stripe-7's loads at each copy's feed points: top 0.530% and 0.653%, both levels 1.294% and 1.472% of 3%"
+handoff-2,both,fbd624b,hand-off,554 x 288,,,,,,,,"make handoff on stripe-route-7 and top-route-12: every hand-off file written, withdrawn macro check clean, models within 1.4 ps of their layouts at every corner"
+stripe-mutants-1,interp_stripe,abc0ec4,function,,,,,,,,,"stripe bench with the stricter readiness check and three frames: mutants 27 of 30 (1 more proved equivalent) and 20 of 20"
+top-mutants-1,interp_top,cc1f4ce,function,,,,,,,,,"top bench with the regions run: mutants 25 of 30 and 16 of 20, bench 67 s on a loaded machine"
