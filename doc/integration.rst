@@ -177,9 +177,9 @@ much. The top's worst point in both rails lies on that line, in stripe 1 for
 ``VDD`` and stripe 0 for ``VSS``.
 
 With each stripe copy loaded at its own feed points instead
-(``make top-ir-drop``), the levels added up to 1.28% in ``VDD`` and 1.47% in
-``VSS`` in ir-1, on the layouts of RTL a97e712. That run has not been repeated
-on these layouts (ir-2), so this figure is still from ir-1.
+(``make top-ir-drop``, run ir-2), the top's own drop is 0.53% (3.71 mV) in
+``VDD`` and 0.65% (4.57 mV) in ``VSS``, and the levels add up to 1.29% and
+1.47% of the 3%.
 
 Power
 -----
