@@ -406,7 +406,7 @@ check-flat-cases: final-stripe final-top
 	@echo "flat timing failed on every bad input"
 
 # PROTOCOL MODELS
-# The two Murphi models of the caches' protocols, outside CI; they need Debian's rumur.
+# The Murphi models of the caches' protocols and of the return store, outside CI; they need Debian's rumur.
 .PHONY: model
 model:
 	$(MAKE) --no-print-directory -C model
