@@ -41,3 +41,30 @@ Not checked: the models' arcs on the scan and reset ports, and the shift
 mode, which the chip does not time against the models. The timer warns that
 the models leave out the exceptions that end inside the block (the crossings'
 bounds); no interface port path reaches them.
+
+The read path revision: handoff-2 and handoff-3
+-----------------------------------------------
+
+Run handoff-2 built the hand-off files from the layouts of the read path
+revision (stripe-route-7, top-route-12), the layouts of signoff-stripe-7 and
+signoff-top-7. Run handoff-3 then ran ``make handoff`` with six threads in a
+clean checkout of commit 7a8f044 with an empty build folder. It built both
+levels from the RTL and wrote every hand-off file in 19 minutes. Its final
+DEFs of both levels and its Liberty models are the same files, byte for byte,
+as those of the layouts that were signed off, and its GDS differ only in the
+date of their header. Both runs' model checks pass with the same figures.
+
+=======  ======  ==========  ==============  ===============================
+level    corner  port bits   worst miss ps   ``clk`` pin insertion, layout
+                                             and model, ps
+=======  ======  ==========  ==============  ===============================
+stripe   slow    500         0.6             192.3 to 231.8, equal
+stripe   fast    500         0.4             132.5 to 163.8, equal
+stripe   typ     500         0.5             153.6 to 186.4, equal
+top      slow    463         1.4             358.6 to 442.1, equal
+top      fast    463         0.9             254.4 to 317.3, equal
+top      typ     463         1.0             289.5 to 359.0, equal
+=======  ======  ==========  ==============  ===============================
+
+The withdrawn memory check was clean on every netlist, LEF and GDS of both
+runs.

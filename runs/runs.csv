@@ -70,3 +70,4 @@ ir-2,interp_top,fbd624b,drop,554 x 288,,,,,,,,"top-route-12 with signoff-stripe-
 handoff-2,both,fbd624b,hand-off,554 x 288,,,,,,,,"make handoff on stripe-route-7 and top-route-12: every hand-off file written, withdrawn macro check clean, models within 1.4 ps of their layouts at every corner"
 stripe-mutants-1,interp_stripe,abc0ec4,function,,,,,,,,,"stripe bench with the stricter readiness check and three frames: mutants 27 of 30 (1 more proved equivalent) and 20 of 20"
 top-mutants-1,interp_top,cc1f4ce,function,,,,,,,,,"top bench with the regions run: mutants 25 of 30 and 16 of 20, bench 67 s on a loaded machine"
+handoff-3,both,7a8f044,hand-off,554 x 288,,,,,,,,"make handoff in a clean checkout with an empty build folder, six threads, 19 minutes: final DEFs and Liberty models identical to those of handoff-2; models within 1.4 ps"
