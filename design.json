@@ -77,6 +77,7 @@
       "+test=axierror +seed=2",
       "+test=frames +seed=8",
       "+test=regions +seed=10",
+      "+test=onefree +seed=11",
       "+test=overrun +seed=3",
       "+test=ring +seed=4",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",

@@ -403,6 +403,95 @@
   endtask
 
   // ============================================================================================
+  // ONEFREE: A KEY WAITS UNTIL A RETIRING BLOCK FREES A SINGLE REGION
+  // ============================================================================================
+
+  localparam int ONEFREE_WIDTH = 256;
+  localparam int ONEFREE_HEIGHT = 48;
+  localparam int ONEFREE_LAYOUTS = 6;
+  localparam int ONEFREE_BLOCKS = 10;
+  localparam int ONEFREE_GAP = 32;          // cycles, against the read latency of 120
+
+  // Stripe 1's second block row and its neighbours: block column and row, offset in tile columns, bottom
+  // rather than top, low error. Each layout leaves a different key of the oldest of three blocks in a row
+  // as the only one that the two younger blocks do not share.
+  localparam int ONEFREE_LAYOUT [ONEFREE_LAYOUTS][ONEFREE_BLOCKS][5] = '{
+    '{'{3, 1, -6, 1, 1}, '{4, 1, -3, 1, 1}, '{4, 2, 4, 1, 0}, '{5, 1, -3, 0, 1}, '{5, 2, -5, 1, 1}, '{6, 1, 8, 1, 1}, '{6, 2, 7, 0, 1}, '{7, 1, 1, 0, 1}, '{7, 2, 9, 0, 1}, '{8, 1, -5, 0, 1}},
+    '{'{3, 1, 12, 1, 1}, '{4, 1, 6, 1, 1}, '{4, 2, 12, 0, 0}, '{5, 1, -5, 1, 1}, '{5, 2, 5, 0, 1}, '{6, 1, -5, 0, 1}, '{6, 2, -1, 0, 1}, '{7, 1, 3, 1, 1}, '{7, 2, -2, 1, 1}, '{8, 1, 7, 0, 1}},
+    '{'{3, 1, -1, 0, 1}, '{4, 1, -5, 1, 1}, '{4, 2, 1, 0, 0}, '{5, 1, 4, 0, 1}, '{5, 2, 4, 1, 1}, '{6, 1, -3, 0, 1}, '{6, 2, -2, 1, 1}, '{7, 1, 1, 1, 1}, '{7, 2, 0, 1, 0}, '{8, 1, 5, 1, 1}},
+    '{'{3, 1, 2, 1, 0}, '{4, 1, 5, 0, 0}, '{4, 2, -2, 1, 0}, '{5, 1, -1, 0, 1}, '{5, 2, 8, 0, 1}, '{6, 1, 0, 1, 1}, '{6, 2, 5, 1, 1}, '{7, 1, 7, 0, 1}, '{7, 2, -5, 1, 1}, '{8, 1, -4, 0, 1}},
+    '{'{3, 1, -5, 1, 1}, '{4, 1, -6, 1, 1}, '{4, 2, -2, 0, 1}, '{5, 1, -6, 1, 1}, '{5, 2, 12, 0, 1}, '{6, 1, 5, 1, 1}, '{6, 2, -3, 0, 1}, '{7, 1, 6, 0, 1}, '{7, 2, -5, 1, 1}, '{8, 1, 2, 1, 1}},
+    '{'{3, 1, -6, 0, 0}, '{4, 1, 10, 1, 0}, '{4, 2, 10, 0, 0}, '{5, 1, -6, 1, 1}, '{5, 2, 6, 0, 1}, '{6, 1, 7, 1, 1}, '{6, 2, -4, 1, 1}, '{7, 1, 4, 0, 1}, '{7, 2, -6, 0, 1}, '{8, 1, -3, 0, 1}}
+  };
+
+  // Blocks of one stripe, by their place in its block order, that reach a key that neither they nor the two
+  // blocks before them hold, with the cache's 14 regions held, where the oldest of the three holds exactly
+  // one region that the two younger blocks do not, so that its retirement frees that region alone
+  function automatic void single_frees(frame_setup f, int s, ref int waiting [$]);
+    frame_config_t cfg;
+    interp_block order [$];
+    cfg = f.stripe_config(s, f.phase);
+    for (int by = 0; by < cfg.rows; by++)
+      for (int bx = cfg.x0 / 16; bx < cfg.x0 / 16 + cfg.cols; bx++) begin
+        interp_block block;
+        block = new(f.scene, cfg, bx, by);
+        order.push_back(block);
+      end
+    waiting.delete();
+    for (int n = 2; n < order.size(); n++) begin
+      int held [$];
+      foreach (order[n - 2].keys[CACHE_CUR][k]) interp_block::add_key(held, order[n - 2].keys[CACHE_CUR][k]);
+      foreach (order[n - 1].keys[CACHE_CUR][k]) interp_block::add_key(held, order[n - 1].keys[CACHE_CUR][k]);
+      foreach (order[n].keys[CACHE_CUR][k]) begin
+        int key;
+        key = order[n].keys[CACHE_CUR][k];
+        if (held.size() == CACHE_REGIONS && !interp_block::has_key(held, key)) begin
+          int younger [$], alone;
+          foreach (order[n - 1].keys[CACHE_CUR][m]) interp_block::add_key(younger, order[n - 1].keys[CACHE_CUR][m]);
+          for (int m = 0; m < k; m++) interp_block::add_key(younger, order[n].keys[CACHE_CUR][m]);
+          alone = 0;
+          foreach (order[n - 2].keys[CACHE_CUR][m])
+            if (!interp_block::has_key(younger, order[n - 2].keys[CACHE_CUR][m])) alone++;
+          if (alone == 1) waiting.push_back(n);
+          break;
+        end
+        interp_block::add_key(held, key);
+      end
+    end
+  endfunction
+
+  task automatic run_onefree();
+    int first, last, phases [$];
+    if ($value$plusargs("layout=%d", first)) last = first;
+    else begin
+      first = 0;
+      last = ONEFREE_LAYOUTS - 1;
+    end
+    phases.push_back(0);
+    for (int n = first; n <= last; n++) begin
+      placed_scene scene;
+      int waiting [$];
+      scene = new(ONEFREE_WIDTH, ONEFREE_HEIGHT, random32());
+      for (int b = 0; b < ONEFREE_BLOCKS; b++)
+        scene.place(ONEFREE_LAYOUT[n][b][0], ONEFREE_LAYOUT[n][b][1], ONEFREE_LAYOUT[n][b][2],
+                    ONEFREE_LAYOUT[n][b][3] != 0, ONEFREE_LAYOUT[n][b][4] != 0,
+                    ONEFREE_LAYOUT[n][b][1] == 1 && ONEFREE_LAYOUT[n][b][0] >= 4 && ONEFREE_LAYOUT[n][b][0] <= 7);
+      set_up(scene, phases);
+      block_gaps[1].delete();
+      run_frame($sformatf("one free region, layout %0d", n));
+      single_frees(last_frame, 1, waiting);
+      $display("onefree: layout %0d, stripe 1 blocks %p wait for a single free region, gaps before its blocks %p",
+               n, waiting, block_gaps[1]);
+      if (waiting.size() == 0) fail($sformatf("bench: layout %0d never leaves stripe 1 a single free region", n));
+      foreach (waiting[w])
+        if (waiting[w] < block_gaps[1].size() && block_gaps[1][waiting[w]] > ONEFREE_GAP)
+          fail($sformatf("pix1: block %0d of layout %0d starts %0d cycles after the block before it", waiting[w], n,
+                         block_gaps[1][waiting[w]]));
+      check_status($sformatf("after layout %0d", n));
+    end
+  endtask
+
+  // ============================================================================================
   // OVERRUN: SYNC WHILE BUSY, THE PHASE INDEX ADVANCES
   // ============================================================================================
 

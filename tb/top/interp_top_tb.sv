@@ -482,6 +482,7 @@ module interp_top_tb;
   longint      stream_count [4];
   longint      stream_first [4];
   longint      stream_last [4];
+  longint      block_gaps [4][$];        // cycles from each block's last pixel to the next block's first
 
   // Ready patterns: 0 always, 1 random, 2 long stalls
   int          ready_mode = 0;
@@ -532,6 +533,7 @@ module interp_top_tb;
                            frame_pixels / 4 - expected_pixels[s].size() - 1, frame_label, pix_data[s], expected));
         end
         if (stream_count[s] == 0) stream_first[s] = cycle;
+        if (stream_count[s] % 256 == 0) block_gaps[s].push_back(cycle - stream_last[s]);
         stream_last[s] = cycle;
         stream_count[s]++;
       end else if (!reset_low && pix_valid[s] !== 1'b0 && pix_valid[s] !== 1'b1 && core_high_edges > 4) begin
@@ -1055,6 +1057,7 @@ module interp_top_tb;
       "axierror":    run_axierror();
       "frames":      run_frames();
       "regions":     run_regions();
+      "onefree":     run_onefree();
       "overrun":     run_overrun();
       "ring":        run_ring();
       "resets":      run_resets();

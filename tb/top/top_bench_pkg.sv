@@ -169,6 +169,38 @@ package top_bench_pkg;
     endfunction
   endclass
 
+  // Blocks set one by one for the current-frame cache at phase 0, where the offset is the whole vector. A set
+  // vector moves by whole tile columns and far up or down, so each of its footprints clamps to the frame's
+  // top or bottom line pair and its keys are one or two tile columns of that pair. A low match error makes a
+  // neighbour a winner, and a high one never wins. Every other block is consistent and points past the
+  // frame's top left corner.
+  class placed_scene extends cached_scene;
+    vector_t forward [int];
+    bit      inconsistent_block [int];
+
+    function new(int frame_width, int frame_height, int unsigned scene_seed);
+      super.new(frame_width, frame_height, scene_seed);
+    endfunction
+
+    function void place(int bx, int by, int columns, bit bottom, bit winner, bit inconsistent);
+      forward[by * 1024 + bx] = make_vector(64 * columns, bottom ? 511 : -512, winner ? 100 : 1000);
+      inconsistent_block[by * 1024 + bx] = inconsistent;
+    endfunction
+
+    virtual function vector_t fwd(int bx, int by);
+      if (forward.exists(by * 1024 + bx)) return forward[by * 1024 + bx];
+      return make_vector(-1024, -512, 1000);
+    endfunction
+
+    virtual function vector_t bwd(int bx, int by);
+      vector_t v;
+      v = fwd(bx, by);
+      if (inconsistent_block.exists(by * 1024 + bx) && inconsistent_block[by * 1024 + bx])
+        return make_vector(0, 0, 1023);
+      return make_vector(-v.x, -v.y, 1023);
+    endfunction
+  endclass
+
   // The same scene as a return that drops bit 30 of every vector entry would deliver it: bit 9 of each match
   // error cleared
   class error_bit_dropped extends interp_scene;
