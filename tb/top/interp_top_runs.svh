@@ -412,9 +412,9 @@
   localparam int ONEFREE_BLOCKS = 10;
   localparam int ONEFREE_GAP = 32;          // cycles, against the read latency of 120
 
-  // Stripe 1's second block row and its neighbours: block column and row, offset in tile columns, bottom
-  // rather than top, low error. Each layout leaves a different key of the oldest of three blocks in a row
-  // as the only one that the two younger blocks do not share.
+  // Stripe 1's second block row, which is inconsistent, and its neighbours: block column and row, offset in
+  // tile columns, bottom rather than top, low error. In each layout the oldest of three blocks in a row
+  // holds exactly one key that the two younger blocks do not share.
   localparam int ONEFREE_LAYOUT [ONEFREE_LAYOUTS][ONEFREE_BLOCKS][5] = '{
     '{'{3, 1, -6, 1, 1}, '{4, 1, -3, 1, 1}, '{4, 2, 4, 1, 0}, '{5, 1, -3, 0, 1}, '{5, 2, -5, 1, 1}, '{6, 1, 8, 1, 1}, '{6, 2, 7, 0, 1}, '{7, 1, 1, 0, 1}, '{7, 2, 9, 0, 1}, '{8, 1, -5, 0, 1}},
     '{'{3, 1, 12, 1, 1}, '{4, 1, 6, 1, 1}, '{4, 2, 12, 0, 0}, '{5, 1, -5, 1, 1}, '{5, 2, 5, 0, 1}, '{6, 1, -5, 0, 1}, '{6, 2, -1, 0, 1}, '{7, 1, 3, 1, 1}, '{7, 2, -2, 1, 1}, '{8, 1, 7, 0, 1}},
