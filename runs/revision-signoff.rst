@@ -141,10 +141,10 @@ coverage                           99.2% lines, 98.8% branches
 mutants, all and control           24 of 30 and 16 of 20
 =================================  ===================================
 
-The bench's ``regions`` run, added after this run, catches one more mutant
-(top-mutants-1, 25 of 30), still one short of 85%. The miss and the reasons
-for the five survivors stand in the pending list and in the top bench's
-notes (Top testbench runs). The long latency figure, 2917 against 3000, is
+The bench's ``regions`` and ``onefree`` runs, added after this run, catch
+two more mutants (top-mutants-1, 25 of 30, then top-mutants-2, 26 of 30), which
+meets 85% with none to spare. The reasons for the four survivors stand in the
+top bench's notes (Top testbench runs). The long latency figure, 2917 against 3000, is
 the other open item at this level; the workload goal itself is met.
 
 Both levels' own scripts

@@ -71,3 +71,4 @@ handoff-2,both,fbd624b,hand-off,554 x 288,,,,,,,,"make handoff on stripe-route-7
 stripe-mutants-1,interp_stripe,abc0ec4,function,,,,,,,,,"stripe bench with the stricter readiness check and three frames: mutants 27 of 30 (1 more proved equivalent) and 20 of 20"
 top-mutants-1,interp_top,cc1f4ce,function,,,,,,,,,"top bench with the regions run: mutants 25 of 30 and 16 of 20, bench 67 s on a loaded machine"
 handoff-3,both,7a8f044,hand-off,554 x 288,,,,,,,,"make handoff in a clean checkout with an empty build folder, six threads, 19 minutes: final DEFs and Liberty models identical to those of handoff-2; models within 1.4 ps"
+top-mutants-2,interp_top,6d9033a,function,,,,,,,,,"top bench with the onefree run: mutants 26 of 30 and 16 of 20, bench 16 of 16 items, runs 72 s on a loaded machine"
