@@ -107,9 +107,9 @@ Results
 
 The check was run again at abc0ec4 with the new bench
 (``--only lock,design,bench,coverage,mutants -j 4``, out folder
-``build/stripe-function``)::
+``build/stripe-function``; the lock check had no locked copy to compare in
+that work tree)::
 
-   N/A   lock     there is no ../shared/lock, so nothing was compared
    PASS  bench    15 of 15 items passed
    PASS  coverage 3 of 3 items passed
    PASS  all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
