@@ -78,7 +78,9 @@ define place_checks
   exit $$status )
 endef
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+# The stock flow's goals run one after the other: under -j its stage goals start side by side, and a floorplan
+# once began before the synthesis database existed (ORD-0007). Threads come from NUM_CORES, not from make.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
        DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(2)
 STRIPE_RESULTS = $(STRIPE)/flow/results/asap7/interp_stripe/base
 PLACE_SCRIPTS  = $(addprefix flow/common/,pin_groups.tcl scan_swap.tcl scan_stitch.tcl place_repair.tcl)
