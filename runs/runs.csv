@@ -72,3 +72,8 @@ stripe-mutants-1,interp_stripe,abc0ec4,function,,,,,,,,,"stripe bench with the s
 top-mutants-1,interp_top,cc1f4ce,function,,,,,,,,,"top bench with the regions run: mutants 25 of 30 and 16 of 20, bench 67 s on a loaded machine"
 handoff-3,both,7a8f044,hand-off,554 x 288,,,,,,,,"make handoff in a clean checkout with an empty build folder, six threads, 19 minutes: final DEFs and Liberty models identical to those of handoff-2; models within 1.4 ps"
 top-mutants-2,interp_top,6d9033a,function,,,,,,,,,"top bench with the onefree run: mutants 26 of 30 and 16 of 20, bench 16 of 16 items, runs 72 s on a loaded machine"
+release-1,both,fbd624b,release,554 x 288,,,,,,,,"make signoff, make handoff and make images in a clean checkout of release commit 2074e44 with an empty build folder, eight threads, 2 h 42 min: both levels SIGNOFF PASS (signoff-stripe-8, signoff-top-8), own scripts pass but the stripe's listed starting utilisation; final DEFs, views and hand-off files identical to those of stripe-route-7, top-route-12 and handoff-2"
+signoff-stripe-8,interp_stripe,fbd624b,sign-off,113.2 x 240,0.600,28.5,,10.0,0,0,,"release-1: SIGNOFF PASS, 28 passed, 28 min at eight jobs; latency 223 ps, skew 28 ps, drop 0.82%, 88.2 mW, mutants 27 of 30 and 20 of 20, bench 799/250/19/8/8"
+signoff-top-8,interp_top,fbd624b,sign-off,554 x 288,0.207,60.4,,6.1,0,0,,"release-1 against signoff-stripe-8: SIGNOFF PASS, 29 passed, 102 min at eight jobs; workload 3040, 75 beats per block, port 819 per mille, long latency 2917; drop 1.68%, 384.1 mW, mutants 26 of 30 and 16 of 20, bench runs 66 s"
+ir-retry-1,interp_top,fbd624b,drop,554 x 288,,,,,,,,"sign-off 1.6d --only ir on top-route-12: 1.68% and 1.61% as before, lowest points one per stripe copy on its centre line; the tool row stays"
+ci-release-1,both,2074e44,checks,,,,,,,,,".ci/run in a clean checkout of the release commit with an empty HOME: 6 of 6 passed in 36 minutes"
