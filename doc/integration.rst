@@ -10,16 +10,16 @@ ring. Ports, registers and formats are specified in the Frame interpolator
 interface, the behaviour behind them in the Frame interpolator specification,
 and the derivation of the budgets below in Frame interpolator budgets.
 
-Every figure below names the run that made it. The layouts are those of RTL
-fbd624b built with the flow of commit 301f22d, in runs stripe-route-7 and
-top-route-12. The stripe is signed off in its whole sign-off run
-(signoff-stripe-7). The top is not signed off, since its whole run
-(signoff-top-7) fails on the mutant check alone, with 24 of 30 mutants caught
-against 85% (see the README). Power and drop are read from the reports of
-those two runs, and the clock insertion through both levels from flat timing
-of the same layouts (flat-6). Figures from the hand-off files and their model
-check come from run handoff-2 (``make handoff`` on these layouts). They will
-be refreshed from the release run.
+Every figure below names the run that made it. This is release 1.0, commit
+2074e44, built from a clean checkout with an empty build folder in release
+run release-1: RTL fbd624b laid out to the same final databases, byte for
+byte, as runs stripe-route-7 and top-route-12. Both levels are signed off in
+release-1's whole sign-off runs, SIGNOFF PASS for the stripe
+(signoff-stripe-8) and for the top (signoff-top-8). Power and drop are read
+from the reports of those two runs, the clock insertion through both levels
+from the flat timing that ``make signoff`` runs on the same layouts, and the
+figures of the hand-off files and their model check from ``make handoff`` in
+the same run.
 
 Hand-off files
 --------------
@@ -64,7 +64,7 @@ file                             level   corner       mode         make target
   block's 5% derates.
 * The process kit has one set of extraction rules, so the three SPEF files
   of a level come from the same rules. Each corner's session extracts on its
-  own, and the files differ only in rounding and node numbers (in handoff-2,
+  own, and the files differ only in rounding and node numbers (in release-1,
   at most 734 of 3.75 million lines between two of the top's files and at
   most 747 of 2.72 million between two of the stripe's).
 * ``*.v`` has no supply pins and leaves out taps, fill and decaps.
@@ -76,7 +76,7 @@ file                             level   corner       mode         make target
   block's own port drivers and loads are left out, since the chip's cells
   take their place.
 * The withdrawn memory check passes on every hand-off netlist, LEF and GDS
-  (handoff-2).
+  (release-1).
 
 Model check
 ~~~~~~~~~~~
@@ -88,7 +88,7 @@ hold and clock-to-output, and each clock pin's insertion, is timed in the
 routed level with its extracted wires and in the model alone, with the same
 clocks, derates and 4 fF load, no port delay and ideal input edges. A model
 fails on a miss of more than 5 ps or 2% of the layout's figure, whichever is
-larger. In handoff-2 every port of both levels at all three corners is within
+larger. In release-1 every port of both levels at all three corners is within
 1.4 ps. The worst miss is 1.4 ps in the top's model at the slow corner
 (``axi_arvalid``, clock to output), and 0.6 ps in the stripe's. The check
 fails as it should on a model written with an ideal clock
@@ -163,8 +163,8 @@ that the drop analysis applies.
 ==========================  ======  =================  =================  ================
 level                       share   ``VDD``            ``VSS``            run
 ==========================  ======  =================  =================  ================
-stripe, fed by the top      1.0%    0.76% (5.35 mV)    0.82% (5.74 mV)    signoff-stripe-7
-top, fed at the bumps       2.0%    1.68% (11.78 mV)   1.61% (11.25 mV)   signoff-top-7
+stripe, fed by the top      1.0%    0.76% (5.35 mV)    0.82% (5.74 mV)    signoff-stripe-8
+top, fed at the bumps       2.0%    1.68% (11.78 mV)   1.61% (11.25 mV)   signoff-top-8
 sum of the levels           3.0%    2.45% (17.13 mV)   2.43% (16.99 mV)   both
 ==========================  ======  =================  =================  ================
 
@@ -177,7 +177,7 @@ much. The top's worst point in both rails lies on that line, in stripe 1 for
 ``VDD`` and stripe 0 for ``VSS``.
 
 With each stripe copy loaded at its own feed points instead
-(``make top-ir-drop``, run ir-2), the top's own drop is 0.53% (3.71 mV) in
+(``make top-ir-drop``, run release-1), the top's own drop is 0.53% (3.71 mV) in
 ``VDD`` and 0.65% (4.57 mV) in ``VSS``, and the levels add up to 1.29% and
 1.47% of the 3%.
 
@@ -190,14 +190,14 @@ level's sign-off settings give the memories the specification's figures,
 2.0 mW for each ``fakeram_256x64`` and 4.0 mW for each ``fakeram7_2048x39``,
 and the top counts each stripe with the power of the stripe's own run. Note
 that the stripe's report puts 77.3 mW of its 88.2 mW in macros, more than its
-16 memories at 2.0 mW each, and we have not traced the difference.
+16 memories at 2.0 mW each, and the difference has not been traced.
 
 ==========================  ==========  =========  =================
 level                       mode        power      run
 ==========================  ==========  =========  =================
-one stripe                  func        88.2 mW    signoff-stripe-7
-top, four stripes included  func        384.1 mW   signoff-top-7
-top's own logic and vector  func        31.3 mW    signoff-top-7,
+one stripe                  func        88.2 mW    signoff-stripe-8
+top, four stripes included  func        384.1 mW   signoff-top-8
+top's own logic and vector  func        31.3 mW    signoff-top-8,
 memories                                           less four stripes
 either level                shift       not run    --
 ==========================  ==========  =========  =================
@@ -217,7 +217,7 @@ clock          period     notes
 
 The memory fabric and the panel timing block balance their interface flops to
 the arrival at the block's port registers. The figures below are the arrival
-at those registers from the block's clock pin, without derates (handoff-2).
+at those registers from the block's clock pin, without derates (release-1).
 Skew is the spread of each register's mean of early and late arrival.
 
 =====================================  ============  =================  ==========  =================  ==========
@@ -233,7 +233,7 @@ every sink                             ``ring_clk``  231.7 to 258.9     --      
 =====================================  ============  =================  ==========  =================  ==========
 
 The last two rows are the models' clock tree paths, which count the stripes'
-own trees. Flat timing through both levels (flat-6) gives the figures that
+own trees. Flat timing through both levels (release-1) gives the figures that
 the specification's 600 ps and 100 ps are read against, without derates and
 on each sink's mean of early and late arrival. The figures with the 5%
 derates counted as skew stand beside them.
@@ -251,7 +251,7 @@ Port budgets
 ------------
 
 The block was closed to these budgets in the functional mode at both corners
-(signoff-top-7). Each budget counts from the mean clock arrival at the block's
+(signoff-top-8). Each budget counts from the mean clock arrival at the block's
 registers, so the chip's balanced flops see it as a plain input or
 output delay. The inputs were driven by ``BUFx4_ASAP7_75t_R`` and every output
 loaded with 4 fF.
@@ -269,7 +269,7 @@ every port in scan shift           5 ns             own clock     shift
                                    no hold check
 =================================  ===============  ============  ================
 
-The worst port figures of the top's model against its clock pin (handoff-2)
+The worst port figures of the top's model against its clock pin (release-1)
 show what the chip's side must meet. An input's setup and hold figure is the
 time before and after the clock edge at the block's pin. A negative setup
 figure means that the data may arrive after the edge.
@@ -324,7 +324,7 @@ The block has 19 muxed-D scan chains. Shift runs with ``scan_en`` = 1 and
 ``test_mode`` = 1 and both clocks at 100 MHz. Both are 0 in functional
 operation. The scan flops have an inverted output only, so the data
 is inverted at every flop. The last column gives the chain's polarity from
-``scan_in`` to ``scan_out`` as traced in the final netlists (handoff-2).
+``scan_in`` to ``scan_out`` as traced in the final netlists (release-1).
 
 ==========  ==================  ============  =========  ================
 chain       where               clock         flops      in to out
@@ -394,7 +394,7 @@ free place. The landing buffers drain into idle cache banks without waiting
 for any AXI transfer, and the vector queues never hold more than 4 beats
 each, so a full store always frees a place again. At 3.0 Gpixel/s the port
 reads about 0.88 beats per cycle (28 GB/s) at the 75 beats per block that
-the top workload fetches in signoff-top-7.
+the top workload fetches in signoff-top-8.
 
 Register ring
 -------------
