@@ -1,7 +1,7 @@
 # Stripe partition (four copies): the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 52000                     # twice the 26,000-cell estimate; the corrected 31,000 lies well inside
+cells = 52000                     # twice the 26,000-cell estimate; the 38,500 of the read path revision lie inside
 
 [limits]
 ir_drop_pct = 1.0                 # the stripe's share of the 3% per rail
@@ -43,7 +43,8 @@ max = 10
 figure = "bench_latency_cycles_max"
 max = 22
 
-# Outline frozen at RTL freeze: 113.2 x 240 um at the 52% starting utilisation
+# Outline at the 52% starting utilisation for the read path revision's cells (7,585 um2 of cells and taps):
+# about 14,600 um2 of rows beside the sixteen macros, so about 29,200 um2; the ceiling is the 50% end of the window
 [[goal]]
 figure = "die_area_um2"
-max = 27168
+max = 29800
