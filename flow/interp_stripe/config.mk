@@ -26,16 +26,17 @@ export ADDITIONAL_LEFS  = $(MEMORY_LEF_fakeram_256x64)
 export ADDITIONAL_LIBS  = $(MEMORY_LIB_fakeram_256x64)
 
 # FLOORPLAN
-# The outline follows four columns of four macros with a logic column between the caches.
-export DIE_AREA         = 0 0 113.2 240
-export CORE_AREA        = 1.08 1.08 112.12 238.92
+# The outline follows four columns of four macros with a logic column between the caches. Its width is 22 supply
+# strap pitches (2,200 sites, 2,475 M5 tracks) and its height 45 strap pitches (900 rows).
+export DIE_AREA         = 0 0 118.8 243
+export CORE_AREA        = 1.08 1.08 117.72 241.92
 export FOOTPRINT_TCL    = $(PROJECT)/flow/interp_stripe/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/interp_stripe/macros.tcl
 export MACRO_PLACE_HALO = 2 1.08
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 1.08
-export CACHE_CHANNEL    = 13.5
+export CACHE_CHANNEL    = 15.66
 export CACHE_STACK_BOTTOM = 28
 
 export PDN_TCL          = $(PROJECT)/flow/interp_stripe/pdn.tcl
