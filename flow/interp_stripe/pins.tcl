@@ -13,7 +13,16 @@ place_pin -pin_name clk -layer M5 -location [list $track [expr {[$die dy] / 1000
 # NORTH EDGE
 # Vectors, reset and scan sit over the previous-frame cache, tile returns straddle the clock so that both
 # landing buffers are equally near, and requests, frame control and configuration sit over the current-frame cache.
-edge_group top 2 [expr {$centre - 26}] {rst_n test_mode scan_en scan_in* scan_out* vec_valid vec_ready vec_fwd* vec_bwd*}
+# They stand one every five M5 tracks (0.24 um), 18 um in all: the top's vector buses run along its north strip
+# and come down to these pins, and packed at the least spacing into 7 um they overflowed the strip's horizontal
+# tracks above each stripe's north-west corner.
+set vectors [ports_in_order {rst_n test_mode scan_en scan_in* scan_out* vec_valid vec_ready vec_fwd* vec_bwd*}]
+set track [expr {0.012 + round((2.0 - 0.012) / 0.048) * 0.048}]
+foreach port $vectors {
+    place_pin -pin_name $port -layer M5 -location [list $track [expr {[$die dy] / 1000.0}]] -pin_size {0.024 0.192}
+    set track [expr {$track + 0.24}]
+}
+if {$track > $centre - 26} { utl::error FLW 906 "[llength $vectors] vector and scan pins reach x = $track um, past [expr {$centre - 26}] um" }
 set returns [ports_in_order {rd_ret_valid rd_ret_frame rd_ret_data*}]
 set half [expr {[llength $returns] / 2}]
 set_io_pin_constraint -group -order -pin_names [lrange $returns 0 $half-1] -region top:[expr {$centre - 24}]-[expr {$centre - 0.5}]
