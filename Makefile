@@ -170,10 +170,10 @@ grt-$(1): cts-$(1)
 	@cat $(2)/5_1_grt_timing.summary
 
 route-$(1): grt-$(1)
-	@$$(STAGE) $(2)/route.key $(3)/5_1_grt.odb $(3)/5_1_grt.sdc $(4) out:$(3)/5_route.odb -- \
+	@$$(STAGE) $(2)/route.key $(3)/5_1_grt.odb $(3)/5_1_grt.sdc $(4) flow/common/post_route.tcl out:$(3)/5_route.odb -- \
 	  bash -c '$$(PIN) $$(call ORFS,interp_$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) > $(2)/route.log 2>&1 || \
 	    { tail -30 $(2)/route.log; exit 1; }'
-	@grep -h -E 'DRT-0199|Number of violations' $(2)/flow/logs/asap7/interp_$(1)/base/5_2_route.log | tail -2 || true
+	@grep -h -E 'DRT-0199|Number of violations|FLW-095' $(2)/flow/logs/asap7/interp_$(1)/base/5_2_route.log | tail -3 || true
 
 eco-$(1): route-$(1)
 	@$$(STAGE) $(2)/eco.key $(3)/5_route.odb $(3)/5_route.sdc $(4) flow/common/eco.tcl flow/common/parasitics.tcl $(5) \

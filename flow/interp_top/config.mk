@@ -27,12 +27,13 @@ export ADDITIONAL_LEFS  = $(MEMORY_LEF_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_
 export ADDITIONAL_LIBS  = $(MEMORY_LIB_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe_slow.lib
 
 # FLOORPLAN
-# Four stripes in a row from x = 62 um with 12 um channels, the vector memories in the west column and a 40 um
-# strip along the north edge for the read port and the return broadcast.
-export DIE_AREA         = 0 0 554 288
-export CORE_AREA        = 1.08 1.08 552.92 286.92
-export STRIPE_X0        = 62
-export STRIPE_PITCH     = 125.2
+# Four stripes in a row from x = 62 um with 12 um channels, the vector memories in the west column and a 48 um
+# strip along the north edge for the read port, the return store and the return broadcast. The stripes' corners
+# and the die's width stand on the M5 tracks.
+export DIE_AREA         = 0 0 576.72 299
+export CORE_AREA        = 1.08 1.08 575.64 297.92
+export STRIPE_X0        = 62.016
+export STRIPE_PITCH     = 130.8
 export STRIPE_Y0        = 8
 export FOOTPRINT_TCL    = $(PROJECT)/flow/interp_top/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
@@ -40,7 +41,9 @@ export SCAN_EXCLUDE     = *_sync.meta* *_sync.data_out*
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/interp_top/macros.tcl
 export MACRO_PLACE_HALO = 2 1.08
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 1.08
+# Rows start 3.24 um (12 rows) above and below the stripes: the stripes' north-edge pins meet the strip's wires in
+# the first microns above them, where global routing overflowed.
+export MACRO_ROWS_HALO_Y = 3.24
 export PDN_TCL          = $(PROJECT)/flow/interp_top/pdn.tcl
 
 # ROUTING LAYERS
@@ -50,7 +53,9 @@ export IO_PLACER_H      = M4
 export IO_PLACER_V      = M5
 
 # PLACEMENT
-export PLACE_DENSITY    = 0.55
+# The return store lies bit by bit along the north strip, and its select lines and their buffers cross every bit.
+# At 0.55 its densest columns overflowed the strip's horizontal tracks; at 0.40 it spreads over more of the strip.
+export PLACE_DENSITY    = 0.40
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/place_repair.tcl
 # Extraction puts the long scan-enable branches a few ps over the slew limit that the estimates met.
@@ -72,6 +77,8 @@ export SHIFT_SDC        = $(PROJECT)/constraints/interp_top/shift.sdc
 
 # ROUTING
 export FASTROUTE_TCL    = $(PROJECT)/flow/interp_top/fastroute.tcl
+# The router is called again while it leaves violations.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/common/post_route.tcl
 
 # ROUTED HOLD REPAIR
 export ECO_HOLD_MARGIN  = 6
