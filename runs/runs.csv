@@ -77,3 +77,20 @@ signoff-stripe-8,interp_stripe,fbd624b,sign-off,113.2 x 240,0.600,28.5,,10.0,0,0
 signoff-top-8,interp_top,fbd624b,sign-off,554 x 288,0.207,60.4,,6.1,0,0,,"release-1 against signoff-stripe-8: SIGNOFF PASS, 29 passed, 102 min at eight jobs; workload 3040, 75 beats per block, port 819 per mille, long latency 2917; drop 1.68%, 384.1 mW, mutants 26 of 30 and 16 of 20, bench runs 66 s"
 ir-retry-1,interp_top,fbd624b,drop,554 x 288,,,,,,,,"sign-off 1.6d --only ir on top-route-12: 1.68% and 1.61% as before, lowest points one per stripe copy on its centre line; the tool row stays"
 ci-release-1,both,2074e44,checks,,,,,,,,,".ci/run in a clean checkout of the release commit with an empty HOME: 6 of 6 passed in 36 minutes"
+stripe-outline-1,interp_stripe,fbd624b,final,118.8 x 243,0.530,15.5,0.0,10.0,0,0,7608,"outline revision, 15.66 um channels and 18.44 um centre column: floorplan check passes 0.530 (14,345 um2 of rows); no overflow at the end of global routing; flow slack on the extracted final layout"
+stripe-outline-2,interp_stripe,fbd624b,final,118.8 x 243,0.529,34.4,0.0,10.1,2,0,7586,"as stripe-outline-1 with the reset, scan and vector pins one every five M5 tracks over 18 um: two vertical global route edges one track over in the previous-frame cache's channel (x = 25.7 um), routed with no violation; kept"
+stripe-outline-3,interp_stripe,fbd624b,final,118.8 x 243,,47.3,0.0,10.4,1,0,7608,"as stripe-outline-2 with 16.2 um channels and a 17.36 um centre column: one vertical edge over at x = 23.9 um; not kept, since the top on it left one edge (top-outline-10)"
+top-outline-1,interp_top,fbd624b,global route,576.72 x 295,,44.8,0.0,11.3,21,,,"stripe-outline-1, 44 um north strip, placement density 0.55: horizontal overflow in the strip, 11 edges in columns at x = 173.9 and 179.0 um inside the return store"
+top-outline-2,interp_top,fbd624b,global route,576.72 x 299,,-17.7,,10.8,19,,,"48 um north strip: 19 edges, 12 in one column at x = 195.5 um"
+top-outline-3,interp_top,fbd624b,global route,576.72 x 299,,27.4,0.0,10.6,9,,,"placement density 0.45: 9 edges"
+top-outline-4,interp_top,fbd624b,global route,576.72 x 299,,24.4,0.0,13.1,6,,,"placement density 0.40: 6 edges, in columns at x = 222.3 and 265.6 um, near the ends of the read data pins packed into x = 239 to 264 um"
+top-outline-5,interp_top,fbd624b,global route,576.72 x 299,,33.0,0.0,11.0,1,,,"read data pins one every ten M5 tracks over 127 um: 1 edge at x = 335.7 um"
+top-outline-6,interp_top,fbd624b,global route,576.72 x 299,,33.3,0.0,11.5,7,,,"placement density 0.35: 7 edges, 6 in the column at x = 195.5 um; not kept"
+top-outline-7,interp_top,fbd624b,global route,576.72 x 299,,21.8,0.0,11.3,7,,,"density 0.40 with stripe-outline-2: 7 edges, 5 in a column at x = 244.0 um"
+top-outline-8,interp_top,fbd624b,global route,576.72 x 299,,44.5,0.0,11.6,1,,,"stripe-outline-1, rows 3.24 um off the stripes: 1 edge at x = 195.5 um, above stripe 1's packed vector pins"
+top-outline-9,interp_top,fbd624b,final,576.72 x 299,,54.3,0.0,7.4,0,0,,"stripe-outline-2, rows 3.24 um off the stripes: no overflow at global routing (+34.5 ps there); detailed routing left 3 violations, which a further call with their five nets' wires taken out closed; kept"
+top-outline-10,interp_top,fbd624b,global route,576.72 x 299,,40.8,0.0,10.6,1,,,"as top-outline-9 on stripe-outline-3: 1 edge; not kept"
+release-2,both,fbd624b,release,576.72 x 299,,,,,,,,"make signoff, make handoff and make images in a clean checkout of release commit 3d3055a with an empty build folder, eight threads: both levels SIGNOFF PASS (signoff-stripe-9, signoff-top-9); final DEFs identical to stripe-outline-2 and top-outline-9"
+signoff-stripe-9,interp_stripe,fbd624b,sign-off,118.8 x 243,0.529,44.0,,10.0,2,0,,"release-2: SIGNOFF PASS, 27 passed, 34 min at eight jobs; latency 221 ps, skew 21 ps, port skew 11.0 ps, drop 0.52% and 0.49%, 88.5 mW (77.4 mW in memories), final utilisation 69.8%, mutants 27 of 30 and 20 of 20, bench 799/250/19/8/8"
+signoff-top-9,interp_top,fbd624b,sign-off,576.72 x 299,0.190,68.1,,9.0,0,0,,"release-2 against signoff-stripe-9: SIGNOFF PASS, 28 passed, 113 min at eight jobs; latency 407 ps, skew 68 ps, port skew 34.8 ps, drop 1.30% and 1.55% on stripe centre lines, 385.4 mW, final utilisation 77.0%, workload 3040, 75 beats, 819 per mille, long latency 2917, mutants 26 of 30 and 16 of 20"
+ci-release-2,both,3d3055a,checks,,,,,,,,,".ci/run in a clean checkout of the release commit with an empty HOME on five cores beside release-2: 6 of 6 passed in 48 minutes"

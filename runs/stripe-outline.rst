@@ -39,3 +39,14 @@ assumed some 7,600 registers; the chains now hold 2,886 each.
 
 Not yet checked: routing congestion in the 13.5 um channels, which hold the
 caches' read registers beside 64 macro pins a side.
+
+Outline revision
+----------------
+
+The read path revision brought the stripe to 38,511 cells, and the
+113.2 x 240 um outline then started placement at 0.600 (stripe-route-7). The
+outline revision made the stripe 118.8 x 243 um, with 15.66 um cache channels
+and an 18.44 um centre column, and the top 576.72 x 299 um: 0.530 at the
+start of placement in stripe-outline-1 and 0.529 in the kept layout
+(stripe-outline-2). Its runs are recorded in Release 1.1:
+the outline revision.
