@@ -418,6 +418,16 @@ up to about 0.9 um around each column. The flop count of the first
 synthesis decides between the two, and the outline or the utilisation
 figure moves with it.
 
+The first synthesis decided for the larger count, and the outline was frozen
+at 113.2 x 240 um (27,168 um²) for 52% with the cells of RTL freeze. The read
+path revision's cells and taps cover 7,608 um² (stripe-outline-1); at 52% they
+need about 14,600 um² of rows. The outline revision's stripe is 118.8 x
+243 um (28,868 um², under the specification's 29,800): 14,345 um² of rows,
+0.529 at the start of placement (stripe-outline-2, 7,586 um² of cells and
+taps). The top that holds four of them in a row,
+with the west column and a 48 um north strip, is 576.72 x 299 um
+(172,439 um², under 172,500).
+
 Scan chains
 -----------
 

@@ -803,22 +803,28 @@ straps is counted once, in the stripe's share.
 Floorplan
 ---------
 
-The frozen outlines follow from the first synthesis, which gave the stripe
-about 11,500 registers against the plan's 7,600, so the plan's 100 x 210 um
-stripe could not hold 52% utilisation (Frame interpolator budgets, Floorplan
-area).
+The outlines were first frozen from the first synthesis, which gave the
+stripe about 11,500 registers against the plan's 7,600, so the plan's
+100 x 210 um stripe could not hold 52% utilisation (Frame interpolator
+budgets, Floorplan area). The read path revision then brought the stripe from
+30,898 to 38,511 cells, and the outline revision sized both outlines again
+for the 52% starting figure (Change history).
 
 =========================  ==============================  =======================
 item                       stripe                          top
 =========================  ==============================  =======================
-die                        113.2 x 240 um                  554 x 288 um (1.92:1)
+die                        118.8 x 243 um                  576.72 x 299 um
+                                                           (1.93:1)
 core                       1.08 um inside the die          1.08 um inside the die
-macros                     16 ``fakeram_256x64``, four     4 stripes from x = 62
-                           columns of four                 um at a 125.2 um pitch
-                                                           (12 um channels),
-                                                           y = 8 um; 2
-                                                           ``fakeram7_2048x39``
+macros                     16 ``fakeram_256x64``, four     4 stripes from x =
+                           columns of four                 62.016 um at a 130.8
+                                                           um pitch (12 um
+                                                           channels), y = 8 um;
+                                                           2 ``fakeram7_2048x39``
                                                            in the west column
+rows                       1.08 um off the macros in y     3.24 um off the
+                                                           stripes and memories
+                                                           in y
 signal routing             M2 to M6                        M2 to M7
 supply                     M1 and M2 rails, M5 and M6      M7 straps every 5.4 um,
                            straps                          M8 and M9 pairs every
@@ -828,20 +834,38 @@ supply                     M1 and M2 rails, M5 and M6      M7 straps every 5.4 u
 
 In the stripe the previous-frame cache takes the two west columns and the
 current-frame cache the two east ones. Within a cache the columns of the two
-word parities face each other across a 13.5 um channel that holds the read
+word parities face each other across a 15.66 um channel that holds the read
 registers and the landing buffer, and the two halves of a bank stand one above
-the other. The address generator, filters and classifier sit in the centre
-column, the tag stores, prefetcher and vector window in the north band, and
-the blend and output FIFO in the south band beside the ``pix_`` pins. The
-clock pin is at the centre of the north edge with ``rd_ret_``, ``rd_req_``,
-``vec_``, ``frame_`` and ``cfg_``; ``pix_`` is on the south edge.
+the other. The centre column between the caches is 18.44 um wide. The
+address generator, the tag stores, prefetcher and vector window sit in the
+north band (41.6 um) and the centre column, the classifier, blend and output
+FIFO in the south band (28 um) beside the ``pix_`` pins. The clock pin is at
+the centre of the north edge with ``rd_ret_``, ``rd_req_``, ``vec_``,
+``frame_`` and ``cfg_``; ``pix_`` is on the south edge. The reset, scan and
+vector pins stand one every five M5 tracks from the north-west corner, so
+that the top's vector buses come down to them over 18 um.
+
+The outline revision put the stripe's added area where the wires are
+crowded, not where the cells are: the placer spreads cells to one density
+everywhere, but the cache channels and the centre column carry the vertical
+traffic between the north edge, the macros' pin edges and the south band,
+and used 0.53 to 0.74 of their M5 tracks against 0.08 to 0.24 in the bands
+(stripe-route-7). Each channel grew from 13.5 to 15.66 um and the centre
+column from 17.16 to 18.44 um, which took the width from 113.2 to 118.8 um;
+the height grew by 3 um in the north band, where the caches' landing buffers
+spill out around the return pins. The die is 22 by 45 supply strap pitches.
 
 At the top the two vector row buffers stand upright in the west column with
-their pins facing east. The north strip (40 um) holds the AXI master, the
-read return and one set of feed registers above each stripe. ``axi_*`` pins
-are at the centre of the north edge, each ``pixN_*`` group on the south edge
-under its stripe, and ``clk``, the resets, the ring, ``frame_sync``,
-``test_mode`` and scan on the west edge.
+their pins facing east. The north strip (48 um) holds the AXI master, the
+return store and one set of feed registers above each stripe. The return
+store lies bit by bit along the strip, and its entries' select lines cross
+every bit; the strip's height, a placement density of 0.40 and rows kept
+3.24 um off the stripes' north edges give those lines and the stripes'
+1,900 north-edge pins the strip's horizontal tracks. ``axi_*`` pins are at
+the centre of the north edge, the read data pins one every ten M5 tracks over
+127 um, each ``pixN_*`` group on the south edge under its stripe, and
+``clk``, the resets, the ring, ``frame_sync``, ``test_mode`` and scan on the
+west edge.
 
 Change history
 --------------
@@ -861,4 +885,9 @@ line valid bits,
 exclusion over winners
 landing depth and tile     the sizing study (run store-study-1): 2358 pixels
 credits of 8 beats         per kilocycle at 4 and 3033 at 8
+outline revision: stripe   the stripe started placement at 0.600 of its
+118.8 x 243 um, top        frozen outline (stripe-route-7) with the read path
+576.72 x 299 um with a     revision's cells, against 0.50 to 0.54; the top
+48 um north strip          reached detailed routing with 46 overflowed global
+                           route edges in its north strip (top-route-12)
 =========================  ====================================================
