@@ -2,24 +2,26 @@ Frame interpolator integration notes
 ====================================
 
 The interpolator is handed to the chip as one hardened block, ``interp_top``
-(554 x 288 um), which holds four placed copies of the hardened stripe
-``interp_stripe`` (113.2 x 240 um) and the two vector memories. It reads frame
+(576.72 x 299 um), which holds four placed copies of the hardened stripe
+``interp_stripe`` (118.8 x 243 um) and the two vector memories. It reads frame
 memory over one AXI4 read port with 256-bit data, drives four 30-bit pixel
 streams to the panel timing block and is configured over the chip's register
 ring. Ports, registers and formats are specified in the Frame interpolator
 interface, the behaviour behind them in the Frame interpolator specification,
 and the derivation of the budgets below in Frame interpolator budgets.
 
-Every figure below names the run that made it. This is release 1.0, commit
-2074e44, built from a clean checkout with an empty build folder in release
-run release-1: RTL fbd624b laid out to the same final databases, byte for
-byte, as runs stripe-route-7 and top-route-12. Both levels are signed off in
-release-1's whole sign-off runs, SIGNOFF PASS for the stripe
-(signoff-stripe-8) and for the top (signoff-top-8). Power and drop are read
-from the reports of those two runs, the clock insertion through both levels
-from the flat timing that ``make signoff`` runs on the same layouts, and the
-figures of the hand-off files and their model check from ``make handoff`` in
-the same run.
+Every figure below names the run that made it. This is release 1.1, commit
+3d3055a, built from a clean checkout with an empty build folder in release
+run release-2: RTL fbd624b in the outlines of the outline revision, laid out
+to the same final databases, byte for byte, as runs stripe-outline-2 and
+top-outline-9. Both levels are signed off in release-2's whole sign-off runs,
+SIGNOFF PASS for the stripe (signoff-stripe-9) and for the top
+(signoff-top-9). Power and drop are read from the reports of those two runs,
+the clock insertion through both levels from the flat timing that
+``make signoff`` runs on the same layouts, and the files below from
+``make handoff`` in the same run. Release 1.0 (commit 2074e44) had the
+outlines 113.2 x 240 um and 554 x 288 um and other pin positions; a chip
+that took release 1.0 takes all of the files again.
 
 Hand-off files
 --------------
@@ -105,7 +107,7 @@ Outline, pins and layers
 ===========================  ==============================================
 item                         top (``interp_top``)
 ===========================  ==============================================
-outline                      554 x 288 um, origin at the south-west corner
+outline                      576.72 x 299 um, origin at the south-west corner
 class                        ``BLOCK``
 signal layers owned          M1 to M7 over the whole outline
 supply layers                M8 (horizontal) and M9 (vertical) straps,
@@ -117,25 +119,25 @@ blockages                    M1 to M9 are obstructed over the whole outline
 
 The pins of each interface lie together on one edge, with bits in ascending
 order in the direction given. All positions are pin centres in um from the
-block's origin (top-route-12, from the final DEF).
+block's origin (top-outline-9, from the final DEF, which release-2's equals).
 
 ==============================================  ====  =====  =======================================
 pins                                            edge  layer  position and order
 ==============================================  ====  =====  =======================================
-``axi_arvalid``, ``axi_arready``,               N     M5     x = 220.1 to 224.9, in this order
+``axi_arvalid``, ``axi_arready``,               N     M5     x = 231.5 to 236.3, in this order
 ``axi_araddr[0:31]``, ``axi_arid[0:3]``,                     from west to east
 ``axi_arlen[0:7]``, ``axi_arsize[0:2]``,
 ``axi_arburst[0:1]``
-``axi_rvalid``, ``axi_rready``,                 N     M5     x = 227.1 to 252.4, in this order
-``axi_rid[0:3]``, ``axi_rresp[0:1]``,                        from west to east
+``axi_rvalid``, ``axi_rready``,                 N     M5     x = 238.4 to 365.1, one every 0.48 um,
+``axi_rid[0:3]``, ``axi_rresp[0:1]``,                        in this order from west to east
 ``axi_rlast``, ``axi_rdata[0:255]``
 ``pixN_valid``, ``pixN_ready``,                 S     M5     under stripe N, from west to east:
-``pixN_data[0:29]``                                          x = 112.5, 235.7, 359.1 and 485.9 to
+``pixN_data[0:29]``                                          x = 111.7, 242.9, 373.1 and 503.8 to
                                                              3.0 um further east
-``rst_n``, ``ring_clk``, ``ring_rst_n``,        W     M4     y = 264.9 to 265.2, from south to
+``rst_n``, ``ring_clk``, ``ring_rst_n``,        W     M4     y = 269.0 to 269.3, from south to
 ``frame_sync``                                               north
-``clk``                                         W     M4     y = 268.0
-``ring_in_data[0:7]``, ``ring_in_valid``,       W     M4     y = 271.6 to 273.2, from south to
+``clk``                                         W     M4     y = 275.0
+``ring_in_data[0:7]``, ``ring_in_valid``,       W     M4     y = 279.1 to 280.7, from south to
 ``ring_out_data[0:7]``, ``ring_out_valid``                   north
 ``test_mode``, ``scan_en``, ``scan_in[0:18]``,  W     M4     y = 72.2 to 75.9, from south to north
 ``scan_out[0:18]``
@@ -143,10 +145,11 @@ pins                                            edge  layer  position and order
 
 The stripe is placed by the top and needs nothing from the chip. Its LEF is
 handed over for a flat view of the hierarchy. Its pins are on M5, ``pix_`` at the south
-edge and the rest at the north edge, from west to east: reset and scan,
-``vec_``, ``rd_ret_`` with ``clk`` among them at x = 56.6 um, ``rd_req_``,
-``frame_`` and ``cfg_`` (stripe-route-7, from the final DEF). It obstructs M1
-to M6.
+edge and the rest at the north edge, from west to east: reset, scan and ``vec_`` one every 0.24 um from
+x = 2.0 um, ``rd_ret_`` with ``clk`` among them at x = 59.4 um, ``rd_req_``,
+``frame_`` and ``cfg_`` (stripe-outline-2, from the final DEF). It is
+118.8 x 243 um, and the top places its copies from x = 62.016 um at a
+130.8 um pitch, at y = 8 um. It obstructs M1 to M6.
 
 Supply and drop
 ---------------
@@ -163,47 +166,88 @@ that the drop analysis applies.
 ==========================  ======  =================  =================  ================
 level                       share   ``VDD``            ``VSS``            run
 ==========================  ======  =================  =================  ================
-stripe, fed by the top      1.0%    0.76% (5.35 mV)    0.82% (5.74 mV)    signoff-stripe-8
-top, fed at the bumps       2.0%    1.68% (11.78 mV)   1.61% (11.25 mV)   signoff-top-8
-sum of the levels           3.0%    2.45% (17.13 mV)   2.43% (16.99 mV)   both
+stripe, fed by the top      1.0%    0.52% (3.67 mV)    0.49% (3.43 mV)    signoff-stripe-9
+top, fed at the bumps       2.0%    1.30% (9.13 mV)    1.55% (10.80 mV)   signoff-top-9
+sum of the levels           3.0%    1.83% (12.80 mV)   2.04% (14.23 mV)   both
 ==========================  ======  =================  =================  ================
 
 The analysis takes the bumps as ideal sources, so the chip's grid and package
-have no share of the 3% per rail and their drop comes on top. The two levels
-leave 0.55% (3.9 mV) of the 3% unused in ``VDD``, the worse rail. Note that
-the top's run draws each stripe's current at the stripe's centre line, so
-part of the stripe's own drop is counted twice and the sum is high by that
-much. The top's worst point in both rails lies on that line, in stripe 1 for
-``VDD`` and stripe 0 for ``VSS``.
+have no share of the 3% per rail and their drop comes on top. Note that the
+top's sign-off run draws each stripe's current at the stripe's centre line,
+so part of the stripe's own drop is counted twice and the sum is high by that
+much. The top's worst point lies on that line in both rails, in stripe 3 for
+``VDD`` and stripe 2 for ``VSS``.
 
 With each stripe copy loaded at its own feed points instead
-(``make top-ir-drop``, run release-1), the top's own drop is 0.53% (3.71 mV) in
-``VDD`` and 0.65% (4.57 mV) in ``VSS``, and the levels add up to 1.29% and
-1.47% of the 3%.
+(``make top-ir-drop``, run release-2), the top's own drop is 0.539% (3.77 mV) in ``VDD`` and 0.523% (3.66 mV) in ``VSS``, and the
+levels add up to 1.063% and 1.013% of the 3%.
 
 Power
 -----
 
 Power is the sign-off figure on the final netlist with extracted wires, at the
-typical corner, on the activity of each level's workload run at 1 GHz. Each
-level's sign-off settings give the memories the specification's figures,
-2.0 mW for each ``fakeram_256x64`` and 4.0 mW for each ``fakeram7_2048x39``,
-and the top counts each stripe with the power of the stripe's own run. Note
-that the stripe's report puts 77.3 mW of its 88.2 mW in macros, more than its
-16 memories at 2.0 mW each, and the difference has not been traced.
+typical corner, on the activity of each level's workload run at 1 GHz. The top
+counts each stripe with the power of the stripe's own run.
 
 ==========================  ==========  =========  =================
 level                       mode        power      run
 ==========================  ==========  =========  =================
-one stripe                  func        88.2 mW    signoff-stripe-8
-top, four stripes included  func        384.1 mW   signoff-top-8
-top's own logic and vector  func        31.3 mW    signoff-top-8,
+one stripe                  func        88.5 mW    signoff-stripe-9
+top, four stripes included  func        385.4 mW   signoff-top-9
+top's own logic and vector  func        31.4 mW    signoff-top-9,
 memories                                           less four stripes
 either level                shift       not run    --
 ==========================  ==========  =========  =================
 
 Scan shift power was not measured. Shift runs at a tenth of the functional
 clock, but every flop toggles.
+
+Memory power
+~~~~~~~~~~~~
+
+The stripe's report puts 77.4 mW of its 88.5 mW in its 16
+``fakeram_256x64`` (signoff-stripe-9). That figure is two estimates of the same
+memories added together:
+
+* The memory's Liberty model, 45.4 mW: its clock pin carries an internal
+  energy of 1.345 pJ on each rising and each falling edge, with no condition
+  on ``ce_in``, so each memory draws 2 x 1.345 pJ x 1 GHz = 2.69 mW whether it
+  is enabled or not. The 16 memories draw 43.0 mW so, plus 2.1 mW of leakage
+  (128.9 uW each) and about 0.3 mW on their data, address and enable
+  pins (0.013 pJ a transition). In the workload the memories are enabled in
+  60% of the cycles (``ce_in``) and written in 6% to 7% (``we_in``); the model
+  charges the same for an idle cycle.
+* The specification's figure for the drop analysis, 2.0 mW for each
+  ``fakeram_256x64``, which the sign-off settings add to each memory
+  instance on top of its Liberty power: 32.0 mW.
+
+The top's two ``fakeram7_2048x39`` are counted the same way: 5.65 mW
+from their Liberty model (the same 1.345 pJ an edge and 128.9 uW of leakage)
+and 2 x 4.0 mW from the specification.
+The figures of this section are from signoff-stripe-9 and signoff-top-9
+(power/instances.tsv, the memories' Liberty and the activity that each run
+applied). The sign-off figures are therefore an
+upper bound that counts every memory twice.
+
+The chip's power budget should take each memory once, at the
+specification's figure: 2.0 mW for each ``fakeram_256x64`` and 4.0 mW for
+each ``fakeram7_2048x39``, the figures that the drop limits are built on.
+With the standard cells at their sign-off figures this gives:
+
+==========================  ==================================  ==========
+part                        make-up                             power
+==========================  ==================================  ==========
+one stripe                  11.1 mW of cells and 32.0 mW of     43.1 mW
+                            memories
+top's own part              17.8 mW of cells and 8.0 mW of      25.8 mW
+                            memories
+block                       four stripes and the top's part     198.3 mW
+==========================  ==================================  ==========
+
+If the chip team has the new release's own figure for these memories, that
+figure replaces the specification's in the table. The memory models'
+clock-pin energy is not a usable figure for the budget, since it does not
+follow the enable.
 
 Clocks and insertion delay
 --------------------------
@@ -217,7 +261,9 @@ clock          period     notes
 
 The memory fabric and the panel timing block balance their interface flops to
 the arrival at the block's port registers. The figures below are the arrival
-at those registers from the block's clock pin, without derates (release-1).
+at those registers from the block's clock pin, without derates, on the
+release 1.0 layout (release-1); they were not measured again on release 1.1,
+whose top has another tree.
 Skew is the spread of each register's mean of early and late arrival.
 
 =====================================  ============  =================  ==========  =================  ==========
@@ -233,7 +279,7 @@ every sink                             ``ring_clk``  231.7 to 258.9     --      
 =====================================  ============  =================  ==========  =================  ==========
 
 The last two rows are the models' clock tree paths, which count the stripes'
-own trees. Flat timing through both levels (release-1) gives the figures that
+own trees. Flat timing through both levels (release-2) gives the figures that
 the specification's 600 ps and 100 ps are read against, without derates and
 on each sink's mean of early and late arrival. The figures with the 5%
 derates counted as skew stand beside them.
@@ -241,8 +287,8 @@ derates counted as skew stand beside them.
 =======  ========================  ==========  ========================  ==========
 corner   insertion, no derates     skew        insertion, with derates   skew
 =======  ========================  ==========  ========================  ==========
-slow     366.6 to 451.3 ps         68.4 ps     348.2 to 473.9 ps         125.7 ps
-fast     258.2 to 321.5 ps         53.1 ps     245.3 to 337.6 ps         92.3 ps
+slow     357.1 to 446.3 ps         71.8 ps     339.2 to 468.6 ps         129.4 ps
+fast     246.5 to 314.2 ps         55.5 ps     234.1 to 329.9 ps         95.7 ps
 =======  ========================  ==========  ========================  ==========
 
 Both figures without derates lie within the specification's limits.
