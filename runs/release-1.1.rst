@@ -155,7 +155,11 @@ folder with an empty build folder and ran, one after the other::
    make handoff TOOL_THREADS=8 CPU_SET=0-9
    make images TOOL_THREADS=8
 
-It started at 20:26 UTC on 2026-12-24. Both levels were built from the RTL to
+It started at 20:26 UTC on 2026-12-24 and ended 2 hours 59 minutes later;
+every step passed. ``make handoff`` wrote every hand-off file, and the check
+of both levels' Liberty models against their layouts passed at all three
+corners. The pictures that ``make images`` wrote are the committed ones.
+Both levels were built from the RTL to
 GDS, and their final DEFs are the same files, byte for byte, as those of
 stripe-outline-2 and top-outline-9; the top's route stage again left three
 violations after its first call and closed them in the second. The stripe's
