@@ -53,6 +53,17 @@ set_design_rules -same_polarity
 # Units stay as modules so that cells are counted by unit; logic is still optimised across them.
 set_keep_hierarchy -all -across
 
+# Cells that the RTL places by name, such as the revision's tie cells, stay with their nets, so that a metal-only
+# change can re-tie them.
+foreach pattern [expr {[info exists ::env(SYNTH_KEEP_CELLS)] ? $::env(SYNTH_KEEP_CELLS) : {}}] {
+    set cells [get_cells -hierarchical $pattern]
+    if {[llength $cells] == 0} {
+        error "SYNTH_KEEP_CELLS: $pattern matches no cell"
+    }
+    set_dont_touch $cells
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $cells]]
+}
+
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD

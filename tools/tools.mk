@@ -19,10 +19,10 @@ SYNTH_CELL_LIBS := $(foreach vt,$(SYNTH_VTS),$(foreach group,INVBUF SIMPLE AO OA
                      $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN*
 
-# $(call synthesize,TOP,FILE_LIST,SDC,OUTPUT_DIR,MACRO_LIBS,BLACK_BOXES)
+# $(call synthesize,TOP,FILE_LIST,SDC,OUTPUT_DIR,MACRO_LIBS,BLACK_BOXES,KEPT_CELLS)
 synthesize = mkdir -p $(4) && \
   SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIBS="$(SYNTH_CELL_LIBS) $(5)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-  SYNTH_BLACKBOXES="$(6)" SYNTH_SOURCE_ROOT=$(RTL_ROOT) $(PIN) $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) > $(4)/synth.log 2>&1 || \
+  SYNTH_BLACKBOXES="$(6)" SYNTH_KEEP_CELLS="$(7)" SYNTH_SOURCE_ROOT=$(RTL_ROOT) $(PIN) $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) > $(4)/synth.log 2>&1 || \
   { tail -30 $(4)/synth.log; exit 1; }
 
 # EQUIVALENCE
