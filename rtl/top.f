@@ -2,6 +2,7 @@ rtl/common/sync_bit.sv
 rtl/common/reset_sync.sv
 rtl/common/sram_2048x39.sv
 rtl/top/interp_top_pkg.sv
+rtl/top/revision_ties.sv
 rtl/top/ring_node.sv
 rtl/top/config_sync.sv
 rtl/top/frame_sequencer.sv

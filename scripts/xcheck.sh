@@ -8,6 +8,7 @@ FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 SIMULATE=${SIMULATE:-tools/xcheck_sim.sh}
 XCHECK_BUILD=${XCHECK_BUILD:-build/xcheck}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ties=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 levels=()
 plusargs=()
@@ -18,7 +19,9 @@ for word in "$@"; do
     esac
 done
 [ ${#levels[@]} -gt 0 ] || levels=(stripe top)
-[ -f "$cells" ] || { echo "FAIL: no cell models at $cells"; exit 1; }
+for models in "$cells" "$ties"; do
+    [ -f "$models" ] || { echo "FAIL: no cell models at $models"; exit 1; }
+done
 
 # LEVELS
 mkdir -p "$XCHECK_BUILD"
@@ -31,7 +34,7 @@ for level in "${levels[@]}"; do
     esac
     list=$XCHECK_BUILD/$level.f
     log=$XCHECK_BUILD/$level.log
-    { echo "-v $cells"; printf '%s\n' "${sources[@]}" tests/xcheck/$bench.sv; } > "$list"
+    { echo "-v $cells"; echo "-v $ties"; printf '%s\n' "${sources[@]}" tests/xcheck/$bench.sv; } > "$list"
     rm -f "$log"
     if "$SIMULATE" "$list" $bench "$log" "${plusargs[@]}" && grep -q "^XCHECK PASS" "$log"; then
         echo "PASS $level"

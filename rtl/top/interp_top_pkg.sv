@@ -1,6 +1,11 @@
 // Configuration and status records shared by the top level's units.
 package interp_top_pkg;
 
+  // REVISION
+  // The base revision changes with the base layers, the metal revision with a change in metal alone.
+  localparam logic [7:0] BASE_REVISION  = 8'd1;
+  localparam logic [7:0] METAL_REVISION = 8'd0;
+
   // CONFIGURATION
   typedef struct packed {
     logic        enable;

@@ -31,6 +31,7 @@ module ring_node
   logic [31:0] register_value;
   logic        write_strobe;
   logic [31:0] write_value;
+  logic [15:0] revision;
 
   // FLIT POSITION
   always_ff @(posedge clk) begin
@@ -62,6 +63,11 @@ module ring_node
     end
   end
 
+  // REVISION
+  revision_ties #(.VALUE({BASE_REVISION, METAL_REVISION})) u_revision (
+    .revision (revision)
+  );
+
   // REGISTER READ
   always_comb begin
     register_value = 32'd0;
@@ -84,6 +90,7 @@ module ring_node
       8'h3c: register_value = status.axi_error_count;
       8'h40: register_value = {14'd0, status.excluded_count};
       8'h44: register_value = status.frame_count;
+      8'h48: register_value = {16'd0, revision};
       default: register_value = 32'd0;
     endcase
   end

@@ -602,7 +602,7 @@
     // Defaults after reset
     check_ring_registers("defaults");
     for (int address = 0; address < 4 * REGISTER_WORDS; address += 4)
-      if (!register_writable(address)) expect_register(address, 32'h0, "defaults");
+      if (!register_writable(address)) expect_register(address, register_constant(address), "defaults");
 
     // Every register written and read back, reserved bits set
     for (int round = 0; round < 2; round++)
@@ -613,7 +613,7 @@
       end
     check_ring_registers("written");
     for (int address = 0; address < 4 * REGISTER_WORDS; address += 4)
-      if (!register_writable(address)) expect_register(address, 32'h0, "read-only after writes");
+      if (!register_writable(address)) expect_register(address, register_constant(address), "read-only after writes");
 
     // Absent addresses read 0 and take no write
     for (int n = 0; n < 6; n++) begin

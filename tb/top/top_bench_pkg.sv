@@ -58,7 +58,11 @@ package top_bench_pkg;
   localparam int REG_AXI_ERR_COUNT  = 8'h3C;
   localparam int REG_EXCLUDED_COUNT = 8'h40;
   localparam int REG_FRAME_COUNT    = 8'h44;
-  localparam int REGISTER_WORDS     = 18;
+  localparam int REG_REVISION       = 8'h48;
+  localparam int REGISTER_WORDS     = 19;
+
+  // Base revision 1, metal revision 0
+  localparam logic [31:0] REVISION = 32'h0000_0100;
 
   localparam logic [31:0] CONTROL_ENABLE  = 32'h1;
   localparam logic [31:0] CONTROL_APPLY   = 32'h2;
@@ -91,6 +95,11 @@ package top_bench_pkg;
       REG_FWD_BASE, REG_BWD_BASE, REG_VEC_STRIDE:    return 32'h0000_01FF;
       default:                                       return 32'h0;
     endcase
+  endfunction
+
+  // Read-only registers that hold a constant; the others read 0 after reset
+  function automatic logic [31:0] register_constant(int address);
+    return (address == REG_REVISION) ? REVISION : 32'h0;
   endfunction
 
   function automatic bit register_writable(int address);
