@@ -54,7 +54,7 @@ synth-top: $(MEMORY_SET) views-stripe
 	@$(STAGE) $(TOP)/synth.key $(STRIPE_SOURCES) $(TOP_SOURCES) constraints/interp_top/func.sdc tools/synth.tcl tools/tools.mk \
 	  $(call memory_lib,fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe_slow.lib RTL_ROOT=$(RTL_ROOT) out:$(TOP)/synth.v -- \
 	  bash -c '$(call synthesize,interp_top,$(TOP)/sources.f,constraints/interp_top/func.sdc,$(TOP),\
-	    $(call memory_lib,fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe_slow.lib,interp_stripe)'
+	    $(call memory_lib,fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe_slow.lib,interp_stripe,*u_revision*)'
 	@$(PYTHON) scripts/withdrawn_macro_check.py $(TOP)/synth.v
 
 # Cells by unit from both levels' synthesis, as a table for runs/
@@ -83,7 +83,7 @@ endef
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
        DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(2)
 STRIPE_RESULTS = $(STRIPE)/flow/results/asap7/interp_stripe/base
-PLACE_SCRIPTS  = $(addprefix flow/common/,pin_groups.tcl scan_swap.tcl scan_stitch.tcl place_repair.tcl)
+PLACE_SCRIPTS  = $(addprefix flow/common/,pin_groups.tcl scan_swap.tcl scan_stitch.tcl spare_cells.tcl keep_cells.tcl place_repair.tcl)
 TREE_SCRIPTS   = $(addprefix flow/common/,pre_cts.tcl post_cts.tcl scan_order.tcl)
 REPORT_SCRIPTS = $(addprefix flow/common/,timing.tcl parasitics.tcl export.tcl)
 STRIPE_FLOW    = flow/interp_stripe $(PLACE_SCRIPTS) tools/tools.mk $(MEMORY_SET)
@@ -286,6 +286,7 @@ handoff-files: views-stripe views-top
 	@$(call handoff_level,interp_top,$(TOP_RESULTS),func shift)
 	@$(PYTHON) scripts/withdrawn_macro_check.py $(HANDOFF)/*.v $(HANDOFF)/*.lef $(HANDOFF)/*.gds
 	@$(MAKE) --no-print-directory check-liberty
+	@$(MAKE) --no-print-directory port-arrival
 	@ls $(HANDOFF)
 
 # The check of both levels' models against their layouts, at every corner, from the hand-off files
@@ -350,6 +351,7 @@ signoff:
 	$(MAKE) --no-print-directory flat-timing top-ir-drop check-floorplan-stripe check-floorplan-top check-withdrawn
 	bash scripts/scan_shift.sh stripe top
 	bash scripts/xcheck.sh
+	$(MAKE) --no-print-directory block-cells check-block-cells-cases
 
 # EIGHT CANDIDATES
 # The stripe bench on a copy of the RTL with BG_CANDIDATES of 8, where the exclusion rule acts (a few seconds).
@@ -483,6 +485,39 @@ check-floorplan-top: place-top
 	$(call ORFS,interp_top,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
 	  CHECK_LEVEL=interp_top CHECK_DESIGN=$(CURDIR)/$(TOP)/place.def CHECK_PENDING=$(CURDIR)/signoff/pending) \
 	  | grep -E '^(PASS|FAIL|OPEN|floorplan check)'
+
+# Cells of the whole block from both levels' sign-off reports and the synthesized netlists that those runs read:
+# the stripe's figure once for each copy in the top's netlist, plus the top's.
+.PHONY: block-cells check-block-cells-cases
+block-cells:
+	@$(PYTHON) scripts/block_cells.py $(SIGNOFF_STRIPE)/report.json $(STRIPE)/synth.v $(SIGNOFF_TOP)/report.json $(TOP)/synth.v
+
+# The count must fail on the report of a stripe run that stopped before placement.
+check-block-cells-cases:
+	@if output=$$($(PYTHON) scripts/block_cells.py tests/cases/block_cells/no_placement.json $(STRIPE)/synth.v \
+	  $(SIGNOFF_TOP)/report.json $(TOP)/synth.v); then echo "the cell count passed a report without placed_cells"; exit 1; fi; \
+	  echo "$$output"; echo "$$output" | grep -q -F 'no figure placed_cells' || { echo "the cell count failed for another reason"; exit 1; }
+	@echo "the cell count failed on a report without placed_cells"
+
+# Clock arrival at the top's port registers and at every sink through both levels, at the slow and fast corners and
+# without derates: the layout side of the model check, on the hand-off files of BUILD, as a table for the
+# integration notes. ARRIVAL_RUN names the run in the table's line.
+PORT_ARRIVAL ?= $(BUILD)/port_arrival
+ARRIVAL_RUN  ?= $(abspath $(BUILD))
+.PHONY: port-arrival
+port-arrival:
+	@rm -rf $(PORT_ARRIVAL) && mkdir -p $(PORT_ARRIVAL)
+	@for corner in slow fast; do \
+	  cells="$(call corner_cells,slow)"; [ $${corner} = fast ] && cells="$(call corner_cells,fast)"; \
+	  LIBERTY_SIDE=layout LIBERTY_DESIGN=interp_top LIBERTY_NETLIST=$(HANDOFF)/interp_top.v LIBERTY_PORTS="$(TOP_PORTS)" \
+	    LIBERTY_LIBS="$$cells $(call memory_lib,fakeram7_2048x39) $(HANDOFF)/interp_stripe_$${corner}.lib" \
+	    LIBERTY_SPEF=$(HANDOFF)/interp_top_$${corner}.spef LIBERTY_SDC=$(TOP_RESULTS)/views.sdc \
+	    LIBERTY_REPORT=$(PORT_ARRIVAL)/interp_top_$${corner}.tsv $(call pnr_script,scripts/liberty_timing.tcl) \
+	    > $(PORT_ARRIVAL)/interp_top_$${corner}.log 2>&1 || { tail -3 $(PORT_ARRIVAL)/interp_top_$${corner}.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/port_arrival.py $(PORT_ARRIVAL)/interp_top_slow.tsv $(PORT_ARRIVAL)/interp_top_fast.tsv \
+	  "$(ARRIVAL_RUN)" > $(PORT_ARRIVAL)/port_arrival.rst || { cat $(PORT_ARRIVAL)/port_arrival.rst; exit 1; }
+	@cat $(PORT_ARRIVAL)/port_arrival.rst
 
 # EARLY SIGN-OFF
 # Each level's constraints and taps before routing: the placed stripe and the top's synthesized netlist.

@@ -278,8 +278,13 @@ set follower {}
 set head {}
 set flops 0
 set enables 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     incr flops
     set source [source_of [[$inst findITerm SI] getNet]]
     if {$source eq "NULL"} {
@@ -324,6 +329,51 @@ if {$chained != $flops || $spread > 1} {
     fail "chains of $lengths flops hold $chained of $flops scan flops"
 } else {
     pass "[llength $lengths] chains of $lengths flops hold every scan flop"
+}
+
+# SPARE CELLS
+# Every cluster whole and fixed in place, every input but a flop's clock on a tie cell of the cluster, and every
+# output open. The flops take a tree leaf and stay out of the chains (above). The count takes each cluster's two
+# input ties too.
+set spares 0
+set spare_area 0.0
+set faults {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    incr spares
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$inst getPlacementStatus] ne "FIRM"} { lappend faults "[$inst getName] is [$inst getPlacementStatus]" }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+            set net [$iterm getNet]
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+                }
+            }
+            if {!$tied} { lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not tied" }
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1 &&
+                  ![string match spare_*_tie_? [$inst getName]]} {
+            lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives logic"
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ([$iterm getNet] eq "NULL" ||
+                  ![string match "$::env(SPARE_CLOCK)" [[$iterm getNet] getName]] && ![string match clknet_* [[$iterm getNet] getName]])} {
+            lappend faults "[$inst getName] is not on the $::env(SPARE_CLOCK) tree"
+        }
+    }
+}
+set clusters [llength $::env(SPARE_CLUSTERS)]
+set share [expr {double($spares) / max(1, $all)}]
+set line [format "%d spare cells in %d clusters (%.1f um2, %.2f%% of the cells), %d of them flops outside the chains" \
+    $spares $clusters $spare_area [expr {100 * $share}] $spare_flops]
+if {$spares != 24 * $clusters} { lappend faults "[expr {24 * $clusters}] expected" }
+if {[llength $faults]} {
+    fail "$line: [join [lrange $faults 0 4] {; }]"
+} elseif {$share < 0.0075 || $share > 0.015} {
+    fail "$line, the target is about 1%"
+} else {
+    pass "$line, all fixed and tied"
 }
 
 # VERDICT

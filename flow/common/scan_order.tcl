@@ -122,7 +122,7 @@ while {$again} {
     set again 0
     foreach inst [$block getInsts] {
         if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-        if {[string match scan_chain* [$inst getName]]} continue
+        if {[string match scan_chain* [$inst getName]] || [string match spare_* [$inst getName]]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
             odb::dbInst_destroy $inst

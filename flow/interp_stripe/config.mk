@@ -51,6 +51,12 @@ export IO_PLACER_V      = M5
 export PLACE_DENSITY    = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/place_repair.tcl
+# Spare cells for metal-only changes, 16 clusters after global placement: four in the centre column and in each
+# cache channel about 40 um apart, and two in each of the north and south bands
+export PRE_RESIZE_TCL   = $(PROJECT)/flow/common/spare_cells.tcl
+export SPARE_CLOCK      = clk
+export SPARE_CLUSTERS   = 56:50 56:90 56:130 56:170 22:50 22:90 22:130 22:170 90:50 90:90 90:130 90:170 \
+                          26:218 92:218 26:12 92:12
 export SCAN_CHAINS      = 0:clk 1:clk 2:clk 3:clk
 # Hold inside the block reads 4 to 6 ps worse in flat timing than alone, and extraction a few ps worse than the estimate.
 export HOLD_SLACK_MARGIN = 10

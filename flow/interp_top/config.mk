@@ -37,6 +37,9 @@ export STRIPE_PITCH     = 130.8
 export STRIPE_Y0        = 8
 export FOOTPRINT_TCL    = $(PROJECT)/flow/interp_top/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
+# The revision's tie cells keep their names and nets, so that a metal-only change can re-tie them.
+export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/common/keep_cells.tcl
+export KEEP_CELLS       = u_ring_node.u_revision.*
 export SCAN_EXCLUDE     = *_sync.meta* *_sync.data_out*
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/interp_top/macros.tcl
 export MACRO_PLACE_HALO = 2 1.08
@@ -58,6 +61,13 @@ export IO_PLACER_V      = M5
 export PLACE_DENSITY    = 0.40
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/place_repair.tcl
+# Spare cells for metal-only changes, 14 clusters after global placement: eight along the north strip about 55 um
+# apart, two in the west column between the memories and the first stripe, and four on the south edge beside the
+# pixel groups
+export PRE_RESIZE_TCL   = $(PROJECT)/flow/common/spare_cells.tcl
+export SPARE_CLOCK      = clk
+export SPARE_CLUSTERS   = 70:262 125:284 180:262 235:284 290:262 345:284 400:262 455:284 52.5:120 52.5:200 \
+                          120:1.5 245:1.5 375:1.5 480:1.5
 # Extraction puts the long scan-enable branches a few ps over the slew limit that the estimates met.
 export SLEW_MARGIN      = 20
 export SCAN_CHAINS      = 16:clk 17:clk 18:ring_clk
