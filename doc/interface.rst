@@ -87,7 +87,8 @@ Registers
 Addresses are byte addresses on the ring. ``rw`` registers are ring
 registers and take effect in the core at the frame start after an apply.
 ``ro`` registers show the last status snapshot from the core, except
-``STATUS.apply_pending``, which is the ring domain's own.
+``STATUS.apply_pending``, which is the ring domain's own, and ``REVISION``,
+which is a constant of the layout.
 
 =======  ==================  ====  ========  ====================================
 address  name                kind  default   fields
@@ -122,9 +123,17 @@ address  name                kind  default   fields
 0x40     ``EXCLUDED_COUNT``  ro    0         candidates excluded in the last
                                              frame, four stripes together
 0x44     ``FRAME_COUNT``     ro    0         frames started
+0x48     ``REVISION``        ro    0x0100    bits 15:8 base revision (1), bits
+                                             7:0 metal revision (0)
 =======  ==================  ====  ========  ====================================
 
 Counters saturate at their all-ones value and clear on ``rst_n``.
+
+``REVISION`` tells one layout of the block from another. The base revision
+changes with a new set of base layers and the metal revision with a change
+made in the metal layers alone, so software can tell which rules of this
+document a part follows. Each bit comes from a tie cell of its own, which a
+metal-only change can re-tie.
 
 Stripe partition (interp_stripe)
 --------------------------------

@@ -692,7 +692,11 @@ decremented modulo 64. Operations 0 and 3 pass wholly untouched, hop
 count included. A write takes effect after flit 5 and forwards the
 data unchanged. A read replaces flits 2 to 5 with the register's value as it
 was when flit 1 arrived. A write to a read-only or absent address has no
-effect; a read of an absent address returns 0.
+effect; a read of an absent address returns 0. ``REVISION`` (0x48) reads
+the base revision in bits 15:8 and the metal revision in bits 7:0, 0x0100
+for the base of release 1.2; each bit is driven by its own tie cell, which
+is kept through synthesis and layout so that a metal-only change can
+re-tie it.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -825,6 +829,7 @@ macros                     16 ``fakeram_256x64``, four     4 stripes from x =
 rows                       1.08 um off the macros in y     3.24 um off the
                                                            stripes and memories
                                                            in y
+spare cells                384 in 16 clusters              336 in 14 clusters
 signal routing             M2 to M6                        M2 to M7
 supply                     M1 and M2 rails, M5 and M6      M7 straps every 5.4 um,
                            straps                          M8 and M9 pairs every
@@ -867,6 +872,56 @@ the centre of the north edge, the read data pins one every ten M5 tracks over
 ``clk``, the resets, the ring, ``frame_sync``, ``test_mode`` and scan on the
 west edge.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a late change of the logic can be
+made in the metal layers alone on wafers held before metal. A change of
+this kind is most often a new condition on an enable, a clear or a select,
+an inverted polarity, a small multiplexer, a compare, a repowered wire, a
+state bit or a delay stage, or a re-tied constant. Each cluster holds the
+cells for one or two such changes:
+
+=========================================  ======  ==========================
+cells                                      count   use
+=========================================  ======  ==========================
+``NAND2x1``, ``NOR2x1``, ``AND2x2``,       2 each  new conditions
+``OR2x2``
+``INVx1``, ``INVx2``                       2, 1    polarity, with AO22 a
+                                                   multiplexer
+``AOI21x1``, ``OAI21x1``                   1 each  a condition on a set or a
+                                                   clear
+``AO22x1``, ``AOI22x1``                    1 each  a two-input multiplexer
+                                                   (the kit has none)
+``XOR2x1``                                 1       a compare or a parity
+``BUFx2``, ``BUFx4``                       1 each  a long new wire
+``SDFHx1``                                 2       a state bit or a delay
+                                                   stage
+``TIEHIx1``, ``TIELOx1``                   1 each  a re-tied constant, such as
+                                                   a revision bit
+``TIELOx1``, inputs                        2       the cluster's tied inputs
+=========================================  ======  ==========================
+
+The cells are the smallest that the flow may use (x1 and up, RVT), so that
+any of them can drive a new net across its cluster's area. The 22 spares
+and 2 input ties of a cluster take 2.6 um2, and the clusters come to about
+1% of each level's cells. Gate inputs are tied low and outputs left open,
+and every cluster is placed after global placement at a fixed point and
+fixed once legalised. Gates are kept out of resizing, buffering and
+removal. The flops take a leaf of their level's ``clk`` tree as ordinary
+sinks, with D, SI and SE tied low; they are not marked dont_touch, which
+would stop the tree builder, and they are left out of the scan chains and
+of the chain counts.
+
+The clusters stand over the logic, where a change would find its nets. In
+the stripe there are four in the centre column and four in each cache
+channel, about 40 um apart, and two in each of the north and south bands,
+so that a cluster stands within about 35 um of any logic. The top has eight
+along the north strip about 55 um apart over the return store and the AXI
+master, two in the west column between the vector row buffers and the first
+stripe, beside the frame sequencer and the ring node, and four on the south
+edge beside the pixel groups.
+
 Change history
 --------------
 
@@ -890,4 +945,7 @@ outline revision: stripe   the stripe started placement at 0.600 of its
 576.72 x 299 um with a     revision's cells, against 0.50 to 0.54; the top
 48 um north strip          reached detailed routing with 46 overflowed global
                            route edges in its north strip (top-route-12)
+``REVISION`` register and  a production block must take a late change in its
+spare cells at both        metal layers alone, and one without a revision
+levels (release 1.2)       register cannot tell its metal revisions apart
 =========================  ====================================================
