@@ -82,8 +82,8 @@
       "+test=overrun +seed=3",
       "+test=ring +seed=4",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=transfer +start=0 +seed=6",
-      "+test=transfer +start=1 +seed=7"
+      "+test=transfer +seed=6",
+      "+test=restartclear +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

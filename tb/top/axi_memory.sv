@@ -364,7 +364,10 @@ module axi_memory (
       if (presenting && axi_rvalid && axi_rready) begin
         axi_beats++;
         axi_last_beat_cycle = cycle;
-        if (present_error) axi_error_beats++;
+        if (present_error) begin
+          axi_error_beats++;
+          axi_error_handshake_time = $realtime;
+        end
         if (present_index < 0) begin
           axi_stray_beats++;
         end else begin
@@ -382,7 +385,18 @@ module axi_memory (
       if (!presenting) begin
         int index;
         index = pick_burst();
-        if (axi_stray_per_mille > 0 && random_chance(axi_stray_per_mille)) begin
+        if (axi_inject_errors > 0) begin
+          // An error response that the bench places in a chosen cycle, on an ARID that no requester has
+          axi_inject_errors--;
+          presenting = 1;
+          present_index = -1;
+          present_error = 1;
+          axi_rvalid <= 1'b1;
+          axi_rid <= 4'(random_range(IDS, 15));
+          axi_rdata <= {8{random32()}};
+          axi_rresp <= 2'd2;
+          axi_rlast <= 1'b1;
+        end else if (axi_stray_per_mille > 0 && random_chance(axi_stray_per_mille)) begin
           // A beat with an ARID that no requester has, which the top must take and drop
           presenting = 1;
           present_index = -1;

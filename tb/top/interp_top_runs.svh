@@ -1050,9 +1050,12 @@
   task automatic run_transfer();
     interp_scene scene;
     real offsets [$];
-    bit at_frame_start;
+    int start;
+    bit starts [$];
 
-    if (!$value$plusargs("start=%d", at_frame_start)) at_frame_start = 0;
+    // Transfers to a disabled core, then to an enabled one; +start=N runs one of the two
+    if ($value$plusargs("start=%d", start)) starts.push_back(start != 0);
+    else starts = '{0, 1};
     scene = plain_scene(64, 16);
     transfer_place[0] = place_scene(scene);
     transfer_place[1] = transfer_place[0];
@@ -1065,16 +1068,254 @@
       transfer_setups[n].registers[0] = CONTROL_ENABLE;
     end
 
-    // Apply to a disabled core: the last flit, the staging copy and the request, the core's two synchroniser
-    // flops and the take, then the acknowledge through two ring flops and the lowering of both levels
-    if (!at_frame_start)
-      offsets = '{0.5, 9.5, 11.5, 12.5, 13.5, 20.5, 30.5, 40.5, 69.5};
-    // Apply to an enabled core, timed from the sync edge that lets the core take it
-    else
-      offsets = '{-20.0, -2.0, 0.7, 1.7, 2.7, 8.3, 18.3, 28.3, 90.3};
+    foreach (starts[s]) begin
+      // Apply to a disabled core: the last flit, the staging copy and the request, the core's two synchroniser
+      // flops and the take, then the acknowledge through two ring flops and the lowering of both levels
+      if (!starts[s])
+        offsets = '{0.5, 9.5, 11.5, 12.5, 13.5, 20.5, 30.5, 40.5, 69.5};
+      // Apply to an enabled core, timed from the sync edge that lets the core take it
+      else
+        offsets = '{-20.0, -2.0, 0.7, 1.7, 2.7, 8.3, 18.3, 28.3, 90.3};
 
-    // Both resets together return everything to defaults at any offset, so a few suffice.
-    foreach (offsets[n])
-      for (int kind = 0; kind < 3; kind++)
-        if (kind < 2 || n % 3 == 1) transfer_case(kind, at_frame_start, offsets[n]);
+      // Both resets together return everything to defaults at any offset, so a few suffice.
+      foreach (offsets[n])
+        for (int kind = 0; kind < 3; kind++)
+          if (kind < 2 || n % 3 == 1) transfer_case(kind, starts[s], offsets[n]);
+    end
+  endtask
+
+  // ============================================================================================
+  // RESTARTCLEAR: A TAKEN RESTART CLEARS STATUS.AXI_ERROR
+  // ============================================================================================
+
+  // A STATUS read shows the clear once its address flit is taken this many ring cycles after the edge at which
+  // apply_pending falls. +bound=N reads at another distance.
+  localparam int CLEAR_BOUND = 7;
+
+  int clear_bound = CLEAR_BOUND;
+
+  // Packets of one register each, reads (operation 2) or writes (1), whose address flits are taken at the given
+  // ring edges, counted as ring_cycle counts them. Idle slots fill the gaps.
+  task automatic ring_packets_at(input int operations [$], input int addresses [$], input logic [31:0] data [$],
+                                 input longint address_edges [$], output logic [31:0] values [$]);
+    ring_slot_t slot;
+    int start;
+    longint slot_edge;
+    do @(negedge ring_clk); while (ring_cycle < address_edges[0] - 3);
+    if (ring_cycle != address_edges[0] - 3 || ring_slots.size() != 0)
+      fail($sformatf("bench: packets for ring edge %0d started late", address_edges[0]));
+    start = ring_forwarded.size();
+
+    // A slot pushed now is driven from the next edge and taken at the one after
+    slot_edge = ring_cycle + 2;
+    foreach (operations[p]) begin
+      while (slot_edge < address_edges[p] - 1) begin
+        slot.valid = 0;
+        slot.data = '0;
+        ring_slots.push_back(slot);
+        slot_edge++;
+      end
+      if (slot_edge != address_edges[p] - 1) fail($sformatf("bench: packet for ring edge %0d overlaps the one before", address_edges[p]));
+      for (int n = 0; n < 6; n++) begin
+        slot.valid = 1;
+        case (n)
+          0: slot.data = {2'(operations[p]), 6'd0};
+          1: slot.data = 8'(addresses[p]);
+          default: slot.data = data[p][8*(n-2) +: 8];
+        endcase
+        ring_slots.push_back(slot);
+      end
+      slot_edge += 6;
+    end
+    while (ring_slots.size() > 0) @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
+    #1;
+
+    values.delete();
+    if (ring_forwarded.size() < start + 6 * operations.size()) begin
+      fail($sformatf("ring: %0d of %0d timed packets came out", (ring_forwarded.size() - start) / 6, operations.size()));
+      foreach (operations[p]) values.push_back('x);
+    end else begin
+      foreach (operations[p]) begin
+        logic [31:0] value;
+        for (int n = 0; n < 4; n++) value[8*n +: 8] = ring_forwarded[start + 6*p + 2 + n];
+        values.push_back(value);
+      end
+    end
+    ring_forwarded.delete();
+  endtask
+
+  // An error response on a stray ARID, as soon as R is free
+  task automatic inject_error();
+    longint counted, limit;
+    counted = axi_error_beats;
+    @(negedge clk);
+    axi_inject_errors = 1;
+    limit = cycle + 50;
+    while (axi_error_beats == counted && cycle < limit) @(posedge clk);
+    if (axi_error_beats == counted) fail("bench: the injected error response was not taken");
+  endtask
+
+  task automatic expect_axi_error(input bit expected, input string what);
+    logic [31:0] status;
+    repeat (8) @(posedge ring_clk);
+    ring_read(REG_STATUS, status);
+    if (status[2] !== expected) fail($sformatf("%s: STATUS.axi_error %b, expected %b", what, status[2], expected));
+  endtask
+
+  // Reads of one take: apply_pending still set at the edge of its fall or clear at the edge after, then at the
+  // bound apply_pending clear and axi_error as the model has it, then AXI_ERR_COUNT, which no take changes
+  function automatic void check_clear(logic [31:0] values [$], bit after_fall, bit check_error, string what);
+    if (values[0][0] !== !after_fall)
+      fail($sformatf("%s: STATUS.apply_pending %b at the %s", what, values[0][0],
+                     after_fall ? "edge after its fall" : "edge of its fall"));
+    if (values[1][0] !== 1'b0)
+      fail($sformatf("%s: STATUS.apply_pending still set %0d ring cycles after its fall", what, clear_bound));
+    if (check_error && values[1][2] !== expected_axi_error())
+      fail($sformatf("%s: STATUS.axi_error %b %0d ring cycles after apply_pending fell, expected %b", what,
+                     values[1][2], clear_bound, expected_axi_error()));
+    if (values[2] !== 32'(saturate_count(axi_error_beats - errors_at_reset, 32)))
+      fail($sformatf("%s: AXI_ERR_COUNT %0d, expected %0d", what, values[2], axi_error_beats - errors_at_reset));
+  endfunction
+
+  // The first clk falling edge after ring edge n, with n % 6 equal to the residue. The status transfer repeats
+  // every six ring cycles, so six residues place a take at every point of it.
+  task automatic after_ring_edge(input int residue, output longint ring_edge);
+    do @(negedge ring_clk); while ((ring_cycle + 1) % 6 != residue);
+    @(posedge ring_clk);
+    @(negedge clk);
+    ring_edge = ring_cycle;
+  endtask
+
+  // A sync raised now, at a clk falling edge. The core takes a pending configuration at the second clk edge after
+  // the first that samples frame_sync high. An error response can meet that edge (offset 0) or the one before
+  // (offset -1). The model takes the configuration in the cycle before the take's edge.
+  task automatic sync_with_error(input bit inject, input int offset, output realtime take_time);
+    frame_sync = 1'b1;
+    if (inject && offset < 0) axi_inject_errors = 1;
+    @(negedge clk);
+    if (inject && offset == 0) axi_inject_errors = 1;
+    @(negedge clk);
+    core_sync(0);
+    @(posedge clk);
+    take_time = $realtime;
+    @(negedge clk);
+    frame_sync = 1'b0;
+    repeat (3) @(negedge clk);
+  endtask
+
+  // A pending restart taken at a sync while enabled, in ring cycle n. The acknowledge raised at the take's edge
+  // passes two ring flops, so apply_pending falls at ring edge n + 3.
+  task automatic take_at_sync(input int residue, input bit after_fall, input bit inject, input int offset,
+                              input string what);
+    longint sync_edge, fall;
+    realtime take_time;
+    logic [31:0] values [$];
+    if (clear_bound - after_fall < 6) after_fall = 0;
+    after_ring_edge(residue, sync_edge);
+    fall = sync_edge + 3;
+    fork
+      sync_with_error(inject, offset, take_time);
+      ring_packets_at('{2, 2, 2}, '{REG_STATUS, REG_STATUS, REG_AXI_ERR_COUNT}, '{32'h0, 32'h0, 32'h0},
+                      '{fall + after_fall, fall + clear_bound, fall + clear_bound + 6}, values);
+    join
+    check_clear(values, after_fall, 1, what);
+    if (inject && axi_error_handshake_time != take_time + offset * period_ns)
+      fail($sformatf("bench: %s: the error response's R handshake at %0t, not %0d cycles from the take's edge at %0t",
+                     what, axi_error_handshake_time, offset, take_time));
+  endtask
+
+  // An error response, then a restart written to a disabled core, which takes it at once. STATUS is read first,
+  // once the error has crossed. With the write's last flit taken at ring edge w the request rises at w + 2, the
+  // core takes it at its third clk edge after that, and the acknowledge passes two ring flops, so
+  // apply_pending falls at w + 5.
+  task automatic take_when_disabled(input int residue, input bit enable, input bit after_fall, input string what);
+    longint first, fall;
+    logic [31:0] values [$];
+    if (clear_bound - after_fall < 6) after_fall = 0;
+    inject_error();
+    first = ring_cycle + 18;
+    while ((first + 4) % 6 != residue) first++;
+    fall = first + 4 + 5;
+    ring_packets_at('{2, 1, 2, 2, 2}, '{REG_STATUS, REG_CONTROL, REG_STATUS, REG_STATUS, REG_AXI_ERR_COUNT},
+                    '{32'h0, CONTROL_APPLY | CONTROL_RESTART | (enable ? CONTROL_ENABLE : 32'h0), 32'h0, 32'h0, 32'h0},
+                    '{first - 6, first, fall + after_fall, fall + clear_bound, fall + clear_bound + 6}, values);
+    if (values[0][2] !== 1'b1) fail($sformatf("%s: STATUS.axi_error %b after an error response", what, values[0][2]));
+    void'(values.pop_front());
+    void'(values.pop_front());
+    check_clear(values, after_fall, 1, what);
+  endtask
+
+  // An error response, then a restart without enable applied and taken at a sync; STATUS is read in between
+  task automatic take_without_enable(input int residue, input bit after_fall, input bit inject, input int offset,
+                                     input string what);
+    logic [31:0] status;
+    inject_error();
+    ring_write(REG_CONTROL, CONTROL_APPLY | CONTROL_RESTART);
+    ring_read(REG_STATUS, status);
+    if (status[2] !== 1'b1) fail($sformatf("%s: STATUS.axi_error %b after an error response", what, status[2]));
+    take_at_sync(residue, after_fall, inject, offset, what);
+  endtask
+
+  // A disabled core takes an apply with enable at once
+  task automatic enable_again();
+    ring_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_APPLY);
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  task automatic run_restart_clear();
+    interp_scene scene;
+    longint counted;
+    if (!$value$plusargs("bound=%d", clear_bound)) clear_bound = CLEAR_BOUND;
+
+    // Enabled: error responses in a frame, then a restart taken at the next sync, which starts a frame
+    scene = plain_scene(64, 16);
+    set_up(scene, '{30, 90});
+    axi_error_per_mille = 100;
+    run_frame("error responses");
+    axi_error_per_mille = 0;
+    if (!expected_axi_error()) fail("bench: no error response was sent");
+    check_status("after error responses");
+    ring_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_APPLY | CONTROL_RESTART);
+    frame_label = "restart taken while enabled";
+    take_at_sync(0, 0, 0, 0, frame_label);
+    wait_frame_done();
+    expect_axi_error(0, "after the restart frame");
+
+    // An error in a later frame with restart still in the shadows stays set, and the next frame start keeps it
+    axi_error_per_mille = 100;
+    counted = axi_error_beats;
+    run_frame("error responses with restart still set");
+    axi_error_per_mille = 0;
+    if (axi_error_beats == counted) fail("bench: no error response in the later frame");
+    expect_axi_error(1, "after an error with restart still set");
+    run_frame("a frame start with restart still set");
+    expect_axi_error(1, "after a frame start with restart still set");
+
+    // Disabled: an apply that clears enable without restart is taken at the next sync, starts no frame and keeps
+    // the bit. Restarts written to the disabled core then clear it, taken at every point of the status transfer.
+    ring_write(REG_CONTROL, CONTROL_APPLY);
+    repeat (3) @(posedge ring_clk);
+    expect_no_frame("disabling apply");
+    expect_axi_error(1, "disabled without restart");
+    for (int residue = 0; residue < 6; residue++)
+      take_when_disabled(residue, 0, residue % 2, $sformatf("restart taken while disabled, residue %0d", residue));
+
+    // Recovery: enable with restart, taken by the disabled core
+    take_when_disabled(3, 1, 0, "enable with restart taken while disabled");
+
+    // Enabled, no frame: restarts that clear enable, taken at a sync at every point of the status transfer
+    for (int residue = 0; residue < 6; residue++) begin
+      take_without_enable(residue, residue % 2, 0, 0, $sformatf("restart without enable taken at a sync, residue %0d", residue));
+      enable_again();
+    end
+
+    // An error response whose R handshake is at the take's edge reaches the bit in the cycle of the clear and
+    // is kept. One a cycle earlier is cleared, which shows that the clear acts in that cycle.
+    for (int offset = -1; offset <= 0; offset++) begin
+      take_without_enable(2, 1, 1, offset, $sformatf("error response %0d cycles from the take's edge", offset));
+      expect_axi_error(offset == 0, $sformatf("after an error response %0d cycles from the take's edge", offset));
+      enable_again();
+    end
+    check_status("after the restarts");
   endtask

@@ -155,6 +155,7 @@ module interp_top_tb;
   longint       overrun_count = 0;
   longint       excluded_last = 0;
   longint       errors_at_reset = 0;     // error beats counted before the last rst_n
+  longint       errors_at_clear = 0;     // error beats counted before the last take with restart
 
   // Bookkeeping
   int           apply_count = 0;
@@ -184,7 +185,10 @@ module interp_top_tb;
     do begin
       shadow = core_request;
       core_request = null;
-      if (shadow.restart()) phase_index = 0;
+      if (shadow.restart()) begin
+        phase_index = 0;
+        errors_at_clear = axi_error_beats;
+      end
       if (ring_again) begin
         ring_staging = ring_snapshot();
         core_request = ring_staging;
@@ -226,6 +230,11 @@ module interp_top_tb;
     ring_again = 0;
     ring_staging = null;
     core_request = null;
+  endfunction
+
+  // STATUS.axi_error: an error response since rst_n and since the last take of a restart
+  function automatic bit expected_axi_error();
+    return axi_error_beats > errors_at_reset && axi_error_beats > errors_at_clear;
   endfunction
 
   function automatic longint saturate_count(longint value, int bits);
@@ -891,8 +900,8 @@ module interp_top_tb;
     ring_read(REG_STATUS, status);
     if (status[0] !== ring_pending) fail($sformatf("%s: STATUS.apply_pending %b, expected %b", what, status[0], ring_pending));
     if (status[1] !== frame_expected) fail($sformatf("%s: STATUS.busy %b, expected %b", what, status[1], frame_expected));
-    if (status[2] !== (axi_error_beats > errors_at_reset))
-      fail($sformatf("%s: STATUS.axi_error %b, expected %b", what, status[2], axi_error_beats > errors_at_reset));
+    if (status[2] !== expected_axi_error())
+      fail($sformatf("%s: STATUS.axi_error %b, expected %b", what, status[2], expected_axi_error()));
     if (status[31:3] !== '0) fail($sformatf("%s: STATUS reserved bits %h", what, status));
     expect_register(REG_FRAME_COUNT, 32'(saturate_count(frame_count, 32)), what);
     expect_register(REG_OVERRUN_COUNT, 32'(saturate_count(overrun_count, 32)), what);
@@ -1051,18 +1060,19 @@ module interp_top_tb;
     end
     power_on();
     case (test_name)
-      "workload":    run_workload();
-      "longlatency": run_long_latency();
-      "store":       run_store();
-      "axierror":    run_axierror();
-      "frames":      run_frames();
-      "regions":     run_regions();
-      "onefree":     run_onefree();
-      "overrun":     run_overrun();
-      "ring":        run_ring();
-      "resets":      run_resets();
-      "transfer":    run_transfer();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":     run_workload();
+      "longlatency":  run_long_latency();
+      "store":        run_store();
+      "axierror":     run_axierror();
+      "frames":       run_frames();
+      "regions":      run_regions();
+      "onefree":      run_onefree();
+      "overrun":      run_overrun();
+      "ring":         run_ring();
+      "resets":       run_resets();
+      "transfer":     run_transfer();
+      "restartclear": run_restart_clear();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

@@ -356,6 +356,7 @@ package top_bench_pkg;
   int  axi_favour_error_per_mille = 0;   // error responses on its beats
   bit  axi_vectors_first = 0;            // vector beats ahead of tile beats
   int  axi_stray_per_mille = 0;          // beats with an ARID above 9
+  int  axi_inject_errors = 0;            // stray beats with an error response, each sent once R is free
   bit  axi_trace = 0;
 
   // AXI STATISTICS
@@ -369,6 +370,7 @@ package top_bench_pkg;
   longint axi_two_line_tiles = 0;
   longint axi_first_request_cycle = -1;
   longint axi_last_beat_cycle = 0;
+  realtime axi_error_handshake_time = 0;  // R handshake of the last error response
 
   function automatic void axi_statistics_clear();
     axi_beats = 0;
