@@ -10,6 +10,7 @@ module frame_sequencer
   input  config_t     shadow,
   input  logic        outstanding,
   output logic        take,
+  output logic        restart_taken,        // a configuration with restart was taken last cycle
 
   // FRAME STATE OF THE UNITS
   input  logic [3:0]  stripe_busy,          // stripe ports
@@ -103,7 +104,8 @@ module frame_sequencer
     end
   end
 
-  assign start_index = (took && shadow.restart) ? 3'd0 : index;
+  assign restart_taken = took && shadow.restart;
+  assign start_index   = restart_taken ? 3'd0 : index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

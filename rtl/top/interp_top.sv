@@ -142,6 +142,7 @@ module interp_top
   logic [31:0] overrun_count;
   logic [31:0] frame_count;
   logic [17:0] excluded_count;
+  logic        restart_taken;
 
   frame_sequencer u_frame_sequencer (
     .clk             (clk),
@@ -150,6 +151,7 @@ module interp_top
     .shadow          (shadow),
     .outstanding     (outstanding),
     .take            (take),
+    .restart_taken   (restart_taken),
     .stripe_busy     (stripe_busy),
     .stripe_excluded (stripe_excluded),
     .vector_busy     (vector_busy),
@@ -239,6 +241,7 @@ module interp_top
     .vector_valid    (vector_beat),
     .vector_last     (vector_last),
     .vector_credit   (vector_credit),
+    .error_clear     (restart_taken),
     .axi_error       (axi_error),
     .axi_error_count (axi_error_count)
   );

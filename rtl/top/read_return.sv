@@ -31,6 +31,7 @@ module read_return
   input  logic [1:0]   vector_credit,
 
   // ERRORS
+  input  logic         error_clear,         // a configuration with restart was taken last cycle
   output logic         axi_error,
   output logic [31:0]  axi_error_count
 );
@@ -63,18 +64,29 @@ module read_return
     end
   end
 
-  // ERROR COUNT
+  // ERROR FLAG AND COUNT
+  // An error in the cycle of a restart's clear sets the flag again.
+  logic error_now;
+
+  assign error_now = input_valid && input_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_error <= 1'b0;
+    end else begin
+      axi_error <= error_now || (axi_error && !error_clear);
+    end
+  end
+
   // The all-ones value is flagged one count early, so that no 32-bit compare sits
   // in front of the counter's enable.
   logic error_count_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_error        <= 1'b0;
       axi_error_count  <= 32'd0;
       error_count_full <= 1'b0;
-    end else if (input_valid && input_error) begin
-      axi_error <= 1'b1;
+    end else if (error_now) begin
       if (!error_count_full) begin
         axi_error_count  <= axi_error_count + 32'd1;
         error_count_full <= axi_error_count == 32'hffff_fffe;
