@@ -96,11 +96,13 @@ address  name                kind  default   fields
 0x00     ``CONTROL``         rw    0         bit 0 ``enable``; bit 1 ``apply``
                                              (write 1 to apply, reads 0); bit 2
                                              ``restart`` (the phase index
-                                             returns to 0 when this apply is
-                                             taken)
+                                             returns to 0 and
+                                             ``STATUS.axi_error`` clears when
+                                             this apply is taken)
 0x04     ``STATUS``          ro    0         bit 0 ``apply_pending``; bit 1
                                              ``busy``; bit 2 ``axi_error``
-                                             (sticky until ``rst_n``)
+                                             (sticky, cleared by ``rst_n`` and
+                                             by a taken restart)
 0x08     ``PREV_BASE``       rw    0         previous frame base, bits 5:0 zero
 0x0C     ``CUR_BASE``        rw    0         current frame base, bits 5:0 zero
 0x10     ``FWD_BASE``        rw    0         forward field base, bits 8:0 zero
@@ -134,6 +136,15 @@ changes with a new set of base layers and the metal revision with a change
 made in the metal layers alone, so software can tell which rules of this
 document a part follows. Each bit comes from a tie cell of its own, which a
 metal-only change can re-tie.
+
+From release 1.3 the core clears ``STATUS.axi_error`` in the cycle after it
+takes a configuration with ``restart`` set, whether that configuration
+enables the block or not. ``AXI_ERR_COUNT`` is not cleared. The clear shows in
+``STATUS`` with the first status snapshot after the take, which can come after
+``apply_pending`` has fallen. A ``STATUS`` read whose address flit arrives 7
+``ring_clk`` cycles or more after the edge at which ``apply_pending`` falls
+shows it, so the read after the first one that shows ``apply_pending`` at 0
+does, even back to back.
 
 Stripe partition (interp_stripe)
 --------------------------------
@@ -227,4 +238,7 @@ ring registers                a ring write and an apply copy never meet,
                               write completes
 frame sync and busy           a sync event while busy is counted and
                               ignored, and the phase index still advances
+restart clear and error       an error response that reaches
+                              ``STATUS.axi_error`` in the cycle of a
+                              restart's clear sets it again
 ============================  ================================================

@@ -545,8 +545,8 @@ after the last one served. A vector requester has a request pending only
 while its queue in the return store can take the whole burst (see Return
 store). Responses are in order per ID and may interleave across IDs; the
 design makes no other assumption. An error response (RRESP 2 or 3) is
-counted in ``AXI_ERROR_COUNT``, sets the sticky ``axi_error`` status bit,
-and its data is used as if it were good.
+counted in ``AXI_ERROR_COUNT``, sets the sticky ``axi_error`` status bit
+(see AXI error flag), and its data is used as if it were good.
 
 Return store
 ~~~~~~~~~~~~
@@ -728,6 +728,60 @@ Each reset drives only its own end of each handshake low. A low level is never
 an event, so a reset never looks like an apply or a status update. An apply
 that is pending when the core is reset is taken after the reset; an apply cut
 by a ring reset is dropped, not replayed.
+
+AXI error flag
+~~~~~~~~~~~~~~
+
+``STATUS.axi_error`` is set by every error response and stays set until
+``rst_n``. From release 1.3 it is also cleared in the cycle after the core
+takes a configuration with ``restart`` set, the take that returns ``idx`` to
+0. This holds whether the configuration sets ``enable`` or not and whether or
+not a frame starts with it, so the usual recovery (disable, reprogram, apply
+with ``enable`` and ``restart``) clears the flag too. An error response that
+reaches the flag in the cycle of the clear sets it again. ``restart`` stays in
+the shadows after the take, but only the take clears the flag, never a later
+frame start. ``AXI_ERR_COUNT`` is not cleared.
+
+At the ports, an error response reaches the flag in the cycle after its R
+handshake, as the beat leaves the input register. A configuration that is
+taken at a sync event is taken at the second ``clk`` edge after the first edge
+that samples ``frame_sync`` high, and the clear acts at the next edge. An
+error response whose R handshake falls on the take's edge therefore meets the
+clear and is kept, and one a cycle earlier is cleared.
+
+The clear reaches ``STATUS`` with the first status snapshot taken after it,
+which can cross after ``apply_pending`` has fallen. Every ``STATUS`` read
+whose address flit arrives at the seventh ``ring_clk`` edge after the edge at
+which ``apply_pending`` falls, or later, shows the clear. A driver that polls
+``STATUS`` until ``apply_pending`` reads 0 can still find ``axi_error`` set in
+that read. The next read shows the clear, even when it follows back to back,
+because its address flit arrives six ring cycles later.
+
+The bound follows from the two handshakes above, with ``clk`` at 1 ns and
+``ring_clk`` at 10 ns. Call A the ring edge at which ``apply_pending`` falls.
+
+* The core raises its acknowledge at the take's edge. Two ring flops pass it
+  on, and ``apply_pending`` falls at the third ring edge after the take.
+* One round of the status handshake takes six ring cycles. The request that
+  goes with a snapshot passes two ring flops, and the ring side loads the
+  snapshot at the third ring edge after it. The acknowledge passes two
+  ``clk`` flops and lowers the request, two ring flops pass that back, and the
+  acknowledge falls at the next ring edge. After two ``clk`` flops the next
+  snapshot is taken, 2 to 4 ns after that ring edge.
+* The last snapshot that misses the clear is taken at the clear's edge at the
+  latest, one ``clk`` cycle after the take. It lies 2 to 4 ns after a ring
+  edge, so no ring edge falls in the cycle between the take and the clear,
+  and the first ring edge after that snapshot comes no later than the first
+  after the take. The ring side therefore loads it at A at the latest, and
+  the next snapshot six ring cycles later, at A + 6. A read returns the value
+  held before the edge at which its address flit arrives, which gives A + 7.
+* A synchroniser that resolves a cycle late can only delay the fall of
+  ``apply_pending``. The loop's requests reach the ring side 6 ns or more
+  before a ring edge, and a late ``clk`` synchroniser is inside the 2 to
+  4 ns.
+
+The bound holds outside resets. After ``rst_n`` the flag is already clear,
+and a ring reset drops a pending apply.
 
 Resets
 ~~~~~~
@@ -948,4 +1002,10 @@ outline revision: stripe   the stripe started placement at 0.600 of its
 ``REVISION`` register and  a production block must take a late change in its
 spare cells at both        metal layers alone, and one without a revision
 levels (release 1.2)       register cannot tell its metal revisions apart
+release 1.3 restart clear  a taken restart clears ``STATUS.axi_error``. The
+                           flag could be cleared only by ``rst_n``, which also
+                           cuts the frame and empties the return store. The
+                           clear follows the take and not a frame start,
+                           because ``restart`` stays in the shadows and a take
+                           while disabled starts no frame.
 =========================  ====================================================
