@@ -125,8 +125,8 @@ address  name                kind  default   fields
 0x40     ``EXCLUDED_COUNT``  ro    0         candidates excluded in the last
                                              frame, four stripes together
 0x44     ``FRAME_COUNT``     ro    0         frames started
-0x48     ``REVISION``        ro    0x0100    bits 15:8 base revision (1), bits
-                                             7:0 metal revision (0)
+0x48     ``REVISION``        ro    0x0101    bits 15:8 base revision (1), bits
+                                             7:0 metal revision (1)
 =======  ==================  ====  ========  ====================================
 
 Counters saturate at their all-ones value and clear on ``rst_n``.

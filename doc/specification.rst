@@ -693,8 +693,9 @@ count included. A write takes effect after flit 5 and forwards the
 data unchanged. A read replaces flits 2 to 5 with the register's value as it
 was when flit 1 arrived. A write to a read-only or absent address has no
 effect; a read of an absent address returns 0. ``REVISION`` (0x48) reads
-the base revision in bits 15:8 and the metal revision in bits 7:0, 0x0100
-for the base of release 1.2; each bit is driven by its own tie cell, which
+the base revision in bits 15:8 and the metal revision in bits 7:0: 0x0100
+in release 1.2 and 0x0101 in release 1.3, whose change was made in metal
+alone. Each bit is driven by its own tie cell, which
 is kept through synthesis and layout so that a metal-only change can
 re-tie it.
 

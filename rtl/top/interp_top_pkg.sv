@@ -4,7 +4,7 @@ package interp_top_pkg;
   // REVISION
   // The base revision changes with the base layers, the metal revision with a change in metal alone.
   localparam logic [7:0] BASE_REVISION  = 8'd1;
-  localparam logic [7:0] METAL_REVISION = 8'd0;
+  localparam logic [7:0] METAL_REVISION = 8'd1;
 
   // CONFIGURATION
   typedef struct packed {

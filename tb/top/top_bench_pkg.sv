@@ -61,8 +61,8 @@ package top_bench_pkg;
   localparam int REG_REVISION       = 8'h48;
   localparam int REGISTER_WORDS     = 19;
 
-  // Base revision 1, metal revision 0
-  localparam logic [31:0] REVISION = 32'h0000_0100;
+  // Base revision 1, metal revision 1
+  localparam logic [31:0] REVISION = 32'h0000_0101;
 
   localparam logic [31:0] CONTROL_ENABLE  = 32'h1;
   localparam logic [31:0] CONTROL_APPLY   = 32'h2;
