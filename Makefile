@@ -207,7 +207,7 @@ STRIPE_VIEW_SOURCE ?= $(if $(wildcard $(STRIPE)/final.def),routed,placed)
 views: views-stripe
 
 ifeq ($(STRIPE_VIEW_SOURCE),routed)
-views_stage = final-stripe
+views_stage = base
 views_db    = 6_final.odb
 views_args  = VIEWS_TREE=1 PARASITICS=extract
 else
@@ -235,7 +235,7 @@ views-stripe: $(views_stage)
 # The top's views for the chip, from the routed top in the same way
 TOP_VIEWS := $(TOP)/views
 .PHONY: views-top
-views-top: final-top
+views-top: metal-top
 	@$(STAGE) $(TOP)/views.key $(TOP_RESULTS)/6_final.odb flow/common/views.tcl flow/common/parasitics.tcl flow/common/abstract_pins.py \
 	  constraints/interp_top/func.sdc $(STRIPE_VIEWS) \
 	  out:$(TOP_VIEWS)/interp_top.lef out:$(TOP_VIEWS)/interp_top_typ.lib -- \
@@ -273,7 +273,7 @@ endef
 
 .PHONY: handoff handoff-files check-liberty
 handoff:
-	$(MAKE) --no-print-directory final-stripe
+	$(MAKE) --no-print-directory base metal-top
 	$(MAKE) --no-print-directory handoff-files STRIPE_VIEW_SOURCE=routed
 
 handoff-files: views-stripe views-top
@@ -334,6 +334,67 @@ images:
 	cp $(TOP)/final.png doc/images/interp_top_routed.png
 	cp $(TOP)/store.png doc/images/interp_top_store.png
 
+# METAL-ONLY CHANGE
+# This release is release 1.2's routed base with a change of the top in metal alone. The base is built from a full
+# export of release 1.2's commit, RTL, constraints, flow and tools alike, and its final DEFs must equal release 1.2's
+# byte for byte (flow/metal/base.sha256) before the change is made. The base builds in its own folder under the
+# export, as a clean checkout of that commit does. The stripe is the base's, unchanged; the top's
+# change connects spare cells and re-ties a revision bit, and routes the changed nets again.
+BASE_COMMIT := 3f8f0a8767544c77cf991178863d4a0d737d6f66
+BASE        := $(BUILD)/base
+BASE_BUILD  := $(BASE)/source/build
+METAL       := $(BUILD)/metal
+
+.PHONY: base metal-synth metal-top
+base: $(MEMORY_SET)
+	@mkdir -p $(BASE_BUILD)
+	@git archive $(BASE_COMMIT) | tar -x -C $(BASE)/source
+	@$(MAKE) --no-print-directory -C $(BASE)/source final-stripe BUILD=build > $(BASE)/stripe.log 2>&1 || \
+	  { tail -30 $(BASE)/stripe.log; exit 1; }
+	@$(MAKE) --no-print-directory -C $(BASE)/source final-top STRIPE_VIEW_SOURCE=routed BUILD=build \
+	  > $(BASE)/top.log 2>&1 || { tail -30 $(BASE)/top.log; exit 1; }
+	@cd $(BASE_BUILD) && sha256sum -c $(CURDIR)/flow/metal/base.sha256
+	@if [ -e $(STRIPE) ] && [ ! -L $(STRIPE) ]; then rm -rf $(STRIPE); fi
+	@ln -sfn $(abspath $(BASE_BUILD))/interp_stripe $(STRIPE)
+
+# The changed RTL's synthesis, against which sign-off compares the changed layout
+metal-synth: base
+	@mkdir -p $(METAL)
+	@cat $(RTL_ROOT)/rtl/stripe.f $(RTL_ROOT)/rtl/top.f | awk '!seen[$$0]++' > $(METAL)/sources.f
+	@$(STAGE) $(METAL)/synth.key $(STRIPE_SOURCES) $(TOP_SOURCES) constraints/interp_top/func.sdc tools/synth.tcl tools/tools.mk \
+	  $(call memory_lib,fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe_slow.lib RTL_ROOT=$(RTL_ROOT) out:$(METAL)/synth.v -- \
+	  bash -c '$(call synthesize,interp_top,$(METAL)/sources.f,constraints/interp_top/func.sdc,$(METAL),\
+	    $(call memory_lib,fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe_slow.lib,interp_stripe,*u_revision*)'
+	@$(PYTHON) scripts/withdrawn_macro_check.py $(METAL)/synth.v
+
+# The base's top with the change, then the final database, DEF, netlist and GDS as the routed flow makes them
+metal-top: base
+	@$(STAGE) $(METAL)/top.key $(BASE_BUILD)/interp_top/final.def flow/interp_top/metal_change.tcl flow/interp_top \
+	  $(REPORT_SCRIPTS) flow/common/gds_pins.py tools/tools.mk \
+	  out:$(TOP)/final.def out:$(TOP)/final.v out:$(TOP)/final.gds out:$(TOP)/6_final_timing.summary -- \
+	  bash -c 'rm -rf $(TOP) && mkdir -p $(TOP) && cp -a $(BASE_BUILD)/interp_top/. $(TOP)/ && rm -f $(TOP)/*.key && \
+	    rm -f $(TOP_RESULTS)/6_1_fill.* $(TOP_RESULTS)/6_1_merged.gds && \
+	    $(PIN) $(call ORFS,interp_top,run RUN_SCRIPT=$(CURDIR)/flow/interp_top/metal_change.tcl RUN_LOG_NAME_STEM=6_metal) \
+	      > $(METAL)/change.log 2>&1 || { tail -30 $(METAL)/change.log; exit 1; }; \
+	    cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_1_fill.sdc && rm -f $(TOP_RESULTS)/6_final.* && \
+	    $(PIN) $(call ORFS,interp_top,do-6_final.sdc do-6_report do-gds) > $(METAL)/final.log 2>&1 || \
+	      { tail -30 $(METAL)/final.log; exit 1; }; \
+	    $(call export_stage,interp_top,$(TOP),6_final,final) && \
+	    $(PYTHON) flow/common/gds_pins.py $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds && \
+	    $(call stage_timing,interp_top,$(TOP),6_final,6_final,extract TIMING_CONSTRAINTS=$(CURDIR)/constraints/interp_top/func.sdc)'
+	@grep -h -E 'FLW-097[2-5]|DRT-0199' $(METAL)/change.log | sort -u
+	@$(PYTHON) scripts/withdrawn_macro_check.py $(TOP)/final.def $(TOP)/final.gds
+	@cat $(TOP)/6_final_timing.summary
+
+# Setup and hold through the nets that the change made, on extracted wires
+METAL_NETS := eco_restart_take eco_axi_error_hold
+.PHONY: metal-timing
+metal-timing: metal-top
+	@$(call ORFS,interp_top,run RUN_SCRIPT=$(CURDIR)/flow/interp_top/metal_timing.tcl RUN_LOG_NAME_STEM=6_metal_timing \
+	  PROJECT_FLOW=$(CURDIR)/flow/common METAL_NETS="$(METAL_NETS)" METAL_TIMING_REPORT=$(abspath $(METAL))/timing.txt) \
+	  > $(METAL)/timing.log 2>&1 || { tail -20 $(METAL)/timing.log; exit 1; }
+	@cat $(METAL)/timing.txt
+
 # SIGN-OFF
 # Both levels from the RTL to GDS, the stripe's drop feed points from the top's grid, then every check of each
 # level, the stripe first, since the top reads its run, and the project's own checks: flat timing, the top's drop
@@ -343,8 +404,8 @@ STRIPE_INSTANCE := g_stripe\[0\].u_stripe
 # SIGNOFF_FLAGS = --record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) --no-print-directory final-stripe
-	$(MAKE) --no-print-directory final-top STRIPE_VIEW_SOURCE=routed
+	$(MAKE) --no-print-directory base
+	$(MAKE) --no-print-directory metal-synth metal-top metal-timing
 	$(MAKE) --no-print-directory stripe-ir-sources top-ir-sources
 	$(PIN) signoff run signoff/interp_stripe.toml -j 8 $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/interp_stripe
 	$(PIN) signoff run signoff/interp_top.toml -j 8 $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/interp_top
@@ -373,7 +434,7 @@ FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$(4)" FLAT_STRIPE=$(S
 endef
 
 .PHONY: flat-timing
-flat-timing: final-stripe final-top
+flat-timing: base metal-top
 	@rm -rf $(FLAT) && mkdir -p $(FLAT)
 	@failed=0; \
 	for corner in slow fast; do \
@@ -398,7 +459,7 @@ if env $(3) FLAT_LEVEL=flat FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(flat_ca
 endef
 
 .PHONY: check-flat-cases
-check-flat-cases: final-stripe final-top
+check-flat-cases: base metal-top
 	@rm -rf $(FLAT_CASES) && mkdir -p $(FLAT_CASES)/stripe $(FLAT_CASES)/empty
 	@ln -s $(abspath $(STRIPE))/final.v $(FLAT_CASES)/stripe/final.v
 	@awk -f tests/cases/flat_timing/drop_net.awk $(STRIPE_RESULTS)/6_final.spef > $(FLAT_CASES)/stripe/final.spef

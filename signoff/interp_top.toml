@@ -17,9 +17,15 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 [files]
-synth = "${build}/interp_top/synth.v"
+synth = "${build}/metal/synth.v"
 def = "${build}/interp_top/final.def"
 gds = "${build}/interp_top/final.gds"
+
+# The top of this release is release 1.2's routed base with a change in metal alone: spare gates connected and a
+# revision bit re-tied, with only the changed nets routed again.
+[frozen]
+start = "${build}/base/source/build/interp_top/final.def"
+keep = ["base_layers", "placement", "pins", "outline"]
 
 [[mode]]
 name = "func"
