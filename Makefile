@@ -537,12 +537,12 @@ check-withdrawn:
 check-floorplan: check-floorplan-stripe
 
 .PHONY: check-floorplan-stripe check-floorplan-top
-check-floorplan-stripe: place-stripe
+check-floorplan-stripe: base
 	$(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
 	  CHECK_LEVEL=interp_stripe CHECK_DESIGN=$(CURDIR)/$(STRIPE)/place.def CHECK_PENDING=$(CURDIR)/signoff/pending) \
 	  | grep -E '^(PASS|FAIL|OPEN|floorplan check)'
 
-check-floorplan-top: place-top
+check-floorplan-top: metal-top
 	$(call ORFS,interp_top,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
 	  CHECK_LEVEL=interp_top CHECK_DESIGN=$(CURDIR)/$(TOP)/place.def CHECK_PENDING=$(CURDIR)/signoff/pending) \
 	  | grep -E '^(PASS|FAIL|OPEN|floorplan check)'
