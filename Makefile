@@ -333,6 +333,17 @@ images:
 	cp $(STRIPE)/final.png doc/images/interp_stripe_routed.png
 	cp $(TOP)/final.png doc/images/interp_top_routed.png
 	cp $(TOP)/store.png doc/images/interp_top_store.png
+	$(MAKE) --no-print-directory spare-images
+
+# Where the spare clusters stand at each level, against the macros
+.PHONY: spare-images
+spare-images:
+	@mkdir -p doc/images
+	$(PYTHON) scripts/spare_picture.py $(STRIPE)/final.def $(STRIPE)/spares.png 0.25 $(MEMORY_LEF_fakeram_256x64)
+	$(PYTHON) scripts/spare_picture.py $(TOP)/final.def $(TOP)/spares.png 0.5 $(MEMORY_LEF_fakeram7_2048x39) \
+	  $(STRIPE_VIEWS)/interp_stripe.lef
+	cp $(STRIPE)/spares.png doc/images/interp_stripe_spares.png
+	cp $(TOP)/spares.png doc/images/interp_top_spares.png
 
 # METAL-ONLY CHANGE
 # This release is release 1.2's routed base with a change of the top in metal alone. The base is built from a full

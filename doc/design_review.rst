@@ -4,15 +4,16 @@ Design review
 Each row below is a fault that was shown on the plan by working a concrete
 case through it, with the fix that the specification now carries and the
 test or run that covers it. Rows R1 to R8 come from the design review of the
-plan, rows S1 to S5 from a second review of the plan, and rows C1 to C6
+plan, rows S1 to S5 from a second review of the plan, rows C1 to C6
 from the review of the read path revision (the shared return store and the
-fetch rules for winning candidates). The derivations behind
+fetch rules for winning candidates), and rows E1 to E5 from the review of
+the spare cells, the revision register and the metal-only change. The derivations behind
 the figures are in the budgets document (Frame interpolator budgets), and
 the protocol models are described in Frame interpolator protocol models.
 
 Bench runs are named by bench and run: the stripe bench has ``workload``,
 ``covered``, ``latency``, ``stalls``, ``foreground``, ``rowturn``,
-``twoframes`` and ``edges``. The top bench has ``workload``, ``axierror``,
+``twoframes`` and ``edges``. The top bench has ``workload``, ``axierror``, ``restartclear``,
 ``overrun``, ``ring`` and ``resets``. Sign-off checks are named by level.
 
 .. list-table::
@@ -262,3 +263,51 @@ Bench runs are named by bench and run: the stripe bench has ``workload``,
        them.
      - top bench ``workload`` (``beats_per_block`` 75,
        ``port_busy_per_mille`` 819)
+   * - E1
+     - The clear was tied to a frame start. ``CONTROL.restart`` stays in
+       the shadow, so after one restart every later frame start would clear
+       an error of the frame before, and a configuration taken while
+       disabled starts no frame, so the usual recovery (disable, reprogram,
+       enable with restart) would never clear the bit.
+     - serious
+     - Fixed: the clear acts in the cycle after the take (``took`` with the
+       shadow's ``restart``), enabled or not, and an error in the same cycle
+       sets the bit again.
+     - top bench ``restartclear`` (failed on release 1.2's RTL, passes on
+       release 1.3's)
+   * - E2
+     - Spare flops with the clock tied stop the scan stitch and leave
+       unclocked registers for setup checks; with dont_touch on a clocked
+       spare flop the tree builder stops.
+     - serious
+     - Fixed: spare flops take a leaf of the ``clk`` tree, with D, SI and SE
+       tied, are protected by fixed placement alone, and are left out of the
+       scan stitch and the chain counts.
+     - both levels through the flow with spares, the floorplan check's
+       spare and chain lines, the scan shift run, sign-off ``clocks``,
+       ``constrained`` and ``structure``
+   * - E3
+     - A base built from an export of ``rtl/`` alone takes constraints, flow
+       and tools from the later tree, so a changed script would give another
+       start for the frozen check, unnoticed.
+     - serious
+     - Fixed: the base is built from a full export of release 1.2's commit,
+       and its final DEFs are compared with release 1.2's, byte for byte,
+       before the metal-only stage runs.
+     - release 1.3's run record (base hashes), sign-off ``frozen`` with
+       base layers, placement, pins and outline kept
+   * - E4
+     - ``apply_pending`` falls before the first status snapshot after the
+       take reaches the ring, so a driver that polls it and then reads
+       ``STATUS.axi_error`` can see the cleared bit still set.
+     - serious
+     - Fixed: the register table states that the clear shows with the first
+       snapshot after the take, 7 ring cycles after ``apply_pending``
+       falls.
+     - top bench ``restartclear``, reading ``STATUS`` at that bound
+   * - E5
+     - The spare mix named a two-input multiplexer, which the kit lacks, and
+       the platform bars the smallest sizes.
+     - minor
+     - Fixed: AO22 and AOI22 with inverters, in sizes x1 and up.
+     - ``flow/common/spare_cells.tcl``'s cell list

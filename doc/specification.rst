@@ -1009,4 +1009,7 @@ release 1.3 restart clear  a taken restart clears ``STATUS.axi_error``. The
                            clear follows the take and not a frame start,
                            because ``restart`` stays in the shadows and a take
                            while disabled starts no frame.
+metal revision 1 (release  the restart clear was made in metal alone, on
+1.3): ``REVISION`` reads   spare cells of release 1.2's base, so the metal
+0x0101                     revision tells the parts that follow it
 =========================  ====================================================
