@@ -174,16 +174,25 @@ touch $bit_net
 [$tie_high findITerm H] connect $bit_net
 
 # ROUTING
-# Wires of the changed nets only; the incremental global route gives them guides around the routed design. The
-# router may still move wires of neighbouring nets to make way, which the count below shows.
+# Wires of the changed nets only; the incremental global route gives them guides around the routed design. Every
+# other net's wires are marked FIXED while the router runs: without that it moved 74 neighbouring nets to make way.
 global_route -start_incremental
 foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact $changed $net] >= 0 || [$net getWire] eq "NULL"} continue
+    lappend held $net [$net getWireType]
+    $net setWireType FIXED
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/6_metal_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+foreach {net type} $held {
+    $net setWireType $type
+}
 
 # RESULT
 set rerouted {}
@@ -192,6 +201,9 @@ foreach net [$block getNets] {
     if {![dict exists $before $name] || [dict get $before $name] ne [wiring $net]} { lappend rerouted $name }
 }
 utl::info FLW 975 "metal change: [llength $changed] nets changed, [llength $rerouted] nets routed again: [lrange $rerouted 0 19]"
+if {[llength $rerouted] > [llength $changed]} {
+    utl::error FLW 978 "metal change: the router moved wires of [expr {[llength $rerouted] - [llength $changed]}] unchanged nets"
+}
 set report [open $::env(REPORTS_DIR)/6_metal_change.txt w]
 puts $report "changed nets: [lmap net $changed { $net getName }]"
 puts $report "spares used: [$first getName] [$second getName] [$tie_high getName]"
