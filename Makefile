@@ -562,12 +562,12 @@ check-floorplan-top: metal-top
 # the stripe's figure once for each copy in the top's netlist, plus the top's.
 .PHONY: block-cells check-block-cells-cases
 block-cells:
-	@$(PYTHON) scripts/block_cells.py $(SIGNOFF_STRIPE)/report.json $(STRIPE)/synth.v $(SIGNOFF_TOP)/report.json $(TOP)/synth.v
+	@$(PYTHON) scripts/block_cells.py $(SIGNOFF_STRIPE)/report.json $(STRIPE)/synth.v $(SIGNOFF_TOP)/report.json $(METAL)/synth.v
 
 # The count must fail on the report of a stripe run that stopped before placement.
 check-block-cells-cases:
 	@if output=$$($(PYTHON) scripts/block_cells.py tests/cases/block_cells/no_placement.json $(STRIPE)/synth.v \
-	  $(SIGNOFF_TOP)/report.json $(TOP)/synth.v); then echo "the cell count passed a report without placed_cells"; exit 1; fi; \
+	  $(SIGNOFF_TOP)/report.json $(METAL)/synth.v); then echo "the cell count passed a report without placed_cells"; exit 1; fi; \
 	  echo "$$output"; echo "$$output" | grep -q -F 'no figure placed_cells' || { echo "the cell count failed for another reason"; exit 1; }
 	@echo "the cell count failed on a report without placed_cells"
 
