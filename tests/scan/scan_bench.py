@@ -351,12 +351,22 @@ def trace_chains(design):
             problems.append(f"scan_in[{chain}] reaches scan_out[{end}] through {len(flops)} flops")
         chains[chain] = {"length": len(flops), "inverted": inverted, "clock": clock, "end": end}
 
-    scan_flops = [name for cell, name, _ in design.leaves if kind_of(cell) == "scan"]
-    if len(on_chain) != len(scan_flops):
+    # Spare flops stay out of the chains by design; a spare on a chain, or any other flop off one, is a fault.
+    spare = [is_spare(name) for cell, name, _ in design.leaves]
+    scan_flops = [name for index, (cell, name, _) in enumerate(design.leaves)
+                  if kind_of(cell) == "scan" and not spare[index]]
+    spares_chained = sorted(design.leaves[index][1] for index in on_chain if spare[index])
+    if spares_chained:
+        problems.append(f"{len(spares_chained)} spare flops are on a chain, such as {spares_chained[0]}")
+    if len(on_chain) - len(spares_chained) != len(scan_flops):
         missing = sorted(name for index, (cell, name, _) in enumerate(design.leaves)
-                         if kind_of(cell) == "scan" and index not in on_chain)
+                         if kind_of(cell) == "scan" and not spare[index] and index not in on_chain)
         problems.append(f"{len(missing)} of {len(scan_flops)} scan flops are on no chain, such as {missing[0]}")
     return chains, problems, len(scan_flops)
+
+
+def is_spare(name):
+    return name.lstrip("\\").split("/")[-1].split(".")[-1].startswith("spare_")
 
 
 def write_bench(directory, design, chains):
