@@ -398,7 +398,7 @@ metal-top: base
 	@cat $(TOP)/6_final_timing.summary
 
 # Setup and hold through the nets that the change made, on extracted wires
-METAL_NETS := eco_axi_error_hold
+METAL_NETS := eco_restart_take eco_axi_error_hold
 .PHONY: metal-timing
 metal-timing: metal-top
 	@$(call ORFS,interp_top,run RUN_SCRIPT=$(CURDIR)/flow/interp_top/metal_timing.tcl RUN_LOG_NAME_STEM=6_metal_timing \

@@ -1,6 +1,6 @@
 # Metal-only change on the routed base: STATUS.axi_error is also cleared in the cycle after a configuration with
-# CONTROL.restart set is taken, and the metal revision becomes 1. A spare gate near the error register takes the
-# new logic and a spare tie cell re-ties the revision bit; no cell is added, removed or moved, fill included, and the
+# CONTROL.restart set is taken, and the metal revision becomes 1. Spare gates near the registers take the new
+# logic and a spare tie cell re-ties the revision bit; no cell is added, removed or moved, fill included, and the
 # nets whose pins changed are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -139,32 +139,27 @@ if {$held_pin eq "NULL"} {
 utl::info FLW 974 "metal change: [$gate getName]/[[$held_pin getMTerm] getName] holds the error bit"
 
 # CLEAR ON A RESTART TAKE
-# The frame sequencer already forms the take, NOR(took_n, restart_n) = took & restart, to return the phase index to
-# 0; the clear reads that gate's output. A new gate from the restart register's QN, which runs 85 um down a
-# channel, broke the slew limit there in sign-off (release-4). The register holds its value only while no take is
-# seen, held & ~take: where the gate reads the register's value that is NOR(error_n, take), and where it reads the
-# complement, OR(error_n, take).
-set take_net NULL
-foreach iterm [$restart_n getITerms] {
-    set inst [$iterm getInst]
-    if {![string match NOR2* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} continue
-    foreach other [$inst getITerms] {
-        if {[$other isInputSignal] && $other ne $iterm && [$other getNet] ne "NULL" &&
-            [inversions_from [$other getNet] $took_flop] == 0} {
-            set take_net [[$inst findITerm Y] getNet]
-        }
-    }
-}
-if {$take_net eq "NULL"} {
-    utl::error FLW 979 "metal change: no gate forms took & restart"
-}
-utl::info FLW 980 "metal change: [$take_net getName] carries the restart take"
-set error_n [[$error_flop findITerm QN] getNet]
+# The register holds its value only while no restart take is seen: held & ~(took & restart). Both registers give
+# QN, so the take is NOR(took_n, restart_n) and its complement OR(took_n, restart_n). Where the gate reads the
+# register's complement, the complement is ORed with the take instead.
+set near_take [centre $took_flop]
+set near_gate [centre $gate]
+set held_net [$held_pin getNet]
+set take_net [odb::dbNet_create $block eco_restart_take]
 set hold_net [odb::dbNet_create $block eco_axi_error_hold]
-set spare [take_spare [expr {$held_true ? "nor2x1" : "or2x2"}] [centre $gate]]
-reconnect [$spare findITerm A] $error_n
-reconnect [$spare findITerm B] $take_net
-[$spare findITerm Y] connect $hold_net
+if {$held_true} {
+    set first [take_spare or2x2 $near_take]
+    set second [take_spare and2x2 $near_gate]
+} else {
+    set first [take_spare nor2x1 $near_take]
+    set second [take_spare or2x2 $near_gate]
+}
+reconnect [$first findITerm A] $took_n
+reconnect [$first findITerm B] $restart_n
+[$first findITerm Y] connect $take_net
+reconnect [$second findITerm A] $held_net
+reconnect [$second findITerm B] $take_net
+[$second findITerm Y] connect $hold_net
 reconnect $held_pin $hold_net
 
 # REVISION
@@ -211,7 +206,7 @@ if {[llength $rerouted] > [llength $changed]} {
 }
 set report [open $::env(REPORTS_DIR)/6_metal_change.txt w]
 puts $report "changed nets: [lmap net $changed { $net getName }]"
-puts $report "spares used: [$spare getName] [$tie_high getName]"
+puts $report "spares used: [$first getName] [$second getName] [$tie_high getName]"
 puts $report "nets routed again: $rerouted"
 close $report
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
