@@ -10,18 +10,22 @@ ring. Ports, registers and formats are specified in the Frame interpolator
 interface, the behaviour behind them in the Frame interpolator specification,
 and the derivation of the budgets below in Frame interpolator budgets.
 
-Every figure below names the run that made it. This is release 1.1, commit
-3d3055a, built from a clean checkout with an empty build folder in release
-run release-2: RTL fbd624b in the outlines of the outline revision, laid out
-to the same final databases, byte for byte, as runs stripe-outline-2 and
-top-outline-9. Both levels are signed off in release-2's whole sign-off runs,
-SIGNOFF PASS for the stripe (signoff-stripe-9) and for the top
-(signoff-top-9). Power and drop are read from the reports of those two runs,
-the clock insertion through both levels from the flat timing that
+Every figure below names the run that made it. This is release 1.2, commit
+3f8f0a8, built from a clean checkout with an empty build folder in release
+run release-3: the RTL of release 1.1 with the read-only register
+``REVISION``, and spare cells at both levels, in the outlines and with the
+pins of release 1.1. The final databases are those of runs stripe-spares-2
+and top-spares-2, byte for byte. Both levels are signed off in release-3's
+whole sign-off runs, SIGNOFF PASS for the stripe (signoff-stripe-10) and for
+the top (signoff-top-10). Power and drop are read from the reports of those
+two runs, the clock insertion through both levels from the flat timing that
 ``make signoff`` runs on the same layouts, and the files below from
-``make handoff`` in the same run. Release 1.0 (commit 2074e44) had the
-outlines 113.2 x 240 um and 554 x 288 um and other pin positions; a chip
-that took release 1.0 takes all of the files again.
+``make handoff`` in the same run. Release 1.2 differs from release 1.1
+(commit 3d3055a) in the cells and wires inside both levels, so a chip that
+took release 1.1 takes the GDS, netlists, SPEF and timing models again; the
+outlines and pins are unchanged. Release 1.0 (commit 2074e44) had the
+outlines 113.2 x 240 um and 554 x 288 um and other pin positions. Release
+1.3, a change of the top in metal alone, is not signed off (README).
 
 Hand-off files
 --------------
@@ -119,7 +123,7 @@ blockages                    M1 to M9 are obstructed over the whole outline
 
 The pins of each interface lie together on one edge, with bits in ascending
 order in the direction given. All positions are pin centres in um from the
-block's origin (top-outline-9, from the final DEF, which release-2's equals).
+block's origin (top-outline-9's final DEF; release 1.2 keeps every pin).
 
 ==============================================  ====  =====  =======================================
 pins                                            edge  layer  position and order
@@ -163,13 +167,13 @@ each with a 16 um pad. A sparser array raises the drop, since M9 is thin.
 The figures are the worst static drop of each rail, as a share of the 0.7 V
 that the drop analysis applies.
 
-==========================  ======  =================  =================  ================
+==========================  ======  =================  =================  =================
 level                       share   ``VDD``            ``VSS``            run
-==========================  ======  =================  =================  ================
-stripe, fed by the top      1.0%    0.52% (3.67 mV)    0.49% (3.43 mV)    signoff-stripe-9
-top, fed at the bumps       2.0%    1.30% (9.13 mV)    1.55% (10.80 mV)   signoff-top-9
-sum of the levels           3.0%    1.83% (12.80 mV)   2.04% (14.23 mV)   both
-==========================  ======  =================  =================  ================
+==========================  ======  =================  =================  =================
+stripe, fed by the top      1.0%    0.48% (3.34 mV)    0.44% (3.08 mV)    signoff-stripe-10
+top, fed at the bumps       2.0%    1.30% (9.13 mV)    1.55% (10.80 mV)   signoff-top-10
+sum of the levels           3.0%    1.78% (12.47 mV)   1.99% (13.88 mV)   both
+==========================  ======  =================  =================  =================
 
 The analysis takes the bumps as ideal sources, so the chip's grid and package
 have no share of the 3% per rail and their drop comes on top. Note that the
@@ -179,8 +183,9 @@ much. The top's worst point lies on that line in both rails, in stripe 3 for
 ``VDD`` and stripe 2 for ``VSS``.
 
 With each stripe copy loaded at its own feed points instead
-(``make top-ir-drop``, run release-2), the top's own drop is 0.539% (3.77 mV) in ``VDD`` and 0.523% (3.66 mV) in ``VSS``, and the
-levels add up to 1.063% and 1.013% of the 3%.
+(``make top-ir-drop``, run release-3), the top's own drop is 0.572%
+(4.01 mV) in ``VDD`` and 0.543% (3.80 mV) in ``VSS``, and the levels add up to
+1.049% and 0.984% of the 3%.
 
 Power
 -----
@@ -192,9 +197,9 @@ counts each stripe with the power of the stripe's own run.
 ==========================  ==========  =========  =================
 level                       mode        power      run
 ==========================  ==========  =========  =================
-one stripe                  func        88.5 mW    signoff-stripe-9
-top, four stripes included  func        385.4 mW   signoff-top-9
-top's own logic and vector  func        31.4 mW    signoff-top-9,
+one stripe                  func        88.5 mW    signoff-stripe-10
+top, four stripes included  func        386.2 mW   signoff-top-10
+top's own logic and vector  func        32.3 mW    signoff-top-10,
 memories                                           less four stripes
 either level                shift       not run    --
 ==========================  ==========  =========  =================
@@ -206,7 +211,7 @@ Memory power
 ~~~~~~~~~~~~
 
 The stripe's report puts 77.4 mW of its 88.5 mW in its 16
-``fakeram_256x64`` (signoff-stripe-9). That figure is two estimates of the same
+``fakeram_256x64`` (signoff-stripe-10). That figure is two estimates of the same
 memories added together:
 
 * The memory's Liberty model, 45.4 mW: its clock pin carries an internal
@@ -224,7 +229,7 @@ memories added together:
 The top's two ``fakeram7_2048x39`` are counted the same way: 5.65 mW
 from their Liberty model (the same 1.345 pJ an edge and 128.9 uW of leakage)
 and 2 x 4.0 mW from the specification.
-The figures of this section are from signoff-stripe-9 and signoff-top-9
+The figures of this section are from signoff-stripe-10 and signoff-top-10
 (power/instances.tsv, the memories' Liberty and the activity that each run
 applied). The sign-off figures are therefore an
 upper bound that counts every memory twice.
@@ -239,15 +244,28 @@ part                        make-up                             power
 ==========================  ==================================  ==========
 one stripe                  11.1 mW of cells and 32.0 mW of     43.1 mW
                             memories
-top's own part              17.8 mW of cells and 8.0 mW of      25.8 mW
+top's own part              18.6 mW of cells and 8.0 mW of      26.6 mW
                             memories
-block                       four stripes and the top's part     198.3 mW
+block                       four stripes and the top's part     199.1 mW
 ==========================  ==================================  ==========
 
 If the chip team has the new release's own figure for these memories, that
 figure replaces the specification's in the table. The memory models'
 clock-pin energy is not a usable figure for the budget, since it does not
 follow the enable.
+
+Spare cells and revision
+------------------------
+
+Both levels carry spare cells for a change in the metal layers alone, named
+``spare_cN_*`` in clusters of 22 spares and 2 input ties: 16 clusters in each
+stripe and 14 at the top (Frame interpolator specification, Spare cells).
+Gate inputs are tied low and outputs open, and the spare flops sit on the
+``clk`` tree outside the scan chains. ``REVISION`` (0x48) reads 0x0100 in
+this release; a metal-only change raises bits 7:0 by re-tying their tie
+cells. Note that the top's channels between the stripes hold no cluster, so
+a change whose nets start there, such as at the configuration shadow, runs
+far to the nearest spare (Release 1.3, under ``runs/``).
 
 Clocks and insertion delay
 --------------------------
@@ -262,24 +280,24 @@ clock          period     notes
 The memory fabric and the panel timing block balance their interface flops to
 the arrival at the block's port registers. The figures below are the arrival
 at those registers from the block's clock pin, without derates, on the
-release 1.0 layout (release-1); they were not measured again on release 1.1,
-whose top has another tree.
-Skew is the spread of each register's mean of early and late arrival.
+release 1.2 layout, from its hand-off files (release-3, ``make port-arrival``,
+which ``make handoff`` runs). Skew is the spread of each register's mean of
+early and late arrival.
 
 =====================================  ============  =================  ==========  =================  ==========
 port registers                         clock         slow, ps           slow skew   fast, ps           fast skew
 =====================================  ============  =================  ==========  =================  ==========
-AXI (301 registers)                    ``clk``       388.4 to 418.3     13.3        269.9 to 293.6     13.4
-pixel streams (132)                    ``clk``       358.7 to 385.9     14.1        254.5 to 274.7     11.7
-frame sync (1)                         ``clk``       390.5 to 403.8     --          274.6 to 283.0     --
-ring inputs (360)                      ``ring_clk``  231.7 to 244.6     4.2         171.6 to 181.1     3.7
-ring outputs (10)                      ``ring_clk``  231.7 to 254.9     15.8        172.7 to 195.3     17.5
-every sink, through both levels        ``clk``       358.6 to 442.1     --          254.4 to 317.3     --
-every sink                             ``ring_clk``  231.7 to 258.9     --          171.6 to 195.3     --
+AXI (301 registers)                    ``clk``       403.1 to 430.6     10.5        279.5 to 300.3     10.4
+pixel streams (132)                    ``clk``       380.4 to 403.8     10.6        269.2 to 286.2     8.8
+frame sync (1)                         ``clk``       414.2 to 430.1     --          288.9 to 298.8     --
+ring inputs (360)                      ``ring_clk``  197.1 to 212.9     8.2         142.9 to 152.9     4.3
+ring outputs (10)                      ``ring_clk``  195.4 to 208.4     6.2         143.5 to 151.7     3.4
+every sink, through both levels        ``clk``       380.4 to 463.8     --          269.2 to 329.1     --
+every sink                             ``ring_clk``  195.4 to 214.1     --          138.5 to 152.9     --
 =====================================  ============  =================  ==========  =================  ==========
 
 The last two rows are the models' clock tree paths, which count the stripes'
-own trees. Flat timing through both levels (release-2) gives the figures that
+own trees. Flat timing through both levels (release-3) gives the figures that
 the specification's 600 ps and 100 ps are read against, without derates and
 on each sink's mean of early and late arrival. The figures with the 5%
 derates counted as skew stand beside them.
@@ -287,8 +305,8 @@ derates counted as skew stand beside them.
 =======  ========================  ==========  ========================  ==========
 corner   insertion, no derates     skew        insertion, with derates   skew
 =======  ========================  ==========  ========================  ==========
-slow     357.1 to 446.3 ps         71.8 ps     339.2 to 468.6 ps         129.4 ps
-fast     246.5 to 314.2 ps         55.5 ps     234.1 to 329.9 ps         95.7 ps
+slow     388.3 to 473.1 ps         67.0 ps     368.9 to 496.7 ps         127.8 ps
+fast     273.0 to 333.3 ps         49.4 ps     259.3 to 350.0 ps         90.7 ps
 =======  ========================  ==========  ========================  ==========
 
 Both figures without derates lie within the specification's limits.
