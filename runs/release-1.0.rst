@@ -99,7 +99,7 @@ IR drop                            0.82% (5.7 mV)         1.68% (11.8 mV),
                                                           at stripe 1's centre
 power                              88.2 mW (77.3 mW in    384.1 mW, 88.2 mW in
                                    the 16 memories)       each stripe
-cells, synthesis                   38,511                 32,108 (186,108 with
+cells, synthesis                   38,511                 32,108 (186,152 with
                                                           the four stripes)
 cell area, final utilisation       8,201 um2, 74.2%       8,741 um2, 79.0%
 bench                              799 pixels per         3040 pixels per
@@ -159,3 +159,8 @@ same 1.68%, and its four lowest points are one point per stripe copy, each
 on the copy's centre line at y = 126.077 um (stripe 1 at 0.6882 V). The
 'tool:' row ``interp_top_ir_stripe_loads`` therefore stays open, with
 ``make top-ir-drop`` standing in.
+
+The block's cell count above was corrected after release 1.2: it had put
+the sign-off command's total without buffers and ties beside the top's
+count with them. Both levels now count every standard cell of their
+synthesized netlists, the stripe once for each copy (``make block-cells``).

@@ -227,7 +227,7 @@ IR drop, VDD and VSS               0.52% and 0.49%        1.30% and 1.55%, on
                                                           stripes 3 and 2
 power                              88.5 mW (77.4 mW in    385.4 mW, 88.5 mW in
                                    the 16 memories)       each stripe
-cells, synthesis                   38,511                 32,095 (186,095 with
+cells, synthesis                   38,511                 32,095 (186,139 with
                                                           the four stripes)
 cell area, final utilisation       8,234 um2, 69.8%       8,722 um2, 77.0%
 die area                           28,868 um2             172,439 um2
@@ -244,3 +244,8 @@ ps; insertion through both levels 357 to 446 ps with 71.8 ps of skew at the
 slow corner without derates (339 to 469 ps, 129.4 ps with them), 247 to
 314 ps and 55.5 ps at the fast corner; the drop of both levels with each
 stripe copy at its feed points: 1.063% and 1.013% of 3%.
+
+The block's cell count above was corrected after release 1.2: it had put
+the sign-off command's total without buffers and ties beside the top's
+count with them. Both levels now count every standard cell of their
+synthesized netlists, the stripe once for each copy (``make block-cells``).

@@ -130,7 +130,7 @@ port skew                          40.6 ps
 IR drop                            1.68% (11.8 mV), worst on stripe
                                    1's centre line
 power                              384.1 mW, 88.2 mW in each stripe
-cells                              32,108 in synthesis, 186,108 with
+cells                              32,108 in synthesis, 186,152 with
                                    the four stripes
 final utilisation                  79.0%
 workload                           3040 pixels per kilocycle, 75
@@ -169,3 +169,8 @@ Both levels' own scripts
   passes at both levels.
 * handoff-2 (``make handoff``): every file written, and each level's
   Liberty model within 1.4 ps of its routed layout at every corner.
+
+The block's cell count above was corrected after release 1.2: it had put
+the sign-off command's total without buffers and ties beside the top's
+count with them. Both levels now count every standard cell of their
+synthesized netlists, the stripe once for each copy (``make block-cells``).
