@@ -94,3 +94,21 @@ release-2,both,fbd624b,release,576.72 x 299,,,,,,,,"make signoff, make handoff a
 signoff-stripe-9,interp_stripe,fbd624b,sign-off,118.8 x 243,0.529,44.0,,10.0,2,0,,"release-2: SIGNOFF PASS, 27 passed, 34 min at eight jobs; latency 221 ps, skew 21 ps, port skew 11.0 ps, drop 0.52% and 0.49%, 88.5 mW (77.4 mW in memories), final utilisation 69.8%, mutants 27 of 30 and 20 of 20, bench 799/250/19/8/8"
 signoff-top-9,interp_top,fbd624b,sign-off,576.72 x 299,0.190,68.1,,9.0,0,0,,"release-2 against signoff-stripe-9: SIGNOFF PASS, 28 passed, 113 min at eight jobs; latency 407 ps, skew 68 ps, port skew 34.8 ps, drop 1.30% and 1.55% on stripe centre lines, 385.4 mW, final utilisation 77.0%, workload 3040, 75 beats, 819 per mille, long latency 2917, mutants 26 of 30 and 16 of 20"
 ci-release-2,both,3d3055a,checks,,,,,,,,,".ci/run in a clean checkout of the release commit with an empty HOME on five cores beside release-2: 6 of 6 passed in 48 minutes"
+stripe-spares-1,interp_stripe,fed0e0c,final,118.8 x 243,0.531,30.9,0.0,10.2,6,0,,"16 spare clusters (384 cells) after global placement, fixed once legalised; sign-off's netlist reader stopped on a tie cell and its net of one name (spare_c0_tie_a)"
+top-spares-1,interp_top,fed0e0c,final,576.72 x 299,0.191,30.8,0.0,9.0,0,0,,"14 spare clusters (336 cells) and REVISION's 16 tie cells kept by name; worst path into g_feed[3] vector feed registers"
+stripe-spares-2,interp_stripe,fed0e0c,final,118.8 x 243,0.531,30.9,0.0,10.2,6,0,,"tie nets renamed spare_cN_zero_a/b; structure, crossings, equiv, electrical and slack passed in sign-off; final DEF equal to release-3's"
+top-spares-2,interp_top,fed0e0c,final,576.72 x 299,0.191,30.8,0.0,9.0,0,0,,"on stripe-spares-2; structure, equiv, crossings, rtl, electrical and slack passed in sign-off; final DEF equal to release-3's"
+bench-restartclear-1,interp_top,c91e33c,bench,,,,,,,,,"restartclear run on release 1.2's RTL: FAIL, 17 errors (STATUS.axi_error still 1 seven ring cycles after apply_pending fell); the change's reason"
+function-restartclear-1,interp_top,863b6eb,function,,,,,,,,,"the restart clear in the RTL (on release 1.1's ring node): bench 16 of 16, coverage 99.2% and 98.8%, mutants 26 of 30 and 16 of 20, four-state run passed"
+metal-1,interp_top,bb43917,metal,576.72 x 299,,30.8,0.0,9.1,,0,,"spares c4 OR2, c5 AND2 and c4 TIEHI on release 1.2's top; 10 nets changed, 84 routed again by the stage's count; frozen (nets_rerouted 103, cells_added 1, cells_removed 1), equiv, rtl, structure and crossings passed; new nets setup +421.6 ps, hold +96.3 ps"
+metal-2,interp_top,1d1a257,metal,576.72 x 299,,30.8,0.0,9.1,,0,,"as metal-1 with every other net's wires FIXED during routing: 10 nets changed and 10 routed again, no violation; new nets setup +405.4 ps, hold +101.6 ps"
+scan-case-1,interp_stripe,f6b37ad,check,,,,,,,,,"scan shift trace on a copy of the placed stripe with one chained flop renamed spare_case_flop: fails with '1 spare flops are on a chain'"
+metal-3,interp_top,6329d2c,metal,576.72 x 299,,,,,,0,,"the clear from the frame sequencer's own NOR of took and restart (u_frame_sequencer._0551_) through spare_c5_nor2x1_2; 7 nets changed and 7 routed again, no violation"
+release-4,both,f6b37ad,release,576.72 x 299,,,,,,,,"make signoff in a clean checkout of f6b37ad with seven threads: base rebuilt from an export of 3f8f0a8 with both DEF hashes equal; metal-2 stage; stripe SIGNOFF PASS (signoff-stripe-11); top failed slew at SS (spare_c4_or2x2_7/B 0.352 ns against 0.32) and the run was stopped"
+signoff-stripe-11,interp_stripe,fbd624b,sign-off,118.8 x 243,0.531,43.6,,10.1,6,0,,"release-4 on the base's stripe: SIGNOFF PASS, 27 passed"
+release-3,both,fed0e0c,release,576.72 x 299,,,,,,,,"make signoff, make handoff and make images in a clean checkout of release commit 3f8f0a8 with an empty build folder, eight threads, 2 h 27 min: both levels SIGNOFF PASS (signoff-stripe-10, signoff-top-10); final DEFs identical to stripe-spares-2 and top-spares-2; make signoff stopped at the scan shift trace, which counted the spare flops as flops on no chain; with the trace of f6b37ad release-3's netlists pass 4/4 and 19/19, and the four-state run and block count (186,338) passed in the same checkout"
+signoff-stripe-10,interp_stripe,fed0e0c,sign-off,118.8 x 243,0.531,43.6,,10.1,6,0,,"release-3: SIGNOFF PASS, 27 passed, 32 min at eight jobs; latency 221 ps, skew 23 ps, port skew 11.6 ps, drop 0.477% and 0.440%, 88.5 mW, final utilisation 69.9%, SLVT 12.1% placed, mutants 27 of 30 and 20 of 20"
+signoff-top-10,interp_top,fed0e0c,sign-off,576.72 x 299,0.191,53.7,,10.0,0,0,,"release-3 against signoff-stripe-10: SIGNOFF PASS, 28 passed, 88 min at eight jobs; latency 441 ps, skew 69 ps, port skew 40.3 ps, drop 1.30% and 1.55% on stripe centre lines, 386.2 mW, final utilisation 77.2%, SLVT 4.1% placed, 32,294 cells (186,338 with four stripes), workload 3040, long latency 2917, mutants 26 of 30 and 16 of 20"
+ci-release-3,both,3f8f0a8,checks,,,,,,,,,".ci/run in a clean checkout of release commit 3f8f0a8 with an empty HOME on four cores beside the release runs: 6 of 6 passed in 55 minutes"
+ci-metal-1,both,cdc9870,checks,,,,,,,,,".ci/run in a clean checkout of cdc9870 (release 1.3's change with its open items) with an empty HOME on four cores: 6 of 6 passed in 64 minutes"
+signoff-top-11,interp_top,863b6eb,sign-off,576.72 x 299,0.191,53.7,,10.0,0,0,,"release-4 (metal-2 on release 1.2's base), run to its end by hand in the release checkout after the run was stopped: SIGNOFF FAIL, 28 passed, failed electrical (slew at SS, 4 pins, worst spare_c4_or2x2_7/B 0.352 ns against 0.32); frozen passed (cells_added 1, cells_removed 1, cells_moved 0, nets_rerouted 10); drc passed; 32,261 cells (186,305 with four stripes)"
