@@ -393,7 +393,7 @@ metal-top: base
 	    $(call export_stage,interp_top,$(TOP),6_final,final) && \
 	    $(PYTHON) flow/common/gds_pins.py $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds && \
 	    $(call stage_timing,interp_top,$(TOP),6_final,6_final,extract TIMING_CONSTRAINTS=$(CURDIR)/constraints/interp_top/func.sdc)'
-	@grep -h -E 'FLW-097[2-5]|DRT-0199' $(METAL)/change.log | sort -u
+	@grep -h -E 'FLW-097[2-59]|DRT-0199' $(METAL)/change.log | sort -u
 	@$(PYTHON) scripts/withdrawn_macro_check.py $(TOP)/final.def $(TOP)/final.gds
 	@cat $(TOP)/6_final_timing.summary
 

@@ -173,6 +173,16 @@ touch $bit_net
 [$tie_low findITerm L] disconnect
 [$tie_high findITerm H] connect $bit_net
 
+# SPACING
+# The restart register's QN, an SDFHx1 in the channel between the second and third stripes, now drives about
+# 110 um up the channel to the spare OR2, beside the ring clock's branches. At the standard spacing its wire came
+# to 20.1 fF, 8.6 fF of it coupling, and sign-off read 0.352 ns of slew at the slow corner against 0.32 (release-4).
+# Twice the spacing on M4 to M7 cuts the coupling; M2 and M3 keep theirs, so that the pins in the dense rows keep
+# their access (twice the spacing on every layer sent the wire round on M4 and gave 0.320 ns).
+create_ndr -name eco_wide_space -spacing {M2:M3 *1 M4:M7 *2}
+assign_ndr -ndr eco_wide_space -net [$restart_n getName]
+utl::info FLW 979 "metal change: [$restart_n getName] routed at twice the spacing on M4 to M7"
+
 # ROUTING
 # Wires of the changed nets only; the incremental global route gives them guides around the routed design. Every
 # other net's wires are marked FIXED while the router runs: without that it moved 74 neighbouring nets to make way.
