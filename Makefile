@@ -349,7 +349,8 @@ spare-images:
 # This release is release 1.2's routed base with a change of the top in metal alone. The base is built from a full
 # export of release 1.2's commit, RTL, constraints, flow and tools alike, and its final DEFs must equal release 1.2's
 # byte for byte (flow/metal/base.sha256) before the change is made. The base builds in its own folder under the
-# export, as a clean checkout of that commit does. The stripe is the base's, unchanged; the top's
+# export, as a clean checkout of that commit does. Its GDS must equal release 1.2's in all but the dates that each
+# run writes into it (flow/metal/base_gds.digest). The stripe is the base's, unchanged; the top's
 # change connects spare cells and re-ties a revision bit, and routes the changed nets again.
 BASE_COMMIT := 3f8f0a8767544c77cf991178863d4a0d737d6f66
 BASE        := $(BUILD)/base
@@ -365,6 +366,7 @@ base: $(MEMORY_SET)
 	@$(MAKE) --no-print-directory -C $(BASE)/source final-top STRIPE_VIEW_SOURCE=routed BUILD=build \
 	  > $(BASE)/top.log 2>&1 || { tail -30 $(BASE)/top.log; exit 1; }
 	@cd $(BASE_BUILD) && sha256sum -c $(CURDIR)/flow/metal/base.sha256
+	@cd $(BASE_BUILD) && $(PYTHON) $(CURDIR)/scripts/gds_digest.py --check $(CURDIR)/flow/metal/base_gds.digest
 	@if [ -e $(STRIPE) ] && [ ! -L $(STRIPE) ]; then rm -rf $(STRIPE); fi
 	@ln -sfn $(abspath $(BASE_BUILD))/interp_stripe $(STRIPE)
 
@@ -630,8 +632,22 @@ check-cases: place-stripe
 	@{ grep -v pix_ constraints/interp_stripe/func.sdc; echo 'set_false_path -to [get_pins no_such_register/D]'; } \
 	  > $(STRIPE_RESULTS)/case.sdc
 	@if $(call place_checks,interp_stripe,$(STRIPE),case.sdc,3_checks_case); then echo "placement checks passed"; exit 1; fi
-	@$(MAKE) --no-print-directory check-liberty-cases
+	@$(MAKE) --no-print-directory check-liberty-cases check-gds-digest-cases
 	@echo "every check failed on its bad input"
+
+# The GDS comparison must pass a layout written again at another date, and fail one with a corner moved by one unit
+# or a stream cut short.
+GDS_CASE_OUT := $(CASES)/gds_digest
+.PHONY: check-gds-digest-cases
+check-gds-digest-cases:
+	@rm -rf $(GDS_CASE_OUT) && mkdir -p $(GDS_CASE_OUT)
+	@$(PYTHON) tests/cases/gds_digest/make_cases.py $(GDS_CASE_OUT)
+	@cd $(GDS_CASE_OUT) && for case in redated moved truncated; do \
+	  $(PYTHON) $(CURDIR)/scripts/gds_digest.py base.gds | sed "s/base.gds/$$case.gds/" > $$case.list || exit 1; done
+	@cd $(GDS_CASE_OUT) && $(PYTHON) $(CURDIR)/scripts/gds_digest.py --check redated.list
+	@cd $(GDS_CASE_OUT) && for case in moved truncated; do \
+	  if $(PYTHON) $(CURDIR)/scripts/gds_digest.py --check $$case.list; then echo "GDS comparison passed $$case.gds"; exit 1; fi; done
+	@echo "GDS comparison failed on the moved corner and the cut stream"
 
 # The model check must pass on a small block's own model and fail on one written with an ideal clock, as a block's
 # model would be if written before its clock tree stood.
