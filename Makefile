@@ -344,6 +344,18 @@ spare-images:
 	  $(STRIPE_VIEWS)/interp_stripe.lef
 	cp $(STRIPE)/spares.png doc/images/interp_stripe_spares.png
 	cp $(TOP)/spares.png doc/images/interp_top_spares.png
+	$(MAKE) --no-print-directory metal-image
+
+# The metal-only change at the top: the nets that the stage changed, as routed, and the spares on them (the spares'
+# own tie nets left out)
+METAL_REPORT := $(TOP)/flow/reports/asap7/interp_top/base/6_metal_change.txt
+.PHONY: metal-image
+metal-image:
+	@nets=$$(sed -n 's/^changed nets: //p' $(METAL_REPORT) | tr -d '{}' | tr ' ' '\n' | grep -v '^spare_' | paste -sd,); \
+	  if [ -z "$$nets" ]; then echo "metal image: no changed nets in $(METAL_REPORT)"; exit 1; fi; \
+	  $(PYTHON) scripts/spare_picture.py --nets "$$nets" $(TOP)/final.def $(TOP)/metal_change.png 0.5 \
+	    $(MEMORY_LEF_fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe.lef
+	cp $(TOP)/metal_change.png doc/images/interp_top_metal_change.png
 
 # METAL-ONLY CHANGE
 # This release is release 1.2's routed base with a change of the top in metal alone. The base is built from a full
