@@ -293,9 +293,11 @@ Bench runs are named by bench and run: the stripe bench has ``workload``,
      - serious
      - Fixed: the base is built from a full export of release 1.2's commit,
        and its final DEFs are compared with release 1.2's, byte for byte,
-       before the metal-only stage runs.
-     - release 1.3's run record (base hashes), sign-off ``frozen`` with
-       base layers, placement, pins and outline kept
+       and its GDS in all but the dates written into them, before the
+       metal-only stage runs.
+     - release 1.3's run record (release-6: base hashes; GDS digests by
+       ``scripts/gds_digest.py``), sign-off ``frozen`` with base layers,
+       placement, pins and outline kept
    * - E4
      - ``apply_pending`` falls before the first status snapshot after the
        take reaches the ring, so a driver that polls it and then reads

@@ -24,8 +24,20 @@ two runs, the clock insertion through both levels from the flat timing that
 (commit 3d3055a) in the cells and wires inside both levels, so a chip that
 took release 1.1 takes the GDS, netlists, SPEF and timing models again; the
 outlines and pins are unchanged. Release 1.0 (commit 2074e44) had the
-outlines 113.2 x 240 um and 554 x 288 um and other pin positions. Release
-1.3, a change of the top in metal alone, is not signed off (README).
+outlines 113.2 x 240 um and 554 x 288 um and other pin positions.
+
+Release 1.3 (commit a93a528, release run release-6) changes the top in its
+metal layers alone: ``STATUS.axi_error`` is also cleared after a restart is
+taken (Frame interpolator specification, AXI error flag), and ``REVISION``
+reads 0x0101. Both levels are signed off (signoff-stripe-12,
+signoff-top-12). A chip that took release 1.2 keeps the stripe's files,
+which are release 1.2's byte for byte (its GDS but for the dates written
+into it), and the top's LEF, also the same bytes; it takes the top's GDS,
+netlists, SPEF and timing models again, whose metal layers and connections
+changed. The figures below are release 1.2's. Release-6 gave the same
+setup (+53.7 ps), power (386.2 mW) and drop of both levels (1.049% and
+0.984%), hold +10.4 ps against +10.0, and port register arrivals within
+0.1 ps of release 1.2's.
 
 Hand-off files
 --------------
@@ -262,10 +274,13 @@ Both levels carry spare cells for a change in the metal layers alone, named
 stripe and 14 at the top (Frame interpolator specification, Spare cells).
 Gate inputs are tied low and outputs open, and the spare flops sit on the
 ``clk`` tree outside the scan chains. ``REVISION`` (0x48) reads 0x0100 in
-this release; a metal-only change raises bits 7:0 by re-tying their tie
-cells. Note that the top's channels between the stripes hold no cluster, so
+release 1.2 and 0x0101 in release 1.3; a metal-only change raises bits 7:0
+by re-tying their tie cells. Note that the top's channels between the stripes hold no cluster, so
 a change whose nets start there, such as at the configuration shadow, runs
-far to the nearest spare (Release 1.3, under ``runs/``).
+far to the nearest spare: release 1.3's change drives 110 um from a shadow
+register's x1 output, and meets the slow corner's slew limit only with that
+net at twice the spacing on M4 to M7, 6 ps under it (Release 1.3, under
+``runs/``).
 
 Clocks and insertion delay
 --------------------------

@@ -64,7 +64,7 @@ base's routed top (``flow/interp_top/metal_change.tcl``):
 * The changed nets have their wires taken out and are routed again after an
   incremental global route, with every other net's wires marked FIXED.
 
-The stage took three forms:
+The stage took four forms:
 
 ==================  =========  =========  ===========================================
 run                 changed    routed     result
@@ -75,10 +75,13 @@ metal-1             10 nets    84 nets    a spare OR2 of ``took_n`` and
                                           ``frozen``: nets_rerouted 103); frozen,
                                           equiv, rtl, structure and crossings passed
 metal-2             10 nets    10 nets    as metal-1 with every other net's wires
-                                          FIXED while the router runs (kept);
-                                          release-4
+                                          FIXED while the router runs; slew 0.352 ns
+                                          on 4 pins (release-4)
 metal-3             7 nets     7 nets     the frame sequencer's own take through
                                           one spare NOR2; slew 0.363 ns on 6 pins
+metal-4e            10 nets    10 nets    metal-2 with the restart register's QN
+                                          net at twice the spacing on M4 to M7
+                                          (kept); slew 0.314 ns at its worst pin
 ==================  =========  =========  ===========================================
 
 Release run release-4 (commit f6b37ad with metal-2) built the base again
@@ -95,7 +98,7 @@ between the second and third stripes (at y = 178 um), since the shadow
 feeds the stripes' configuration ports. In the base its QN net is a few
 microns long: the scan input of the next shadow bit and the frame
 sequencer's NOR of ``took`` and ``restart`` (``u_frame_sequencer._1194_``)
-stand beside it. The spare OR2 in the north strip, 115 um away, made it a
+stand beside it. The spare OR2 in the north strip, 112 um away, made it a
 long net on an ``SDFHx1`` output. No spare cluster stands in the channels,
 so no buffer can be placed near the register, and a resize would change the
 base layers.
@@ -105,11 +108,46 @@ take itself) through one spare NOR2 beside the error register's gate. The
 NOR stands in the same channel, so its x1 output took the long net: the
 same sign-off check on the development run of metal-3 failed with 6 pins,
 worst 0.363 ns, and the flow's setup slack fell to +9.5 ps, since the take
-also feeds the phase index. metal-2 stays as the best result (9834d6d), and
-the two slew items stand in ``signoff/pending``. A base with spare clusters
-in the top's channels, beside the configuration shadow and the frame
-sequencer, would let both forms close. Release run release-5, started on
-metal-3, was stopped once its development run showed the failure.
+also feeds the phase index. Release run release-5, started on metal-3, was
+stopped once its development run showed the failure.
+
+metal-4 kept metal-2's gates and changed only how the long net is routed.
+In metal-2 the QN pin and the spare's B pin, 112 um apart, read 0.348 and
+0.352 ns: the wire's capacitance, not its resistance, sets the slew, and
+``SDFHx1``'s output transition at the slow corner rises by about 14 ps a
+femtofarad near 20 fF (its Liberty table). Sign-off's extraction gave the
+net 20.1 fF of wire, 8.6 fF of it coupling, mostly to the branches of the
+``ring_clk`` tree and of the shadow's clock that run along the same channel
+(2.4 and 1.6 fF to the two largest). A non-default rule of wider spacing on
+that one net takes the neighbours' tracks further away without moving them.
+Each form was judged by sign-off's electrical check alone (``signoff run
+--only electrical``) on the exported layout:
+
+==========  ===========================  ==========  ==================================
+run         spacing of net ``_0835_``    worst slew  wire (coupling, ground)
+==========  ===========================  ==========  ==================================
+metal-2     as drawn                     0.3518 ns   20.1 fF (8.6, 11.5)
+metal-4a    twice on M2 to M7            0.3202 ns   18.0 fF (3.7, 14.3)
+metal-4b    three times on M2 to M7      0.3209 ns   as metal-4a, routed round the same
+metal-4c    twice (or three times) on    0.3499 ns   19.8 fF (7.8, 12.1)
+            M7 only
+metal-4d    twice on M6 and M7           0.3438 ns   19.4 fF (7.4, 12.0)
+metal-4e    twice on M4 to M7 (kept)     0.3137 ns   17.4 fF (4.9, 12.5)
+==========  ===========================  ==========  ==================================
+
+With every layer spaced, the net went round on M4 along the stripes' north
+edge, which added ground capacitance (metal-4a, 4b). Spacing only M6 and M7, or M7 alone, left most of the
+coupling in place (7.4 and 7.8 fF in metal-4d and 4c).
+metal-4e spaces M4 to M7 and leaves M2 and M3 as drawn, where the pins are
+reached; its route runs up the channel on M7 and drops to M3 for 13 um at
+the stripes' north edge. The slew is 0.3137 ns at ``spare_c4_or2x2_7/B``, 6 ps
+under the limit, and the register's QN, the frame sequencer's NOR and the
+next shadow bit's scan input are under it too. The stage still changes 10
+nets and routes 10, with no violation, and its DEF was the same at 6, 7 and
+8 threads. It is kept (a93a528), and the two slew rows left
+``signoff/pending``. Its margin is small, and a base with spare clusters in
+the top's channels, beside the configuration shadow and the frame
+sequencer, would give such a change room (Weaknesses in the README).
 
 Two earlier starts of release-4 had been stopped within its base build, when
 the block cell count was found to read the base's synthesis rather than the
@@ -118,6 +156,99 @@ flops as flops on no chain (fixed in f6b37ad).
 
 Release run
 -----------
+
+Release run release-6 cloned release commit a93a528 (metal-4e) into a new
+folder with an empty build folder and ran ``make signoff
+SIGNOFF_FLAGS=--record``, ``make handoff`` and ``make images`` with eight
+threads. ``make base`` rebuilt release 1.2 from the export of 3f8f0a8, and
+both final DEFs matched the recorded hashes::
+
+   interp_stripe/final.def: OK
+   interp_top/final.def: OK
+
+The metal-only stage then changed the top::
+
+   [INFO FLW-0972] metal change: spare_c4_or2x2_7 at 29.0 um from its loads
+   [INFO FLW-0972] metal change: spare_c4_tiehix1_20 at 33.8 um from its loads
+   [INFO FLW-0972] metal change: spare_c5_and2x2_4 at 30.3 um from its loads
+   [INFO FLW-0974] metal change: u_read_return._23479_/A2 holds the error bit
+   [INFO FLW-0975] metal change: 10 nets changed, 10 nets routed again
+   [INFO FLW-0979] metal change: _0835_ routed at twice the spacing on M4 to M7
+   [INFO DRT-0199]   Number of violations = 0.
+   eco_restart_take         setup 401.4 ps, hold 158.7 ps
+   eco_axi_error_hold       setup 401.4 ps, hold 99.2 ps
+
+The stripe, the base's own, gave SIGNOFF PASS (signoff-stripe-12, 27
+passed, 37 minutes), with the figures of signoff-stripe-10. The top gave
+SIGNOFF PASS (signoff-top-12, 29 passed, 118 minutes)::
+
+   PASS  equiv        6 of 6 items passed, 457 s
+   PASS  frozen       4 of 4 items passed, 476 s
+   PASS  electrical   13 of 13 items passed, 1143 s
+   PASS  slack        42 of 42 items passed, 1165 s
+   PASS  rtl          6 of 6 items passed, 1305 s
+   PASS  bench        16 of 16 items passed, 1566 s
+   PASS  drc          3 of 3 items passed, 7080 s
+   SIGNOFF PASS interp_top: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+   slew/func/SS pass 0 pins over; worst spare_c4_or2x2_7/B 0.3137 ns (at most 0.32)
+
+``frozen`` passed with ``base_layers``, ``placement``, ``pins`` and
+``outline`` kept, 0 changes each. Its figures: cells_added 1,
+cells_removed 1, cells_resized 0, cells_moved 0, nets_rerouted 10. Sign-off
+dumps both layouts with the same 214,919 instances at the same places; the
+netlists differ in the three spares' pins, the error gate's ``A2`` and the
+revision tie-low's output, which is left open. The stage without the re-tie
+of revision bit 0 gave cells_added 0 and cells_removed 0 (frozen-probe-1),
+so the one cell added and removed are the spare tie-high that gains an
+output and the tie-low that loses it.
+
+The top's other figures: setup +53.7 ps, hold +10.4 ps (both modes and
+corners), insertion 441 ps, skew 69 ps, port skew 40.3 ps, drop 1.30% and
+1.55%, power 386.2 mW, 50,598 placed cells at 77.2%, and the changed RTL's
+synthesis has 32,261 cells. Bench 16 of 16 items (3040 pixels per
+kilocycle, 75 beats per block, 2917 at 265 cycles, the open item),
+coverage 99.2% and 98.8%, mutants 26 of 30 and 16 of 20. equiv and rtl
+prove the changed layout equal to the changed RTL. The drop check still
+draws each stripe's current at its centre line (worst points at x = 513.8
+and 383.0 um, the centres of the fourth and third stripes), so the
+``tool:`` row stays.
+
+The stripe's final DEF, its views (LEF, and Liberty and SPEF of each corner)
+are byte for byte those of release-3, and its GDS and the base top's GDS
+equal release-3's but for the dates that each run writes into a GDS
+(``scripts/gds_digest.py``, now run by ``make base`` against
+``flow/metal/base_gds.digest``; the release commit compared the DEFs only).
+
+The project's own scripts that ``make signoff`` runs then passed on the
+same layouts:
+
+* flat timing through both levels: setup +30.8 ps and hold +10.2 ps;
+  insertion 388.3 to 473.1 ps and skew 67.0 ps at the slow corner (368.9 to
+  496.7 ps with derates), 273.0 to 333.3 ps and 49.4 ps at the fast one;
+* drop of both levels with each stripe copy at its feed points: VDD 0.477%
+  in the stripe and 0.572% at the top, 1.049% of 3%; VSS 0.440% and
+  0.543%, 0.984%;
+* floorplan checks: starting utilisation 0.531 and 0.191, SLVT 12.1% and
+  4.1%, 384 and 336 spare cells fixed and tied;
+* withdrawn memory, scan shift (4 of 4 and 19 of 19 chains), the four-state
+  run at both levels, and the block's cell count: 4 x 38,511 + 32,261 =
+  186,305 (186,245 without buffers and ties, sign-off's own figure).
+
+``make handoff`` then wrote the hand-off files, and the timing model check
+passed at both levels in every corner (500 and 463 port bits); the clock
+arrival at the top's port registers is 403.1 to 430.6 ps on the AXI side at
+the slow corner and 197.1 to 213.0 ps at the ring inputs. ``make images``
+drew the routed levels; the change itself is drawn by ``make metal-image``
+(``doc/images/interp_top_metal_change.png``, from release-6's top).
+``make signoff`` took 185 minutes, and the whole run 190.
+
+The project's checks (``.ci/run``) passed on the release commit in a clean
+checkout with an empty HOME: 6 of 6 in 70 minutes on four cores beside the
+release run (ci-metal-2).
+
+Earlier release run
+-------------------
 
 Release run release-4 cloned commit f6b37ad (metal-2) into a new folder with
 an empty build folder and ran ``make signoff SIGNOFF_FLAGS=--record`` with

@@ -112,3 +112,14 @@ signoff-top-10,interp_top,fed0e0c,sign-off,576.72 x 299,0.191,53.7,,10.0,0,0,,"r
 ci-release-3,both,3f8f0a8,checks,,,,,,,,,".ci/run in a clean checkout of release commit 3f8f0a8 with an empty HOME on four cores beside the release runs: 6 of 6 passed in 55 minutes"
 ci-metal-1,both,cdc9870,checks,,,,,,,,,".ci/run in a clean checkout of cdc9870 (release 1.3's change with its open items) with an empty HOME on four cores: 6 of 6 passed in 64 minutes"
 signoff-top-11,interp_top,863b6eb,sign-off,576.72 x 299,0.191,53.7,,10.0,0,0,,"release-4 (metal-2 on release 1.2's base), run to its end by hand in the release checkout after the run was stopped: SIGNOFF FAIL, 28 passed, failed electrical (slew at SS, 4 pins, worst spare_c4_or2x2_7/B 0.352 ns against 0.32); frozen passed (cells_added 1, cells_removed 1, cells_moved 0, nets_rerouted 10); drc passed; 32,261 cells (186,305 with four stripes)"
+metal-4a,interp_top,119c6e8,metal,576.72 x 299,,30.8,0.0,9.0,,0,,"metal-2 with the restart register's QN net (_0835_) at twice the spacing on M2 to M7 (a non-default rule); 10 nets changed and 10 routed again; sign-off --only electrical: slew at SS 1 pin over, spare_c4_or2x2_7/B 0.3202 ns against 0.32; wire 18.0 fF (coupling 3.7, ground 14.3), since it went round on M4 at the stripes' north edge"
+metal-4b,interp_top,119c6e8,metal,576.72 x 299,,30.8,0.0,9.0,,0,,"as metal-4a at three times the spacing: slew at SS 1 pin over, 0.3209 ns"
+metal-4c,interp_top,119c6e8,metal,576.72 x 299,,30.8,0.0,9.0,,0,,"twice the spacing on M7 only: slew at SS 4 pins over, 0.3499 ns; coupling 7.8 fF, mostly to ring_clk's and the shadow clock's branches along the channel; three times on M7 routed the same"
+metal-4d,interp_top,119c6e8,metal,576.72 x 299,,30.8,0.0,9.0,,0,,"twice the spacing on M6 and M7 (and twice on M6 with three times on M7, routed the same): slew at SS 4 pins over, 0.3438 ns"
+metal-4e,interp_top,a93a528,metal,576.72 x 299,,30.8,0.0,9.0,,0,,"twice the spacing on M4 to M7, M2 and M3 as they are (kept): 10 nets changed and 10 routed again, no violation; sign-off --only electrical passed, worst slew spare_c4_or2x2_7/B 0.3137 ns against 0.32; wire 17.4 fF (coupling 4.9, ground 12.5) against metal-2's 20.1 fF (8.6, 11.5); same DEF at 6, 7 and 8 threads"
+frozen-probe-1,interp_top,a93a528,metal,576.72 x 299,,,,,,,,"the metal-4e stage without the revision bit's re-tie, sign-off --only frozen: cells_added 0, cells_removed 0, cells_moved 0, nets_rerouted 9 (PASS); so the one cell added and one removed that frozen counts for the full stage are the spare TIEHI that gains an output and the revision bit's own TIELO that loses it, both in place"
+release-6,both,a93a528,release,576.72 x 299,,,,,,,,"make signoff, make handoff and make images in a clean checkout of release commit a93a528 with an empty build folder, eight threads: base rebuilt from an export of 3f8f0a8 with both DEF hashes equal, metal-4e stage (10 nets changed and routed, new nets setup +401.4 ps, hold +99.2 ps); both levels SIGNOFF PASS (signoff-stripe-12, signoff-top-12); flat timing +30.8 ps setup and +10.2 ps hold, insertion 388 to 473 ps and skew 67.0 ps at SS, drop of both levels 1.049% and 0.984%, floorplan, withdrawn memory, scan shift 4/4 and 19/19, four-state and block cells (186,305) passed; make signoff took 185 minutes; the base's GDS equal release-3's but for their dates (scripts/gds_digest.py) and the stripe's views byte for byte"
+signoff-stripe-12,interp_stripe,fbd624b,sign-off,118.8 x 243,0.531,43.6,,10.1,6,0,,"release-6 on the base's stripe: SIGNOFF PASS, 27 passed, 37 min at eight jobs; the figures of signoff-stripe-10"
+signoff-top-12,interp_top,863b6eb,sign-off,576.72 x 299,0.191,53.7,,10.4,0,0,,"release-6 (metal-4e on release 1.2's base) against signoff-stripe-12: SIGNOFF PASS, 29 passed, 118 min at eight jobs; frozen with base_layers, placement, pins and outline kept (cells_added 1, cells_removed 1, cells_resized 0, cells_moved 0, nets_rerouted 10); worst slew spare_c4_or2x2_7/B 0.3137 ns of 0.32 at SS; latency 441 ps, skew 69 ps, port skew 40.3 ps, drop 1.30% and 1.55% (drawn at the stripes' centre lines), 386.2 mW, 32,261 cells, bench 3040 and 2917 at 265 cycles, coverage 99.2% and 98.8%, mutants 26/30 and 16/20"
+ci-metal-2,both,a93a528,checks,,,,,,,,,".ci/run in a clean checkout of release commit a93a528 with an empty HOME on four cores beside release-6: 6 of 6 passed in 70 minutes"
+ci-metal-3,both,6de5845,checks,,,,,,,,,".ci/run in a clean checkout of 6de5845 (the GDS comparison and its cases) with an empty HOME on four cores beside release-6: 6 of 6 passed in 73 minutes"

@@ -26,11 +26,11 @@ interp_top,core_area_um2,170489
 interp_top,die_area_um2,172439
 interp_top,excepted_endpoints,1616
 interp_top,exceptions,16
-interp_top,hold_slack_ns,0.010019
+interp_top,hold_slack_ns,0.010432
 interp_top,max_delays_ns,1
 interp_top,period_ns,1
 interp_top,power_mw,386.236
 interp_top,setup_slack_ns,0.053667
-interp_top,synth_cells,32294
+interp_top,synth_cells,32261
 interp_top,timed_endpoints,61528
-interp_top,wire_length_um,778704
+interp_top,wire_length_um,779021
