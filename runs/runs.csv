@@ -123,3 +123,4 @@ signoff-stripe-12,interp_stripe,fbd624b,sign-off,118.8 x 243,0.531,43.6,,10.1,6,
 signoff-top-12,interp_top,863b6eb,sign-off,576.72 x 299,0.191,53.7,,10.4,0,0,,"release-6 (metal-4e on release 1.2's base) against signoff-stripe-12: SIGNOFF PASS, 29 passed, 118 min at eight jobs; frozen with base_layers, placement, pins and outline kept (cells_added 1, cells_removed 1, cells_resized 0, cells_moved 0, nets_rerouted 10); worst slew spare_c4_or2x2_7/B 0.3137 ns of 0.32 at SS; latency 441 ps, skew 69 ps, port skew 40.3 ps, drop 1.30% and 1.55% (drawn at the stripes' centre lines), 386.2 mW, 32,261 cells, bench 3040 and 2917 at 265 cycles, coverage 99.2% and 98.8%, mutants 26/30 and 16/20"
 ci-metal-2,both,a93a528,checks,,,,,,,,,".ci/run in a clean checkout of release commit a93a528 with an empty HOME on four cores beside release-6: 6 of 6 passed in 70 minutes"
 ci-metal-3,both,6de5845,checks,,,,,,,,,".ci/run in a clean checkout of 6de5845 (the GDS comparison and its cases) with an empty HOME on four cores beside release-6: 6 of 6 passed in 73 minutes"
+ci-metal-4,both,541ed1e,checks,,,,,,,,,".ci/run in a clean checkout of 541ed1e (release 1.3's records, the GDS comparison and make metal-image) with an empty HOME on eight cores: 6 of 6 passed in 40 minutes"
