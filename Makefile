@@ -57,14 +57,15 @@ synth-top: $(MEMORY_SET) views-stripe
 	    $(call memory_lib,fakeram7_2048x39) $(STRIPE_VIEWS)/interp_stripe_slow.lib,interp_stripe,*u_revision*)'
 	@$(PYTHON) scripts/withdrawn_macro_check.py $(TOP)/synth.v
 
-# Cells by unit from both levels' synthesis, as a table for runs/
+# Cells by unit from both levels' synthesis and placed layouts, against the plan, as a table for runs/. The layouts
+# default to those that make signoff leaves, release 1.3's.
+CELL_TABLE_STRIPE_DEF ?= $(STRIPE)/final.def
+CELL_TABLE_TOP_DEF    ?= $(TOP)/final.def
+CELL_TABLE_LAYOUTS    ?= release 1.3
 cell-table: synth-stripe synth-top
-	{ echo "Cells by unit"; echo "============="; echo; \
-	  echo "Written by make cell-table from the synthesis reports of cells by module, RTL $(RTL_ID)."; \
-	  echo "Registers count flops before the scan swap; area is cell area in um2, macros included."; \
-	  echo; echo "Stripe"; echo "------"; echo; $(PYTHON) scripts/unit_cells.py $(STRIPE)/cells_by_module.txt interp_stripe; \
-	  echo; echo "Top"; echo "---"; echo; echo "The four stripes are black boxes here and count as macros."; echo; \
-	  $(PYTHON) scripts/unit_cells.py $(TOP)/cells_by_module.txt interp_top; } > runs/cells.rst
+	@$(PYTHON) scripts/unit_cells.py --rtl-id $(RTL_ID) --layouts "$(CELL_TABLE_LAYOUTS)" --output runs/cells.rst \
+	  --level interp_stripe $(STRIPE)/cells_by_module.txt $(RTL_ROOT)/rtl/stripe/interp_stripe.sv $(CELL_TABLE_STRIPE_DEF) \
+	  --level interp_top $(TOP)/cells_by_module.txt $(RTL_ROOT)/rtl/top/interp_top.sv $(CELL_TABLE_TOP_DEF)
 
 # LAYOUT
 # The placed design fails on a constraint that matched nothing when the flow read it, an unconstrained endpoint,
