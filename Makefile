@@ -496,6 +496,49 @@ check-flat-cases: base metal-top
 	@$(call flat_case,missing_top,no final.v for interp_top,FLAT_STRIPE=$(STRIPE) FLAT_TOP=$(FLAT_CASES)/empty)
 	@echo "flat timing failed on every bad input"
 
+# TIMING PROFILE
+# Worst and total slack and the failing endpoints of each level at placement, global route and after routing, and
+# flat after routing, with the failing paths grouped by unit and by kind, and what the flow's repairs did. It reads
+# the layouts that BUILD holds and writes $(PROFILE)/profile.txt. Setup paths are listed down to PROFILE_SLACK_MAX ps,
+# so that the closest paths show where none fails. PROFILE_ENDPOINTS lists endpoints whose flat setup slack is also
+# reported.
+PROFILE           := $(BUILD)/timing_profile
+PROFILE_SLACK_MAX ?= 50
+PROFILE_ENDPOINTS ?=
+PROFILE_STAGES    := 3_place:3_place:placement 5_1_grt:5_1_grt:global_routing 6_final:6_final:extract
+# $(call profile_stage,LEVEL,DESIGN,STAGE,SDC,PARASITICS)
+define profile_stage
+$(PIN) $(call ORFS,$(2),run RUN_SCRIPT=$(CURDIR)/scripts/timing_profile.tcl RUN_LOG_NAME_STEM=$(3)_profile \
+  PROFILE_SOURCE=stage PROFILE_DB=$(3).odb PROFILE_SDC=$(4).sdc PARASITICS=$(5) PROFILE_REPORT=$(abspath $(PROFILE)) \
+  PROFILE_TAG=$(1)_$(3) PROFILE_SLACK_MAX=$(PROFILE_SLACK_MAX) $(if $(filter extract,$(5)),TIMING_CONSTRAINTS=$(CURDIR)/constraints/$(2)/func.sdc)) \
+  > $(PROFILE)/$(1)_$(3).log 2>&1 || { tail -5 $(PROFILE)/$(1)_$(3).log; exit 1; }
+endef
+# $(call profile_flat,CORNER,LIBERTY)
+define profile_flat
+PROFILE_SOURCE=flat PROFILE_CORNER=$(1) PROFILE_TAG=flat_6_final_$(1) PROFILE_REPORT=$(PROFILE) PROFILE_LIBS="$(2)" \
+  PROFILE_STRIPE_NETLIST=$(STRIPE)/final.v PROFILE_TOP_NETLIST=$(TOP)/final.v \
+  PROFILE_STRIPE_SPEF=$(STRIPE_RESULTS)/6_final.spef PROFILE_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+  PROFILE_CONSTRAINTS=constraints/interp_top/func.sdc PROFILE_SLACK_MAX=$(PROFILE_SLACK_MAX) PROFILE_ENDPOINTS=$(PROFILE_ENDPOINTS) \
+  $(call pnr_script,scripts/timing_profile.tcl) > $(PROFILE)/flat_$(1).log 2>&1 || { tail -5 $(PROFILE)/flat_$(1).log; exit 1; }
+endef
+
+.PHONY: timing-profile
+timing-profile:
+	@rm -rf $(PROFILE) && mkdir -p $(PROFILE)
+	@for stage in $(PROFILE_STAGES); do IFS=: read database sdc parasitics <<< "$$stage"; \
+	  $(call profile_stage,stripe,interp_stripe,$${database},$${sdc},$${parasitics}); \
+	  $(call profile_stage,top,interp_top,$${database},$${sdc},$${parasitics}); done
+	@$(call profile_flat,slow,$(call flat_cells,WC_NLDM_LIB_FILES) $(call memory_lib,fakeram_256x64) $(call memory_lib,fakeram7_2048x39))
+	@$(call profile_flat,fast,$(call flat_cells,BC_NLDM_LIB_FILES) $(call memory_lib,fakeram_256x64) $(call memory_lib,fakeram7_2048x39))
+	@cd $(PROFILE) && for summary in *.summary; do grep -q '^complete 1' $$summary || { echo "FAIL $$summary is incomplete"; exit 1; }; \
+	  sed "s/^/$${summary%.summary} /" $$summary | grep -v ' complete '; done > profile.txt
+	@for paths in $(PROFILE)/*_setup_slow.json; do [ -e "$$paths" ] || continue; name=$$(basename $$paths _setup_slow.json); \
+	  $(PYTHON) scripts/timing_groups.py $${name%%_*} $$paths --tsv $(PROFILE)/$$name.tsv \
+	    --endpoints $(PROFILE)/$$name.endpoints > $(PROFILE)/$$name.groups || exit 1; done
+	@$(PYTHON) scripts/repair_summary.py $(STRIPE)/flow/logs/asap7/interp_stripe/base $(STRIPE)/final.def > $(PROFILE)/stripe_repairs.txt
+	@$(PYTHON) scripts/repair_summary.py $(TOP)/flow/logs/asap7/interp_top/base $(TOP)/final.def > $(PROFILE)/top_repairs.txt
+	@cat $(PROFILE)/profile.txt
+
 # PROTOCOL MODELS
 # The Murphi models of the caches' protocols and of the return store, outside CI; they need Debian's rumur.
 .PHONY: model
