@@ -124,3 +124,11 @@ signoff-top-12,interp_top,863b6eb,sign-off,576.72 x 299,0.191,53.7,,10.4,0,0,,"r
 ci-metal-2,both,a93a528,checks,,,,,,,,,".ci/run in a clean checkout of release commit a93a528 with an empty HOME on four cores beside release-6: 6 of 6 passed in 70 minutes"
 ci-metal-3,both,6de5845,checks,,,,,,,,,".ci/run in a clean checkout of 6de5845 (the GDS comparison and its cases) with an empty HOME on four cores beside release-6: 6 of 6 passed in 73 minutes"
 ci-metal-4,both,541ed1e,checks,,,,,,,,,".ci/run in a clean checkout of 541ed1e (release 1.3's records, the GDS comparison and make metal-image) with an empty HOME on eight cores: 6 of 6 passed in 40 minutes"
+speed-trial-1,interp_stripe,418f6a2,placement,118.8 x 243,,-14.9,-51.7,4.9,,,,"release 1.3's RTL, floorplan and flow with clk at 909 ps in a scratch clone (not merged); 14 failing endpoints, all behind input ports (pix_ready, read return, a vector input)"
+speed-trial-1,interp_stripe,418f6a2,global route,118.8 x 243,,-3.5,-10.2,10.0,0,,,"9 failing: 7 fill writes into fakeram_256x64 and 2 scan_en inputs"
+speed-trial-1,interp_stripe,418f6a2,routed,118.8 x 243,,-18.7,-304.0,9.8,,0,,"43 failing, all rd_ret_ inputs into reference_cache behind the 500 ps input budget; inside the stripe the worst is a fill write at +11.7; SLVT 16.8% of placed cells against 12.0% at 1.0 GHz"
+speed-trial-1,interp_top,418f6a2,placement,576.72 x 299,,-122.7,-13573.7,4.6,,,,"116 failing, all the core-to-ring crossing into status_view, whose bound the flow's constraints lose between the scan swap and the tree; timed against edges 1 ps apart (STA-1010)"
+speed-trial-1,interp_top,418f6a2,global route,576.72 x 299,,42.1,0,10.1,0,,,"no failing endpoint; worst in the return store"
+speed-trial-1,interp_top,418f6a2,routed,576.72 x 299,,65.2,0,6.6,,0,,"no failing endpoint; worst in the AXI read master's address arithmetic"
+speed-trial-1,both,418f6a2,flat timing,,,11.7,0,5.2,,,,"both routed levels flat at 909 ps: flat timing passed in both modes at both corners; no failing endpoint; 2992 endpoints under +50 ps, 2860 of them fill writes into fakeram_256x64; insertion 389.9 to 479.3 ps, skew 67.9 ps at SS"
+profile-release-6,both,863b6eb,flat timing,,,30.8,0,10.2,,,,"make timing-profile on release-6's build at 1000 ps: the trial's 20 worst flat endpoints have +46.9 to +127.5 ps there"
