@@ -146,13 +146,21 @@ route
 cells resized up or down, all stages     27335            11785            26556            27146
 Vt swaps, all stages                     41603            15571            19770            16803
 hold buffers, all stages                 2175             2129             1942             2566
-placed cells without taps and fill       48,238           46,191           48,546           50,598
+starting utilisation (floorplan check)   0.535            0.531            0.192            0.191
+SLVT share at placement (floorplan       14.9%            12.1%            8.1%             4.1%
+check)
+routed cells without taps and fill       48,238           46,191           48,546           50,598
 SLVT share of those                      16.8%            12.0%            11.7%            10.9%
 flow's area, start to routed (um2)       19004 to 19803   18943 to 19649   129881 to        129840 to
                                          (68 to 70%)      (67 to 70%)      131468 (76-77%)  131580 (76-77%)
 global route overflow                    0                6                0                0
 flow's power at the slow corner          115 mW           111 mW           57.6 mW          51.2 mW
 =======================================  ===============  ===============  ===============  ===============
+
+The starting utilisation and the placement's SLVT share come from
+``scripts/floorplan_check.tcl`` run in the flow on each level's placed DEF,
+as ``make check-floorplan-stripe`` runs it; the routed counts and shares also
+hold the clock tree and the hold buffers.
 
 The stripe reached 909 ps by sizing and threshold more than by buffers: it
 swapped 2.7 times as many cells to a faster threshold, its SLVT share rose
