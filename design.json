@@ -80,7 +80,7 @@
       "+test=regions +seed=10",
       "+test=onefree +seed=11",
       "+test=overrun +seed=3",
-      "+test=ring +seed=4",
+      "+test=ring +seed=4 +revision=0101",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=transfer +seed=6",
       "+test=restartclear +seed=12"

@@ -61,9 +61,6 @@ package top_bench_pkg;
   localparam int REG_REVISION       = 8'h48;
   localparam int REGISTER_WORDS     = 19;
 
-  // Base revision 1, metal revision 1
-  localparam logic [31:0] REVISION = 32'h0000_0101;
-
   localparam logic [31:0] CONTROL_ENABLE  = 32'h1;
   localparam logic [31:0] CONTROL_APPLY   = 32'h2;
   localparam logic [31:0] CONTROL_RESTART = 32'h4;
@@ -97,9 +94,17 @@ package top_bench_pkg;
     endcase
   endfunction
 
+  // Every base and metal release changes REVISION, so a run that reads it is given the value as +revision=HEX.
+  function automatic logic [31:0] expected_revision();
+    logic [31:0] value;
+    if (!$value$plusargs("revision=%h", value))
+      $fatal(1, "bench: REVISION is read, but the run has no +revision=HEX argument to check it against");
+    return value;
+  endfunction
+
   // Read-only registers that hold a constant; the others read 0 after reset
   function automatic logic [31:0] register_constant(int address);
-    return (address == REG_REVISION) ? REVISION : 32'h0;
+    return (address == REG_REVISION) ? expected_revision() : 32'h0;
   endfunction
 
   function automatic bit register_writable(int address);
