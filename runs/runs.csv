@@ -132,3 +132,9 @@ speed-trial-1,interp_top,418f6a2,global route,576.72 x 299,,42.1,0,10.1,0,,,"no 
 speed-trial-1,interp_top,418f6a2,routed,576.72 x 299,,65.2,0,6.6,,0,,"no failing endpoint; worst in the AXI read master's address arithmetic"
 speed-trial-1,both,418f6a2,flat timing,,,11.7,0,5.2,,,,"both routed levels flat at 909 ps: flat timing passed in both modes at both corners; no failing endpoint; 2992 endpoints under +50 ps, 2860 of them fill writes into fakeram_256x64; insertion 389.9 to 479.3 ps, skew 67.9 ps at SS"
 profile-release-6,both,863b6eb,flat timing,,,30.8,0,10.2,,,,"make timing-profile on release-6's build at 1000 ps: the trial's 20 worst flat endpoints have +46.9 to +127.5 ps there"
+revision-arg-1,interp_top,74571cc,bench,,,,,,,,,"ring run with +revision=0100: register 00000048 reads 00000101, expected 00000100; BENCH FAIL in the simulator and the four-state simulator"
+revision-arg-2,interp_top,74571cc,bench,,,,,,,,,"ring run without +revision: fatal, REVISION is read but the run has no +revision=HEX argument; exit 1"
+signoff-revision-1,interp_top,74571cc,sign-off,,,,,,,,,"sign-off's bench with the plusargs giving +revision=0100: FAIL bench, 15 of 16 items passed, the ring run failing"
+function-revision-1,interp_top,74571cc,sign-off,,,,,,,,,"sign-off's design, bench, coverage and mutants with +revision=0101: PASS, bench 16 of 16, coverage 99.2% and 98.8%, mutants 26/30 and 16/20, bench 3040 and 2917 at 265 cycles"
+bench-period-1,interp_top,74571cc,bench,,,,,,,,,"every top run at +period_ns 1.0, 0.8 and 0.625: all pass at 1.0; regions fails at 0.8 (its scene); transfer and restartclear fail at 0.625 (the bench's own timing)"
+bench-period-2,interp_top,74571cc,bench,,,,,,,,,"every top run at +period_ns 0.909: 11 pass; restartclear fails, its R handshake at 13700.5 ns against the take's edge at 13701.4 ns, as the half period is rounded to 1 ps"
