@@ -183,6 +183,27 @@ top trunk at SS                          202.7 to 225.3    211.6 to 230.5
 stripe's own tree at SS                  192.1 to 240.4    198.6 to 238.9
 =======================================  ================  ================
 
+Sign-off's timer
+----------------
+
+Sign-off's slack and electrical checks ran on both trial layouts
+(signoff-trial-stripe-1 and signoff-trial-top-1, 9 and 13 minutes at four
+jobs). For them the clone's design descriptions also gave ``clk`` 0.909 ns,
+and the top's run read the trial's top synthesis and the trial stripe's run.
+
+=================================  =======================  =======================
+figure                             stripe                   top
+=================================  =======================  =======================
+setup at SS                        -11.3 ps, 21 of 39,029   +72.9 ps
+                                   endpoints miss
+hold at FF                         +9.6 ps                  +7.5 ps
+electrical (slew, capacitance)     13 of 13 passed          13 of 13 passed
+=================================  =======================  =======================
+
+Every one of the stripe's 21 misses starts at ``rd_ret_valid``. Inside the
+stripe sign-off reads the filter at +19.0 ps and the closest fill write at
++25.1 ps, 4 to 13 ps better than the flow's timer on the same paths.
+
 What a 1.1 GHz grade would need
 -------------------------------
 
@@ -230,16 +251,15 @@ These are estimates from one trial, not results.
 
 No group appears to need a change of the specification to close at 909 ps
 in this flow. The fill write path is the one we think could fail in a real
-base: it has no cycle to give, and its margin (+11.7 ps) is less than the
-gap we have seen between runs of one flow.
+base: it has no cycle to give, and its margin (+11.7 ps in the flow, +25.1
+ps in sign-off) is about the 24 ps that the top's own flow slack moved
+between releases 1.1 and 1.2 when only its placement changed.
 
 Not checked
 -----------
 
-* Sign-off was not run on the trial, so its slew, drop, DRC and equivalence
-  are unknown, and its timer may read other slack than the flow's (at
-  release-6 it read the stripe +43.6 ps and the top +53.7 ps where the flow
-  read +30.9 and +30.8).
+* Of sign-off, only slack and electrical ran on the trial, each level
+  alone; its drop, DRC, equivalence and the other checks are unknown.
 * The trial is one run of one seed at 8 threads.
 * ``scripts/flat_timing.tcl`` and ``make timing-profile`` read the trial's
   constraints from the clone, so their figures are at 909 ps; the

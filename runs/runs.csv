@@ -138,3 +138,5 @@ signoff-revision-1,interp_top,74571cc,sign-off,,,,,,,,,"sign-off's bench with th
 function-revision-1,interp_top,74571cc,sign-off,,,,,,,,,"sign-off's design, bench, coverage and mutants with +revision=0101: PASS, bench 16 of 16, coverage 99.2% and 98.8%, mutants 26/30 and 16/20, bench 3040 and 2917 at 265 cycles"
 bench-period-1,interp_top,74571cc,bench,,,,,,,,,"every top run at +period_ns 1.0, 0.8 and 0.625: all pass at 1.0; regions fails at 0.8 (its scene); transfer and restartclear fail at 0.625 (the bench's own timing)"
 bench-period-2,interp_top,74571cc,bench,,,,,,,,,"every top run at +period_ns 0.909: 11 pass; restartclear fails, its R handshake at 13700.5 ns against the take's edge at 13701.4 ns, as the half period is rounded to 1 ps"
+signoff-trial-stripe-1,interp_stripe,418f6a2,sign-off,118.8 x 243,,-11.3,,9.6,,,,"sign-off's slack and electrical on speed-trial-1's stripe at 909 ps: FAIL slack, 21 of 39029 endpoints, every one from rd_ret_valid behind the 500 ps input budget; inside, the filter +19.0 ps and the closest fill write +25.1 ps; electrical 13 of 13 passed"
+signoff-trial-top-1,interp_top,418f6a2,sign-off,576.72 x 299,,72.9,,7.5,,,,"sign-off's slack and electrical on speed-trial-1's top at 909 ps against the trial stripe's views: PASS slack 42 of 42, electrical 13 of 13"
