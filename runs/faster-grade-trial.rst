@@ -18,6 +18,12 @@ Changes in the scratch clone
 * ``constraints/interp_top/func.sdc``: ``clk`` period 1000 to 909 ps.
 * ``constraints/interp_top/func.sdc``: the three bounds of one core period
   (both resets, and the crossings each way) 1000 to 909 ps.
+* ``design.json`` and ``designs/interp_stripe.json``: ``clk`` period and
+  target 1.0 to 0.909 ns, for sign-off's runs alone, which read them; the
+  flow does not.
+* ``build/metal/synth.v`` and ``build/signoff/interp_stripe``: links to the
+  trial top's synthesis and the trial stripe's sign-off run, which the top's
+  sign-off reads.
 * ``make -o base final-top STRIPE_VIEW_SOURCE=routed``: the top was built
   against the trial stripe's own routed views. Without ``-o base`` the routed
   views come from ``make base``, which builds release 1.2.
