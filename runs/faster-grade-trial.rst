@@ -74,8 +74,8 @@ into fakeram_256x64                    0 (+11.7)            +11.7               
 out of fakeram_256x64                  0 (+179.2)           +179.2              +311.6
 into fakeram7_2048x39                  none in the stripe   +261.2              +337.0
 out of fakeram7_2048x39                none in the stripe   +459.0              +257.3
-inside a unit                          0                    +14.6 (filter)      
-between units                          0                    +39.0               
+inside a unit                          0                    +14.6 (filter)      +45.7
+between units                          0                    +39.0               +30.8
 into the stripe, read return           43 (-18.7)           +94.1               +36.6
 into the stripe, vector bus            0 (+11.6)            +207.1              +160.9
 into the stripe, pixels                0 (+5.1)             +363.7              +347.3
