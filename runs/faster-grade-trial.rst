@@ -108,35 +108,49 @@ Worst distinct paths, flat
 --------------------------
 
 Bits and stripe copies are taken together. Cell, wire and setup times are in
-ps along the data path; skew is capture minus launch insertion. The last
+ps along the data path, with no macro delay on any of them, since each
+starts at a register; skew is capture minus launch insertion. The last
 column gives the cycles that the specification's bounds leave for one more
 stage on the path (Frame interpolator specification, Issue, entry and
 latency; Frame interpolator budgets, Latency).
 
-==  =====  ======  ==============================================================  =====  ====  ====  =====  =====  =========================
-#   slack  rel-6   path (stripe copy, start to end)                                cells  cell  wire  setup  skew   cycles left for a stage
-==  =====  ======  ==============================================================  =====  ====  ====  =====  =====  =========================
-1   11.7   54.5    0: prev tile 3 lines to bank l1 w0 lo ``wd_in[3]``              20     724   23    50     -57    0 (readiness 8 of 8)
-2   12.5   57.8    3: prev ``tile_written[2][2]`` to bank l1 w0 hi ``wd_in[10]``   24     696   34    50     -68    0 (readiness 8 of 8)
-3   12.7   58.3    3: prev ``tile_written[2][2]`` to bank l1 w1 hi ``wd_in[10]``   24     696   33    50     -68    0 (readiness 8 of 8)
-4   12.7   54.4    3: prev tile 3 lines to bank l1 w1 lo ``wd_in[3]``              20     725   23    50     -57    0 (readiness 8 of 8)
-5   14.4   83.2    1: prev tile 3 lines to bank l0 w0 hi ``wd_in[39]``             22     651   83    50     -67    0 (readiness 8 of 8)
-6   14.6   53.3    0: cur filter ``vertical_fraction[0]`` to ``sample[19]``        17     760   4     24     -72    latency 3 of 22, refetch 2
-7   19.9   59.9    1: cur tile 2 lines to bank l1 w1 lo ``wd_in[36]``              23     699   24    50     -75    0 (readiness 8 of 8)
-8   21.5   77.5    1: cur tile 2 lines to bank l1 w0 hi ``wd_in[48]``              25     701   18    50     -78    0 (readiness 8 of 8)
-9   22.2   53.3    1: prefetcher ``back_cache`` to ``region_value[6]``             24     724   8     35     -74    no pixel bound; lead
-10  23.0   80.2    0: cur tile 2 lines to bank l1 w1 hi ``wd_in[48]``              25     699   19    50     -79    0 (readiness 8 of 8)
-==  =====  ======  ==============================================================  =====  ====  ====  =====  =====  =========================
+==  =====  =====  =============================================================  =====  ====  ====  =====  ====  ==========================
+#   slack  rel-6  path (stripe copy, start to end)                               cells  cell  wire  setup  skew  cycles left for a stage
+==  =====  =====  =============================================================  =====  ====  ====  =====  ====  ==========================
+1   11.7   54.5   0: prev tile 3 lines to bank l1 w0 lo ``wd_in[3]``             20     724   23    50     -57   0 (readiness 8 of 8)
+2   12.5   57.8   3: prev ``tile_written[2][2]`` to bank l1 w0 hi ``wd_in[10]``  24     696   34    50     -68   0 (readiness 8 of 8)
+3   12.7   58.3   3: prev ``tile_written[2][2]`` to bank l1 w1 hi ``wd_in[10]``  24     696   33    50     -68   0 (readiness 8 of 8)
+4   12.7   54.4   3: prev tile 3 lines to bank l1 w1 lo ``wd_in[3]``             20     725   23    50     -57   0 (readiness 8 of 8)
+5   14.4   83.2   1: prev tile 3 lines to bank l0 w0 hi ``wd_in[39]``            22     651   83    50     -67   0 (readiness 8 of 8)
+6   14.6   53.3   0: cur filter ``vertical_fraction[0]`` to ``sample[19]``       17     760   4     24     -72   3 (latency 19 of 22)
+7   19.9   59.9   1: cur tile 2 lines to bank l1 w1 lo ``wd_in[36]``             23     699   24    50     -75   0 (readiness 8 of 8)
+8   21.5   77.5   1: cur tile 2 lines to bank l1 w0 hi ``wd_in[48]``             25     701   18    50     -78   0 (readiness 8 of 8)
+9   22.2   53.3   1: prefetcher ``back_cache`` to ``region_value[6]``            24     724   8     35     -74   no pixel bound; lead
+10  23.0   80.2   0: cur tile 2 lines to bank l1 w1 hi ``wd_in[48]``             25     699   19    50     -79   0 (readiness 8 of 8)
+11  23.1   46.9   1: cur tile 2 lines to bank l1 w0 lo ``wd_in[36]``             23     699   25    50     -71   0 (readiness 8 of 8)
+12  23.7   82.3   1: prev tile 3 lines to bank l0 w1 hi ``wd_in[39]``            22     651   83    50     -58   0 (readiness 8 of 8)
+13  25.4   108.1  0: prev tile 1 lines to bank l0 w1 lo ``wd_in[36]``            21     658   74    50     -64   0 (readiness 8 of 8)
+14  25.7   107.9  3: prev tile 1 lines to bank l0 w0 lo ``wd_in[36]``            21     658   73    50     -65   0 (readiness 8 of 8)
+15  25.8   64.3   1: cur tile 2 lines to bank l0 w0 hi ``wd_in[2]``              22     669   50    50     -73   0 (readiness 8 of 8)
+16  27.3   118.7  1: cur tile 2 lines to bank l0 w0 lo ``wd_in[46]``             21     640   75    50     -76   0 (readiness 8 of 8)
+17  27.5   64.7   0: cur tile 2 lines to bank l0 w1 hi ``wd_in[2]``              22     669   49    50     -74   0 (readiness 8 of 8)
+18  27.5   80.2   1: prev ``tile_written[2][2]`` to bank l0 w0 hi ``wd_in[12]``  23     666   59    50     -71   0 (readiness 8 of 8)
+19  27.6   95.7   0: cur tile 2 lines to bank l0 w1 lo ``wd_in[22]``             21     656   57    50     -79   0 (readiness 8 of 8)
+20  37.3   127.5  0: prev ``tile_written[2][2]`` to bank l0 w1 lo ``wd_in[4]``   20     647   70    50     -69   0 (readiness 8 of 8)
+==  =====  =====  =============================================================  =====  ====  ====  =====  ====  ==========================
 
-Paths 11 to 20 are ten more fill writes into ``fakeram_256x64`` of the
-same kind, at +23.1 to +37.3 ps in the trial and +46.9 to +127.5 ps in
-release-6 at 1.0 GHz (``flat_6_final_slow.groups`` and the endpoint table in
-the profile folder). Below +50 ps the flat design has 2,992 endpoints: 2,860
-into ``fakeram_256x64``, 104 inside units (filter 56, prefetcher 44, vector
-window 4) and 28 between the stripe's own logic and the address generator or
-blend. The top alone has none: its closest path after routing is the AXI read
-master's address arithmetic at +65.2 ps, and at global route it was the return
-store at +42.1 ps.
+The fill writes (all but paths 6 and 9) run from a tile's lines in the
+landing buffer or its written flags, through the choice of tile and word, to
+the bank data mux. A stage in the filter (path 6) also takes one of the 2
+cycles that the refetch distance leaves (8 of 10). The
+trial's paths are from ``flat_6_final_slow.groups`` and release-6's slack of
+the same endpoints from the endpoint table of profile-release-6. Below +50
+ps the flat design has 2,992 endpoints: 2,860 into ``fakeram_256x64``, 104
+inside units (filter 56, prefetcher 44, vector window 4) and 28 between the
+stripe's own logic and the address generator or blend. The top alone has
+none: its closest path after routing is the AXI read master's address
+arithmetic at +65.2 ps, and at global route it was the return store at +42.1
+ps.
 
 What the flow's repairs did
 ---------------------------
