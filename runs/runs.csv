@@ -140,3 +140,4 @@ bench-period-1,interp_top,74571cc,bench,,,,,,,,,"every top run at +period_ns 1.0
 bench-period-2,interp_top,74571cc,bench,,,,,,,,,"every top run at +period_ns 0.909: 11 pass; restartclear fails, its R handshake at 13700.5 ns against the take's edge at 13701.4 ns, as the half period is rounded to 1 ps"
 signoff-trial-stripe-1,interp_stripe,418f6a2,sign-off,118.8 x 243,,-11.3,,9.6,,,,"sign-off's slack and electrical on speed-trial-1's stripe at 909 ps: FAIL slack, 21 of 39029 endpoints, every one from rd_ret_valid behind the 500 ps input budget; inside, the filter +19.0 ps and the closest fill write +25.1 ps; electrical 13 of 13 passed"
 signoff-trial-top-1,interp_top,418f6a2,sign-off,576.72 x 299,,72.9,,7.5,,,,"sign-off's slack and electrical on speed-trial-1's top at 909 ps against the trial stripe's views: PASS slack 42 of 42, electrical 13 of 13"
+ci-revision-1,both,74571cc,checks,,,,,,,,,".ci/run in a clean checkout of 74571cc (the bench's +revision argument) with an empty HOME beside the trial's sign-off runs: 6 of 6 passed in 43 minutes"
