@@ -141,3 +141,4 @@ bench-period-2,interp_top,74571cc,bench,,,,,,,,,"every top run at +period_ns 0.9
 signoff-trial-stripe-1,interp_stripe,418f6a2,sign-off,118.8 x 243,,-11.3,,9.6,,,,"sign-off's slack and electrical on speed-trial-1's stripe at 909 ps: FAIL slack, 21 of 39029 endpoints, every one from rd_ret_valid behind the 500 ps input budget; inside, the filter +19.0 ps and the closest fill write +25.1 ps; electrical 13 of 13 passed"
 signoff-trial-top-1,interp_top,418f6a2,sign-off,576.72 x 299,,72.9,,7.5,,,,"sign-off's slack and electrical on speed-trial-1's top at 909 ps against the trial stripe's views: PASS slack 42 of 42, electrical 13 of 13"
 ci-revision-1,both,74571cc,checks,,,,,,,,,".ci/run in a clean checkout of 74571cc (the bench's +revision argument) with an empty HOME beside the trial's sign-off runs: 6 of 6 passed in 43 minutes"
+ci-revision-2,both,cd88cff,checks,,,,,,,,,".ci/run in a clean checkout of cd88cff (the trial's records) with an empty HOME on an idle machine: 6 of 6 passed in 42 minutes"
