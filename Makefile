@@ -288,6 +288,8 @@ handoff-files: views-stripe views-top
 	@$(PYTHON) scripts/withdrawn_macro_check.py $(HANDOFF)/*.v $(HANDOFF)/*.lef $(HANDOFF)/*.gds
 	@$(MAKE) --no-print-directory check-liberty
 	@$(MAKE) --no-print-directory port-arrival
+	@STRIPE_NETLIST=$(HANDOFF)/interp_stripe.v TOP_NETLIST=$(HANDOFF)/interp_top.v SCAN_BUILD=$(BUILD)/scan/handoff \
+	  bash scripts/scan_shift.sh
 	@ls $(HANDOFF)
 
 # The check of both levels' models against their layouts, at every corner, from the hand-off files
@@ -424,8 +426,9 @@ metal-timing: metal-top
 # SIGN-OFF
 # Both levels from the RTL to GDS, the stripe's drop feed points from the top's grid, then every check of each
 # level, the stripe first, since the top reads its run, and the project's own checks: flat timing, the top's drop
-# with the stripes at their feed points, floorplan and scan targets, withdrawn macros, scan shift and the four-state
-# run. The stripe's views come from the routed stripe.
+# with the stripes at their feed points, floorplan and scan targets on the placed levels, the chains of the final
+# DEFs, withdrawn macros, the scan shift of the final netlists, the hand-off files with the scan shift of their
+# netlists, and the four-state run. The stripe's views come from the routed stripe.
 STRIPE_INSTANCE := g_stripe\[0\].u_stripe
 # SIGNOFF_FLAGS = --record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -435,8 +438,9 @@ signoff:
 	$(MAKE) --no-print-directory stripe-ir-sources top-ir-sources
 	$(PIN) signoff run signoff/interp_stripe.toml -j 8 $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/interp_stripe
 	$(PIN) signoff run signoff/interp_top.toml -j 8 $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/interp_top
-	$(MAKE) --no-print-directory flat-timing top-ir-drop check-floorplan-stripe check-floorplan-top check-withdrawn
-	bash scripts/scan_shift.sh stripe top
+	$(MAKE) --no-print-directory flat-timing top-ir-drop check-floorplan-stripe check-floorplan-top check-chains check-withdrawn
+	STRIPE_NETLIST=$(STRIPE)/final.v TOP_NETLIST=$(TOP)/final.v SCAN_BUILD=$(BUILD)/scan/final bash scripts/scan_shift.sh
+	$(MAKE) --no-print-directory handoff-files STRIPE_VIEW_SOURCE=routed
 	bash scripts/xcheck.sh
 	$(MAKE) --no-print-directory block-cells check-block-cells-cases
 
@@ -608,13 +612,26 @@ check-floorplan: check-floorplan-stripe
 .PHONY: check-floorplan-stripe check-floorplan-top
 check-floorplan-stripe: base
 	$(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
-	  CHECK_LEVEL=interp_stripe CHECK_DESIGN=$(CURDIR)/$(STRIPE)/place.def CHECK_PENDING=$(CURDIR)/signoff/pending) \
+	  CHECK_LEVEL=interp_stripe CHECK_DESIGN=$(abspath $(STRIPE)/place.def) CHECK_PENDING=$(CURDIR)/signoff/pending) \
 	  | grep -E '^(PASS|FAIL|OPEN|floorplan check)'
 
 check-floorplan-top: metal-top
 	$(call ORFS,interp_top,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_check \
-	  CHECK_LEVEL=interp_top CHECK_DESIGN=$(CURDIR)/$(TOP)/place.def CHECK_PENDING=$(CURDIR)/signoff/pending) \
+	  CHECK_LEVEL=interp_top CHECK_DESIGN=$(abspath $(TOP)/place.def) CHECK_PENDING=$(CURDIR)/signoff/pending) \
 	  | grep -E '^(PASS|FAIL|OPEN|floorplan check)'
+
+# The chains of each final DEF, which the tree's reordering, routed hold repair and the top's change in metal
+# touched after placement
+# $(call chain_check,LEVEL,DEF)
+chain_check = $(call ORFS,$(1),run RUN_SCRIPT=$(CURDIR)/scripts/scan_chain_check.tcl RUN_LOG_NAME_STEM=chain_check \
+  CHECK_LEVEL=$(1) CHECK_DESIGN=$(2)) | grep -E '^(PASS|FAIL|chain check)'
+.PHONY: check-chains check-chains-stripe check-chains-top
+check-chains: check-chains-stripe check-chains-top
+check-chains-stripe: base
+	$(call chain_check,interp_stripe,$(abspath $(STRIPE)/final.def))
+
+check-chains-top: metal-top
+	$(call chain_check,interp_top,$(abspath $(TOP)/final.def))
 
 # Cells of the whole block from both levels' sign-off reports and the synthesized netlists that those runs read:
 # the stripe's figure once for each copy in the top's netlist, plus the top's.
@@ -682,9 +699,12 @@ check-cases: place-stripe
 	  if $(PYTHON) scripts/withdrawn_macro_check.py $$case; then echo "withdrawn macro check passed $$case"; exit 1; fi; done
 	@sed -E '/u_cache_prev[.]u_bank_l0_w0_(lo|hi)[.]u_macro fakeram_256x64/s/ FN ;$$/ N ;/' $(STRIPE)/place.def > $(CASES)/turned_column.def
 	@if $(call ORFS,interp_stripe,run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl RUN_LOG_NAME_STEM=floorplan_case \
-	  CHECK_LEVEL=interp_stripe CHECK_DESIGN=$(CURDIR)/$(CASES)/turned_column.def CHECK_PENDING=$(CURDIR)/signoff/pending) \
+	  CHECK_LEVEL=interp_stripe CHECK_DESIGN=$(abspath $(CASES)/turned_column.def) CHECK_PENDING=$(CURDIR)/signoff/pending) \
 	  | grep -E '^(FAIL|floorplan check)'; \
 	  then :; fi; ! grep -q "all passed" $(STRIPE)/flow/logs/asap7/interp_stripe/base/floorplan_case.log
+	@sed -E '0,/\( [^ ]+ SI \)/s/\( [^ ]+ SI \)//' $(STRIPE)/place.def > $(CASES)/open_scan_input.def
+	@if $(call chain_check,interp_stripe,$(abspath $(CASES)/open_scan_input.def)); then \
+	  echo "chain check passed a flop with an open scan input"; exit 1; fi
 	@{ grep -v pix_ constraints/interp_stripe/func.sdc; echo 'set_false_path -to [get_pins no_such_register/D]'; } \
 	  > $(STRIPE_RESULTS)/case.sdc
 	@if $(call place_checks,interp_stripe,$(STRIPE),case.sdc,3_checks_case); then echo "placement checks passed"; exit 1; fi

@@ -40,12 +40,12 @@ proc um {dbu} { expr {$dbu / 1000.0} }
 # TARGETS
 set targets [dict create \
     interp_stripe {
-        utilisation {0.50 0.54} layers {M2 M6} supply_top M6 chains {0 1 2 3}
+        utilisation {0.50 0.54} layers {M2 M6} supply_top M6
         macro fakeram_256x64 halo {2.0 1.08}
         north {clk rd_ret_* rd_req_* vec_* frame_* cfg_*} south {pix_*} west {} east {}
     } \
     interp_top {
-        utilisation {0.0 0.70} layers {M2 M7} supply_top M9 chains {16 17 18}
+        utilisation {0.0 0.70} layers {M2 M7} supply_top M9
         macro fakeram7_2048x39 halo {2.0 1.08}
         north {axi_*} south {pix*} west {clk rst_n ring_* frame_sync scan_* test_mode} east {}
     }]
@@ -254,94 +254,21 @@ if {$level eq "interp_top"} {
 }
 
 # SCAN CHAINS
-proc kind {object} { expr {[string match *dbBTerm* $object] ? "port" : "pin"} }
-proc source_of {net} {
-    # The port or output pin that drives this net, past the buffers and inverter pairs that repair put in.
-    set inverted 0
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [expr {$inverted ? "NULL" : $bterm}] } }
-        set driver NULL
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-        if {$driver eq "NULL"} { return NULL }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match *INV* $master]} {
-            set inverted [expr {!$inverted}]
-        } elseif {![string match *BUF* $master] && ![string match HB* $master]} {
-            return [expr {$inverted ? "NULL" : $driver}]
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return NULL
-}
-set follower {}
-set head {}
-set flops 0
-set enables 0
-set spare_flops 0
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[string match spare_* [$inst getName]]} {
-        incr spare_flops
-        continue
-    }
-    incr flops
-    set source [source_of [[$inst findITerm SI] getNet]]
-    if {$source eq "NULL"} {
-        fail "[$inst getName] has no scan input"
-    } elseif {[kind $source] eq "port"} {
-        dict set head [$source getName] $inst
-    } else {
-        dict lappend follower [[$source getInst] getName] $inst
-    }
-    set enable [source_of [[$inst findITerm SE] getNet]]
-    if {$enable eq "NULL" || [kind $enable] ne "port" || [$enable getName] ne "scan_en"} { incr enables }
-}
-if {$enables} { fail "$enables scan flops whose enable is not scan_en" }
-set lengths {}
-set chained 0
-set ports [lmap entry $::env(SCAN_CHAINS) { lindex [split $entry :] 0 }]
-if {$ports ne [dict get $target chains]} { fail "scan chains on ports $ports, the target is [dict get $target chains]" }
-foreach chain $ports {
-    if {![dict exists $head "scan_in\[$chain\]"]} { fail "no chain starts at scan_in\[$chain\]"; continue }
-    set inst [dict get $head "scan_in\[$chain\]"]
-    set length 1
-    while {[dict exists $follower [$inst getName]]} {
-        set next [dict get $follower [$inst getName]]
-        if {[llength $next] != 1} { fail "[$inst getName] feeds [llength $next] scan inputs"; break }
-        set inst [lindex $next 0]
-        incr length
-    }
-    set end [source_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
-    if {$end eq "NULL" || [kind $end] ne "pin" || [$end getInst] ne $inst || [[$end getMTerm] getName] ne "QN"} {
-        fail "chain $chain does not end at scan_out\[$chain\]"
-    }
-    lappend lengths $length
-    incr chained $length
-}
-# Chains of one clock differ by one flop at most.
-set spread 0
-foreach clock [lsort -unique [lmap entry $::env(SCAN_CHAINS) { lindex [split $entry :] 1 }]] {
-    set same [lmap entry $::env(SCAN_CHAINS) length $lengths { expr {[lindex [split $entry :] 1] eq $clock ? $length : [continue]} }]
-    set spread [expr {max($spread, [tcl::mathfunc::max {*}$same] - [tcl::mathfunc::min {*}$same])}]
-}
-if {$chained != $flops || $spread > 1} {
-    fail "chains of $lengths flops hold $chained of $flops scan flops"
-} else {
-    pass "[llength $lengths] chains of $lengths flops hold every scan flop"
-}
+source [file join [file dirname [info script]] scan_chain_check.tcl]
 
 # SPARE CELLS
 # Every cluster whole and fixed in place, every input but a flop's clock on a tie cell of the cluster, and every
 # output open. The flops take a tree leaf and stay out of the chains (above). The count takes each cluster's two
 # input ties too.
 set spares 0
+set spare_flops 0
 set spare_area 0.0
 set faults {}
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
     set master [$inst getMaster]
     incr spares
+    if {[string match SDFH* [$master getName]]} { incr spare_flops }
     set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$inst getPlacementStatus] ne "FIRM"} { lappend faults "[$inst getName] is [$inst getPlacementStatus]" }
     foreach iterm [$inst getITerms] {

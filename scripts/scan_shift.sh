@@ -17,7 +17,7 @@ levels=("$@")
 # A run-time copy of the kit's models, with each cell under every threshold's name
 mkdir -p "$SCAN_BUILD"
 "$PYTHON" tests/scan/cell_library.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$SCAN_BUILD/cells.v"
-models=("$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v tb/models/*.sv)
+models=("$FLOW_HOME"/platforms/asap7/verilog/stdcell/{asap7sc7p5t_*,empty}.v tb/models/*.sv)
 
 # LEVELS
 status=0

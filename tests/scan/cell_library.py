@@ -18,7 +18,8 @@ def main():
     source, output = Path(sys.argv[1]), Path(sys.argv[2])
     primitives = {}
     modules = []
-    for path in sorted(source.glob("asap7sc7p5t_*.v")):
+    # A final netlist also holds taps, fill and decaps, whose empty models stand in a file of their own
+    for path in sorted(source.glob("asap7sc7p5t_*.v")) + [source / "empty.v"]:
         for block in BLOCK.finditer(path.read_text()):
             kind, name = block.group(1), block.group(2)
             if kind == "primitive":
