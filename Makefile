@@ -450,6 +450,12 @@ signoff:
 stripe-candidates:
 	bash scripts/stripe_candidates.sh $(BUILD)/stripe_candidates
 
+# FOUR LANDING PLACES
+# The stripe bench's runs on a copy of the RTL with LANDING_DEPTH of 4, the least that the specification accepts.
+.PHONY: stripe-landing
+stripe-landing:
+	bash scripts/stripe_landing.sh $(BUILD)/stripe_landing
+
 # FLAT TIMING
 # The top with its four stripes as netlists, with the top's extracted wires and each stripe copy's own, in one session
 # for each mode and corner, then each level's clock tree alone and the two added up. The figures stand in

@@ -30,6 +30,7 @@ step top-function signoff run signoff/interp_top.toml --only lock,design,bench,c
     --out build/ci/top-function -j 8
 step xcheck bash scripts/xcheck.sh
 step stripe-candidates bash scripts/stripe_candidates.sh build/ci/stripe-candidates
+step stripe-landing bash scripts/stripe_landing.sh build/ci/stripe-landing
 
 # LAYOUT THROUGH PLACEMENT
 step layout make --no-print-directory -j 4 ci-layout

@@ -584,6 +584,7 @@ module interp_stripe_tb;
   longint vector_done [$];
   longint line_done [int][$];     // cycles in which a tile holding the line got its last beat
   int     ready_delay_max;        // worst readiness after a block's last line, where readiness decided entry
+  int     ready_late_max;         // worst readiness after the specified ready cycle
 
   // Requests seen, and those that the model gives
   longint line_requested [int][$];
@@ -613,6 +614,7 @@ module interp_stripe_tb;
   int     refetch_max_seen;
   int     refetch_measured;
   int     ready_max_seen;
+  int     ready_late_seen;
   longint run_excluded;
   int     split_pairs_seen;
 
@@ -715,6 +717,7 @@ module interp_stripe_tb;
     segment_count.delete();
     split_pairs = 0;
     ready_delay_max = -1;
+    ready_late_max = -1000000;
     model_excluded = 0;
     frame_occluded = 0;
     requests = new();
@@ -785,8 +788,9 @@ module interp_stripe_tb;
   // Entry cycles are rebuilt from the ports as the specification defines them. The fill that
   // readies a line is taken as its last fill that left 8 cycles before the block's first
   // pixel could have entered; a later one can only belong to a younger block's region.
+  // A tile's first credit pulse marks its last half fill, so it bounds readiness too.
   // Where a block's first position waited for readiness, its ready cycle is seen at the port and
-  // is measured against its last line's beat.
+  // is measured against the specified ready cycle and against its last line's beat.
   function automatic void rebuild_latency();
     frame_config_t cfg;
     longint entry [$];
@@ -796,14 +800,25 @@ module interp_stripe_tb;
     longint gaps [$];
     int     refetchers [$];
     int     latency_max_frame;
+    longint credit_start [2][longint];   // first credit pulse of each tile, by the cycle of its last beat
     cfg = frame_cfg[frame_index];
     previous = -1;
+    for (int cache = 0; cache < 2; cache++) begin
+      int beats;
+      beats = 0;
+      foreach (tile_beats[cache][n]) begin
+        if (beats + tile_beats[cache][n] <= beat_at[cache].size() && beats < credit_at[cache].size())
+          credit_start[cache][beat_at[cache][beats + tile_beats[cache][n] - 1]] = credit_at[cache][beats];
+        beats += tile_beats[cache][n];
+      end
+    end
     latency_max_frame = -1000000;
     for (int b = 0; b < blocks.size(); b++) begin
-      longint ready, cutoff, chain, t, last_line;
+      longint ready, cutoff, chain, t, last_line, last_credit;
       ready = vector_done[b] + longint'(READY_VECTOR_DELAY);
       cutoff = leave[256 * b] - longint'(PIPELINE_LATENCY + READY_TILE_DELAY + 1);
       last_line = -1;
+      last_credit = -1;
       for (int cache = 0; cache < 2; cache++)
         for (int n = 0; n < blocks[b].key_count(cache); n++) begin
           int key;
@@ -822,10 +837,17 @@ module interp_stripe_tb;
             end
             if (fill < 0) fail($sformatf("block %0d left before line (%0d, %0d, %0d) of its keys arrived",
                                          b, cache, key_col(key), 2 * key_pair0(key) + offset));
-            else if (fill > last_line) last_line = fill;
+            else begin
+              if (fill > last_line) last_line = fill;
+              if (!credit_start[cache].exists(fill))
+                fail($sformatf("block %0d: the tile whose beat at cycle %0d filled line (%0d, %0d, %0d) returned no credit",
+                               b, fill, cache, key_col(key), 2 * key_pair0(key) + offset));
+              else if (credit_start[cache][fill] > last_credit) last_credit = credit_start[cache][fill];
+            end
           end
         end
       if (last_line + longint'(READY_TILE_DELAY) > ready) ready = last_line + longint'(READY_TILE_DELAY);
+      if (last_credit > ready) ready = last_credit;
       chain = previous + 1;
       while (empty_slot.exists(chain)) chain++;
       if (leave[256 * b] - longint'(PIPELINE_LATENCY) > chain) begin
@@ -834,9 +856,10 @@ module interp_stripe_tb;
         if (last_line >= 0 && last_line + longint'(READY_TILE_DELAY) >= vector_done[b] + longint'(READY_VECTOR_DELAY) &&
             int'(seen - last_line) > ready_delay_max)
           ready_delay_max = int'(seen - last_line);
+        if (int'(seen - ready) > ready_late_max) ready_late_max = int'(seen - ready);
         if (measure_readiness && seen > ready)
-          fail($sformatf("block %0d ready %0d cycles after its last line's beat, %0d after the specified ready cycle",
-                         b, seen - last_line, seen - ready));
+          fail($sformatf("block %0d ready %0d cycles after its last line's beat and %0d after its last tile's credit, %0d after the specified ready cycle",
+                         b, seen - last_line, seen - last_credit, seen - ready));
       end
       for (int k = 0; k < 256; k++) begin
         chain = previous + 1;
@@ -860,6 +883,7 @@ module interp_stripe_tb;
     end
     if (latency_max_frame > latency_max_seen) latency_max_seen = latency_max_frame;
     if (ready_delay_max > ready_max_seen) ready_max_seen = ready_delay_max;
+    if (ready_late_max > ready_late_seen) ready_late_seen = ready_late_max;
 
     // Gaps in the output stream, outside intervals in which a block waited for readiness
     for (int k = 1; k < frame_pixels; k++)
@@ -889,6 +913,8 @@ module interp_stripe_tb;
     end
     $display("latency rebuild: %0d pixels, latency max %0d, %0d refetch gaps matched, readiness %0d cycles after the last line at most",
              frame_pixels, latency_max_frame, refetchers.size(), ready_delay_max);
+    if (ready_late_max > -1000000)
+      $display("latency rebuild: readiness %0d cycles after the specified ready cycle at most", ready_late_max);
   endfunction
 
   // HALF FILL CHECK
@@ -1385,6 +1411,7 @@ module interp_stripe_tb;
     if (measure_readiness) begin
       $display("FIGURE ready_cycles_max %0d", ready_max_seen);
       if (ready_max_seen < 0) fail("no block waited for its lines, so readiness was not measured");
+      else $display("FIGURE ready_late_cycles_max %0d", ready_late_seen);
     end
     if (check_fills) begin
       $display("half fill check: %0d tiles, last half fill up to %0d cycles after a tile's last beat", tiles_checked,
@@ -1451,6 +1478,7 @@ module interp_stripe_tb;
     refetch_measured = 0;
     last_progress = 0;
     ready_max_seen = -1;
+    ready_late_seen = -1000000;
     run_excluded = 0;
     split_pairs_seen = 0;
     clear_memory_side();
