@@ -92,11 +92,19 @@ Eight credits thus keep two tiles of one cache in this loop at a time.
 A cache needs about 0.13 beats per cycle at full rate (36 beats of its main
 column and a quarter of a candidate column per block time). Eight credits
 carry that rate as long as the loop, with the wait for idle banks, stays
-under about 60 cycles. The port schedule model bounds the wait from a tile's
-landing to its last half fill at 20 cycles, and at 26 with output credit
-stalls, so credits never limit the average rate. They do limit a burst of
-returns to one cache, which then holds the shared R channel behind it (read
-path study of the top's workload).
+under about 60 cycles. Where the first fetches spread over the words of a
+cache, the port schedule model kept the wait from a tile's landing to its
+last half fill under 20 cycles, and under 26 with output credit stalls. The
+wait has no such bound where every first fetch of a block clamps into one
+word of a cache, as at a frame edge. That block reads one word parity in
+every cycle, and the half fills of that parity wait until its reads end, so
+the cache takes no beat for about a block time. The stripe bench's edges run
+shows 465 cycles from a tile's last beat to its last half fill (run
+readiness-rule-1). The prefetcher runs two blocks ahead, so the blocks of
+such a row lose only the cycles in which the next block's tiles fill after
+the reads end. Credits also limit a burst of returns to one cache, which
+then holds the shared R channel behind it (read path study of the top's
+workload).
 
 AXI bandwidth
 -------------
@@ -255,14 +263,15 @@ return them.
      - 327.4
    * - R input register, return store, broadcast to the stripe
      - 4
-   * - last tile beat to ready
-     - 8
+   * - last tile beat to ready, half fills behind the refetches of the block
+       before (see Latency)
+     - 20
    * - total, at most 682.7
-     - 406.4 + L
+     - 418.4 + L
 
-The design therefore tolerates a read latency L of about 276 cycles, and
-about 265 if the ready allowance after the last tile beat grows to 20
-cycles (see Latency). The table keeps the first pass's port load of 327.4
+The design therefore tolerates a read latency L of about 265 cycles, or 276
+where the last tile's half fills find idle banks and it is ready 8 cycles
+after its beat. The table keeps the first pass's port load of 327.4
 beats per block time. At the revision's limit of 75 beats per block it is
 300, which would allow about 290 cycles, so 265 is the figure that the
 specification states, with that in hand. The AR channel is not on the path: four stripes
@@ -281,10 +290,13 @@ against the target of 0.75. The target holds up to f = 1/3.
 
 Fills take no slot. A block brings 36 half fills per cache for its main
 column and, when inconsistent, 36 more for a candidate column, 0.14 to 0.18
-half fills per position. A first fetch leaves one word parity idle in three
-positions of four, and a refetch leaves the other cache wholly idle, so
-each cache has at least 0.75 chances per position for its fills, four times
-what it needs.
+half fills per position. A first fetch whose footprint columns lie in one
+word leaves the other word parity idle, and a refetch leaves the other cache
+wholly idle. Where footprints spread over the words, three positions of four
+leave a parity idle, so each cache has about 0.75 chances per position for
+its fills, four times what it needs. Where every footprint of a block clamps
+into one word, one parity of that cache has no chance until the block's
+reads end (see Landing buffer and credits).
 
 Latency
 -------
@@ -301,15 +313,20 @@ takes one stage each for its position, its selects and its address. The
 split macros keep the cache read at one cycle, so the rebanking uses none
 of the two cycles of margin.
 
-The ready allowance of 8 cycles after a block's last tile beat holds only
-when that tile's half fills find idle banks. When the previous block ends
-with occluded positions, its refetches can read both parities of the refetch
-cache for 8 cycles after its last issue, and a tile waiting ahead in the
-landing buffer takes 4 more half fills. The last half fill then comes about
-19 cycles after the beat: 2 to land, 8 of refetches, 8 half fills and 1 to
-register ready. A position that enters later than its rebuilt entry shows
-as a latency above 19 at the port, so the allowance needs to be about 20
-cycles (a specification question).
+A block is ready 8 cycles after its last tile beat only when that tile's
+half fills find idle banks. When the previous block ends with occluded
+positions, its refetches can read both parities of the refetch cache for 8
+cycles after its last issue, and a tile waiting ahead in the landing buffer
+takes 4 more half fills. The last half fill then comes about 19 cycles after
+the beat: 2 to land, 8 of refetches, 8 half fills and 1 to register ready.
+Behind a block whose first fetches hold one parity, it comes only after that
+block's reads. The specification's ready cycle therefore has a third term,
+the first credit pulse of the block's last tile, which the stripe sends two
+cycles after that tile's last half fill. With it, entry stays exact at the
+ports, and so does the latency of 19. In the stripe bench's readiness run
+a block was ready 8 cycles after its last beat at 8 landing places and 9 at
+4, in both cases at its specified ready cycle at the latest (run
+readiness-rule-1).
 
 Clock insertion
 ---------------

@@ -370,7 +370,8 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through
 two-flop synchronisers inside the block. Both clocks must run during either
-reset. They may be asserted in any order, alone or together.
+reset. They may be asserted in any order, alone or together. Outside the
+resets ``ring_clk`` may stop; frames go on, and ring transfers wait for it.
 
 ==================  =============================================  ===========
 reset               minimum length                                 at 1 GHz
@@ -384,10 +385,17 @@ reset               minimum length                                 at 1 GHz
   port to idle. It is the AXI reset on both sides, so the fabric's read
   channels must be reset by the same signal, and no beat of a read that was
   outstanding may arrive after it. Ring registers keep their values, and an
-  apply that was pending is taken at the next frame start.
+  apply that was pending stays pending and is taken at once after the reset,
+  since the shadows are then disabled. A reset in the three ``ring_clk``
+  cycles after the core took an apply may keep that configuration or return
+  the shadows to their defaults, so after ``rst_n`` a driver applies again
+  unless ``STATUS.apply_pending`` reads 1 once the reset has ended.
 * ``ring_rst_n`` alone returns the ring registers to their defaults and drops
-  a packet in flight and a pending apply. The core keeps the configuration it
-  has applied.
+  a packet in flight, and a pending apply if the reset comes three
+  ``ring_clk`` cycles or more before the core's take. The core keeps the
+  configuration it has applied. Flits at the first three ``ring_clk`` edges
+  after ``ring_rst_n`` rises are ignored, so a packet starts at the fourth
+  edge or later.
 * From the first clock edge after a reset is asserted, and for the
   synchroniser's release after it, the domain's ports accept no transfer:
   ``axi_arvalid``, ``axi_rready``, ``pixN_valid`` and ``ring_out_valid`` are
@@ -444,7 +452,12 @@ vector bases and stride    multiples of 512 bytes
 
 With these alignments no burst crosses a 4 KB boundary. The block only reads.
 The host writes the frames and fields, programs their bases over the ring and
-applies them before the frame sync that should use them. The formats are
+applies them before the frame sync that should use them. A sync event that
+finds the block idle takes the apply if the rising edge of ``frame_sync``
+comes three ``clk`` cycles or more after the second ``ring_clk`` edge after
+the one that samples the last flit of the ``CONTROL`` write. A sync closer to
+the write takes it then or at the next sync event (Frame interpolator
+specification, Configuration transfer). The formats are
 specified in Frame interpolator specification, Data formats.
 
 AXI read port
@@ -483,8 +496,9 @@ no back-pressure. A packet is six 8-bit flits (operation and hop count,
 address, four data bytes). The packet format and the register map are given in
 Frame interpolator specification, Configuration ring, and Frame interpolator
 interface, Registers. A configuration is written to the ring registers and
-then applied with ``CONTROL.apply``. The core takes it at the next frame start,
-and ``STATUS.apply_pending`` stays set until it has.
+then applied with ``CONTROL.apply``. The core takes it at the next frame start
+(see Frame memory and vector fields for the bound), and
+``STATUS.apply_pending`` stays set until it has.
 
 Estimates
 ---------

@@ -116,7 +116,8 @@ address  name                kind  default   fields
                                              ``8i+7:8i``
 0x28     ``PHASE_SEQ1``      rw    0         phases 4 to 7
 0x2C     ``SEQ_LEN``         rw    1         bits 3:0, 1 to 8 (0 is taken as 1,
-                                             above 8 as 8)
+                                             above 8 as 8), and reads back as
+                                             written
 0x30     ``THRESH``          rw    see       bits 11:0 ``err_thresh`` (64),
                                              bits 28:16 ``cons_thresh`` (16)
 0x34     ``FG_DIST``         rw    8         bits 11:0, quarter pixels
@@ -129,7 +130,10 @@ address  name                kind  default   fields
                                              7:0 metal revision (1)
 =======  ==================  ====  ========  ====================================
 
-Counters saturate at their all-ones value and clear on ``rst_n``.
+Bits that no field names are ignored on write and read as 0. The counters
+``OVERRUN_COUNT``, ``AXI_ERR_COUNT`` and ``FRAME_COUNT`` are 32 bits and
+saturate at their all-ones value. ``EXCLUDED_COUNT`` is the sum of the four
+stripes' 16-bit saturating counts. All four clear on ``rst_n``.
 
 ``REVISION`` tells one layout of the block from another. The base revision
 changes with a new set of base layers and the metal revision with a change

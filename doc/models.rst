@@ -179,11 +179,15 @@ What the models found
   refetches, the block being issued and the two that the prefetcher runs
   ahead. The region budget counts four.
 * A landed tile can wait 20 cycles for its half fills, 26 with output
-  credit stalls. The longest waits come when a second tile lands right
-  behind a first, a block ends and the next begins on footprints that read
-  parity 0, and eight occluded positions in a row then refetch from both
-  parities of the same cache. A block's last tile can therefore be written
-  well after the 8 cycles that the ready allowance gives it.
+  credit stalls, with the model's footprints, which spread over the words.
+  The longest waits come when a second tile lands right behind a first, a
+  block ends and the next begins on footprints that read parity 0, and eight
+  occluded positions in a row then refetch from both parities of the same
+  cache. A block's last tile can therefore be written well after 8 cycles
+  from its last beat, which is why the specification's ready cycle also
+  counts from the tile's first credit pulse. Footprints that all clamp into
+  one word, which the model does not draw, hold that parity's half fills for
+  a whole block.
 
 * The store model found no fault in the store's rules as specified. Each
   of its variants breaks one rule and fails on the check that guards it,

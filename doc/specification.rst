@@ -134,7 +134,8 @@ neighbour offsets ``(dx, dy)`` are in blocks.
 =====  ===============  ========  ====================
 
 Neighbours outside the frame are replaced by the nearest block inside it
-(the block index is clamped in each direction). The negation in candidate 8
+(the block index is clamped in each direction). ``(dx, dy)`` are the
+table's, also for a replaced neighbour. The negation in candidate 8
 saturates, so ``-(-1024)`` gives 1023 for x and ``-(-512)`` gives 511 for y.
 Only the first ``BG_CANDIDATES`` candidates are used (a parameter of the
 stripe, 5 to 9).
@@ -439,11 +440,25 @@ Entry is defined in port terms so that a testbench can rebuild it:
 
 * The *prerequisites* of block ``b`` are the ninth ``vec_`` beat of the block
   and, for every line that its keys need, the ``rd_ret_`` beat that completed
-  the most recent fill of that line.
+  the most recent fill of that line and the first ``rd_ret_credit`` pulse
+  that returned the credits of that beat's tile.
 * The block's ready cycle is
-  ``R(b) = max(vec9 + 64, last tile beat + 8)``, with both terms in cycles of
-  ``clk`` at the stripe's ports. These are the largest delays the stripe may
-  take from a prerequisite to readiness.
+  ``R(b) = max(vec9 + 64, last tile beat + 8, last tile credit)``, with all
+  terms in cycles of ``clk`` at the stripe's ports. These are the largest
+  delays the stripe may take from a prerequisite to readiness. The credit
+  term decides where a tile's half fills waited for idle banks (Tile
+  requests, returns and credits): behind the refetches of a block that ends
+  with occluded positions, and behind a block whose first fetches read one
+  word parity of a cache in every cycle, which holds that parity's half
+  fills until its reads end.
+* The rule holds at every ``BG_CANDIDATES`` and ``LANDING_DEPTH`` that this
+  specification accepts, for a block whose keys were taken without waiting
+  for a free region. A block whose keys wait for a retirement (Region
+  allocation and exclusion rule) is outside it, since the winner passes that
+  follow the wait can end after its last tile beat. The latency bound is
+  stated without such contention. For such a block the rule gives no ready
+  cycle, so a testbench can check the order of its pixels but not their
+  latency.
 * Position 0 of block ``b`` enters at
   ``max(R(b) + 1, entry of the previous position + 1 + empty slots)``, and
   position ``k`` enters one cycle after position ``k-1`` plus one cycle for
@@ -536,7 +551,8 @@ and 9 for the backward field.
   both bits set, line ``2*pair`` goes first and the two bursts are issued
   back to back before the arbiter moves on. ``lines`` is never 0.
 * A vector row ``r`` is read from ``vec_base + r*vec_stride`` as bursts of
-  up to 4 beats (ARLEN 3). One row is ``width/128`` beats.
+  up to 4 beats (ARLEN 3). One row is ``ceil(width/128)`` beats, the last
+  one half used when ``width/64`` is odd.
 * Bases and strides of frames must be multiples of 64 bytes, those of vector
   fields multiples of 512 bytes, so that no burst crosses a 4 KB boundary.
 
@@ -545,7 +561,7 @@ after the last one served. A vector requester has a request pending only
 while its queue in the return store can take the whole burst (see Return
 store). Responses are in order per ID and may interleave across IDs; the
 design makes no other assumption. An error response (RRESP 2 or 3) is
-counted in ``AXI_ERROR_COUNT``, sets the sticky ``axi_error`` status bit
+counted in ``AXI_ERR_COUNT``, sets the sticky ``axi_error`` status bit
 (see AXI error flag), and its data is used as if it were good.
 
 Return store
@@ -667,8 +683,20 @@ the cycle before. The sequence holds ``seq_len`` phases (1 to 8) and an index
 
 ``idx`` advances modulo ``seq_len`` on every sync event, taken or ignored, so
 the phase of every later frame stays in step with the source frame pairs that
-the host supplies at its own rate. A sync while ``enable`` is clear does
-nothing.
+the host supplies at its own rate. If a taken ``seq_len`` is not above
+``idx``, the frame uses ``seq[idx]`` and ``idx`` then returns to 0. A sync
+while ``enable`` is clear does nothing.
+
+At the ports, a sync event is taken if the rising edge of ``frame_sync`` is
+first sampled by ``clk`` at the edge after the last stripe handed the frame's
+last pixel to the top's output buffer, or later. One sampled earlier is
+counted as an overrun. With every ``pixN_ready`` high that edge is the edge of
+the frame's last pixel handshake on the four streams. A stream whose
+``pixN_ready`` is low keeps its last pixels in its two-entry output buffer,
+and the block can then be idle while the last one or two pixels of that
+stream still wait at the port: the edge then lies between the second edge
+after the handshake of that stream's third pixel from the end and the
+handshake of its last pixel.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
@@ -714,7 +742,13 @@ while it is stable.
 
 The core takes the staging register at the next frame start. While
 ``CONTROL.enable`` is clear in the core's shadows, the core takes it at once,
-since otherwise the block could never be enabled. An apply written while one
+since otherwise the block could never be enabled. The ring domain raises the
+request at the second ``ring_clk`` edge after the edge that samples flit 5
+of the ``CONTROL`` write, and the request crosses two ``clk`` flops, which
+may resolve a cycle late. A sync event that finds the block idle therefore
+takes the apply if the rising edge of ``frame_sync`` is first sampled three
+``clk`` cycles or more after that second ``ring_clk`` edge. A sync event
+sampled earlier takes it then or at the next sync event. An apply written while one
 is pending is remembered; when the acknowledge arrives, the staging register
 is loaded again from the ring registers as they are then and a new request is
 raised, so the last apply always takes effect. ``STATUS.apply_pending`` is set
@@ -727,8 +761,19 @@ removed. Ring reads see the last snapshot.
 
 Each reset drives only its own end of each handshake low. A low level is never
 an event, so a reset never looks like an apply or a status update. An apply
-that is pending when the core is reset is taken after the reset; an apply cut
-by a ring reset is dropped, not replayed.
+counts as taken at the core's take.
+
+* An apply that is pending and not yet taken when the core is reset stays
+  pending and is taken at once after the reset, since the shadows are then
+  disabled.
+* A core reset in the three ``ring_clk`` cycles after a take, while
+  ``apply_pending`` still reads 1, either keeps that configuration, taken
+  again at once after the reset, or returns the shadows to their defaults.
+  After ``rst_n`` a driver applies again unless ``apply_pending`` reads 1 once
+  the reset has ended.
+* A pending apply is dropped, not replayed, if ``ring_rst_n`` is asserted
+  three ``ring_clk`` cycles or more before the core's take. Closer to the take
+  it may still be taken.
 
 AXI error flag
 ~~~~~~~~~~~~~~
@@ -802,10 +847,12 @@ reset            effect
                  (``axi_arvalid`` and ``axi_rready`` low) and no stale beat can arrive,
                  because ``rst_n`` is the AXI reset of both sides. Core shadows return
                  to their defaults (disabled). Ring registers are unchanged. An apply
-                 that was pending stays pending and is taken at the next frame start.
+                 that was pending stays pending and is taken at once after the
+                 reset, since the shadows are then disabled.
 ``ring_rst_n``   ring registers return to defaults; a packet in flight is dropped;
 alone            ``ring_out_valid`` is low. Applied core configuration stays until the
-                 next apply. A pending apply is dropped.
+                 next apply. A pending apply is dropped if the reset is asserted
+                 three ``ring_clk`` cycles or more before the core's take.
 both             everything returns to defaults.
 ===============  ======================================================================
 
@@ -816,7 +863,10 @@ is used as the minimum for either reset in every bench. From the first edge of i
 is asserted and for the synchroniser's release delay after it, a domain's
 ports accept no transfer: ``axi_arvalid``, ``axi_rready``, ``pixN_valid``
 and ``ring_out_valid`` are low and ``ring_in_`` flits are ignored. A transfer
-presented before that edge may still complete at it. After ``rst_n`` rises,
+presented before that edge may still complete at it. After ``ring_rst_n``
+rises, ``ring_in_`` flits at the first three ``ring_clk`` edges are ignored,
+so a packet starts at the fourth edge or later. A packet that starts earlier
+is cut, and the node's framing stays wrong until the next ring reset. After ``rst_n`` rises,
 the core's ports reopen no earlier than the synchroniser's release and no
 later than the fifth ``clk`` edge, by which ``axi_rready`` is high again. The
 valid outputs stay low until the ports reopen, and the exact cycle within that

@@ -142,3 +142,8 @@ signoff-trial-stripe-1,interp_stripe,418f6a2,sign-off,118.8 x 243,,-11.3,,9.6,,,
 signoff-trial-top-1,interp_top,418f6a2,sign-off,576.72 x 299,,72.9,,7.5,,,,"sign-off's slack and electrical on speed-trial-1's top at 909 ps against the trial stripe's views: PASS slack 42 of 42, electrical 13 of 13"
 ci-revision-1,both,74571cc,checks,,,,,,,,,".ci/run in a clean checkout of 74571cc (the bench's +revision argument) with an empty HOME beside the trial's sign-off runs: 6 of 6 passed in 43 minutes"
 ci-revision-2,both,cd88cff,checks,,,,,,,,,".ci/run in a clean checkout of cd88cff (the trial's records) with an empty HOME on an idle machine: 6 of 6 passed in 42 minutes"
+readiness-rule-0,interp_stripe,54d65ae,bench,,,,,,,,,"the stripe bench of 749f271 (ready cycle of two terms), all 12 runs at 8 and at 4 landing places: all pass at 8; at 4 the readiness run fails, block 2 ready 9 cycles after its last line's beat and 1 after the specified ready cycle at memory latencies 392 and 394"
+readiness-rule-1,interp_stripe,54d65ae,bench,,,,,,,,,"the stripe bench with the credit term (cddbd39), all 12 runs at 8 and at 4 landing places: all pass; readiness run ready_cycles_max 8 and ready_late_cycles_max 0 at 8, 9 and 0 at 4; half fill waits up to 16 cycles, 465 (466 at 4) in the edges run's clamped frame"
+readiness-bad-1,interp_stripe,54d65ae,bench,,,,,,,,,"the readiness run on a copy of the RTL with READY_DELAY 6: BENCH FAIL, block 0 ready 9 cycles after its last line's beat and 5 after its last tile's credit, 1 after the specified ready cycle"
+readiness-probe-1,interp_stripe,54d65ae,bench,,,,,,,,,"scratch copy of the bench with the rebuild and readiness check in every pix_ready-high run, at 8 and 4 landing places and 5, 8 and 9 candidates: all pass but the pressure run at 8 and 9, whose scene generator draws nothing there; region waits only in pressure at 5 (7679 and 7775 cycles) and exclusion at 8 and 9 (956 and 970), every block within the rule"
+function-readiness-1,interp_stripe,54d65ae,sign-off,,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants on cddbd39's bench: PASS, bench 15 of 15, coverage 98.4% and 97.7%, mutants 27/30 and 20/20 (survivors 3, 17 and 21), bench_ready_cycles_max 8 and bench_ready_late_cycles_max 0"
