@@ -3,6 +3,7 @@ interp_stripe,bench_latency_cycles_max,19
 interp_stripe,bench_occluded_per_mille,250
 interp_stripe,bench_pixels_per_kilocycle,799
 interp_stripe,bench_ready_cycles_max,8
+interp_stripe,bench_ready_late_cycles_max,0
 interp_stripe,bench_refetch_cycles_max,8
 interp_stripe,cell_area_um2,8271.48
 interp_stripe,core_area_um2,28091.6
