@@ -411,7 +411,8 @@ The block has 19 muxed-D scan chains. Shift runs with ``scan_en`` = 1 and
 ``test_mode`` = 1 and both clocks at 100 MHz. Both are 0 in functional
 operation. The scan flops have an inverted output only, so the data
 is inverted at every flop. The last column gives the chain's polarity from
-``scan_in`` to ``scan_out`` as traced in the final netlists (release-1).
+``scan_in`` to ``scan_out`` as traced in the final netlists and in the
+hand-off netlists (release-8).
 
 ==========  ==================  ============  =========  ================
 chain       where               clock         flops      in to out
@@ -427,9 +428,12 @@ chain       where               clock         flops      in to out
 ==========  ==================  ============  =========  ================
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. A load of the
-longest chain takes 6,823 cycles, 68 us at 100 MHz. The synchroniser flops are on
-no chain. The shift of every chain is simulated on the
-placed netlists by ``scripts/scan_shift.sh``.
+longest chain takes 6,823 cycles, 68 us at 100 MHz. The synchroniser flops are
+on no chain. ``make signoff`` traces the chains of both final DEFs and
+simulates the shift of every chain of both final netlists, and ``make
+handoff`` that of the hand-off netlists (``scripts/scan_shift.sh``), since the
+tree's reordering, routed hold repair and the top's metal change all touch
+the chains after placement.
 
 Frame memory and vector fields
 ------------------------------

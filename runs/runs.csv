@@ -147,3 +147,9 @@ readiness-rule-1,interp_stripe,54d65ae,bench,,,,,,,,,"the stripe bench with the 
 readiness-bad-1,interp_stripe,54d65ae,bench,,,,,,,,,"the readiness run on a copy of the RTL with READY_DELAY 6: BENCH FAIL, block 0 ready 9 cycles after its last line's beat and 5 after its last tile's credit, 1 after the specified ready cycle"
 readiness-probe-1,interp_stripe,54d65ae,bench,,,,,,,,,"scratch copy of the bench with the rebuild and readiness check in every pix_ready-high run, at 8 and 4 landing places and 5, 8 and 9 candidates: all pass but the pressure run at 8 and 9, whose scene generator draws nothing there; region waits only in pressure at 5 (7679 and 7775 cycles) and exclusion at 8 and 9 (956 and 970), every block within the rule"
 function-readiness-1,interp_stripe,54d65ae,sign-off,,,,,,,,,"signoff run --only lock,design,bench,coverage,mutants on cddbd39's bench: PASS, bench 15 of 15, coverage 98.4% and 97.7%, mutants 27/30 and 20/20 (survivors 3, 17 and 21), bench_ready_cycles_max 8 and bench_ready_late_cycles_max 0"
+release-7,both,749f271,release,576.72 x 299,,,,,,,,"make signoff with eight threads in a clean clone of 749f271: base rebuilt with both DEF hashes and GDS digests equal, stripe SIGNOFF PASS with sign-off 1.6d (28 passed, 14 minutes); stopped by hand during the top's sign-off run, to run make signoff again from the commit with the new scan checks"
+scan-final-1,both,54d65ae,scan,,,,,,,,,"on release-7's build with 7a2ef41's scripts: chain check of both final DEFs passed (4 chains of 3123 3123 3123 3124 flops, 3 of 6823 6823 761, every scan flop); scan shift of both final netlists 4 of 4 and 19 of 19 chains, lengths and polarities as on the placed netlists"
+chain-case-1,interp_stripe,54d65ae,scan,,,,,,,,,"the chain check alone on a placed stripe DEF with its first scan input removed: FAIL, a flop with no scan input, chain 3 does not end at scan_out[3], 3 failed"
+handoff-scan-1,both,54d65ae,scan,,,,,,,,,"a build of 7a2ef41's tree (base, metal-only top, make handoff-files with four threads): liberty checks 6 of 6 passed; scan shift of the hand-off netlists 4 of 4 and 19 of 19 chains"
+ci-readiness-1,both,ff4df46,checks,,,,,,,,,".ci/run in a clean checkout of ff4df46 with an empty HOME beside release-8: 7 of 7 passed in 25 minutes, the stripe bench at four landing places and the chain check's bad input among them"
+release-8,both,ff4df46,release,576.72 x 299,,,,,,,,"make signoff with eight threads in a clean clone of ff4df46: SIGNOFF FAIL for the stripe, 27 passed, record failed on bench_ready_late_cycles_max, which runs/signoff.csv lacked; make stopped there (20 minutes); the figure was recorded with signoff --record (5748261)"
