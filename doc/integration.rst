@@ -412,7 +412,7 @@ The block has 19 muxed-D scan chains. Shift runs with ``scan_en`` = 1 and
 operation. The scan flops have an inverted output only, so the data
 is inverted at every flop. The last column gives the chain's polarity from
 ``scan_in`` to ``scan_out`` as traced in the final netlists and in the
-hand-off netlists (release-8).
+hand-off netlists (release-9).
 
 ==========  ==================  ============  =========  ================
 chain       where               clock         flops      in to out

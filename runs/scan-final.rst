@@ -32,6 +32,9 @@ chain-case-1        the placed stripe with the first scan input  ``FAIL ... has 
                     in its DEF removed (``make check-cases``)    scan_out[3]``, ``chain check ...: 3 failed``
 handoff-scan-1      a build of 7a2ef41's tree: base, metal-only  liberty checks 6 of 6; shift 4 of 4 (46,207 cells) and
                     top and ``make handoff-files``               19 of 19 (235,428 cells with the stripe netlist)
+release-9           ``make signoff`` in a clean clone of         both levels SIGNOFF PASS; chain check of both final DEFs
+                    5748261                                      passed; shift 4 of 4 and 19 of 19 on the final netlists
+                                                                 and on the hand-off netlists
 ==================  ===========================================  ==========================================================
 
 Every chain has the length and polarity that the placed netlists show:
