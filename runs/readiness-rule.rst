@@ -33,6 +33,10 @@ readiness-probe-1       a scratch copy of the bench with the        all pass, bu
                         landing places and 5, 8 and 9 candidates    ``make stripe-candidates`` pass at 8 and 9
 ======================  ==========================================  ==============================================================
 
+``scripts/stripe_landing.sh`` run on a checkout of 749f271, whose bench has
+the two-term rule, printed ``readiness: BENCH FAIL, ready_cycles_max 9`` and
+exited 1, so the depth-4 check fails where it must (landing-bad-1).
+
 In readiness-rule-1, wherever the credit term decided, the block's first
 position entered in the cycle after the credit pulse, so the rule is exact
 there. Where the beat term decided, the credit pulse came 1 to 4 cycles

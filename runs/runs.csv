@@ -156,3 +156,4 @@ release-8,both,ff4df46,release,576.72 x 299,,,,,,,,"make signoff with eight thre
 release-9,both,5748261,release,576.72 x 299,,,,,,,,"make signoff with eight threads in a clean clone of 5748261 with an empty build folder, 72 minutes: base rebuilt with both DEF hashes and GDS digests equal, metal-only change, both levels SIGNOFF PASS (signoff-stripe-13, signoff-top-13); flat timing +30.8 ps setup and +10.2 ps hold, insertion 388 to 473 ps and skew 67.0 ps at SS; drop of both levels 1.049% and 0.984%; floorplan checks of the placed levels; chain check of both final DEFs (4 chains of 3123 3123 3123 3124, 3 of 6823 6823 761); withdrawn memory; scan shift of the final netlists 4/4 and 19/19; hand-off files with liberty checks 6/6 and the scan shift of the hand-off netlists 4/4 and 19/19; four-state; block cells 186,305; all passed"
 signoff-stripe-13,interp_stripe,fbd624b,sign-off,118.8 x 243,0.531,43.6,,10.1,6,0,,"release-9 on the base's stripe: SIGNOFF PASS, 28 passed, 20 minutes at eight jobs; figures of signoff-stripe-12, with bench_ready_late_cycles_max 0"
 signoff-top-13,interp_top,863b6eb,sign-off,576.72 x 299,0.191,53.7,,10.4,0,0,,"release-9 against signoff-stripe-13: SIGNOFF PASS, 30 passed, 44 minutes at eight jobs; frozen passed; the figures of signoff-top-12 (3040 and 2917 at 265 cycles, coverage 99.2% and 98.8%, mutants 26/30 and 16/20); drop still drawn at the stripes' centre lines, 1.30% and 1.55%"
+landing-bad-1,interp_stripe,54d65ae,bench,,,,,,,,,"scripts/stripe_landing.sh on a checkout of 749f271 (bench with the two-term ready cycle): readiness BENCH FAIL with ready_cycles_max 9, the other 11 runs pass, exit 1"
