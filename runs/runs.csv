@@ -157,3 +157,4 @@ release-9,both,5748261,release,576.72 x 299,,,,,,,,"make signoff with eight thre
 signoff-stripe-13,interp_stripe,fbd624b,sign-off,118.8 x 243,0.531,43.6,,10.1,6,0,,"release-9 on the base's stripe: SIGNOFF PASS, 28 passed, 20 minutes at eight jobs; figures of signoff-stripe-12, with bench_ready_late_cycles_max 0"
 signoff-top-13,interp_top,863b6eb,sign-off,576.72 x 299,0.191,53.7,,10.4,0,0,,"release-9 against signoff-stripe-13: SIGNOFF PASS, 30 passed, 44 minutes at eight jobs; frozen passed; the figures of signoff-top-12 (3040 and 2917 at 265 cycles, coverage 99.2% and 98.8%, mutants 26/30 and 16/20); drop still drawn at the stripes' centre lines, 1.30% and 1.55%"
 landing-bad-1,interp_stripe,54d65ae,bench,,,,,,,,,"scripts/stripe_landing.sh on a checkout of 749f271 (bench with the two-term ready cycle): readiness BENCH FAIL with ready_cycles_max 9, the other 11 runs pass, exit 1"
+ci-readiness-2,both,5ebb15c,checks,,,,,,,,,".ci/run in a clean checkout of 5ebb15c (release-9 records) with an empty HOME on an idle machine: 7 of 7 passed in 22 minutes"
